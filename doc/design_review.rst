@@ -1,0 +1,202 @@
+=============
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Findings R1 to R12 come from that review and S1 to
+S5 from a second reading of the plan. F1 to F4 were found while writing the
+specification. Every fix is part of ``plan.rst`` and ``interface.rst``. The
+last column names the testbench run (``+test=``), the sign-off check or the
+run record that covers the finding. At the time of writing none of these has
+run, and ``runs/`` records them as they are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With ``sum_tready`` low after scan A, scan B's results finished and
+       waited in the reorder buffer with every context free, so a map was
+       accepted and B's results read their surfels again from the new map.
+       With points streaming back to back a map waited without end, or
+       landed mid-scan when the stream paused.
+     - high
+     - A map load waits for a drained scan boundary. The intake stops after
+       the next TLAST point, and ``map_tready`` rises only when the contexts,
+       the reorder buffer and the normal-equation unit are empty.
+     - ``reload``, ``stalls``
+   * - R2
+     - The 128-bit context had no room for a reorder slot, and an overflow
+       counted in the lane landed in whichever scan was open, so scan B's
+       early overflow went into scan A's status.
+     - medium
+     - The stack becomes a 9-bit mask of depths, which frees a 6-bit slot
+       and a per-query overflow flag that is counted in scan order.
+     - ``overflow``
+   * - R3
+     - The pose and box act at the transform, the gate at entry and the
+       weights at the normal-equation unit. A copy at A's TLAST weighted A's
+       last queries with B's table, and a copy after A's sums transformed B's
+       first points with A's pose.
+     - medium
+     - A configuration copy also waits for the drained scan boundary.
+     - ``reload``, ``ring_ops``
+   * - R4
+     - ``ring_capture`` loaded core counters straight across the clocks, so
+       a count moving from 0x0FF to 0x100 could read 0x1FF or 0x000.
+     - medium
+     - A second four-phase handshake moves the core's status into a ring-side
+       copy, and a capture reads only that copy.
+     - crossings check, ``ring_ops``
+   * - R5
+     - ASAP7's scan flip-flops have no asynchronous reset, so reset acted
+       two edges late, and in those edges the ports could still complete
+       transfers that the plan ruled out.
+     - medium
+     - Both resets are specified to act two edges after assertion and after
+       release, with the clocks running, and the ports are idle while the
+       synchronized reset is asserted.
+     - ``core_reset``, ``ring_reset``
+   * - R6
+     - ``rst_n`` after sum beat 14 left a packet without TLAST that the
+       consumer merged with the next. The core then had no configuration and
+       only a new update would have sent one, so points stayed refused.
+     - medium
+     - The status word carries a scan number, and the sum consumer is reset
+       with ``rst_n``. The ring offers its valid shadow again whenever the
+       core reports none, and the shadow's contents survive ``ring_rst_n``.
+     - ``core_reset``, ``ring_reset``
+   * - R7
+     - A query with two backtracks takes 41 lane slots, 17 of them split
+       reads. Five lanes then asked about 2.1 split reads a cycle of two
+       single-port banks, about 53 cycles a query against 48.
+     - high
+     - The splits of depths 0 to 4 sit in 31 registers written with the map,
+       and the banks serve depths 5 to 8 only.
+     - ``workload`` (``lane_cycles_per_query``), ``conflicts``
+   * - R8
+     - A 21-bit squarer in EXE needed about 880 ps at SS against 709 ps.
+     - high
+     - The gate stays below 2\ :sup:`24` mm\ :sup:`2`, so an axis difference
+       of 4,096 mm or more forces the maximum distance and the squarers are
+       12 bits wide with identical compares. The bucket scan's pipeline may
+       be longer.
+     - ``clamp``, sign-off setup at SS
+   * - R9
+     - With 32 reorder slots, 30 live queries at five lanes left two slots
+       for results behind a slow query and for drops, and intake stopped
+       with contexts idle. A 10 % drop rate alone needed 33 slots.
+     - high at five lanes
+     - 64 slots, and a dropped point takes a slot only when it carries
+       TLAST.
+     - ``workload``, ``conflicts``
+   * - R10
+     - Supply via stacks at every macro M4 stripe took the M6 tracks that the
+       crossbar needs over the inner macro of a group. Counting one rail left
+       980 to 1,090 of 1,312 tracks for about 800 nets, and with both rails
+       only 649 to 870.
+     - medium
+     - Stacks join every fourth stripe pair, leaving 1,144 to 1,200 tracks.
+       The via columns are counted in the track budget and the arrangement
+       is judged at the first global route against the R90 fallback.
+     - first global route's record
+   * - R11
+     - The macros' clock and address pins sit at one end of the pin edge.
+       North groups mirrored about Y only put them at the north core edge,
+       84 µm of channel from any row, and the clock wire alone gave 55 to
+       72 ps of slew against 60 ps.
+     - medium
+     - North-west R180, south-west MY, north-east MX and south-east R0, so
+       every clock and address end faces the middle band.
+     - floorplan check in CI (orientation), clocks check (slew)
+   * - R12
+     - The south edge was counted as 57 ports instead of 56.
+     - low
+     - Corrected.
+     - floorplan check in CI (pin sides)
+   * - S1
+     - A core reset during a map load let the remainder of the load become a
+       valid but wrong map.
+     - high
+     - A map is valid only when TLAST comes exactly on beat 4,223.
+       Otherwise the beats are discarded through TLAST, the map is invalid
+       and map error is set in the status.
+     - ``map_errors``, ``core_reset``
+   * - S2
+     - A second ``ring_update`` before the first copy was acknowledged
+       either tore the configuration or was lost without notice.
+     - high
+     - An update is refused while a copy is busy, a sticky refused bit is
+       set, and busy and refused are readable in ring status.
+     - ``ring_ops``
+   * - S3
+     - A short core reset could lose the "not configured" report, so points
+       stayed blocked.
+     - medium
+     - After a core reset the core holds its handshake outputs low for 64
+       cycles and starts a status transfer only while its synchronized
+       acknowledge is low.
+     - ``core_reset``
+   * - S4
+     - When an update raced a scan's first point, the CPU could not tell
+       which pose produced that scan's sums.
+     - medium
+     - A 4-bit configuration tag in the control byte is returned in each
+       scan's status word. An update that races a first point may apply
+       after that scan.
+     - ``ring_ops``, ``reload``
+   * - S5
+     - Points dropped at the start of one scan were counted in the previous
+       scan's status.
+     - medium
+     - The drop count goes into a four-deep FIFO at each TLAST and comes out
+       when the status word is formed. The intake stalls on a TLAST while the
+       FIFO is full.
+     - ``empty_scans``
+   * - F1
+     - EXE held the 21-bit subtraction, the clamp and a whole 12-bit square
+       with its final adder, about 850 ps at SS against 709 ps.
+     - high
+     - EXE squares the low 13 bits of the difference as a signed number and
+       stops at a carry-save pair. UPD folds the compare with the best into
+       one 3:2 level and one 25-bit carry chain. Both stages come to about
+       630 ps, and the level loop stays at five cycles.
+     - sign-off setup at SS, ``clamp``
+   * - F2
+     - The ``reload`` run held ``sum_tready`` low from scan 0's packet until
+       all of scan 2's points were sent. Map B can load only after scan 1's
+       sums reach the snapshot, which needs scan 0's packet sent, and scan
+       1's results fill the reorder buffer meanwhile, so the run could not
+       finish.
+     - medium
+     - The bench releases ``sum_tready`` after map B has been offered for a
+       fixed time, and checks that ``map_tready`` stayed low until scan 0's
+       packet had gone. The interface and integration notes forbid a sum
+       consumer that waits for points, a map or a copy.
+     - ``reload``
+   * - F3
+     - ``ring_rst_n`` during the core's wait for a boundary cleared the
+       ring's busy state while the core still meant to copy. A new update
+       after the reset then reloaded the shadow under that copy, and the
+       core could copy a torn configuration.
+     - medium
+     - The core reports "copy pending" in its status. After ``ring_rst_n``
+       the ring stays busy until a status transfer that started after the
+       reset shows no copy pending, so such an update is refused.
+     - ``ring_reset``, with an update after the ring reset during the copy
+       wait
+   * - F4
+     - After the first copy following a core reset, busy could clear while
+       the status copy still said "not configured" from a transfer sampled
+       before the copy. The ring then offered the same shadow again, which
+       cost a hold at the next boundary and made the CPU's next update
+       refused.
+     - low
+     - Busy lasts until the ring has taken two status transfers after the
+       copy's acknowledge has fallen, and a new offer needs busy clear.
+     - ``core_reset``, ``ring_ops``

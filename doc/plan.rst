@@ -1,0 +1,1051 @@
+===========================
+fomalhaut-icp specification
+===========================
+
+fomalhaut-icp is the correspondence and normal-equation engine of the ECU's
+lidar localization. For every point of a scan it finds the nearest map surfel
+inside a squared-distance gate and adds that correspondence to the
+point-to-plane normal equations. The ECU's CPU builds the map as a balanced
+k-d tree and loads it over the map stream, sets the pose, box, gate and
+weights over the configuration ring, streams the scan, and solves the 6x6
+system from the 27 sums that the block returns after each scan. The block is
+one flat hard macro in ASAP7, clocked at 1.41 GHz (709 ps), with about 85,000
+placed cells and 18 SRAM macros.
+
+This document is the design and its physical plan. Everything seen at the
+ports and registers is specified in ``interface.rst``, the notes for the
+chip's top level are in ``integration.rst``, and the review findings with
+their fixes are in ``design_review.rst``.
+
+
+How a scan flows
+================
+
+A scan arrives on the point stream, one point a beat, and ends with the beat
+that carries TLAST. Each point passes through the transform, which applies the
+loaded pose and tests the result against the box. A point outside the box is
+counted as a drop and goes no further. A point inside the box gets a sequence
+number, the reorder-buffer slot of that number and a free query context, and
+from then on one search lane walks it through the tree. The lane descends to
+a leaf, scans the leaf's bucket of eight surfels and backtracks through the
+query's stack until no nearer surfel can remain.
+
+The retire unit then frees the context and files the result in its slot of
+the 64-slot reorder buffer. The reorder buffer releases results in sequence
+order. For a match it reads the best surfel again from its bank, and the
+normal-equation unit forms the residual, the weight and the Jacobian row and
+adds them into 27 saturating sums. When the result of the scan's TLAST point
+has been added, the sums and a status word move to the output snapshot and
+leave on the sum stream as one 28-beat packet, and the accumulators clear for
+the next scan. While a packet waits for the consumer, the next scan's results
+wait in the reorder buffer.
+
+We reorder because a saturating sum depends on the order of its terms.
+Queries finish out of order whenever a backtrack or a bank conflict delays one
+of them, and the reorder buffer makes the sums bit-exact against the model
+whatever the timing. A dropped point takes no slot, except that a dropped
+point with TLAST leaves a marker in the next slot so that its scan still ends
+in its place.
+
+The map and the configuration change only at a drained scan boundary. When a
+map is offered or a configuration copy is requested, the intake stops after
+the next TLAST point (at once if no point of a new scan has been taken). Once
+the transform, the contexts, the reorder buffer and the normal-equation unit
+are empty and the last scan's sums are in the snapshot, the copy is made
+first and then the map is taken. The reorder buffer reads surfels again, and
+the pose, gate and weights act at different depths of the pipeline, so
+nothing less than a drained pipeline keeps one scan on one map and one
+configuration.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - point intake
+     - AXI4-Stream slave with a skid buffer, one point a beat. Stops at the
+       drained-boundary hold and counts drops per scan into a four-deep FIFO.
+   * - transform
+     - ``p' = R p + t`` with nine 16x20 products, rounding and saturation to
+       20 bits, then the inclusive box test. One point a cycle, pipelined.
+   * - query scheduler
+     - Gives each kept point its sequence number and reorder slot, and writes
+       it into a free context through the entry port, round-robin over lanes.
+   * - context file
+     - LANES x 6 entries of 128 bits in flip-flops, one clock gate an entry.
+       Each lane has a read and a write port on its own six entries. The entry
+       port and the retire port reach every entry.
+   * - search lane (LANES of them)
+     - The five-stage level loop and the bucket scan below.
+   * - bank crossbar
+     - One arbiter a macro (18), granting every requester in the cycle of
+       the request with rotating priority, plus address and read-return
+       multiplexers.
+   * - retire unit
+     - Reads a finished context, frees it and files the result in the reorder
+       buffer.
+   * - reorder buffer
+     - 64 slots by sequence number. Releases in order, reads the best surfel
+       again for a match and hands the correspondence on.
+   * - normal-equation unit
+     - Residual, weight, Jacobian row and the 21 + 6 saturating 48-bit sums,
+       plus the scan's counters.
+   * - sum output
+     - The snapshot of one packet and its 28 beats.
+   * - map loader
+     - Writes the split banks, the surfel banks and the 31 top-level split
+       registers from the map stream, and checks the map's length.
+   * - configuration ring
+     - Ring segment, shadow and status copy on ``ring_clk``, and the ring
+       sides of the configuration and status handshakes.
+   * - core configuration
+     - The core's copy of the configuration and the core sides of both
+       handshakes.
+   * - boundary control
+     - Raises the hold and orders the copy and the map load at the drained
+       boundary.
+
+The sizing parameter is ``LANES``, planned at 4 and accepted from 2 to 5.
+
+
+Tree and memories
+=================
+
+The map holds 4,096 surfels (position and unit normal) in 512 buckets of
+eight, under a complete binary tree of 511 internal nodes. We number the tree
+as a heap, so that no node stores a pointer. Node ``i`` has its children at
+``2i+1`` and ``2i+2``, node ``i`` is internal for ``i < 511``, and nodes 511
+to 1022 are the leaves, with bucket ``b = i - 511``. A node at depth ``d``
+splits on axis ``d mod 3`` (x, y, z), and a query goes left when its
+coordinate on that axis is at most the split value. This is the pointer-free
+indexing of FLi-SLAM: Algorithm Hardware Codesign for Iterative Closest Point
+Registration in 3D LiDAR SLAM, Section III.B. Unlike that design we backtrack,
+with a bounded stack of pending subtrees over a tree of fixed depth, much as
+FOG: Fast Octree Generator for LiDAR Point Clouds, Section II.B keeps its
+parent nodes for backtracking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Memory
+     - Built from
+     - Contents
+   * - split banks 0 and 1
+     - 2 x ``fakeram7_256x32``
+     - Node ``i`` in bank ``i mod 2`` at address ``i >> 1``, value in bits
+       19:0. Lanes read them for depths 5 to 8.
+   * - top-level splits
+     - 31 x 20 flip-flops
+     - Nodes 0 to 30 (depths 0 to 4), written with the map and read by every
+       lane without arbitration.
+   * - surfel banks 0 to 15
+     - 16 x ``fakeram_256x128``
+     - Surfel ``s`` of bucket ``b = s >> 3`` and slot ``k = s & 7`` in bank
+       ``8(b mod 2) + k`` at address ``b >> 1``.
+   * - context file
+     - LANES x 6 x 128 flip-flops
+     - One in-flight query per entry.
+
+A bucket is striped over the eight banks of its group, so a lane reads one
+surfel a cycle and a bucket scan touches each bank of the group once. Two
+single-port split banks cannot serve four or five lanes on every level, which
+is why the five upper levels come from registers (see Throughput). The map
+loader also writes nodes 0 to 30 into the banks, where they are never read.
+
+Every macro sits behind a wrapper (``sram_surfel``, ``sram_split``). The
+kit's behavioural views OR a write into the array and return unknown data
+with the enable low, so the testbench uses the project's own models of both
+macros, in which a write replaces the word and the read data holds while the
+enable is low.
+
+Query context
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Field
+     - Bits
+     - Start value
+   * - point ``p'`` (x, y, z)
+     - 60
+     - from the transform
+   * - node
+     - 10
+     - 0
+   * - best surfel index
+     - 12
+     - 0
+   * - best squared distance
+     - 24
+     - the gate ``G``
+   * - stack, a mask of depths 0 to 8
+     - 9
+     - 0
+   * - state
+     - 3
+     - descend
+   * - reorder slot
+     - 6
+     - from the scheduler
+   * - overflow flag
+     - 1
+     - 0
+   * - spare
+     - 3
+     - 0
+
+The fields add up to 128 bits.
+
+Search rules
+------------
+
+Every stacked entry is the far child of an ancestor of the current node, and
+a push always goes deeper than the entries already stacked. The stack is
+therefore a set of depths, and bit ``d`` of the mask means that the far child
+of the ancestor at depth ``d`` is still to be searched. The rules below are
+the model's, and the lanes follow them step for step.
+
+* Descend at internal node ``n`` of depth ``d``. Form
+  ``e = p'[d mod 3] - split[n]``. The near child is ``2n+1`` when ``e <= 0``
+  and ``2n+2`` otherwise, and the far child is the other one. If
+  ``sq(e) < best``, push depth ``d``, and if four bits are already set, first
+  clear the lowest set bit and set the overflow flag. Continue at the near
+  child.
+* Scan the leaf's bucket ``b`` for ``k = 0`` to 7 in that order. Surfel
+  ``8b + k`` becomes the best when its distance is strictly smaller than the
+  best, so a tie keeps the surfel found first.
+* After a leaf, the query ends if the mask is empty. Otherwise pop the
+  deepest set bit ``d``, read the split of the ancestor at depth ``d`` again
+  and test ``sq(e) < best`` with the current best. On success the query
+  descends into that ancestor's far child, and on failure it pops again or
+  ends.
+* The result is a match when ``best < G``. The best index and distance are
+  meaningful only for a match, and the overflow flag travels with the result
+  either way.
+
+A fifth push drops the shallowest pending subtree, which is the one least
+likely to hold a nearer surfel, and the overflow count in the status word
+tells the CPU how often that happened.
+
+Heap numbering makes the pop cheap. With ``m = n + 1``, the bits of ``m``
+below its top set bit spell the path from the root (0 for left). For a leaf
+(``m`` has ten bits) the ancestor at depth ``d`` is ``m >> (9 - d)``, and the
+far child of that ancestor is ``(m >> (8 - d)) ^ 1``, both in the ``m`` form.
+
+Worked example
+--------------
+
+We follow one query with ``p' = (1000, 2000, 300)`` mm and a gate of 250,000
+mm\ :sup:`2` (500 mm). The split values on its path are made up for the
+example.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 7 10 9 13 30 15
+
+   * - Step
+     - Node
+     - Axis
+     - Split
+     - ``e``
+     - ``sq(e)``
+     - Action
+     - Stack after
+   * - 1
+     - 0
+     - x
+     - 1200
+     - -200
+     - 40,000
+     - left to 1, push 0
+     - {0}
+   * - 2
+     - 1
+     - y
+     - 1000
+     - 1000
+     - 1,000,000
+     - right to 4
+     - {0}
+   * - 3
+     - 4
+     - z
+     - 250
+     - 50
+     - 2,500
+     - right to 10, push 2
+     - {0, 2}
+   * - 4
+     - 10
+     - x
+     - 1100
+     - -100
+     - 10,000
+     - left to 21, push 3
+     - {0, 2, 3}
+   * - 5
+     - 21
+     - y
+     - 2300
+     - -300
+     - 90,000
+     - left to 43, push 4
+     - {0, 2, 3, 4}
+   * - 6
+     - 43
+     - z
+     - 310
+     - -10
+     - 100
+     - left to 87, push 5 with overflow
+     - {2, 3, 4, 5}
+   * - 7
+     - 87
+     - x
+     - 300
+     - 700
+     - 490,000
+     - right to 176
+     - {2, 3, 4, 5}
+   * - 8
+     - 176
+     - y
+     - 1500
+     - 500
+     - 250,000
+     - right to 354, no push (not below the best)
+     - {2, 3, 4, 5}
+   * - 9
+     - 354
+     - z
+     - -500
+     - 800
+     - 640,000
+     - right to leaf 710
+     - {2, 3, 4, 5}
+
+Steps 1 to 5 read the top-level split registers, and steps 6 to 9 read the
+split banks (node 43 is bank 1 at address 21). At step 6 the stack already
+holds four depths, so the push of depth 5 clears depth 0, the lowest, and
+sets the overflow flag. The root's far child (node 2) is lost, and step 8
+shows that a split difference equal to the best does not push.
+
+Leaf 710 is bucket 199, so the lane reads surfels 1592 to 1599 from banks 8
+to 15 at address 99, one a cycle. Say slot 0 is 4,096 mm or more away on
+one axis (distance 16,777,215), slot 1 is at 52,000 and slot 3 and slot 6
+are both at 1,900. The best becomes 52,000 at surfel 1593, then 1,900 at
+surfel 1595, and slot 6 ties and is not taken.
+
+The query now pops. The leaf has ``m = 711`` (binary 1011000111). The deepest
+bit is 5, whose ancestor is ``711 >> 4 = 44``, node 43 again, with
+``sq(e) = 100 < 1,900``. The far child is ``(711 >> 3) ^ 1 = 89``, node 88,
+and the query descends from depth 6 through nodes 88, 178 and 358 (splits
+950, 1900 and 0 on x, y and z give differences of 50, 100 and 300, none of
+which pushes) to leaf 718, bucket 207, which holds nothing below 1,900. The
+remaining pops read nodes 21, 10 and 4, whose squared differences of 90,000,
+10,000 and 2,500 are all at least 1,900, so each is dropped. The stack is
+then empty and the query ends with a match at surfel 1595, distance 1,900,
+overflow set.
+
+The query took 32 lane slots: nine level steps, a burst of eight, one pop,
+three level steps, a second burst and three failed pops. Eight of its 16
+split reads went to the banks. The lost root entry would have failed its
+test anyway (40,000 is above 1,900), which is the usual case for an overflow.
+
+
+Search lane
+===========
+
+A lane runs one tree level of one query in five cycles, from the context read
+to the write-back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 40
+
+   * - Stage
+     - Cycle
+     - Work
+     - What binds at 709 ps
+   * - CTX
+     - 1
+     - Pick a ready context and read it through the lane's read port into the
+       operand register.
+     - The pick among six ready flags, the 6:1 multiplexer of 128 bits and
+       the wire from the context slice to the lane.
+   * - REQ
+     - 2
+     - Form the split or surfel address, win the macro's arbiter and drive
+       the SRAM pins.
+     - Arbitration and grant, then the wire out to the outer macros, whose
+       address pins lie about 130 µm to the side of the spine's centre line,
+       and the macro's 50 ps input setup.
+   * - MEM
+     - 3
+     - SRAM read, return multiplexer, lane data register.
+     - Clock-to-output of 240 ps (218 ps in the typical view with 10 %
+       derate), about 120 ps of buffered wire back and about 100 ps of
+       return multiplexer. About 190 ps remain.
+   * - EXE
+     - 4
+     - The 21-bit split difference, the clamp detect and the square, kept as
+       a carry-save pair.
+     - The subtraction and three levels of compression of the 13-bit square.
+   * - UPD
+     - 5
+     - Compare with the best, choose the child, push or pop, write back
+       through the lane's write port.
+     - One carry chain for ``sq(e) - best``, then the mask update and the
+       write port's multiplexer and wire.
+
+The next step of the same query reads its context in cycle 6, so no bypass
+is needed. A lane that loses arbitration retries the same request in the
+next cycle. Top-level nodes (depths 0 to 4) need no bank, and their level
+step passes REQ and MEM with the register value.
+
+The square does not finish in EXE. A 21-bit subtraction takes 150 to 200 ps
+at SS and a 12-bit squarer with its final adder about 500 ps, which with
+clock-to-output, setup and uncertainty comes to about 850 ps. We therefore
+square the low 13 bits of ``e`` as a signed number (exact whenever
+``|e| <= 4095``, and larger differences are clamped anyway) and stop after
+compressing the partial products to two rows, about 630 ps in all. UPD adds
+the two rows and the inverted best in one 3:2 level and resolves the sign of
+``sq(e) - best`` with one 25-bit carry chain. The child choice, the mask
+update and the write-back depend only on that sign and on the sign of ``e``
+from EXE, which also brings UPD to about 630 ps. These are estimates from
+typical gate delays, and placed timing at SS replaces them.
+
+A leaf is scanned as a burst of eight reads, one a cycle, one from each bank
+of its group. A bucket scan is not a tree level, so its distance pipeline
+takes more stages (differences, squares, then sum, clamp and compare). The
+running best stays in the lane and is written back once, after the eighth
+surfel. A lost grant stalls the burst rather than letting a later slot go
+first, because the compares must run in slot order for ties to keep the
+first surfel.
+
+
+Number formats and arithmetic
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Quantity
+     - Format
+   * - coordinates, translation, box, split values
+     - signed 20-bit millimetres
+   * - rotation and normals
+     - signed 16-bit with 14 fraction bits (16384 is 1.0)
+   * - gate, squared distances
+     - unsigned 24-bit mm\ :sup:`2`
+   * - residual ``r``
+     - signed 20-bit, in 1/16 mm
+   * - weights
+     - unsigned 16-bit
+   * - sums
+     - signed 48-bit, saturating
+
+Every operation below is exact integer arithmetic, and ``>>>`` is the
+arithmetic shift, which rounds toward minus infinity. Any evaluation order
+gives the same bits, so the lanes and the normal-equation unit may be
+pipelined or iterated as timing asks.
+
+Transform and box
+-----------------
+
+For each axis ``i``::
+
+   acc_i = R_i0*x + R_i1*y + R_i2*z + (t_i << 14) + 8192
+   p'_i  = saturate20(acc_i >>> 14)
+
+Adding 8192 before the shift rounds half up at bit 13, and ``saturate20``
+clamps to -524,288 and 524,287. The point is kept when
+``min_i <= p'_i <= max_i`` on all three axes, with signed compares.
+
+Distances
+---------
+
+For a difference ``e`` of 21 bits, ``sq(e) = e*e`` when ``|e| <= 4095`` and
+16,777,215 (``2^24 - 1``) otherwise. The distance between a point and a
+surfel is ``min(sq(ex) + sq(ey) + sq(ez), 2^24 - 1)``.
+
+The clamp costs nothing in accuracy because the gate is at most
+``2^24 - 1`` and every test is strict. The best starts at the gate, so a
+clamped value cannot be below it, and a true square of a difference of
+4,096 mm or more (at least 16,777,216) fails the same test. Compares therefore
+match full-width squares bit for bit, and the squarers are 12 bits wide. A
+matched point has every axis difference within 4,095 mm for the same reason.
+
+Residual, weight and Jacobian
+-----------------------------
+
+For a matched point with surfel position ``s`` and normal ``n``::
+
+   e_i   = p'_i - s_i                          (|e_i| <= 4095)
+   r     = (nx*ex + ny*ey + nz*ez + 512) >>> 10
+   index = min(|r| >> weight_shift, 31)
+   w     = weight_table[index]
+   c     = p' x n                              (c_x = p'_y*n_z - p'_z*n_y, and so on)
+   a_i   = (c_i + 8192) >>> 14
+   J     = [a_x, a_y, a_z, n_x, n_y, n_z]
+
+The residual comes out in 1/16 mm. With a weight shift of 4, ``|r| >> 4`` is
+the residual in whole millimetres and the 32 table entries cover 0 to 31 mm,
+with the last entry for anything beyond.
+
+Sums
+----
+
+For ``i <= j`` the unit adds ``(w * J_i * J_j) >>> 16`` to ``H_ij``, and for
+each ``i`` it adds ``(w * J_i * r) >>> 16`` to ``g_i``. Each product is formed
+exactly, shifted, and added to a 48-bit accumulator that clamps its own result
+to ``-2^47`` and ``2^47 - 1`` on every add. Unmatched points add nothing.
+
+Widths
+------
+
+The bounds follow from the input formats alone (``|R|, |n| <= 2^15``,
+``|p'|, |t| <= 2^19``, ``w < 2^16``), so no configuration or map can overflow
+an intermediate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Quantity
+     - Bound
+     - Bits (signed unless noted)
+   * - transform ``acc``
+     - ``3*2^34 + 2^33 + 2^13 < 2^36``
+     - 37
+   * - ``e`` of a split or surfel
+     - ``|e| < 2^20``
+     - 21
+   * - sum of three squares
+     - ``3 * 4095^2 < 2^26``, then clamped
+     - 26 unsigned
+   * - residual before the shift
+     - ``3 * 2^15 * 4095 < 2^29``
+     - 30
+   * - ``r``
+     - ``|r| <= 393,120 < 2^19``
+     - 20
+   * - ``c``
+     - ``|c| <= 2^35 - 2^15``
+     - 37
+   * - ``a``
+     - ``|a| <= 2^21 - 2``
+     - 22
+   * - ``w * a_i * a_j``
+     - ``< 2^16 * 2^21 * 2^21 = 2^58``
+     - 59
+   * - ``w * a_i * r``
+     - ``< 2^16 * 2^21 * 2^19 = 2^56``
+     - 57
+   * - any term after ``>>> 16``
+     - ``< 2^42``
+     - 43
+
+Every term is below ``2^42``, so a single term cannot saturate a 48-bit
+sum, and any sum takes at least 32 worst-case terms before it clamps. In
+practice the margin is much larger. A unit normal keeps ``|a|`` at most the
+point's range in millimetres, so a point 50 m away adds at most
+``50,000^2 = 2.5 * 10^9`` to ``H_00``, and about 56,000 such points fit
+before ``2^47``.
+
+The sum packet, its beat order and the status word are specified in
+``interface.rst``.
+
+
+Throughput
+==========
+
+The sustained rate must be at least ``LANES/48`` queries a cycle. A lane
+starts at most one step a cycle, so this is the same as saying that a query
+may use at most 48 lane slots on average, counting the slots lost to retries
+and idle cycles. The workload run measures it as ``lane_cycles_per_query``,
+the cycles from the first accepted point to the last sum beat times
+``LANES``, divided by the kept points, and the specification's limit is 48.
+
+A query without backtracking takes 17 slots, nine level steps and a burst of
+eight. A backtrack from depth ``d`` costs a pop, ``8 - d`` level steps and
+another burst, 12 slots for ``d = 5``, and a pop that fails costs one slot.
+The worked example takes 32 slots and a query with two backtracks from depth
+5 takes 41, so the budget of 48 covers about two and a half such backtracks
+with some room for conflicts.
+
+A context starts a step at most every fifth cycle, because its next step
+reads the context written back at the end of UPD. Six entries a lane are
+therefore the least that keeps a lane busy, five in the level loop and one
+ready.
+
+Top-level split registers
+-------------------------
+
+The two split banks are single-port. If every level read them, a query with
+two backtracks would make 17 split reads in 41 slots, and five lanes would ask
+``5/41 * 17 = 2.07`` reads a cycle of two banks, which they cannot give. With
+depths 0 to 4 in registers, the same query makes 12 bank reads (depths 5 to 8
+and the pops at depth 5) and five lanes ask 1.46 a cycle, 73 % of the two
+banks. The registers cost 620 flip-flops, and the bank-conflict run checks
+what the retries leave.
+
+Reorder buffer
+--------------
+
+A slot is held from entry until the normal-equation unit takes the result.
+At the sustained rate a lane shares its slots among six contexts, so a query
+of 48 slots stays about ``6 * 48 = 288`` cycles. By Little's law the mean
+number of live queries is ``LANES/48 * 288 = 6 * LANES``, which is every
+context (30 at five lanes). The buffer must also hold finished results that
+wait behind an older, slower query, and the TLAST markers. With 32 slots only
+two would be left at five lanes, and a 10 % drop rate (when dropped points
+still took slots) needed 33 by itself. With 64 slots, 34 results can wait
+behind the oldest query at five lanes. They arrive about every 9.6 cycles, so
+the oldest query can run about 330 cycles beyond the mean, about twice the
+mean stay, before the intake stops.
+
+Other rates
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Rate
+   * - normal-equation unit
+     - One correspondence every ``48/LANES`` cycles at most (9.6 at five
+       lanes). The unit is built for one every 9 cycles.
+   * - intake and transform
+     - One point a cycle. A dropped point costs one intake cycle.
+   * - reorder-buffer surfel reads
+     - One for each match, about one every 10 cycles.
+   * - map load
+     - 128 split beats at one every two cycles and 4,096 surfel beats at one
+       a cycle, at least 4,352 cycles (3.1 µs).
+   * - sum packet
+     - 28 cycles with ``sum_tready`` high.
+   * - ring load
+     - 117 bytes at 100 MHz (1.17 µs) and the copy at the next boundary.
+
+As an example, a scan of 10,000 kept points at four lanes takes at most
+120,000 cycles, about 85 µs.
+
+
+Size
+====
+
+The table holds the plan's estimates, in synthesized cells at
+``LANES = 4``. They stay estimates until the first synthesis, whose figures
+go in the right-hand column. The first synthesis also sets ``LANES`` to the
+value that comes nearest 85,000 placed cells, and the rate must be met at
+that value. A fifth lane adds about 8,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Unit
+     - Plan estimate
+     - First synthesis
+   * - lanes
+     - 20,000
+     - to be filled from the first synthesis run
+   * - context file
+     - 9,000
+     - to be filled from the first synthesis run
+   * - normal-equation unit
+     - 10,000
+     - to be filled from the first synthesis run
+   * - crossbar and arbiters
+     - 5,000
+     - to be filled from the first synthesis run
+   * - transform and intake
+     - 5,000
+     - to be filled from the first synthesis run
+   * - reorder buffer and retire
+     - 9,000
+     - to be filled from the first synthesis run
+   * - ring, configuration copy and status
+     - 7,500
+     - to be filled from the first synthesis run
+   * - sums, map loader, top-level splits, scheduler
+     - 6,500
+     - to be filled from the first synthesis run
+   * - total synthesized
+     - about 72,000
+     - to be filled from the first synthesis run
+   * - total placed
+     - about 84,000
+     - to be filled from the first placement run
+   * - flip-flops
+     - about 17,000
+     - to be filled from the first synthesis run
+
+The context file's placed area and its worst port slack are reported from
+placement onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Context file figure
+     - Value
+   * - placed area
+     - to be filled from the first placement run
+   * - worst read-port slack at SS
+     - to be filled from the first placement run
+   * - worst write, entry or retire port slack at SS
+     - to be filled from the first placement run
+
+
+Floorplan
+=========
+
+Core size
+---------
+
+At about 17,000 scan flip-flops of 0.36 µm\ :sup:`2` (SDFHx1) and 55,000
+other cells of about 0.09 µm\ :sup:`2`, the standard cells take about 11,150
+µm\ :sup:`2`. The macros take ``16 x 16.72 x 84 + 2 x 8.36 x 42`` = 23,174
+µm\ :sup:`2`. At 62 % starting utilization (cell and macro area over core
+area) the core needs 55,360 µm\ :sup:`2`, which at 3:2 is 711 rows of 0.27 µm.
+
+We round the row count up to the next one that leaves 4 when divided by 8.
+Eight rows are 2.16 µm, exactly 45 M4 tracks, so such a core is a whole number
+of M4 tracks plus half a track tall, and the M4 pins of the turned north
+macros, flush with the north edge, then land on M4 tracks. That gives 716
+rows, 193.32 µm, and a width of 5,370 sites, 289.98 µm, for 56,059
+µm\ :sup:`2` and a utilization of 61.2 %. The die adds 38 sites (2.05 µm) on
+each side and eight rows (2.16 µm) at each end for the pins. The first
+synthesis replaces the cell estimate, and the core is sized again from it by
+the same rules.
+
+Macro groups
+------------
+
+The 16 surfel macros stand upright (84 µm tall) in four corner groups of
+four, with the spine of logic between the west and east groups. A group is
+four macros side by side with 6.048 µm routing channels between them (112
+sites), so it is ``4 x 16.72 + 3 x 6.048`` = 85.02 µm wide. Two groups and
+the spine fill the width, which leaves a spine of ``289.98 - 2 x 85.02`` =
+119.93 µm. North groups sit flush with the north core edge and south groups
+with the south edge, which leaves a band of ``193.32 - 2 x 84`` = 25.32 µm
+between them on each side.
+
+Every macro has a keep-out of 3 µm on its sides and 2 µm at its ends. The
+side keep-outs cover the channels, which therefore get no rows, because rows
+that short would get no taps. They also give each pin edge room for its
+input buffers.
+
+A macro's pins all lie on one long edge, and in its own orientation the
+clock, address, write-enable and chip-enable pins sit at the top of that
+edge. Every pin edge faces the spine, and every clock and address end faces
+the middle band, which gives one orientation a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Group
+     - Orientation
+     - Banks, west to east
+   * - north-west
+     - R180
+     - 0 to 3
+   * - south-west
+     - MY
+     - 4 to 7
+   * - north-east
+     - MX
+     - 8 to 11
+   * - south-east
+     - R0
+     - 12 to 15
+
+A bucket's eight banks therefore sit in one half of the die, west for even
+buckets and east for odd ones, and a lane's burst stays on one side of the
+spine. The two split macros (8.36 x 42 µm) sit on the spine's centre line
+with their pin edges facing each other across the crossbar, the west one
+mirrored (MY) and the east one in R0. Each is centred under the M9 strap
+pair nearest the middle on its side.
+
+::
+
+     north edge: map pins over the spine
+     +----------------+----------------------+----------------+
+     | NW group  R180 |  map loader          | NE group  MX   |  84 µm
+     |  banks 0-3     |                      |  banks 8-11    |
+     +----------------+  lanes and context   +----------------+
+     | west band      |  slices, crossbar,   | east band      |  25.3 µm
+     | pt_, sum_ pins |  split macros        |                |
+     +----------------+                      +----------------+
+     | SW group  MY   |                      | SE group  R0   |  84 µm
+     |  banks 4-7     |  ring, resets, clock |  banks 12-15   |
+     +----------------+----------------------+----------------+
+         85.02 µm            119.93 µm           85.02 µm
+     south edge: clock, reset, ring and scan pins
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - spine, full height
+     - Lanes with their context slices beside them, the crossbar and the
+       split macros at the centre.
+   * - north end of the spine
+     - Map loader and the map port registers, under the map pins.
+   * - west band and the west side of the spine's middle
+     - Point and sum port registers, intake, transform, normal-equation unit
+       and sum output.
+   * - south end of the spine
+     - Configuration ring, core configuration, reset synchronizers, clock
+       entry.
+
+After the keep-outs, the rows left for cells are about 20,700
+µm\ :sup:`2` in the spine and 1,810 µm\ :sup:`2` in each band, 24,460
+µm\ :sup:`2` in all, so the cells fill them to about 46 %. The west band
+alone is too small for the normal-equation unit, which is why that unit
+spills into the spine beside it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Edge
+     - Ports
+     - Count
+   * - west, in the west band
+     - ``pt_tdata[63:0]``, ``pt_tvalid``, ``pt_tlast``, ``pt_tready``,
+       ``sum_tdata[63:0]``, ``sum_tvalid``, ``sum_tlast``, ``sum_tready``
+     - 134
+   * - north, over the spine
+     - ``map_tdata[127:0]``, ``map_tvalid``, ``map_tlast``, ``map_tready``
+     - 131
+   * - south, under the spine
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in[7:0]``,
+       ``ring_shift``, ``ring_update``, ``ring_capture``, ``ring_out[7:0]``,
+       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 56
+   * - east
+     - none
+     - 0
+
+The west pins must fit the band, because the macro groups reach the west
+core edge above and below it. Kept 2 µm clear of the macro rows at each end,
+the band offers 21.3 µm, and the 134 pins on M4 at three tracks (0.144 µm)
+need 19.3 µm. The north and south pins are on M5 within the spine's width,
+where they have ample room.
+
+Routing over the macros
+-----------------------
+
+Above a macro's M1 to M4 obstruction, M6 is the only horizontal signal layer,
+and an 84 µm macro has ``84 / 0.064`` = 1,312 M6 tracks over it. The three
+outer macros of a group send about 800 signals (128 read data, 128 write data
+and 11 control each) over the inner macro to the spine. The write data is
+the same for every bank, so the real count can fall to about 540 if those
+nets share trunks, but we budget for 800.
+
+The supply via stacks down to the macro's M4 stripes also take M6 tracks.
+Each macro has 110 VDD and 111 VSS stripes, and a stack blocks two or three
+M6 tracks. Stacks at every stripe would block 442 to 663 tracks (both rails
+under their straps), leaving 649 to 870, which is not enough. The stacks
+therefore join every fourth stripe pair only, 56 stacks a macro, which block
+112 to 168 tracks and leave 1,144 to 1,200 for the 800 nets, about 70 %. We
+judge the arrangement at the first global route, with the via columns counted
+in the congestion map. The fallback is two columns of eight macros turned
+R90, each pin edge over a horizontal channel that runs straight into the
+spine.
+
+Power grid
+----------
+
+The grid has M1 and M2 followpin rails, M8 horizontal and M9 vertical straps
+over the whole core, and stacked vias down to the rails and to the macros' M4
+supply stripes at the M9 straps. No strap runs on M3 to M7, which stay for
+signals. The block's supply pins are its M9 straps. The M9 straps run in
+VDD and VSS pairs, one pair over the centre of every macro column, at the
+macro pitch stretched to span the core, so every surfel macro and both split
+macros have both supplies straight above them. Static IR drop is held to the
+specification's 2 % per rail with each 256x128 macro at 1.2 mW and each
+256x32 macro at 0.4 mW.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 709 ps in ``func``, 10 ns in ``shift``
+     - Every core flip-flop and all 18 SRAM clock pins.
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - The ring segment, shadow, status copy and the ring sides of both
+       handshakes, all at the south end of the spine.
+
+``clk`` enters at the south edge under the spine and runs north along the
+spine's centre line as a trunk. Taps at the band height feed the four macro
+groups, whose clock pins all face the band, and branches feed the lane rows
+on both sides of the trunk. The farthest sinks are the outer macros' clock
+pins, about 97 + 60 + 68 = 225 µm of route from the clock pin (a west
+macro's pin edge is its east edge), and the north corners of the spine,
+about 250 µm.
+
+Insertion delay must stay at or below 380 ps at SS to every flip-flop and
+SRAM clock pin, on both clocks, so that it matches the trees of the
+preprocessor and the fabric. The port budgets below assume that match. The
+ring clock's tree is short because its logic sits near its pin.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en``
+on the test enable. There is one for each context entry (24 at four lanes),
+each accumulator group, each configuration group (the core copy on ``clk``
+and the ring shadow on ``ring_clk``) and each lane stage group. Each sits
+beside its loads.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Each acts through a
+two-flop synchronizer in its own domain and reaches the logic as a
+synchronous reset, because ASAP7's scan flip-flops have no asynchronous
+reset. A reset therefore takes effect two edges after assertion and ends two
+edges after release, and the clocks must run while it is held. The ports of
+a domain are idle while its synchronized reset is asserted. The
+synchronized reset is a single-cycle path from the synchronizer to every
+flop it clears and is buffered like any other net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - All core state clears. In-flight queries and an unsent packet are
+       lost, the map and the core's configuration become invalid and the scan
+       number restarts. After release the core holds its handshake outputs
+       low for 64 cycles, then reports "not configured", and the ring offers
+       its valid shadow again without help from the CPU.
+   * - ``ring_rst_n``
+     - The segment, shadow valid, refused flag, status copy and the ring
+       sides of both handshakes clear. The shadow's contents stay, so a copy
+       that the core has already started reads a complete configuration. The
+       core keeps its configuration and keeps running.
+
+``interface.rst`` gives each reset's effect at the ports and the first access
+after it.
+
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 25 25 38
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+   * - ``func``
+     - 709 ps
+     - 10 ns
+     - low
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - high
+
+Every flip-flop is a scan flip-flop. There are 16 chains, balanced within
+each clock and stitched in placement order. Chains 0 to 13 are on ``clk``
+and chains 14 and 15 on ``ring_clk``. No chain crosses a clock or ends on a
+synchronizer's first stage. With about 15,200 core flip-flops and 1,800 ring
+flip-flops, the core chains are about 1,090 long and the ring chains about
+900, so a full load takes about 11 µs at 100 MHz. The chain lengths are to be
+filled from the first scan insertion.
+
+
+Timing budget
+=============
+
+Every input and output is registered at the boundary, and no path runs
+combinationally from an input port to an output port. The outside budget of
+each interface is fixed by the specification. The inside share is what is
+left of the period after the outside budget and the 21 ps setup uncertainty,
+measured to the clock at the port register, since the outside tree matches
+ours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 16 36
+
+   * - Interface
+     - Clock
+     - Outside
+     - Inside
+     - Inside path
+   * - ``pt_`` in and out
+     - ``clk``
+     - 320 ps
+     - 368 ps
+     - Pin to port register in the west band, or port register to pin.
+   * - ``map_`` in and out
+     - ``clk``
+     - 390 ps
+     - 298 ps
+     - Pin to the map loader's registers under the north pins.
+   * - ``sum_`` in and out
+     - ``clk``
+     - 355 ps
+     - 333 ps
+     - Sum port registers in the west band to the pins.
+   * - ``ring_`` in and out
+     - ``ring_clk``
+     - 4 ns
+     - 5.98 ns
+     - Ring segment at the south end.
+   * - every port in ``shift``
+     - 10 ns
+     - 4 ns
+     - 5.98 ns
+     - Scan ports and the functional ports.
+
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. Setup
+is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 10 ps of hold
+uncertainty, 5 % derates, and 10 % on the typical-only SRAM views. SLVT
+cells may be used on the REQ and MEM paths, within the specification's
+28 % of cells.
+
+Paths between ``clk`` and ``ring_clk`` run only through the two handshakes.
+Each request and acknowledge passes a two-flop synchronizer, and the data is
+held stable from request to acknowledge. Every crossing path carries a
+datapath-only maximum delay of 709 ps, because the receiving side samples the
+data no earlier than two edges of its own clock after the guarding request or
+acknowledge arrives. ``rst_n`` and ``ring_rst_n`` are asynchronous inputs
+whose only loads are the first synchronizer stages.
