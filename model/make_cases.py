@@ -1,0 +1,667 @@
+#!/usr/bin/env python3
+"""Writes the bench's test cases into tests/cases."""
+
+import math
+import os
+import random
+import statistics
+import sys
+from dataclasses import dataclass, field, replace
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import hexfiles
+from icp_model import (COORD_MAX, COORD_MIN, DISTANCE_MAX, INTERNAL_NODES, LEAF_DEPTH,
+                       MAP_BEATS, ONE, PACKET_BEATS, SQUARER_LIMIT, SUM_MAX, SUM_MIN, Config,
+                       inside_box, map_beats, node_depth, point_word, rotate, run_scan, search,
+                       segment_bytes, transform)
+from map_builder import LEVEL, TILTED, MapFrame, build_tree, scene_a, scene_b
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+# Configurations
+
+def pose(frame, yaw, pitch=0.0, roll=0.0, offset=(0, 0, 0)):
+    """Rotation codes and translation of a sensor placed in the street, seen from the map."""
+    sensor = MapFrame(yaw, pitch, roll).rows
+    rows = [[sum(frame.rows[r][k] * sensor[k][c] for k in range(3)) for c in range(3)]
+            for r in range(3)]
+    return tuple(round(ONE * value) for row in rows for value in row), frame.point(offset)
+
+
+def huber_table(knee):
+    return tuple(min(0xFFFF, round(0xFFFF * knee / (index + 0.5))) for index in range(32))
+
+
+def cauchy_table(width):
+    return tuple(round(0xFFFF / (1 + ((index + 0.5) / width) ** 2)) for index in range(32))
+
+
+# Sensor positions in the street
+SENSOR_A = (350, -220, 180)
+SENSOR_B = (1500, -800, 120)
+
+
+def config_a(frame=TILTED):
+    rotation, translation = pose(frame, 5.0, offset=SENSOR_A)
+    return Config(tag=0xA, rotation=rotation, translation=translation,
+                  box_min=(-21000,) * 3, box_max=(21000,) * 3, gate=500 * 500,
+                  weight_shift=4, weight_table=huber_table(2.0))
+
+
+def config_b(frame=TILTED):
+    rotation, translation = pose(frame, -12.0, 2.0, -1.5, offset=SENSOR_B)
+    return Config(tag=0xB, rotation=rotation, translation=translation,
+                  box_min=(-22000, -22000, -20000), box_max=(22000, 22000, 20000),
+                  gate=400 * 400, weight_shift=3, weight_table=cauchy_table(8.0))
+
+
+CONFIG_A = config_a()
+CONFIG_B = config_b()
+
+# The overflow run has the wide gate of a first iteration. The clamp and
+# saturation runs open the gate to its largest code, and the saturation run
+# also takes the whole coordinate range and a weight shift that keeps every
+# residual on the first table entry.
+CONFIG_OVERFLOW = replace(CONFIG_A, gate=2000 * 2000)
+CONFIG_CLAMP = replace(CONFIG_A, gate=DISTANCE_MAX)
+CONFIG_SATURATE = replace(CONFIG_A, gate=DISTANCE_MAX, weight_shift=18,
+                          box_min=(COORD_MIN,) * 3, box_max=(COORD_MAX,) * 3)
+
+
+# Placing points
+
+def to_sensor(config, spot):
+    """Nearest sensor point whose transform lands on a spot of the map."""
+    rotation = [value / ONE for value in config.rotation]
+    shifted = [w - t for w, t in zip(spot, config.translation)]
+    sensor = [sum(rotation[3 * row + column] * shifted[row] for row in range(3))
+              for column in range(3)]
+    return tuple(min(COORD_MAX, max(COORD_MIN, round(value))) for value in sensor)
+
+
+def place_exactly(config, spot, axis):
+    """Sensor point whose transform hits a spot exactly on one axis, or None."""
+    base = to_sensor(config, spot)
+    best = None
+    for dx in range(-2, 3):
+        for dy in range(-2, 3):
+            for dz in range(-2, 3):
+                sensor = (base[0] + dx, base[1] + dy, base[2] + dz)
+                moved = transform(config, sensor)
+                if moved[axis] != spot[axis]:
+                    continue
+                miss = sum((m - w) ** 2 for m, w in zip(moved, spot))
+                if best is None or miss < best[0]:
+                    best = (miss, sensor)
+    return None if best is None else best[1]
+
+
+def street_scan(rng, scene, config, sensor, count, drop_share=0.1):
+    """One lidar sweep around the sensor, in azimuth order."""
+    kinds = ["ground"] * 58 + ["wall"] * 30 + ["pole"] * 8 + ["sign"] * 4
+    points = []
+    for _ in range(count):
+        if rng.random() < drop_share:
+            spot = outside_box(rng, scene, config)
+        else:
+            spot = scene.sample(rng, rng.choice(kinds), sensor, 19000)
+        points.append(to_sensor(config, spot))
+    points.sort(key=lambda point: math.atan2(point[1], point[0]))
+    return points
+
+
+def outside_box(rng, scene, config):
+    """A far return that the box test drops."""
+    while True:
+        angle = rng.uniform(0, 2 * math.pi)
+        reach = rng.uniform(30000, 60000)
+        spot = scene.frame.rotate((reach * math.cos(angle), reach * math.sin(angle),
+                                    rng.uniform(0, 6000)))
+        if not all(low <= value <= high
+                   for low, value, high in zip(config.box_min, spot, config.box_max)):
+            return spot
+
+
+# Cases
+
+# Configuration and map of every scan, by run
+SCAN_PLAN = {
+    "workload": [("cfgA", "mapA")] * 4,
+    "stalls": [("cfgA", "mapA")] * 3,
+    "core_reset": [("cfgA", "mapA")] * 3,
+    "ring_reset": [("cfgA", "mapA")] + [("cfgB", "mapA")] * 2,
+    "saturate": [("cfgA", "mapA")] * 2,
+    "overflow": [("cfgA", "mapA")] * 2,
+    "reload": [("cfgA", "mapA")] * 2 + [("cfgB", "mapB")],
+    "empty_scans": [("cfgA", "mapA")] * 5,
+    "clamp": [("cfgA", "mapA")] * 2,
+    "conflicts": [("cfgA", "mapA")] * 2,
+    "ring_ops": [("cfgA", "mapA")] + [("cfgB", "mapA")] * 2,
+    "map_errors": [("cfgA", "mapA")],
+}
+
+
+@dataclass
+class Scan:
+    points: list
+    config: str
+    map: str
+
+
+@dataclass
+class Case:
+    name: str
+    configs: dict
+    maps: dict
+    scans: list = field(default_factory=list)
+    # Maps with a misplaced TLAST: beats and the beat that carries TLAST
+    broken_maps: dict = field(default_factory=dict)
+    # Figures that show the case does its job: (description, test on the figures)
+    expect: list = field(default_factory=list)
+
+
+def scene_maps():
+    return {"mapA": build_tree(scene_a().surfels()), "mapB": build_tree(scene_b().surfels())}
+
+
+def street_case(name, seed, maps, plan):
+    """Ordinary street scans, one for each (points, configuration, map) entry of the plan."""
+    rng = random.Random(seed)
+    scenes = {"mapA": scene_a(), "mapB": scene_b()}
+    configs = {"cfgA": (CONFIG_A, SENSOR_A), "cfgB": (CONFIG_B, SENSOR_B)}
+    case = Case(name, {}, {})
+    for count, config_name, map_name in plan:
+        config, sensor = configs[config_name]
+        case.configs[config_name] = config
+        case.maps[map_name] = maps[map_name]
+        points = street_scan(rng, scenes[map_name], config, sensor, count)
+        case.scans.append(Scan(points, config_name, map_name))
+    case.expect = [
+        ("drops near 10 %", lambda figure: 0.06 <= figure["drops"] / figure["points"] <= 0.14),
+        ("most kept points match", lambda figure: figure["matches"] >= 0.85 * figure["kept"]),
+    ]
+    return case
+
+
+def workload(maps):
+    case = street_case("workload", 1, maps, [(400, "cfgA", "mapA")] * 4)
+    case.expect.append(("lane slots well under 48", lambda figure: figure["slots_mean"] <= 38))
+    return case
+
+
+def level_frame_slots():
+    """Workload estimate for the same streets with the map built in a level frame."""
+    scene = scene_a()
+    scene.frame = LEVEL
+    scene.targets = []
+    tree = build_tree(scene.surfels())
+    config = config_a(LEVEL)
+    rng = random.Random(1)
+    slots = []
+    for _ in range(4):
+        for point in street_scan(rng, scene, config, SENSOR_A, 400):
+            moved = transform(config, point)
+            if inside_box(config, moved):
+                slots.append(search(tree, moved, config.gate).lane_slots)
+    return statistics.mean(slots)
+
+
+def empty_scans(maps):
+    rng = random.Random(8)
+    scene = scene_a()
+
+    def kept(count):
+        return [to_sensor(CONFIG_A, scene.sample(rng, "ground", SENSOR_A, 15000))
+                for _ in range(count)]
+
+    def dropped(count):
+        return [to_sensor(CONFIG_A, outside_box(rng, scene, CONFIG_A)) for _ in range(count)]
+
+    case = Case("empty_scans", {"cfgA": CONFIG_A}, {"mapA": maps["mapA"]})
+    scans = [kept(40), dropped(40) + kept(40), dropped(1), kept(40) + dropped(1), kept(40)]
+    case.scans = [Scan(points, "cfgA", "mapA") for points in scans]
+    case.expect = [
+        ("scan 2 is one dropped point",
+         lambda figure: figure["scan_points"][2] == 1 == figure["scan_drops"][2]),
+        ("scans 0 and 4 keep every point",
+         lambda figure: figure["scan_drops"][0] == 0 == figure["scan_drops"][4]),
+        ("scan 1 opens with 40 drops", lambda figure: figure["scan_drops"][1] == 40),
+        ("scan 3 ends on its only drop", lambda figure: figure["scan_drops"][3] == 1),
+    ]
+    return case
+
+
+def overflow(maps):
+    """Queries beside poles under a wide gate, where many splits lie inside it."""
+    rng = random.Random(9)
+    scene = scene_a()
+    tree = maps["mapA"]
+    config = CONFIG_OVERFLOW
+    overflowing, others = [], []
+    for _ in range(600):
+        kind = rng.choice(["pole", "pole", "pole", "wall"])
+        sensor = to_sensor(config, scene.sample(rng, kind, SENSOR_A, 19000))
+        found = search(tree, transform(config, sensor), config.gate)
+        (overflowing if found.overflow else others).append((found.lane_slots, sensor))
+
+    # The ten slowest overflowing queries close scan 0, so that they are
+    # still in flight when scan 1 starts.
+    overflowing.sort()
+    tail = overflowing[-10:]
+    overflowing = overflowing[:-10]
+    rng.shuffle(overflowing)
+    first = overflowing[:90] + others[:20]
+    rng.shuffle(first)
+    second = overflowing[90:180] + others[20:40]
+    rng.shuffle(second)
+    case = Case("overflow", {"cfgA": config}, {"mapA": tree})
+    case.scans = [Scan([sensor for _, sensor in first + tail], "cfgA", "mapA"),
+                  Scan([sensor for _, sensor in second], "cfgA", "mapA")]
+    case.expect = [
+        ("most queries overflow", lambda figure: figure["overflowed"] >= 0.6 * figure["kept"]),
+        ("scan 0 ends on overflowing queries", lambda figure: figure["tail_overflows"] >= 10),
+    ]
+    return case
+
+
+def conflicts(maps):
+    """Every query at one tree crown, with a slow one among them."""
+    rng = random.Random(10)
+    scene = scene_a()
+    tree = maps["mapA"]
+    crown = scene.crowns[0]
+    centre = scene.frame.point((crown.x, crown.y, crown.height))
+
+    # Slow query: near the middle of the shell, where every surfel lies
+    # just outside the gate and no bucket can be ruled out early
+    slowest = None
+    for _ in range(2000):
+        spot = tuple(value + rng.randint(-250, 250) for value in centre)
+        sensor = to_sensor(CONFIG_A, spot)
+        found = search(tree, transform(CONFIG_A, sensor), CONFIG_A.gate)
+        if slowest is None or found.lane_slots > slowest[0]:
+            slowest = (found.lane_slots, sensor)
+
+    # Fast queries on the surfels of the bucket nearest the middle and the next one
+    nearest = min(range(len(tree.surfels)),
+                  key=lambda index: math.dist(tree.surfels[index].position, centre))
+    bucket = nearest // 8
+    spots = [surfel.position for surfel in tree.surfels[8 * bucket:8 * bucket + 16]]
+
+    def fast(count):
+        points = []
+        for _ in range(count):
+            if rng.random() < 0.1:
+                spot = outside_box(rng, scene, CONFIG_A)
+            else:
+                spot = tuple(value + rng.randint(-2, 2) for value in rng.choice(spots))
+            points.append(to_sensor(CONFIG_A, spot))
+        return points
+
+    case = Case("conflicts", {"cfgA": CONFIG_A}, {"mapA": tree})
+    case.scans = [Scan([slowest[1]] + fast(150), "cfgA", "mapA"),
+                  Scan(fast(60) + [slowest[1]] + fast(100), "cfgA", "mapA")]
+    case.expect = [
+        ("one slow query with many backtracks", lambda figure: figure["backtracks_max"] >= 20),
+        ("slow query over ten fast ones",
+         lambda figure: figure["slots_max"] >= 10 * figure["slots_median"]),
+        ("drops near 10 %", lambda figure: 0.05 <= figure["drops"] / figure["points"] <= 0.15),
+        ("fast queries start in few buckets", lambda figure: figure["first_buckets"] <= 4),
+    ]
+    return case
+
+
+def clamp(maps):
+    """Differences of exactly 4,095 and 4,096 mm against surfels and splits."""
+    rng = random.Random(11)
+    tree = maps["mapA"]
+    config = CONFIG_CLAMP
+    scene = scene_a()
+    points = []
+
+    # Away from a sign plate: both ways along its facing axis, and outwards
+    # along the other two, where the plate's other spots lie farther.
+    for sign in scene.signs:
+        corner = scene.sign_spots(sign)[0]
+        facing_axis = [abs(value) for value in sign.facing].index(1)
+        moves = [(facing_axis, 1), (facing_axis, -1)]
+        moves += [(axis, -1) for axis in range(3) if axis != facing_axis]
+        for reach in (SQUARER_LIMIT, SQUARER_LIMIT + 1):
+            for axis, side in moves:
+                spot = list(corner)
+                spot[axis] += side * reach
+                sensor = place_exactly(config, tuple(spot), axis)
+                if sensor is not None:
+                    points.append(sensor)
+
+    # Split tests, in the register levels and in the bank levels
+    for axis in range(3):
+        for difference in (SQUARER_LIMIT, -SQUARER_LIMIT, SQUARER_LIMIT + 1,
+                           -SQUARER_LIMIT - 1):
+            for shallow in (True, False):
+                sensor = split_probe(tree, config, axis, difference, shallow)
+                if sensor is not None:
+                    points.append(sensor)
+
+    # Ordinary returns in between
+    for _ in range(12):
+        spot = scene.sample(rng, rng.choice(["ground", "wall"]), SENSOR_A, 15000)
+        points.append(to_sensor(config, spot))
+    rng.shuffle(points)
+    half = len(points) // 2
+
+    case = Case("clamp", {"cfgA": config}, {"mapA": tree})
+    case.scans = [Scan(points[:half], "cfgA", "mapA"), Scan(points[half:], "cfgA", "mapA")]
+    for value in (4095, -4095, 4096, -4096):
+        case.expect.append((f"split difference {value}",
+                            lambda figure, value=value: figure["split_hits"][value] >= 2))
+    for axis in range(3):
+        case.expect.append((f"match at 4,095 on axis {axis}",
+                            lambda figure, axis=axis: figure["match_4095"][axis] >= 1))
+        case.expect.append((f"surfel at 4,096 on axis {axis}",
+                            lambda figure, axis=axis: figure["surfel_4096"][axis] >= 1))
+    case.expect.append(("ties between the passes of a sign", lambda figure: figure["ties"] >= 1))
+    return case
+
+
+def split_probe(tree, config, axis, difference, shallow):
+    """A point that meets a split of one axis at exactly the given difference."""
+    depths = [d for d in range(LEAF_DEPTH) if d % 3 == axis and (d <= 4) == shallow]
+    for node in range(INTERNAL_NODES):
+        if node_depth(node) not in depths:
+            continue
+        # The first surfel under the node gives the other two coordinates.
+        first = node
+        while first < INTERNAL_NODES:
+            first = 2 * first + 1
+        spot = list(tree.surfels[(first - INTERNAL_NODES) * 8].position)
+        spot[axis] = tree.splits[node] + difference
+        sensor = place_exactly(config, tuple(spot), axis)
+        if sensor is None:
+            continue
+        trace = []
+        search(tree, transform(config, sensor), config.gate, trace)
+        if ("split", node, difference) in trace:
+            return sensor
+    return None
+
+
+def saturate(maps):
+    """Far targets with full-scale normals, so that a few hundred terms fill 48 bits."""
+    rng = random.Random(12)
+    tree = maps["mapA"]
+    config = CONFIG_SATURATE
+    targets = scene_a().targets
+
+    def aimed(target, count):
+        # Points lie 2,362 mm out on every axis on the normal's side, which
+        # keeps them just inside the widest gate with a residual near its
+        # largest. They are aimed past the edge on x, so that the transform
+        # saturates there.
+        edge = 1 if target.position[0] > 0 else -1
+        points = []
+        for _ in range(count):
+            spot = [p + (2362 + rng.randint(-2, 2)) * (1 if n > 0 else -1)
+                    for p, n in zip(target.position, target.normal)]
+            spot[0] += edge * 6000
+            points.append(to_sensor(config, spot))
+        return points
+
+    # Scan 0 fills the sums; a few points of the other target pull some of
+    # them off their rails, and the last ones push them back.
+    scan0 = aimed(targets[0], 420) + aimed(targets[1], 12) + aimed(targets[0], 30)
+    scan1 = aimed(targets[1], 140)
+    case = Case("saturate", {"cfgA": config}, {"mapA": tree})
+    case.scans = [Scan(scan0, "cfgA", "mapA"), Scan(scan1, "cfgA", "mapA")]
+    case.expect = [
+        ("a matrix sum on each rail", lambda figure: figure["rails_matrix"] == {1, -1}),
+        ("a gradient sum on each rail", lambda figure: figure["rails_gradient"] == {1, -1}),
+        ("a sum leaves its rail", lambda figure: figure["rail_exits"] >= 1),
+        ("the transform saturates at both ends",
+         lambda figure: figure["transform_saturations"] == {1, -1}),
+    ]
+    return case
+
+
+def map_errors(maps):
+    case = street_case("map_errors", 13, maps, [(120, "cfgA", "mapA")])
+    beats = map_beats(maps["mapB"])
+    longer = beats + [0] * 100
+    case.broken_maps = {"mapShort": (beats[:4001], 4000), "mapLong": (longer[:4301], 4300),
+                        "mapLate": (longer[:4231], 4230)}
+    return case
+
+
+def all_cases():
+    maps = scene_maps()
+    two_configs = [(400, "cfgA", "mapA"), (120, "cfgB", "mapA"), (120, "cfgB", "mapA")]
+    return [
+        workload(maps),
+        street_case("stalls", 2, maps, [(100, "cfgA", "mapA")] * 3),
+        street_case("core_reset", 3, maps, [(120, "cfgA", "mapA")] * 3),
+        street_case("ring_reset", 4, maps, two_configs),
+        saturate(maps),
+        overflow(maps),
+        street_case("reload", 7, maps, [(120, "cfgA", "mapA")] * 2 + [(120, "cfgB", "mapB")]),
+        empty_scans(maps),
+        clamp(maps),
+        conflicts(maps),
+        street_case("ring_ops", 5, maps, two_configs),
+        map_errors(maps),
+    ]
+
+
+# Running a case through the model
+
+def expected_scans(case):
+    results = []
+    for number, scan in enumerate(case.scans, 1):
+        config = case.configs[scan.config]
+        results.append(run_scan(config, case.maps[scan.map], scan.points, number))
+    return results
+
+
+def figures(case, results):
+    queries = [query for result in results for query in result.queries]
+    found = [query.match for query in queries if query.kept]
+    slots = [match.lane_slots for match in found]
+    figure = {
+        "scans": len(results),
+        "points": len(queries),
+        "kept": len(found),
+        "drops": sum(result.sums.drops for result in results),
+        "matches": sum(result.sums.matches for result in results),
+        "overflowed": sum(result.sums.overflows for result in results),
+        "slots_mean": statistics.mean(slots) if slots else 0.0,
+        "slots_median": statistics.median(slots) if slots else 0.0,
+        "slots_max": max(slots, default=0),
+        "level_steps": statistics.mean(match.level_steps for match in found) if found else 0.0,
+        "bucket_scans": statistics.mean(match.bucket_scans for match in found) if found else 0.0,
+        "pops": statistics.mean(match.pops for match in found) if found else 0.0,
+        "backtracks": sum(match.backtracks for match in found),
+        "backtracks_max": max((match.backtracks for match in found), default=0),
+        "ties": sum(match.ties for match in found),
+        "scan_points": [len(result.queries) for result in results],
+        "scan_drops": [result.sums.drops for result in results],
+        "scan_matches": [result.sums.matches for result in results],
+    }
+
+    # Saturation
+    rails = {(beat, sign) for result in results for beat, sign in result.sums.rail_hits}
+    figure["rail_hits"] = len(rails)
+    figure["rails_matrix"] = {sign for beat, sign in rails if beat < 21}
+    figure["rails_gradient"] = {sign for beat, sign in rails if beat >= 21}
+    figure["rail_exits"] = sum(result.sums.rail_exits for result in results)
+    at_rail = [value for result in results for value in result.sums.values()
+               if value in (SUM_MAX, SUM_MIN)]
+    figure["at_rail"] = len(at_rail)
+    saturations = set()
+    for scan, result in zip(case.scans, results):
+        for query in result.queries:
+            for exact, moved in zip(rotate(case.configs[scan.config], query.point), query.moved):
+                if exact != moved:
+                    saturations.add(1 if exact > moved else -1)
+    figure["transform_saturations"] = saturations
+
+    # Overflows that close scan 0
+    figure["tail_overflows"] = sum(1 for query in results[0].queries[-10:]
+                                   if query.kept and query.match.overflow)
+
+    # Buckets where the queries other than the slowest start their scans
+    figure["first_buckets"] = first_buckets(case)
+
+    # Clamp figures need the trace of every query
+    if case.name == "clamp":
+        figure.update(clamp_figures(case))
+    return figure
+
+
+def first_buckets(case):
+    buckets = set()
+    if case.name != "conflicts":
+        return 0
+    for scan in case.scans:
+        config = case.configs[scan.config]
+        for point in scan.points:
+            moved = transform(config, point)
+            if not inside_box(config, moved):
+                continue
+            trace = []
+            found = search(case.maps[scan.map], moved, config.gate, trace)
+            if found.backtracks < 10:
+                buckets.add(next(index for kind, index, _ in trace if kind == "surfel") // 8)
+    return len(buckets)
+
+
+def clamp_figures(case):
+    split_hits = {4095: 0, -4095: 0, 4096: 0, -4096: 0}
+    surfel_4096 = [0, 0, 0]
+    match_4095 = [0, 0, 0]
+    for scan in case.scans:
+        config = case.configs[scan.config]
+        tree = case.maps[scan.map]
+        for point in scan.points:
+            moved = transform(config, point)
+            trace = []
+            found = search(tree, moved, config.gate, trace)
+            for kind, index, value in trace:
+                if kind == "split" and value in split_hits:
+                    split_hits[value] += 1
+                if kind == "surfel":
+                    for axis in range(3):
+                        if abs(value[axis]) == 4096:
+                            surfel_4096[axis] += 1
+            if found.matched:
+                best = tree.surfels[found.best].position
+                for axis in range(3):
+                    if abs(moved[axis] - best[axis]) == 4095:
+                        match_4095[axis] += 1
+    return {"split_hits": split_hits, "surfel_4096": surfel_4096, "match_4095": match_4095}
+
+
+# Files
+
+def write_case(case, results):
+    folder = os.path.join(CASES, case.name)
+    os.makedirs(folder, exist_ok=True)
+    for old in os.listdir(folder):
+        if old.endswith(".hex"):
+            os.remove(os.path.join(folder, old))
+
+    for name, config in case.configs.items():
+        hexfiles.write(os.path.join(folder, f"{name}.hex"), segment_bytes(config), 2)
+
+    for name, tree in case.maps.items():
+        beats = map_beats(tree)
+        flags = [index == MAP_BEATS - 1 for index in range(MAP_BEATS)]
+        hexfiles.write(os.path.join(folder, f"{name}.hex"),
+                       hexfiles.stream_lines(beats, flags, 128), 33)
+    for name, (beats, last) in case.broken_maps.items():
+        flags = [index == last for index in range(len(beats))]
+        hexfiles.write(os.path.join(folder, f"{name}.hex"),
+                       hexfiles.stream_lines(beats, flags, 128), 33)
+
+    # Bits 63:60 of a point beat carry the point's number mod 16, which the engine ignores.
+    words, flags = [], []
+    for scan in case.scans:
+        for number, point in enumerate(scan.points):
+            words.append(point_word(point, number))
+            flags.append(number == len(scan.points) - 1)
+    hexfiles.write(os.path.join(folder, "points.hex"), hexfiles.stream_lines(words, flags, 64), 17)
+
+    # The scan number is left as 0, because resets restart the bench's own count.
+    beats = []
+    for result in results:
+        packet = list(result.beats)
+        packet[-1] &= ~(0xFF << 44)
+        beats += packet
+    assert len(beats) == PACKET_BEATS * len(results)
+    hexfiles.write(os.path.join(folder, "sums.hex"), hexfiles.sum_lines(beats), 17)
+
+
+def report(case, figure):
+    line = (f"{case.name:<12} scans {figure['scans']}  points {figure['points']}  "
+            f"kept {figure['kept']}  drops {figure['drops']}  matches {figure['matches']}  "
+            f"overflowed {figure['overflowed']}  backtracks {figure['backtracks']} "
+            f"(max {figure['backtracks_max']})  slots/query {figure['slots_mean']:.1f} "
+            f"(median {figure['slots_median']:.0f}, max {figure['slots_max']})")
+    print(line)
+    extras = []
+    if figure["rail_hits"]:
+        extras.append(f"sums that hit a rail {figure['rail_hits']}, on a rail at the packet "
+                      f"{figure['at_rail']}, rail exits {figure['rail_exits']}")
+    if figure["transform_saturations"]:
+        extras.append("transform saturates at "
+                      + " and ".join("+" if sign > 0 else "-"
+                                     for sign in sorted(figure["transform_saturations"])))
+    if figure["ties"]:
+        extras.append(f"ties kept first {figure['ties']}")
+    if case.name == "overflow":
+        extras.append(f"overflowed among scan 0's last ten {figure['tail_overflows']}")
+    if case.name == "conflicts":
+        extras.append(f"first buckets of the fast queries {figure['first_buckets']}")
+    if case.name == "clamp":
+        hits = figure["split_hits"]
+        extras.append("split differences " + ", ".join(f"{difference}: {count}"
+                                                        for difference, count in hits.items()))
+        extras.append(f"matches at 4,095 by axis {figure['match_4095']}, "
+                      f"surfel tests at 4,096 by axis {figure['surfel_4096']}")
+    if case.name == "empty_scans":
+        extras.append(f"points by scan {figure['scan_points']}, drops by scan "
+                      f"{figure['scan_drops']}, matches by scan {figure['scan_matches']}")
+    if case.name == "workload":
+        extras.append(f"estimated lane slots per query {figure['slots_mean']:.1f} = level "
+                      f"steps {figure['level_steps']:.2f} + 8 x bucket scans "
+                      f"{figure['bucket_scans']:.2f} + pops {figure['pops']:.2f}")
+    for extra in extras:
+        print(f"{'':<13}{extra}")
+
+
+def main():
+    failures = []
+    for case in all_cases():
+        if [(scan.config, scan.map) for scan in case.scans] != SCAN_PLAN[case.name]:
+            failures.append(f"{case.name}: scans differ from the scan plan")
+        results = expected_scans(case)
+        figure = figures(case, results)
+        report(case, figure)
+        if case.name == "workload":
+            print(f"{'':<13}the same streets in a level map frame: {level_frame_slots():.1f}")
+        for description, test in case.expect:
+            if not test(figure):
+                failures.append(f"{case.name}: {description}")
+        write_case(case, results)
+
+    if failures:
+        print("case checks that failed:", file=sys.stderr)
+        for failure in failures:
+            print(f"  {failure}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
