@@ -1,0 +1,25 @@
+// Two-flop synchronizer for one level signal
+
+module sync_2ff (
+    input  wire clk,
+    input  wire rst,
+    input  wire d,
+    output wire q
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= d;
+            stage2 <= stage1;
+        end
+    end
+
+    assign q = stage2;
+
+endmodule
