@@ -1,0 +1,37 @@
+# Four-state simulation with poppy: the reset check and the top-level testbench
+
+SIM_EXE ?= poppy
+SIM_DIR ?= build/sim
+SIM_SEED ?= 1
+SIM_TIMEOUT ?= 600
+SIM_THREADS ?= 4
+
+SIM_RTL = $(wildcard rtl/*.v) $(wildcard tb/models/*.v)
+BENCH_FILES = tb/stream_source.sv tb/fomalhaut_icp_tb.sv
+BENCH_TESTS = workload stalls core_reset ring_reset saturate overflow reload empty_scans clamp conflicts ring_ops map_errors
+BENCH_PERIOD_NS ?= 0.709
+
+.PHONY: reset-x bench-4state
+
+# No control output may be X or Z once both resets have acted
+reset-x:
+	@mkdir -p $(SIM_DIR)
+	@test -f rtl/fomalhaut_icp.v || { echo "reset-x: rtl/fomalhaut_icp.v is missing"; exit 1; }
+	@printf '%s\n' $(SIM_RTL) tb/reset_x_tb.sv > $(SIM_DIR)/reset_x.f
+	@status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(SIM_DIR)/reset_x.f --top reset_x_tb --seed $(SIM_SEED) \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(SIM_DIR)/reset_x.log 2>&1 || status=$$?; \
+	tail -n 5 $(SIM_DIR)/reset_x.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/reset_x.log)" = "RESET-X PASS"
+
+# Every run of the top-level testbench in four states, one log each
+bench-4state:
+	@mkdir -p $(SIM_DIR)
+	@test -f rtl/fomalhaut_icp.v || { echo "bench-4state: rtl/fomalhaut_icp.v is missing"; exit 1; }
+	@printf '%s\n' $(SIM_RTL) $(BENCH_FILES) > $(SIM_DIR)/bench.f
+	@failed=0; for test in $(BENCH_TESTS); do \
+		status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(SIM_DIR)/bench.f --top fomalhaut_icp_tb --seed $(SIM_SEED) \
+			--threads $(SIM_THREADS) --timescale 1ns/1ps +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/bench.$$test.log 2>&1 || status=$$?; \
+		last=$$(grep -v '^\s*$$' $(SIM_DIR)/bench.$$test.log | tail -n 1); \
+		echo "$$test: $$(grep -m 1 '^BENCH' $(SIM_DIR)/bench.$$test.log || echo "$$last")"; \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	done; test $$failed -eq 0

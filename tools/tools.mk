@@ -1,0 +1,20 @@
+# Executables of the team's tools and their options, which flow/flow.mk and the Makefile use by these names
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+THREADS ?= 8
+
+# Synthesis by tools/synth.tcl, into the folder given as the first argument. The run record makes
+# the exit status tell how the run ended.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_SETTINGS = effort=$(SYNTH_EFFORT) leak_price=$(SYNTH_LEAK_PRICE)
+synth_run = SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTH_EXE) --run-record $(1)/synth.run.json $(SYNTH_SCRIPT)
+
+# Layout scripts, which are plain OpenROAD Tcl
+PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
