@@ -1,0 +1,132 @@
+# Layout flow from the RTL to a first global route, with checkpoints in build/flow
+
+BUILD ?= build
+FLOW_OUT := $(BUILD)/flow
+LANES ?= 4
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+FUNC_SDC := constraints/func.sdc
+
+# Platform views, used in place
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS := LVT RVT SLVT
+LIB_FILES_SS := $(foreach vt,$(VT_FLAVOURS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# Cells kept out of synthesis and repair: DFFHQx4 has no scan twin, scan flops and clock gates
+# come only from the swap and the RTL, and the remaining flops and latches have no scan twin
+DONT_USE_CELLS := DFFHQx4_* DFFASRHQNx1_* DFFLQN* DFFLQx4_* DHLx* DLLx* SDF* ICG*
+
+export PLATFORM_DIR LIB_FILES_SS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS LANES
+
+# Checkpoints
+SYNTH_DIR := $(FLOW_OUT)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/fomalhaut_icp.v
+UNITS_DIR := $(FLOW_OUT)/synth_units
+FLOOR_DIR := $(FLOW_OUT)/floorplan
+FLOOR_ODB := $(FLOOR_DIR)/1_floorplan.odb
+PDN_ODB := $(FLOOR_DIR)/2_pdn.odb
+SCAN_ODB := $(FLOOR_DIR)/3_scan.odb
+PLACE_DIR := $(FLOW_OUT)/place
+PLACE_ODB := $(PLACE_DIR)/place.odb
+PLACE_DEF := $(PLACE_DIR)/fomalhaut_icp.def
+GROUTE_DIR := $(FLOW_OUT)/groute
+GROUTE_ODB := $(GROUTE_DIR)/groute.odb
+
+FLOOR_CHECK := python3 scripts/check_floorplan.py $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+# Pictures are drawn by OpenROAD from a DEF, with no display
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+.PHONY: synth synth-units floorplan place groute floorplan-check-selftest flow-clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(SYNTH_NETLIST)
+synth-units: $(UNITS_DIR)/units_summary.rpt
+floorplan: $(SCAN_ODB)
+place: $(PLACE_DEF)
+groute: $(GROUTE_ODB)
+
+# A stamp is rewritten only when the content of its files or settings changes, so a stage
+# redoes only then, whatever the files' times say
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),$(LANES) $(DONT_USE_CELLS) $(SYNTH_SETTINGS) $(LIB_FILES_SS) $(MACRO_LIBS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+		$(call synth_run,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/report_cells.py $(SYNTH_NETLIST) $(LIB_FILES_SS) $(MACRO_LIBS) > $(SYNTH_DIR)/cell_mix.rpt
+
+# Cells by unit, from a synthesis that keeps the hierarchy and whose netlist is not laid out
+$(UNITS_DIR)/units_summary.rpt: $(SYNTH_DIR)/inputs.sha256
+	mkdir -p $(UNITS_DIR)
+	SYNTH_UNITS=1 RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+		$(call synth_run,$(UNITS_DIR)) > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
+
+# Floorplan, power grid and scan flops
+$(FLOOR_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) flow/load.tcl flow/floorplan.tcl flow/pins.tcl,$(DONT_USE_CELLS))
+
+$(FLOOR_ODB): $(FLOOR_DIR)/floorplan.sha256
+	STAGE_IN=$(SYNTH_NETLIST) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/floorplan.tcl > $(FLOOR_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOOR_DIR)/floorplan.log; exit 1; }
+
+$(FLOOR_DIR)/pdn.sha256: $(FLOOR_ODB) FORCE
+	$(call content_stamp,$(FLOOR_ODB) flow/load.tcl flow/pdn.tcl,)
+
+$(PDN_ODB): $(FLOOR_DIR)/pdn.sha256
+	STAGE_IN=$(FLOOR_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/pdn.tcl > $(FLOOR_DIR)/pdn.log 2>&1 || { tail -20 $(FLOOR_DIR)/pdn.log; exit 1; }
+
+$(FLOOR_DIR)/scan.sha256: $(PDN_ODB) FORCE
+	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) flow/load.tcl flow/scan_swap.tcl,)
+
+$(SCAN_ODB): $(FLOOR_DIR)/scan.sha256
+	STAGE_IN=$(PDN_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/scan_swap.tcl > $(FLOOR_DIR)/scan_swap.log 2>&1 || { tail -20 $(FLOOR_DIR)/scan_swap.log; exit 1; }
+
+# Placement with scan stitching
+$(PLACE_DIR)/inputs.sha256: $(SCAN_ODB) FORCE
+	$(call content_stamp,$(SCAN_ODB) $(FUNC_SDC) flow/load.tcl flow/place.tcl flow/pins.tcl flow/timing_report.tcl,)
+
+$(PLACE_DEF): $(PLACE_DIR)/inputs.sha256
+	STAGE_IN=$(SCAN_ODB) STAGE_OUT=$(PLACE_ODB) STAGE_DEF=$@ FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	DEF=$@ IMAGE=$(PLACE_DIR)/place.png $(PICTURE_RUN) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+	python3 scripts/report_cells.py $@ $(LIB_FILES_SS) $(MACRO_LIBS) > $(PLACE_DIR)/cell_mix.rpt
+
+$(PLACE_ODB): $(PLACE_DEF)
+
+# Global route
+$(GROUTE_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
+	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) flow/load.tcl flow/groute.tcl flow/routing_layers.tcl flow/timing_report.tcl,)
+
+$(GROUTE_ODB): $(GROUTE_DIR)/inputs.sha256
+	STAGE_IN=$(PLACE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/groute.tcl > $(GROUTE_DIR)/groute.log 2>&1 || { tail -20 $(GROUTE_DIR)/groute.log; exit 1; }
+	python3 scripts/congestion_map.py $(GROUTE_DIR)/fomalhaut_icp.def $(GROUTE_DIR)/congestion.rpt \
+		$(GROUTE_DIR)/congestion.png > $(GROUTE_DIR)/overflow.rpt
+
+# The floorplan check must fail on the placed DEF with one surfel macro turned to R270
+floorplan-check-selftest: $(PLACE_DEF)
+	sed -E '0,/(fakeram_256x128 \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) [A-Z]+ ;/s//\1 FE ;/' $(PLACE_DEF) > $(PLACE_DIR)/turned.def
+	$(FLOOR_CHECK) $(PLACE_DIR)/turned.def > $(PLACE_DIR)/turned.check; test $$? -eq 1
+	grep -q 'FAIL .* is FE, not' $(PLACE_DIR)/turned.check
+
+flow-clean:
+	rm -rf $(FLOW_OUT)

@@ -1,0 +1,147 @@
+# Supply grid: M1 and M2 rails, M8 and M9 straps, via stacks to the rails and to the SRAMs' M4 stripes
+
+source [file dirname [info script]]/load.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strap columns
+# M9 pairs run from the centre of the west-most surfel macro to that of the east-most one, at the macro
+# pitch stretched to fit, so every macro has a pair over it (floorplan.tcl centres the split macros on them)
+set core [$block getCoreArea]
+set centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        set box [$inst getBBox]
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+}
+set centres [lsort -real -unique $centres]
+set macro_pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
+set column_span [expr {[lindex $centres end] - [lindex $centres 0]}]
+set column_pitch [expr {$column_span / round($column_span / $macro_pitch)}]
+set strap_width 1.6
+set strap_spacing 1.0
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set column_offset [expr {[lindex $centres 0] - $pair_width / 2 - [$core xMin] / double($dbu)}]
+
+# Core grid
+# The rail stacks are four cuts wide, so each strap costs the signal layers under it about 0.4 um of tracks
+# rather than its full width
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+    -pitch [format %.3f $column_pitch] -offset [format %.3f $column_offset]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch {0.114 0.114}
+
+# SRAM grid, down from the M9 straps to the M4 stripes
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
+    -orient {R0 R180 MX MY} -halo {3.0 2.0 3.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
+
+pdngen
+
+# M8 straps
+# An M8 strap must not lie over a rail of the other net, whose stacks up to M9 pass through M8, so each strap
+# is 0.32 um wide and centred on a rail of its own net (rails alternate every 0.27 um, VSS at the core's bottom
+# edge). The grid generator refuses such straps near rails, so they are drawn here and joined to M9 below.
+# Straps repeat every 82 rails (22.14 um, near the M9 pitch), VDD 41 rails above VSS.
+set rail_pitch 0.270
+set strap_rails 82
+set m8 [[ord::get_db_tech] findLayer M8]
+set half_width [expr {round(0.160 * $dbu)}]
+set m8_straps {}
+foreach net {VSS VDD} first_rail [list 20 [expr {20 + $strap_rails / 2}]] {
+    set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+    for {set rail $first_rail} {($rail + 1) * $rail_pitch < [$core dy] / double($dbu)} {incr rail $strap_rails} {
+        set y [expr {[$core yMin] + round($rail * $rail_pitch * $dbu)}]
+        odb::dbSBox_create $swire $m8 [$core xMin] [expr {$y - $half_width}] [$core xMax] [expr {$y + $half_width}] STRIPE
+        lappend m8_straps $net $y
+    }
+}
+
+# Thin the SRAM stacks to every fourth stripe pair
+# Each stack takes two or three M6 tracks over the macro, which the crossbar needs to cross the groups. The
+# stripes are 0.768 um apart for each net, counted from the macro's own origin. A stack that would meet an M8
+# strap of the other net goes too. The metal patches that the generator adds to a stack go with its vias.
+set stripe_pitch 0.768
+set stacks {}
+set clearance [expr {round(0.300 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {!([$box isVia] || [$box getWireShapeType] eq "DRCFILL") || [$box getDY] > 0.2 * $dbu} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach inst $macros {
+                set macro [$inst getBBox]
+                if {$x < [$macro xMin] || $x > [$macro xMax] || $y < [$macro yMin] || $y > [$macro yMax]} {
+                    continue
+                }
+                if {[$inst getOrient] in {MX R180}} {
+                    set local [expr {([$macro yMax] - $y) / double($dbu)}]
+                } else {
+                    set local [expr {($y - [$macro yMin]) / double($dbu)}]
+                }
+                set keep [expr {int(floor($local / $stripe_pitch)) % 4 == 0}]
+                foreach {strap_net strap_y} $m8_straps {
+                    if {$strap_net ne $net && abs($strap_y - $y) < $clearance} {
+                        set keep 0
+                    }
+                }
+                if {$keep && [$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    if {[[$via getBottomLayer] getName] eq "M4"} {
+                        dict incr stacks "[$inst getName] $net"
+                    }
+                } elseif {!$keep} {
+                    odb::dbSBox_destroy $box
+                }
+                break
+            }
+        }
+    }
+}
+
+# M8 to M9
+pdngen -reset
+define_pdn_grid -existing -name mesh
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+pdngen
+
+# Every macro must keep both supplies, counted by the M4 vias of its stacks
+set report [open $stage_dir/pdn.rpt w]
+puts $report [format "M9 strap pairs every %.3f um from %.3f um, straps %.1f um wide" \
+    $column_pitch $column_offset $strap_width]
+puts $report "M8 straps [expr {[llength $m8_straps] / 2}], 0.32 um wide"
+foreach inst $macros {
+    foreach net {VDD VSS} {
+        set count 0
+        if {[dict exists $stacks "[$inst getName] $net"]} {
+            set count [dict get $stacks "[$inst getName] $net"]
+        }
+        puts $report [format "%-40s %s stacks %d" [$inst getName] $net $count]
+        if {$count == 0} {
+            close $report
+            error "[$inst getName] has no $net stack left"
+        }
+    }
+}
+close $report
+
+write_db $::env(STAGE_OUT)
