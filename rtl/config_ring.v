@@ -103,9 +103,11 @@ module config_ring (
     wire update_taken;
     wire reoffer;
 
-    // Busy also covers a copy that the core reports as pending, which
-    // keeps the shadow still for a copy that a ring reset has orphaned.
-    assign busy = cfg_req | cfg_ack_seen | status_copy_pending;
+    // Busy also covers a copy that the core reports as pending, and lasts
+    // until two status words have arrived since the last ring reset or
+    // acknowledge. This keeps the shadow still for a copy that a ring reset
+    // has orphaned before the first status word can report it.
+    assign busy = cfg_req | cfg_ack_seen | status_copy_pending | ~status_fresh;
     assign do_update = ring_update & ~ring_shift;
     assign do_capture = ring_capture & ~ring_shift & ~ring_update;
     assign update_taken = do_update & ~busy;
