@@ -4,6 +4,7 @@
     "rtl/accumulator_lane.v",
     "rtl/bank_arbiter.v",
     "rtl/bank_crossbar.v",
+    "rtl/booth_digits.v",
     "rtl/boundary_control.v",
     "rtl/clock_gate.v",
     "rtl/config_ring.v",
@@ -11,6 +12,7 @@
     "rtl/core_config.v",
     "rtl/fomalhaut_icp.v",
     "rtl/map_loader.v",
+    "rtl/multiply_rows.v",
     "rtl/normal_equation_unit.v",
     "rtl/point_intake.v",
     "rtl/point_path.v",

@@ -1,80 +1,85 @@
 // One multiply-accumulate lane of the normal-equation unit with nine saturating 48-bit sums.
-// The weighted operand A is cut into eight digits of at most five bits, so each product of the
-// first stage is six bits by B_WIDTH bits. The second stage adds the shifted digit products while
-// the sum named by read_step is read out, the third adds the product shifted down 16 bits, and the
-// saturated result goes back into that sum one cycle later, under write_step.
+// The first stage multiplies the registered operands into two rows, while the sum named by
+// read_step is read out and saturated. The second adds both rows to that sum shifted up 16 bits
+// and writes the result from bit 16 up back under write_step. A sum is thus held with one bit
+// more than 48 and saturated when it is next read, which gives the same value as saturating each add.
 module accumulator_lane #(
-    parameter B_WIDTH = 23
+    parameter B_WIDTH = 22
 ) (
     input clk,
     input scan_en,
 
-    input [38:0] operand_a,
+    input [37:0] operand_a,
     input [B_WIDTH-1:0] operand_b,
     input [8:0] read_step,
     input [8:0] write_step,
     input clear,
 
-    output [431:0] sums
+    output [440:0] sums
 );
 
-    localparam PARTIAL = B_WIDTH + 6;
-    localparam PRODUCT = B_WIDTH + 39;
+    // operand registers, the multiplier already recoded
+    localparam DIGITS = (B_WIDTH + 1) / 2;
 
-    // operand registers
-    reg signed [38:0] a_value;
-    reg signed [B_WIDTH-1:0] b_value;
+    wire [4*DIGITS-2:0] digits_next;
+    reg [37:0] a_value;
+    reg [4*DIGITS-2:0] b_digits;
+
+    booth_digits #(
+        .B_WIDTH(B_WIDTH)
+    ) recode (
+        .b(operand_b),
+        .digits(digits_next)
+    );
 
     always @(posedge clk) begin
         a_value <= operand_a;
-        b_value <= operand_b;
+        b_digits <= digits_next;
     end
 
-    // digit products, seven unsigned 5-bit digits of A and a signed top digit of 4 bits
-    reg [8*PARTIAL-1:0] partials;
-    integer part;
+    // product rows
+    // The rows are formed modulo 2^65, the width of the sum below, so that their sum is the
+    // product already sign-extended.
+    wire [64:0] sum_row;
+    wire [64:1] carry_row;
+    reg [64:0] product_sum;
+    reg [64:1] product_carry;
+
+    multiply_rows #(
+        .A_WIDTH(38),
+        .DIGITS(DIGITS),
+        .WIDTH(65)
+    ) multiplier (
+        .a(a_value),
+        .digits(b_digits),
+        .sum_row(sum_row),
+        .carry_row(carry_row)
+    );
 
     always @(posedge clk) begin
-        for (part = 0; part < 7; part = part + 1) begin
-            partials[PARTIAL*part +: PARTIAL] <= $signed({1'b0, a_value[5*part +: 5]}) * b_value;
-        end
-        partials[PARTIAL*7 +: PARTIAL] <= $signed(a_value[38:35]) * b_value;
+        product_sum <= sum_row;
+        product_carry <= carry_row;
     end
 
-    // product, kept from bit 16 up
-    reg [PRODUCT-17:0] product;
-    wire [PRODUCT-1:0] product_next = $signed(partials[0 +: PARTIAL]) + ($signed(partials[PARTIAL +: PARTIAL]) <<< 5) + ($signed(partials[2*PARTIAL +: PARTIAL]) <<< 10) + ($signed(partials[3*PARTIAL +: PARTIAL]) <<< 15) + ($signed(partials[4*PARTIAL +: PARTIAL]) <<< 20) + ($signed(partials[5*PARTIAL +: PARTIAL]) <<< 25) + ($signed(partials[6*PARTIAL +: PARTIAL]) <<< 30) + ($signed(partials[7*PARTIAL +: PARTIAL]) <<< 35);
-
-    always @(posedge clk) begin
-        product <= product_next[PRODUCT-1:16];
-    end
-
-    // sum read, one cycle ahead of the add
+    // sum read and saturation, in the cycle of the multiply
+    reg [48:0] stored;
     reg [47:0] selected;
-    reg [47:0] selected_next;
     integer step;
 
     always @* begin
-        selected_next = 48'd0;
+        stored = 49'd0;
         for (step = 0; step < 9; step = step + 1) begin
-            selected_next = selected_next | ({48{read_step[step]}} & sums[48*step +: 48]);
+            stored = stored | ({49{read_step[step]}} & sums[49*step +: 49]);
         end
     end
 
     always @(posedge clk) begin
-        selected <= selected_next;
+        selected <= (stored[48] ^ stored[47]) ? {stored[48], {47{~stored[48]}}} : stored[47:0];
     end
 
-    // add, then saturate on the way back
-    reg signed [48:0] total;
-
-    always @(posedge clk) begin
-        total <= $signed(selected) + $signed(product);
-    end
-
-    wire overflow = total[48] ^ total[47];
-    wire [47:0] saturated = overflow ? {total[48], {47{~total[48]}}} : total[47:0];
-    wire [47:0] next_value = clear ? 48'd0 : saturated;
+    // add
+    wire [64:0] total = {selected[47], selected, 16'd0} + product_sum + {product_carry, 1'b0};
+    wire [48:0] next_value = clear ? 49'd0 : total[64:16];
 
     // sums, each behind its own clock gate
     genvar index;
@@ -82,7 +87,7 @@ module accumulator_lane #(
     generate
         for (index = 0; index < 9; index = index + 1) begin : sum
             wire gated_clk;
-            reg [47:0] value;
+            reg [48:0] value;
 
             clock_gate gate (
                 .clk(clk),
@@ -95,7 +100,7 @@ module accumulator_lane #(
                 value <= next_value;
             end
 
-            assign sums[48*index +: 48] = value;
+            assign sums[49*index +: 49] = value;
         end
     endgenerate
 

@@ -2,15 +2,19 @@
 // Every macro has its own arbiter, and all of them resolve in the request cycle.
 // The winner's address goes to the macro pins in that cycle, and the winner's
 // macro number is registered so that the read word is returned to it in the next cycle.
+// The reorder buffer sits far from the macros, so its word is registered here once
+// more and reaches it a cycle later than a lane's.
 
 module bank_crossbar #(
     parameter LANES = 4
 ) (
     input                   clk,
     input                   rst,
+    input                   scan_en,
 
     input  [18*LANES-1:0]   lane_request,
     input  [8*LANES-1:0]    lane_address,
+    input  [8*LANES-1:0]    lane_split_address,
     output [LANES-1:0]      lane_grant,
     output [60*LANES-1:0]   lane_rdata,
 
@@ -48,6 +52,8 @@ module bank_crossbar #(
     genvar lane;
 
     // Map loader and reorder buffer requests
+    // The loader writes only at a drained boundary, so while it writes it holds off
+    // every grant, which keeps its bank decode off the grant path.
     assign loader_bank = ml_req ? (18'd1 << ml_bank) : 18'd0;
     assign rob_bank = rob_req ? (16'd1 << rob_index[3:0]) : 16'd0;
 
@@ -73,7 +79,7 @@ module bank_crossbar #(
                 .clk(clk),
                 .rst(rst),
                 .request(request),
-                .loader_request(loader_bank[bank]),
+                .loader_request(ml_req),
                 .grant(grant)
             );
 
@@ -107,14 +113,14 @@ module bank_crossbar #(
                 .clk(clk),
                 .rst(rst),
                 .request(request),
-                .loader_request(loader_bank[16+bank]),
+                .loader_request(ml_req),
                 .grant(grant)
             );
 
             always @* begin
                 address = loader_bank[16+bank] ? ml_addr : 8'd0;
                 for (i = 0; i < LANES; i = i + 1)
-                    address = address | (grant[i] ? lane_address[8*i +: 8] : 8'd0);
+                    address = address | (grant[i] ? lane_split_address[8*i +: 8] : 8'd0);
             end
 
             assign split_ce[bank] = loader_bank[16+bank] | (|request);
@@ -162,7 +168,7 @@ module bank_crossbar #(
     // Grant and read return, reorder buffer
     wire [15:0] rob_won;
     reg  [15:0] rob_return_select;
-    reg  [127:0] rob_word;
+    reg  [127:0] rob_return;
     integer      k;
 
     generate
@@ -181,9 +187,26 @@ module bank_crossbar #(
     end
 
     always @* begin
-        rob_word = 128'd0;
+        rob_return = 128'd0;
         for (k = 0; k < 16; k = k + 1)
-            rob_word = rob_word | (rob_return_select[k] ? surfel_rdata[128*k +: 128] : 128'd0);
+            rob_return = rob_return | (rob_return_select[k] ? surfel_rdata[128*k +: 128] : 128'd0);
+    end
+
+    // Reorder buffer's word register, beside the macros
+    wire rob_returning = |rob_return_select;
+    wire rob_clk;
+
+    clock_gate rob_gate (
+        .clk(clk),
+        .enable(rob_returning),
+        .test_enable(scan_en),
+        .gated_clk(rob_clk)
+    );
+
+    reg [127:0] rob_word;
+
+    always @(posedge rob_clk) begin
+        rob_word <= rob_return;
     end
 
     assign rob_rdata = rob_word;

@@ -1,7 +1,8 @@
 // Query context file: six 128-bit entries a lane, in flip-flops.
 // Each lane reads and writes only its own six entries. The entry port writes a
 // new query into any free entry, and the retire port reads any finished one,
-// which the free strobe then returns to the free state.
+// which the free strobe then returns to the free state. The state and node of
+// every entry are also wired out, so that a lane can decode them before its pick.
 
 module context_file #(
     parameter LANES = 4
@@ -23,7 +24,8 @@ module context_file #(
     input  [6*LANES-1:0]     retire_select,
     output [127:0]           retire_data,
 
-    output [12*LANES-1:0]    state
+    output [12*LANES-1:0]    state,
+    output [60*LANES-1:0]    node
 );
 
     localparam ENTRIES = 6 * LANES;
@@ -86,6 +88,7 @@ module context_file #(
 
             assign words[125*entry +: 125] = word;
             assign state[2*entry +: 2] = word[124:123];
+            assign node[10*entry +: 10] = word[75:66];
         end
     endgenerate
 

@@ -41,14 +41,21 @@ module fomalhaut_icp #(
     assign scan_out = 16'd0;
 
     // Resets
-    wire rst;
+    // The synchronizer's output masks the stream ports from the first cycle of reset, and a
+    // registered copy resets the core a cycle later. The ports' paths then carry no reset tree.
+    wire port_reset;
+    reg  rst;
     wire ring_rst;
 
     reset_sync u_core_reset (
         .clk      (clk),
         .rst_n_in (rst_n),
-        .rst      (rst)
+        .rst      (port_reset)
     );
+
+    always @(posedge clk) begin
+        rst <= port_reset;
+    end
 
     reset_sync u_ring_reset (
         .clk      (ring_clk),
@@ -170,6 +177,7 @@ module fomalhaut_icp #(
     map_loader u_map_loader (
         .clk        (clk),
         .rst        (rst),
+        .port_reset (port_reset),
         .map_tdata  (map_tdata),
         .map_tvalid (map_tvalid),
         .map_tlast  (map_tlast),
@@ -230,6 +238,7 @@ module fomalhaut_icp #(
     point_path u_point_path (
         .clk            (clk),
         .rst            (rst),
+        .port_reset     (port_reset),
         .pt_tdata       (pt_tdata),
         .pt_tvalid      (pt_tvalid),
         .pt_tlast       (pt_tlast),
@@ -355,6 +364,7 @@ module fomalhaut_icp #(
     result_path u_result_path (
         .clk          (clk),
         .rst          (rst),
+        .port_reset   (port_reset),
         .scan_en      (scan_en),
         .alloc_valid  (alloc_valid),
         .alloc_slot   (alloc_slot),

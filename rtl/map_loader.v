@@ -9,6 +9,7 @@
 module map_loader (
     input  wire         clk,
     input  wire         rst,
+    input  wire         port_reset,
 
     input  wire [127:0] map_tdata,
     input  wire         map_tvalid,
@@ -43,11 +44,10 @@ module map_loader (
     reg         load_done_next;
     wire        split_at_port;
 
-    // The registered ready is masked by the reset, because a register alone
-    // would still be high in the first reset cycle. It is set during reset,
-    // so that a beat is taken in the first cycle after reset, when boundary
-    // control already grants the load.
-    assign map_tready = ready & ~rst;
+    // The port's reset arrives a cycle before the loader's own, so the
+    // registered ready is masked by it and stays low until the loader is out
+    // of reset.
+    assign map_tready = ready & ~port_reset;
     assign accept = map_tvalid & map_tready;
     assign split_at_port = (port_count < SPLIT_BEATS);
 
@@ -65,7 +65,7 @@ module map_loader (
 
     always @(posedge clk) begin
         if (rst) begin
-            ready <= 1'b1;
+            ready <= 1'b0;
             split_wait <= 2'd0;
             load_done <= 1'b0;
             loading <= 1'b0;

@@ -1,8 +1,8 @@
 // Normal-equation unit: residual, weight, Jacobian row and the 27 saturating sums.
-// A matched result starts a 30-cycle schedule that a token walks through, and the next may start
-// nine cycles later. A 20 x 16 and a 23 x 16 multiplier, each cut into digit products, form the
-// residual, the lever arms and the six weighted Jacobian terms, and three lanes add nine sums each.
-// Unmatched results only count, and the TLAST result moves the sums to the snapshot.
+// A matched result starts a 28-cycle schedule that a token walks through, and the next may start
+// nine cycles later. A 20 x 16 multiplier forms the residual and the lever arms, a 22 x 17 one
+// weights the six Jacobian terms and the residual, and three lanes add nine sums each. Unmatched
+// results only count, and the TLAST result moves the sums to the snapshot.
 module normal_equation_unit (
     input clk,
     input rst,
@@ -25,7 +25,7 @@ module normal_equation_unit (
 
     input snapshot_free,
     output snapshot_load,
-    output [1295:0] snapshot_sums,
+    output [1322:0] snapshot_sums,
     output [55:0] snapshot_status,
 
     output reg [7:0] scan_number,
@@ -33,7 +33,7 @@ module normal_equation_unit (
 );
 
     // schedule tokens, token[k] is high k cycles after the start
-    reg [30:1] token;
+    reg [28:1] token;
     reg close_pending;
     reg scan_open;
 
@@ -47,9 +47,9 @@ module normal_equation_unit (
 
     always @(posedge clk) begin
         if (rst)
-            token <= 30'd0;
+            token <= 28'd0;
         else
-            token <= {token[29:1], start};
+            token <= {token[27:1], start};
     end
 
     always @(posedge clk) begin
@@ -101,179 +101,309 @@ module normal_equation_unit (
     reg signed [12:0] error_x;
     reg signed [12:0] error_y;
     reg signed [12:0] error_z;
+    wire correspondence_clk;
 
-    always @(posedge clk) begin
-        if (start) begin
-            point_x <= in_point[19:0];
-            point_y <= in_point[39:20];
-            point_z <= in_point[59:40];
-            normal_x <= in_surfel[54:39];
-            normal_y <= in_surfel[70:55];
-            normal_z <= in_surfel[86:71];
-            error_x <= in_point[12:0] - in_surfel[12:0];
-            error_y <= in_point[32:20] - in_surfel[25:13];
-            error_z <= in_point[52:40] - in_surfel[38:26];
-        end
+    clock_gate correspondence_gate (
+        .clk(clk),
+        .enable(start),
+        .test_enable(scan_en),
+        .gated_clk(correspondence_clk)
+    );
+
+    always @(posedge correspondence_clk) begin
+        point_x <= in_point[19:0];
+        point_y <= in_point[39:20];
+        point_z <= in_point[59:40];
+        normal_x <= in_surfel[54:39];
+        normal_y <= in_surfel[70:55];
+        normal_z <= in_surfel[86:71];
+        error_x <= in_point[12:0] - in_surfel[12:0];
+        error_y <= in_point[32:20] - in_surfel[25:13];
+        error_z <= in_point[52:40] - in_surfel[38:26];
     end
 
     // residual and cross-product multiplier
     wire [19:0] first_a = ({20{token[1]}} & {{7{error_x[12]}}, error_x}) | ({20{token[2]}} & {{7{error_y[12]}}, error_y}) | ({20{token[3]}} & {{7{error_z[12]}}, error_z}) | ({20{token[4] | token[9]}} & point_y) | ({20{token[5] | token[6]}} & point_z) | ({20{token[7] | token[8]}} & point_x);
     wire [15:0] first_b = ({16{token[1] | token[6] | token[9]}} & normal_x) | ({16{token[2] | token[5] | token[8]}} & normal_y) | ({16{token[3] | token[4] | token[7]}} & normal_z);
 
-    reg signed [19:0] first_a_value;
-    reg signed [15:0] first_b_value;
-    reg signed [22:0] first_low;
-    reg signed [22:0] first_middle;
-    reg signed [22:0] first_high;
+    reg [19:0] first_a_value;
+    wire [30:0] first_digits_next;
+    reg [30:0] first_b_digits;
+    wire [35:0] first_sum_row;
+    wire [35:1] first_carry_row;
+    reg [35:0] first_sum;
+    reg [35:1] first_carry;
     reg signed [35:0] first_product;
+
+    booth_digits #(
+        .B_WIDTH(16)
+    ) first_recode (
+        .b(first_b),
+        .digits(first_digits_next)
+    );
+
+    multiply_rows #(
+        .A_WIDTH(20),
+        .DIGITS(8)
+    ) first_multiplier (
+        .a(first_a_value),
+        .digits(first_b_digits),
+        .sum_row(first_sum_row),
+        .carry_row(first_carry_row)
+    );
 
     always @(posedge clk) begin
         first_a_value <= first_a;
-        first_b_value <= first_b;
-        first_low <= first_b_value * $signed({1'b0, first_a_value[6:0]});
-        first_middle <= first_b_value * $signed({1'b0, first_a_value[13:7]});
-        first_high <= first_b_value * $signed(first_a_value[19:14]);
-        first_product <= first_low + (first_middle <<< 7) + (first_high <<< 14);
+        first_b_digits <= first_digits_next;
+        first_sum <= first_sum_row;
+        first_carry <= first_carry_row;
+        first_product <= first_sum + {first_carry, 1'b0};
     end
 
     // residual and weight
     reg signed [30:0] residual_sum;
     reg signed [19:0] residual;
-    reg signed [19:0] residual_copy;
     reg [4:0] weight_index;
-    reg [15:0] weight;
+    wire [34:0] weight_digits_next;
+    reg [31:0] weight_digits;
 
     wire signed [30:0] residual_partial = residual_sum + $signed(first_product[30:0]);
     wire signed [30:0] residual_total = residual_sum + $signed(first_product[30:0]) + 31'sd512;
     wire [19:0] magnitude = residual[19] ? -residual : residual;
     wire [19:0] scaled = magnitude >> weight_shift;
 
-    always @(posedge clk) begin
+    wire residual_clk;
+    wire weight_clk;
+
+    clock_gate residual_gate (
+        .clk(clk),
+        .enable(token[4] | token[5] | token[6]),
+        .test_enable(scan_en),
+        .gated_clk(residual_clk)
+    );
+
+    clock_gate weight_gate (
+        .clk(clk),
+        .enable(token[8]),
+        .test_enable(scan_en),
+        .gated_clk(weight_clk)
+    );
+
+    always @(posedge residual_clk) begin
         if (token[4])
             residual_sum <= first_product[30:0];
-        if (token[5])
+        else if (token[5])
             residual_sum <= residual_partial;
         if (token[6])
             residual <= residual_total[29:10];
+    end
+
+    always @(posedge clk) begin
         if (token[7])
             weight_index <= (|scaled[19:5]) ? 5'd31 : scaled[4:0];
-        if (token[8]) begin
-            weight <= weight_table[16*weight_index +: 16];
-            residual_copy <= residual;
-        end
     end
 
     // lever arms p' x n
+    // A lever arm is below 2^21 in magnitude for any point and normal, so 22 bits hold it.
     reg signed [35:0] cross_first;
-    reg signed [22:0] lever_x;
-    reg signed [22:0] lever_y;
-    reg signed [22:0] lever_z;
+    reg signed [21:0] lever_x;
+    reg signed [21:0] lever_y;
+    reg signed [21:0] lever_z;
     reg signed [15:0] copy_x;
     reg signed [15:0] copy_y;
     reg signed [15:0] copy_z;
+    wire cross_clk;
+    wire copy_clk;
+    wire lever_y_clk;
+    wire lever_z_clk;
 
     wire signed [36:0] cross_total = cross_first - first_product + 37'sd8192;
 
-    always @(posedge clk) begin
-        if (token[7] | token[9] | token[11])
-            cross_first <= first_product;
-        if (token[8])
-            lever_x <= cross_total[36:14];
-        if (token[10])
-            lever_y <= cross_total[36:14];
-        if (token[12])
-            lever_z <= cross_total[36:14];
-        if (token[9]) begin
-            copy_x <= normal_x;
-            copy_y <= normal_y;
-            copy_z <= normal_z;
-        end
+    clock_gate cross_gate (
+        .clk(clk),
+        .enable(token[7] | token[9] | token[11]),
+        .test_enable(scan_en),
+        .gated_clk(cross_clk)
+    );
+
+    clock_gate copy_gate (
+        .clk(clk),
+        .enable(token[9]),
+        .test_enable(scan_en),
+        .gated_clk(copy_clk)
+    );
+
+    clock_gate lever_y_gate (
+        .clk(clk),
+        .enable(token[10]),
+        .test_enable(scan_en),
+        .gated_clk(lever_y_clk)
+    );
+
+    clock_gate lever_z_gate (
+        .clk(clk),
+        .enable(token[12]),
+        .test_enable(scan_en),
+        .gated_clk(lever_z_clk)
+    );
+
+    always @(posedge cross_clk) begin
+        cross_first <= first_product;
+    end
+
+    always @(posedge copy_clk) begin
+        copy_x <= normal_x;
+        copy_y <= normal_y;
+        copy_z <= normal_z;
+    end
+
+    booth_digits #(
+        .B_WIDTH(17)
+    ) weight_recode (
+        .b({1'b0, weight_table[16*weight_index +: 16]}),
+        .digits(weight_digits_next)
+    );
+
+    // The weight is unsigned, so its top digit is 0 or +1 and only that line is kept.
+    always @(posedge weight_clk) begin
+        weight_digits <= weight_digits_next[31:0];
+        lever_x <= cross_total[35:14];
+    end
+
+    always @(posedge lever_y_clk) begin
+        lever_y <= cross_total[35:14];
+    end
+
+    always @(posedge lever_z_clk) begin
+        lever_z <= cross_total[35:14];
     end
 
     // weighting multiplier
-    wire [22:0] second_a = ({23{token[9]}} & lever_x) | ({23{token[10]}} & {{7{copy_x[15]}}, copy_x}) | ({23{token[11]}} & lever_y) | ({23{token[12]}} & {{7{copy_y[15]}}, copy_y}) | ({23{token[13]}} & lever_z) | ({23{token[14]}} & {{7{copy_z[15]}}, copy_z});
+    wire [21:0] second_a = ({22{token[9]}} & lever_x) | ({22{token[10]}} & {{6{copy_x[15]}}, copy_x}) | ({22{token[11]}} & lever_y) | ({22{token[12]}} & {{6{copy_y[15]}}, copy_y}) | ({22{token[13]}} & lever_z) | ({22{token[14]}} & {{6{copy_z[15]}}, copy_z}) | ({22{token[15]}} & {{2{residual[19]}}, residual});
 
-    reg signed [22:0] second_a_value;
-    reg [15:0] second_b_value;
-    reg [107:0] second_parts;
-    reg signed [38:0] second_product;
-    integer nibble;
+    reg [21:0] second_a_value;
+    wire [38:0] second_sum_row;
+    wire [38:1] second_carry_row;
+    reg [38:0] second_sum;
+    reg [38:1] second_carry;
+    reg [37:0] second_product;
+
+    multiply_rows #(
+        .A_WIDTH(22),
+        .DIGITS(9),
+        .WIDTH(39)
+    ) second_multiplier (
+        .a(second_a_value),
+        .digits({3'd0, weight_digits}),
+        .sum_row(second_sum_row),
+        .carry_row(second_carry_row)
+    );
 
     always @(posedge clk) begin
         second_a_value <= second_a;
-        second_b_value <= weight;
-        for (nibble = 0; nibble < 4; nibble = nibble + 1) begin
-            second_parts[27*nibble +: 27] <= second_a_value * $signed({1'b0, second_b_value[4*nibble +: 4]});
-        end
-        second_product <= $signed(second_parts[0 +: 27]) + ($signed(second_parts[27 +: 27]) <<< 4) + ($signed(second_parts[54 +: 27]) <<< 8) + ($signed(second_parts[81 +: 27]) <<< 12);
+        second_sum <= second_sum_row;
+        second_carry <= second_carry_row;
+        second_product <= second_sum[37:0] + {second_carry[37:1], 1'b0};
     end
 
-    reg [38:0] weighted_0;
-    reg [38:0] weighted_1;
-    reg [38:0] weighted_2;
-    reg [38:0] weighted_3;
-    reg [38:0] weighted_4;
+    // weighted terms w a_x, w n_x, w a_y, w n_y, w a_z, w n_z and w r, from tokens 12 to 18
+    // Each is read by the lanes before the next correspondence writes it again nine cycles later,
+    // so it needs no second copy.
+    wire [265:0] weighted;
 
-    always @(posedge clk) begin
-        if (token[12])
-            weighted_0 <= second_product;
-        if (token[13])
-            weighted_3 <= second_product;
-        if (token[14])
-            weighted_1 <= second_product;
-        if (token[15])
-            weighted_4 <= second_product;
-        if (token[16])
-            weighted_2 <= second_product;
+    genvar term;
+
+    generate
+        for (term = 0; term < 7; term = term + 1) begin : weighted_term
+            wire gated_clk;
+            reg [37:0] value;
+
+            clock_gate gate (
+                .clk(clk),
+                .enable(token[12+term]),
+                .test_enable(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                value <= second_product;
+            end
+
+            assign weighted[38*term +: 38] = value;
+        end
+    endgenerate
+
+    wire [37:0] weighted_ax = weighted[0 +: 38];
+    wire [37:0] weighted_nx = weighted[38 +: 38];
+    wire [37:0] weighted_ay = weighted[76 +: 38];
+    wire [37:0] weighted_ny = weighted[114 +: 38];
+    wire [37:0] weighted_az = weighted[152 +: 38];
+    wire [37:0] weighted_nz = weighted[190 +: 38];
+    wire [37:0] weighted_r = weighted[228 +: 38];
+
+    // Jacobian bank
+    // The lever arms and normals are held again for the lanes. lever_x and the normals are taken
+    // at token 17, because the next correspondence writes them at tokens 17 and 18.
+    reg signed [21:0] jacobian_ax;
+    reg signed [21:0] jacobian_ay;
+    reg signed [21:0] jacobian_az;
+    reg [15:0] jacobian_nx;
+    reg [15:0] jacobian_ny;
+    reg [15:0] jacobian_nz;
+    wire jacobian_early_clk;
+    wire jacobian_late_clk;
+
+    clock_gate jacobian_early_gate (
+        .clk(clk),
+        .enable(token[17]),
+        .test_enable(scan_en),
+        .gated_clk(jacobian_early_clk)
+    );
+
+    clock_gate jacobian_late_gate (
+        .clk(clk),
+        .enable(token[18]),
+        .test_enable(scan_en),
+        .gated_clk(jacobian_late_clk)
+    );
+
+    always @(posedge jacobian_early_clk) begin
+        jacobian_ax <= lever_x;
+        jacobian_nx <= copy_x;
+        jacobian_ny <= copy_y;
+        jacobian_nz <= copy_z;
     end
 
-    // operand bank for the lanes
-    // The bank holds one correspondence for the nine lane cycles while the front end already
-    // overwrites its own registers with the next one.
-    reg [233:0] bank_weighted;
-    reg [137:0] bank_jacobian;
-    reg [19:0] bank_residual;
-
-    always @(posedge clk) begin
-        if (token[17]) begin
-            bank_weighted[0 +: 39] <= weighted_0;
-            bank_weighted[39 +: 39] <= weighted_1;
-            bank_weighted[78 +: 39] <= weighted_2;
-            bank_weighted[117 +: 39] <= weighted_3;
-            bank_weighted[156 +: 39] <= weighted_4;
-            bank_weighted[195 +: 39] <= second_product;
-            bank_jacobian[0 +: 23] <= lever_x;
-            bank_jacobian[23 +: 23] <= lever_y;
-            bank_jacobian[46 +: 23] <= lever_z;
-            bank_jacobian[69 +: 23] <= {{7{copy_x[15]}}, copy_x};
-            bank_jacobian[92 +: 23] <= {{7{copy_y[15]}}, copy_y};
-            bank_jacobian[115 +: 23] <= {{7{copy_z[15]}}, copy_z};
-            bank_residual <= residual_copy;
-        end
+    always @(posedge jacobian_late_clk) begin
+        jacobian_ay <= lever_y;
+        jacobian_az <= lever_z;
     end
 
     // lane operands, one sum a cycle per lane from token 18 to 26
-    // Lane 0 holds H00 to H05, H11, H12 and H22, lane 1 holds H13 to H15 and g0 to g5, and lane 2
-    // holds H23 to H25, H33 to H35, H44, H45 and H55, each in that order of steps.
+    // Every weighted term must be read before the next correspondence writes it again, which
+    // fixes the order of the steps.
+    // Lane 0 takes the products with a lever arm as multiplier: H00, H01, H02, H11, H12, H22, g0,
+    // g1 and g2. Lane 1 takes H03, H05, H34, H13, H15, H45, H24, H55 and g4, and lane 2 takes H04,
+    // H33, H35, H14, H44, H23, H25, g3 and g5, all with a normal as multiplier.
     wire [8:0] lane_step = token[26:18];
-    wire [8:0] read_step = token[28:20];
-    wire [8:0] write_step = token[30:22];
+    wire [8:0] read_step = token[27:19];
+    wire [8:0] write_step = token[28:20];
     wire clear = rst | snapshot_load;
 
-    wire [38:0] lane0_a = ({39{|lane_step[5:0]}} & bank_weighted[0 +: 39]) | ({39{lane_step[6] | lane_step[7]}} & bank_weighted[39 +: 39]) | ({39{lane_step[8]}} & bank_weighted[78 +: 39]);
-    wire [22:0] lane0_b = ({23{lane_step[0]}} & bank_jacobian[0 +: 23]) | ({23{lane_step[1] | lane_step[6]}} & bank_jacobian[23 +: 23]) | ({23{lane_step[2] | lane_step[7] | lane_step[8]}} & bank_jacobian[46 +: 23]) | ({23{lane_step[3]}} & bank_jacobian[69 +: 23]) | ({23{lane_step[4]}} & bank_jacobian[92 +: 23]) | ({23{lane_step[5]}} & bank_jacobian[115 +: 23]);
+    wire [37:0] lane0_a = ({38{|lane_step[2:0]}} & weighted_ax) | ({38{lane_step[3] | lane_step[4]}} & weighted_ay) | ({38{lane_step[5]}} & weighted_az) | ({38{|lane_step[8:6]}} & weighted_r);
+    wire [21:0] lane0_b = ({22{lane_step[0] | lane_step[6]}} & jacobian_ax) | ({22{lane_step[1] | lane_step[3] | lane_step[7]}} & jacobian_ay) | ({22{lane_step[2] | lane_step[4] | lane_step[5] | lane_step[8]}} & jacobian_az);
 
-    wire [38:0] lane1_a = ({39{lane_step[0] | lane_step[1] | lane_step[2] | lane_step[4]}} & bank_weighted[39 +: 39]) | ({39{lane_step[3]}} & bank_weighted[0 +: 39]) | ({39{lane_step[5]}} & bank_weighted[78 +: 39]) | ({39{lane_step[6]}} & bank_weighted[117 +: 39]) | ({39{lane_step[7]}} & bank_weighted[156 +: 39]) | ({39{lane_step[8]}} & bank_weighted[195 +: 39]);
-    wire [19:0] lane1_b = ({20{lane_step[0]}} & bank_jacobian[69 +: 20]) | ({20{lane_step[1]}} & bank_jacobian[92 +: 20]) | ({20{lane_step[2]}} & bank_jacobian[115 +: 20]) | ({20{|lane_step[8:3]}} & bank_residual);
+    wire [37:0] lane1_a = ({38{lane_step[0] | lane_step[1]}} & weighted_ax) | ({38{lane_step[2]}} & weighted_nx) | ({38{lane_step[3] | lane_step[4]}} & weighted_ay) | ({38{lane_step[5]}} & weighted_ny) | ({38{lane_step[6]}} & weighted_az) | ({38{lane_step[7]}} & weighted_nz) | ({38{lane_step[8]}} & weighted_r);
+    wire [15:0] lane1_b = ({16{lane_step[0] | lane_step[3]}} & jacobian_nx) | ({16{lane_step[2] | lane_step[6] | lane_step[8]}} & jacobian_ny) | ({16{lane_step[1] | lane_step[4] | lane_step[5] | lane_step[7]}} & jacobian_nz);
 
-    wire [38:0] lane2_a = ({39{|lane_step[2:0]}} & bank_weighted[78 +: 39]) | ({39{|lane_step[5:3]}} & bank_weighted[117 +: 39]) | ({39{lane_step[6] | lane_step[7]}} & bank_weighted[156 +: 39]) | ({39{lane_step[8]}} & bank_weighted[195 +: 39]);
-    wire [15:0] lane2_b = ({16{lane_step[0] | lane_step[3]}} & bank_jacobian[69 +: 16]) | ({16{lane_step[1] | lane_step[4] | lane_step[6]}} & bank_jacobian[92 +: 16]) | ({16{lane_step[2] | lane_step[5] | lane_step[7] | lane_step[8]}} & bank_jacobian[115 +: 16]);
+    wire [37:0] lane2_a = ({38{lane_step[0]}} & weighted_ax) | ({38{lane_step[1] | lane_step[2]}} & weighted_nx) | ({38{lane_step[3]}} & weighted_ay) | ({38{lane_step[4]}} & weighted_ny) | ({38{lane_step[5] | lane_step[6]}} & weighted_az) | ({38{lane_step[7] | lane_step[8]}} & weighted_r);
+    wire [15:0] lane2_b = ({16{lane_step[1] | lane_step[5] | lane_step[7]}} & jacobian_nx) | ({16{lane_step[0] | lane_step[3] | lane_step[4]}} & jacobian_ny) | ({16{lane_step[2] | lane_step[6] | lane_step[8]}} & jacobian_nz);
 
-    wire [431:0] lane0_sums;
-    wire [431:0] lane1_sums;
-    wire [431:0] lane2_sums;
+    wire [440:0] lane0_sums;
+    wire [440:0] lane1_sums;
+    wire [440:0] lane2_sums;
 
-    accumulator_lane #(.B_WIDTH(23)) lane0 (
+    accumulator_lane #(.B_WIDTH(22)) lane0 (
         .clk(clk),
         .scan_en(scan_en),
         .operand_a(lane0_a),
@@ -284,7 +414,7 @@ module normal_equation_unit (
         .sums(lane0_sums)
     );
 
-    accumulator_lane #(.B_WIDTH(20)) lane1 (
+    accumulator_lane #(.B_WIDTH(16)) lane1 (
         .clk(clk),
         .scan_en(scan_en),
         .operand_a(lane1_a),
@@ -307,6 +437,15 @@ module normal_equation_unit (
     );
 
     // packet order: H00 to H05, H11 to H15, H22 to H25, H33 to H35, H44, H45, H55, g0 to g5
-    assign snapshot_sums = {lane1_sums[431:144], lane2_sums, lane0_sums[431:384], lane1_sums[143:0], lane0_sums[383:0]};
+    // Each sum is one bit wider than the packet's 48, and the sum output saturates it.
+    assign snapshot_sums = {
+        lane2_sums[49*8 +: 49], lane1_sums[49*8 +: 49], lane2_sums[49*7 +: 49],
+        lane0_sums[49*8 +: 49], lane0_sums[49*7 +: 49], lane0_sums[49*6 +: 49],
+        lane1_sums[49*7 +: 49], lane1_sums[49*5 +: 49], lane2_sums[49*4 +: 49],
+        lane2_sums[49*2 +: 49], lane1_sums[49*2 +: 49], lane2_sums[49*1 +: 49],
+        lane2_sums[49*6 +: 49], lane1_sums[49*6 +: 49], lane2_sums[49*5 +: 49], lane0_sums[49*5 +: 49],
+        lane1_sums[49*4 +: 49], lane2_sums[49*3 +: 49], lane1_sums[49*3 +: 49], lane0_sums[49*4 +: 49], lane0_sums[49*3 +: 49],
+        lane1_sums[49*1 +: 49], lane2_sums[49*0 +: 49], lane1_sums[49*0 +: 49], lane0_sums[49*2 +: 49], lane0_sums[49*1 +: 49], lane0_sums[49*0 +: 49]
+    };
 
 endmodule

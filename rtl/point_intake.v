@@ -1,10 +1,11 @@
 // Point stream intake with a registered ready and the scan-boundary hold.
-// The port is sampled into plain registers and a four-entry buffer absorbs the beats that arrive
+// The port is sampled into plain registers and a two-entry buffer absorbs the beats that arrive
 // after pt_tready falls. Under hold, pt_tready rises for one cycle at a time inside a scan, because
 // a TLAST accepted in that cycle is only seen a cycle later, and stays low outside a scan.
 module point_intake (
     input clk,
     input rst,
+    input port_reset,
 
     input [63:0] pt_tdata,
     input pt_tvalid,
@@ -45,13 +46,13 @@ module point_intake (
     wire beat = port_valid & ready_delayed;
 
     // beat buffer
-    reg [59:0] buffer_point [0:3];
-    reg [3:0] buffer_last;
-    reg [1:0] write_pointer;
-    reg [1:0] read_pointer;
-    reg [2:0] count;
+    reg [59:0] buffer_point [0:1];
+    reg [1:0] buffer_last;
+    reg write_pointer;
+    reg read_pointer;
+    reg [1:0] count;
 
-    assign out_valid = count != 3'd0;
+    assign out_valid = count != 2'd0;
     assign out_point = buffer_point[read_pointer];
     assign out_last = buffer_last[read_pointer];
 
@@ -66,15 +67,15 @@ module point_intake (
 
     always @(posedge clk) begin
         if (rst) begin
-            write_pointer <= 2'd0;
-            read_pointer <= 2'd0;
-            count <= 3'd0;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
+            count <= 2'd0;
         end else begin
             if (beat)
-                write_pointer <= write_pointer + 2'd1;
+                write_pointer <= ~write_pointer;
             if (pop)
-                read_pointer <= read_pointer + 2'd1;
-            count <= count + {2'd0, beat} - {2'd0, pop};
+                read_pointer <= ~read_pointer;
+            count <= count + {1'b0, beat} - {1'b0, pop};
         end
     end
 
@@ -84,11 +85,11 @@ module point_intake (
     reg inside_scan;
     reg ready_register;
 
-    // Ready is masked in the first cycle of the synchronized reset, before the register clears.
-    assign pt_tready = ready_register & ~rst;
+    // The port's reset arrives a cycle before the intake's own and masks ready from its first cycle.
+    assign pt_tready = ready_register & ~port_reset;
 
-    wire [2:0] committed = count + {2'd0, beat} + {2'd0, pt_tready};
-    wire room = committed <= 3'd3;
+    wire [2:0] committed = {1'b0, count} + {2'd0, beat} + {2'd0, pt_tready};
+    wire room = committed <= 3'd1;
     wire scan_open_next = beat ? ~port_last : inside_scan;
     wire hold_allows = ~hold | (scan_open_next & ~pt_tready);
 

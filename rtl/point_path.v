@@ -2,6 +2,7 @@
 module point_path (
     input clk,
     input rst,
+    input port_reset,
 
     input [63:0] pt_tdata,
     input pt_tvalid,
@@ -52,6 +53,7 @@ module point_path (
     point_intake intake (
         .clk(clk),
         .rst(rst),
+        .port_reset(port_reset),
         .pt_tdata(pt_tdata),
         .pt_tvalid(pt_tvalid),
         .pt_tlast(pt_tlast),

@@ -1,7 +1,9 @@
-// Pose transform and box test, one point a cycle in five stages with a common stall.
-// The point is registered first, then each coordinate is cut into four digits of 5 bits, so the
-// second stage holds 36 products of 16 x 6 bits. The next two stages add them up with
-// the translation and the rounding constant, and the last saturates to 20 bits and tests the box.
+// Pose transform and box test, one point every three cycles.
+// We take one row of R a cycle through three multipliers. The row is recoded into radix-4 digits on
+// its way into a register beside them, and its translation and box bounds pass registers there too,
+// so the configuration buses reach only those registers. The products leave as carry-save rows, the
+// next stage adds them with the translation and rounding, and the last saturates, tests the box and
+// writes its coordinate of the output.
 module pose_transform (
     input clk,
     input rst,
@@ -25,128 +27,199 @@ module pose_transform (
     output empty
 );
 
+    // One point every three cycles is ample, because the lanes take LANES/48 queries a cycle (about
+    // 0.1 points a cycle with the drops), and three multipliers cost a third of nine.
     wire advance = ~out_valid | out_ready;
-    assign in_ready = advance;
 
-    reg valid_operand;
-    reg valid_products;
-    reg valid_sums;
-    reg valid_totals;
-    reg last_operand;
-    reg last_products;
-    reg last_sums;
-    reg last_totals;
+    // operand and row counter
+    reg point_valid;
+    reg point_last;
+    reg [59:0] point;
+    reg [1:0] row;
+
+    wire row_done = ~point_valid | (row == 2'd2);
+    wire take = advance & row_done;
+    wire [1:0] next_row = row_done ? 2'd0 : row + 2'd1;
+
+    assign in_ready = take;
 
     always @(posedge clk) begin
         if (rst) begin
-            valid_operand <= 1'b0;
-            valid_products <= 1'b0;
-            valid_sums <= 1'b0;
-            valid_totals <= 1'b0;
-            out_valid <= 1'b0;
+            point_valid <= 1'b0;
+            row <= 2'd0;
         end else if (advance) begin
-            valid_operand <= in_valid;
-            valid_products <= valid_operand;
-            valid_sums <= valid_products;
-            valid_totals <= valid_sums;
-            out_valid <= valid_totals;
+            row <= next_row;
+            if (take)
+                point_valid <= in_valid;
         end
+    end
+
+    always @(posedge clk) begin
+        if (take) begin
+            point <= in_point;
+            point_last <= in_last;
+        end
+    end
+
+    // row of R, recoded
+    // The row register always loads the row that the products need in the next cycle, so it holds
+    // through a stall without an enable.
+    wire [1:0] weights_row = advance ? next_row : row;
+    reg [47:0] row_entries;
+    wire [92:0] digits_next;
+    reg [92:0] digits;
+
+    always @* begin
+        case (weights_row)
+            2'd1: row_entries = rotation[95:48];
+            2'd2: row_entries = rotation[143:96];
+            default: row_entries = rotation[47:0];
+        endcase
+    end
+
+    genvar column;
+
+    generate
+        for (column = 0; column < 3; column = column + 1) begin : recode
+            booth_digits #(
+                .B_WIDTH(16)
+            ) entry (
+                .b(row_entries[16*column +: 16]),
+                .digits(digits_next[31*column +: 31])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        digits <= digits_next;
+    end
+
+    // products as carry-save rows
+    reg products_valid;
+    reg products_last;
+    reg [1:0] products_row;
+    wire [218:0] rows_next;
+    reg [218:0] rows;
+
+    generate
+        for (column = 0; column < 3; column = column + 1) begin : product
+            multiply_rows #(
+                .A_WIDTH(20),
+                .DIGITS(8),
+                .WIDTH(37)
+            ) multiplier (
+                .a(point[20*column +: 20]),
+                .digits(digits[31*column +: 31]),
+                .sum_row(rows_next[73*column +: 37]),
+                .carry_row(rows_next[73*column+37 +: 36])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst)
+            products_valid <= 1'b0;
+        else if (advance)
+            products_valid <= point_valid;
     end
 
     always @(posedge clk) begin
         if (advance) begin
-            last_operand <= in_last;
-            last_products <= last_operand;
-            last_sums <= last_products;
-            last_totals <= last_sums;
-            out_last <= last_totals;
+            products_last <= point_last;
+            products_row <= row;
+            rows <= rows_next;
         end
     end
 
-    assign empty = ~valid_operand & ~valid_products & ~valid_sums & ~valid_totals & ~out_valid;
-
-    // operand
-    reg [59:0] operand;
-
-    always @(posedge clk) begin
-        if (advance)
-            operand <= in_point;
-    end
-
-    // digit products, R(i,j) at index 3i + j, each coordinate in four digits of 5 bits
-    reg [755:0] products;
-    integer index;
-    integer digit;
-
-    always @(posedge clk) begin
-        if (advance) begin
-            for (index = 0; index < 9; index = index + 1) begin
-                for (digit = 0; digit < 3; digit = digit + 1) begin
-                    products[84*index+21*digit +: 21] <= $signed(rotation[16*index +: 16]) * $signed({1'b0, operand[20*(index%3)+5*digit +: 5]});
-                end
-                products[84*index+63 +: 21] <= $signed(rotation[16*index +: 16]) * $signed(operand[20*(index%3)+15 +: 5]);
-            end
-        end
-    end
-
-    // digit sums of each row
-    reg [275:0] digit_sums;
-    integer row;
-    integer position;
-
-    always @(posedge clk) begin
-        if (advance) begin
-            for (row = 0; row < 3; row = row + 1) begin
-                for (position = 0; position < 4; position = position + 1) begin
-                    digit_sums[23*(4*row+position) +: 23] <= $signed(products[252*row+21*position +: 21]) + $signed(products[252*row+84+21*position +: 21]) + $signed(products[252*row+168+21*position +: 21]);
-                end
-            end
-        end
-    end
-
-    // totals with translation and rounding, kept from bit 14 up
+    // total with translation and rounding, kept from bit 14 up
     // The rounding constant 8192 fills bits 13:0 of the shifted translation, so it costs no adder.
-    reg [77:0] totals;
-    reg [119:0] totals_next;
-    integer axis;
-    integer word;
+    reg [19:0] offset;
+    reg total_valid;
+    reg total_last;
+    reg [1:0] total_row;
+    reg [22:0] total;
 
-    always @* begin
-        for (axis = 0; axis < 3; axis = axis + 1) begin
-            totals_next[40*axis +: 40] = $signed(digit_sums[92*axis +: 23]) + ($signed(digit_sums[92*axis+23 +: 23]) <<< 5) + ($signed(digit_sums[92*axis+46 +: 23]) <<< 10) + ($signed(digit_sums[92*axis+69 +: 23]) <<< 15) + $signed({translation[20*axis +: 20], 14'h2000});
-        end
+    wire [1:0] offset_row = advance ? row : products_row;
+    wire [36:0] offset_term = {{3{offset[19]}}, offset, 14'h2000};
+    wire [36:0] total_next = rows[0 +: 37] + {rows[37 +: 36], 1'b0} + rows[73 +: 37] + {rows[110 +: 36], 1'b0} + rows[146 +: 37] + {rows[183 +: 36], 1'b0} + offset_term;
+
+    always @(posedge clk) begin
+        case (offset_row)
+            2'd1: offset <= translation[39:20];
+            2'd2: offset <= translation[59:40];
+            default: offset <= translation[19:0];
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            total_valid <= 1'b0;
+        else if (advance)
+            total_valid <= products_valid;
     end
 
     always @(posedge clk) begin
         if (advance) begin
-            for (word = 0; word < 3; word = word + 1) begin
-                totals[26*word +: 26] <= totals_next[40*word+14 +: 26];
+            total_last <= products_last;
+            total_row <= products_row;
+            total <= total_next[36:14];
+        end
+    end
+
+    // saturation and box bounds
+    reg signed [19:0] bound_low;
+    reg signed [19:0] bound_high;
+
+    wire [1:0] bounds_row = advance ? products_row : total_row;
+    wire total_fits = total[22:19] == {4{total[19]}};
+    wire signed [19:0] coordinate = total_fits ? total[19:0] : {total[22], {19{~total[22]}}};
+
+    always @(posedge clk) begin
+        case (bounds_row)
+            2'd1: begin
+                bound_low <= box_min[39:20];
+                bound_high <= box_max[39:20];
             end
-        end
+            2'd2: begin
+                bound_low <= box_min[59:40];
+                bound_high <= box_max[59:40];
+            end
+            default: begin
+                bound_low <= box_min[19:0];
+                bound_high <= box_max[19:0];
+            end
+        endcase
     end
 
-    // saturation and box test
-    reg [59:0] clamped;
-    reg [2:0] in_box;
-    integer coordinate;
+    // box test and output point
+    wire in_bounds = (coordinate >= bound_low) & (coordinate <= bound_high);
+    wire write_coordinate = advance & total_valid;
+    reg inside_x;
+    reg inside_y;
 
-    always @* begin
-        for (coordinate = 0; coordinate < 3; coordinate = coordinate + 1) begin
-            if (totals[26*coordinate+25] & ~(&totals[26*coordinate+19 +: 6]))
-                clamped[20*coordinate +: 20] = 20'h80000;
-            else if (~totals[26*coordinate+25] & (|totals[26*coordinate+19 +: 6]))
-                clamped[20*coordinate +: 20] = 20'h7ffff;
-            else
-                clamped[20*coordinate +: 20] = totals[26*coordinate +: 20];
-            in_box[coordinate] = ($signed(clamped[20*coordinate +: 20]) >= $signed(box_min[20*coordinate +: 20])) & ($signed(clamped[20*coordinate +: 20]) <= $signed(box_max[20*coordinate +: 20]));
-        end
+    always @(posedge clk) begin
+        if (rst)
+            out_valid <= 1'b0;
+        else if (advance)
+            out_valid <= total_valid & (total_row == 2'd2);
     end
 
     always @(posedge clk) begin
-        if (advance) begin
-            out_point <= clamped;
-            out_keep <= &in_box;
+        if (write_coordinate & (total_row == 2'd0)) begin
+            out_point[19:0] <= coordinate;
+            inside_x <= in_bounds;
+        end
+        if (write_coordinate & (total_row == 2'd1)) begin
+            out_point[39:20] <= coordinate;
+            inside_y <= in_bounds;
+        end
+        if (write_coordinate & (total_row == 2'd2)) begin
+            out_point[59:40] <= coordinate;
+            out_keep <= inside_x & inside_y & in_bounds;
+            out_last <= total_last;
         end
     end
+
+    assign empty = ~point_valid & ~products_valid & ~total_valid & ~out_valid;
 
 endmodule

@@ -1,10 +1,12 @@
 // Reorder buffer of 64 slots between the search lanes and the normal-equation unit.
 // Slots are allocated in sequence order by the point path, filled out of order by the retire
 // port (or at allocation for markers) and released in order into a head register. A matched
-// head reads its best surfel again through the crossbar before it moves to the result register.
+// head reads its best surfel again through the crossbar, whose registered read word arrives two
+// cycles after the grant and goes straight into the result register.
 module reorder_buffer (
     input clk,
     input rst,
+    input scan_en,
 
     input alloc_valid,
     input [5:0] alloc_slot,
@@ -37,22 +39,44 @@ module reorder_buffer (
     output rob_empty
 );
 
-    // slot storage
-    reg [4607:0] slot_data;
+    // slot words, each behind its own clock gate
+    // A marker never passes the retire port, so its word is stale and the marker flag masks its
+    // match and overflow bits at release.
+    wire [73:0] retire_word = {ret_overflow, ret_match, ret_best, ret_z, ret_y, ret_x};
+    wire [4735:0] slot_words;
+
+    genvar index;
+
+    generate
+        for (index = 0; index < 64; index = index + 1) begin : storage
+            wire gated_clk;
+            reg [73:0] word;
+
+            clock_gate gate (
+                .clk(clk),
+                .enable(ret_valid & (ret_slot == index)),
+                .test_enable(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                word <= retire_word;
+            end
+
+            assign slot_words[74*index +: 74] = word;
+        end
+    endgenerate
+
     reg [63:0] filled;
     reg [63:0] last_flag;
-    reg [63:0] match_flag;
-    reg [63:0] overflow_flag;
+    reg [63:0] marker_flag;
 
     reg [5:0] head;
     reg [6:0] occupied;
 
     // head register and surfel read
-    // Phase 1 is the cycle after the grant, when the crossbar drives the read word, and phase 2
-    // finds that word in surfel_word. The word is captured without an enable to keep the
-    // late-arriving return path down to a bare flip-flop, and only the low 13 bits of each position
-    // are kept because the normal-equation unit needs no more. rob_req is a register of its own
-    // because the arbiters decide in the same cycle.
+    // Phase 1 is the cycle after the grant and phase 2 the one in which the crossbar presents the
+    // read word. rob_req is a register of its own because the arbiters decide in the same cycle.
     reg head_valid;
     reg [1:0] head_phase;
     reg [59:0] head_point;
@@ -60,7 +84,9 @@ module reorder_buffer (
     reg head_match;
     reg head_overflow;
     reg head_last;
-    reg [86:0] surfel_word;
+
+    wire [73:0] head_word = slot_words[74*head +: 74];
+    wire head_marker = marker_flag[head];
 
     assign rob_index = head_best;
 
@@ -71,23 +97,14 @@ module reorder_buffer (
     wire release_slot = filled[head] & head_free;
 
     wire head_valid_next = release_slot | (head_valid & ~head_move);
-    wire head_match_next = release_slot ? match_flag[head] : head_match;
+    wire head_match_next = release_slot ? head_word[72] & ~head_marker : head_match;
     wire [1:0] head_phase_next = (release_slot | head_move) ? 2'd0 : (rob_req & rob_grant) ? 2'd1 : (head_phase == 2'd1) ? 2'd2 : head_phase;
     wire result_valid_next = head_move | (result_valid & ~result_take);
 
     assign alloc_ready = ~occupied[6];
 
-    // slot flags and data
+    // slot flags
     integer slot;
-    integer data_slot;
-    integer flag_slot;
-
-    always @(posedge clk) begin
-        for (data_slot = 0; data_slot < 64; data_slot = data_slot + 1) begin
-            if (ret_valid && ret_slot == data_slot)
-                slot_data[72*data_slot +: 72] <= {ret_best, ret_z, ret_y, ret_x};
-        end
-    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -105,14 +122,10 @@ module reorder_buffer (
     end
 
     always @(posedge clk) begin
-        for (flag_slot = 0; flag_slot < 64; flag_slot = flag_slot + 1) begin
-            if (alloc_valid && alloc_slot == flag_slot) begin
-                last_flag[flag_slot] <= alloc_last;
-                match_flag[flag_slot] <= 1'b0;
-                overflow_flag[flag_slot] <= 1'b0;
-            end else if (ret_valid && ret_slot == flag_slot) begin
-                match_flag[flag_slot] <= ret_match;
-                overflow_flag[flag_slot] <= ret_overflow;
+        for (slot = 0; slot < 64; slot = slot + 1) begin
+            if (alloc_valid && alloc_slot == slot) begin
+                last_flag[slot] <= alloc_last;
+                marker_flag[slot] <= alloc_marker;
             end
         end
     end
@@ -141,21 +154,26 @@ module reorder_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (release_slot) begin
-            head_point <= slot_data[72*head +: 60];
-            head_best <= slot_data[72*head+60 +: 12];
-            head_match <= head_match_next;
-            head_overflow <= overflow_flag[head];
-            head_last <= last_flag[head];
-        end
-    end
+    wire head_clk;
 
-    always @(posedge clk) begin
-        surfel_word <= {rob_rdata[107:60], rob_rdata[52:40], rob_rdata[32:20], rob_rdata[12:0]};
+    clock_gate head_gate (
+        .clk(clk),
+        .enable(release_slot),
+        .test_enable(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_point <= head_word[59:0];
+        head_best <= head_word[71:60];
+        head_match <= head_word[72] & ~head_marker;
+        head_overflow <= head_word[73] & ~head_marker;
+        head_last <= last_flag[head];
     end
 
     // result register
+    // Only the low 13 bits of each surfel coordinate are kept, because the gate keeps every
+    // matched difference within 4,095 mm.
     always @(posedge clk) begin
         if (rst)
             result_valid <= 1'b0;
@@ -163,14 +181,21 @@ module reorder_buffer (
             result_valid <= result_valid_next;
     end
 
-    always @(posedge clk) begin
-        if (head_move) begin
-            result_point <= head_point;
-            result_surfel <= surfel_word;
-            result_match <= head_match;
-            result_overflow <= head_overflow;
-            result_last <= head_last;
-        end
+    wire result_clk;
+
+    clock_gate result_gate (
+        .clk(clk),
+        .enable(head_move),
+        .test_enable(scan_en),
+        .gated_clk(result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        result_point <= head_point;
+        result_surfel <= {rob_rdata[107:60], rob_rdata[52:40], rob_rdata[32:20], rob_rdata[12:0]};
+        result_match <= head_match;
+        result_overflow <= head_overflow;
+        result_last <= head_last;
     end
 
     assign rob_empty = (occupied == 7'd0) & ~head_valid & ~result_valid;

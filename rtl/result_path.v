@@ -2,6 +2,7 @@
 module result_path (
     input clk,
     input rst,
+    input port_reset,
     input scan_en,
 
     input alloc_valid,
@@ -51,12 +52,13 @@ module result_path (
 
     wire snapshot_free;
     wire snapshot_load;
-    wire [1295:0] snapshot_sums;
+    wire [1322:0] snapshot_sums;
     wire [55:0] snapshot_status;
 
     reorder_buffer reorder (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .alloc_valid(alloc_valid),
         .alloc_slot(alloc_slot),
         .alloc_last(alloc_last),
@@ -111,6 +113,7 @@ module result_path (
     sum_output output_stage (
         .clk(clk),
         .rst(rst),
+        .port_reset(port_reset),
         .scan_en(scan_en),
         .snapshot_load(snapshot_load),
         .snapshot_sums(snapshot_sums),

@@ -56,6 +56,7 @@ module search_core #(
     localparam ENTRIES = 6 * LANES;
 
     wire [2*ENTRIES-1:0]  state;
+    wire [10*ENTRIES-1:0] node;
     wire [ENTRIES-1:0]    read_select;
     wire [128*LANES-1:0]  read_data;
     wire [ENTRIES-1:0]    write_select;
@@ -68,6 +69,7 @@ module search_core #(
     wire                  retire_busy;
     wire [18*LANES-1:0]   lane_request;
     wire [8*LANES-1:0]    lane_address;
+    wire [8*LANES-1:0]    lane_split_address;
     wire [LANES-1:0]      lane_grant;
     wire [60*LANES-1:0]   lane_rdata;
 
@@ -104,7 +106,8 @@ module search_core #(
         .free_select(retire_select),
         .retire_select(retire_select),
         .retire_data(retire_data),
-        .state(state)
+        .state(state),
+        .node(node)
     );
 
     genvar lane;
@@ -116,6 +119,7 @@ module search_core #(
                 .rst(rst),
                 .scan_en(scan_en),
                 .context_state(state[12*lane +: 12]),
+                .context_node(node[60*lane +: 60]),
                 .read_select(read_select[6*lane +: 6]),
                 .read_data(read_data[128*lane +: 128]),
                 .write_select(write_select[6*lane +: 6]),
@@ -123,6 +127,7 @@ module search_core #(
                 .top_splits(top_splits),
                 .bank_request(lane_request[18*lane +: 18]),
                 .bank_address(lane_address[8*lane +: 8]),
+                .split_address(lane_split_address[8*lane +: 8]),
                 .bank_grant(lane_grant[lane]),
                 .bank_rdata(lane_rdata[60*lane +: 60])
             );
@@ -134,8 +139,10 @@ module search_core #(
     ) crossbar (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .lane_request(lane_request),
         .lane_address(lane_address),
+        .lane_split_address(lane_split_address),
         .lane_grant(lane_grant),
         .lane_rdata(lane_rdata),
         .rob_req(rob_req),

@@ -10,6 +10,7 @@ module search_lane (
     input          scan_en,
 
     input  [11:0]  context_state,
+    input  [59:0]  context_node,
     output [5:0]   read_select,
     input  [127:0] read_data,
     output [5:0]   write_select,
@@ -19,6 +20,7 @@ module search_lane (
 
     output [17:0]  bank_request,
     output [7:0]   bank_address,
+    output [7:0]   split_address,
     input          bank_grant,
     input  [59:0]  bank_rdata
 );
@@ -90,32 +92,44 @@ module search_lane (
     assign read_select = issue_pick;
     assign issue_load = (|ready) & (~issue_valid | issue_release);
 
+    // What every context reads next is decoded from its state and node beside the
+    // picker, so that only a five-bit choice follows the pick: a surfel bank group,
+    // a split bank or the top-level registers. Node n = lookup - 1 is in split bank
+    // n mod 2, and bucket b starts at surfel bank 8 (b mod 2).
+    wire [29:0] entry_kind;
+
+    generate
+        for (entry = 0; entry < 6; entry = entry + 1) begin : kind_decode
+            wire       pop = context_state[2*entry+1];
+            wire [9:0] node = context_node[10*entry +: 10];
+            wire [8:0] lookup = pop ? node[9:1] : node[8:0];
+            wire       burst = ~pop & node[9];
+            wire       split = ~burst & (|lookup[8:5]);
+
+            assign entry_kind[5*entry] = burst & ~node[0];
+            assign entry_kind[5*entry+1] = burst & node[0];
+            assign entry_kind[5*entry+2] = split & lookup[0];
+            assign entry_kind[5*entry+3] = split & ~lookup[0];
+            assign entry_kind[5*entry+4] = ~burst & ~split;
+        end
+    endgenerate
+
+    reg [4:0] picked_kind;
+    integer   e;
+
+    always @* begin
+        picked_kind = 5'd0;
+        for (e = 0; e < 6; e = e + 1)
+            picked_kind = picked_kind | (issue_pick[e] ? entry_kind[5*e +: 5] : 5'd0);
+    end
+
+    wire [17:0] read_request = {picked_kind[3:2], 7'd0, picked_kind[1], 7'd0, picked_kind[0]};
+    wire        read_burst = picked_kind[0] | picked_kind[1];
+    wire        read_top = picked_kind[4];
+
     wire       read_pop = read_data[124];
     wire [9:0] read_node = read_data[75:66];
     wire [8:0] read_lookup = read_pop ? read_node[9:1] : read_node[8:0];
-    wire       read_burst = ~read_pop & read_node[9];
-    wire       read_top = ~read_burst & (read_lookup[8:5] == 4'd0);
-
-    // Node n = lookup - 1 is in split bank n mod 2 at n >> 1, and bucket b
-    // starts at surfel bank 8 (b mod 2) and sits at b >> 1 in every bank
-    reg [17:0] read_request;
-    reg [7:0]  read_address;
-
-    always @* begin
-        if (read_burst)
-            read_request = read_node[0] ? 18'h00100 : 18'h00001;
-        else if (read_top)
-            read_request = 18'd0;
-        else
-            read_request = read_lookup[0] ? 18'h10000 : 18'h20000;
-    end
-
-    always @* begin
-        if (read_burst)
-            read_address = read_node[8:1];
-        else
-            read_address = read_lookup[8:1] - {7'd0, ~read_lookup[0]};
-    end
 
     wire issue_clk;
 
@@ -127,7 +141,6 @@ module search_lane (
     );
 
     reg [5:0]  issue_context;
-    reg [7:0]  issue_address;
     reg        issue_burst;
     reg        issue_pop;
     reg        issue_top;
@@ -142,7 +155,6 @@ module search_lane (
 
     always @(posedge issue_clk) begin
         issue_context <= issue_pick;
-        issue_address <= read_address;
         issue_burst <= read_burst;
         issue_pop <= read_pop;
         issue_top <= read_top;
@@ -158,7 +170,9 @@ module search_lane (
 
     // REQ: bank request, or a top-level split from the registers
 
-    assign bank_address = issue_address;
+    // A bucket sits at b >> 1 in every bank of its group, and node n at n >> 1
+    assign bank_address = issue_node[8:1];
+    assign split_address = issue_lookup[8:1] - {7'd0, ~issue_lookup[0]};
 
     // The request is registered one-hot, so the arbiters start from flip-flops.
     // Only the grant decides within the cycle whether the step moves on.
@@ -190,10 +204,16 @@ module search_lane (
 
     // Depth of the split node, which gives its axis and its stack bit
     wire [8:0] depth_bit = highest_bit(issue_lookup);
-    wire [8:0] stack_top = highest_bit(issue_stack);
     wire       axis_x = issue_burst | depth_bit[0] | depth_bit[3] | depth_bit[6];
     wire       axis_y = ~issue_burst & (depth_bit[1] | depth_bit[4] | depth_bit[7]);
     wire       axis_z = ~issue_burst & (depth_bit[2] | depth_bit[5] | depth_bit[8]);
+
+    // Stack after a push or a pop
+    wire [8:0] stack_top = highest_bit(issue_stack);
+    wire       stack_full = bit_count(issue_stack) == 4'd4;
+    wire [8:0] stack_trimmed = issue_stack & (issue_stack - 9'd1);
+    wire [8:0] stack_push = (stack_full ? stack_trimmed : issue_stack) | depth_bit;
+    wire [8:0] stack_next = issue_pop ? (issue_stack & ~stack_top) : issue_stack;
 
     reg [19:0] first_operand;
     reg [19:0] top_value;
@@ -243,9 +263,11 @@ module search_lane (
     reg [19:0] memory_top_value;
     reg [59:0] memory_operand;
     reg [9:0]  memory_node;
-    reg [8:0]  memory_depth_bit;
-    reg [8:0]  memory_stack_top;
-    reg [8:0]  memory_stack;
+    reg [3:0]  memory_depth;
+    reg        memory_done;
+    reg [8:0]  memory_stack_push;
+    reg [8:0]  memory_stack_next;
+    reg        memory_overflow_push;
     reg [23:0] memory_best_distance;
     reg [11:0] memory_best_index;
     reg        memory_matched;
@@ -259,9 +281,11 @@ module search_lane (
         memory_top_value <= top_value;
         memory_operand <= {issue_point[59:20], first_operand};
         memory_node <= issue_node;
-        memory_depth_bit <= depth_bit;
-        memory_stack_top <= stack_top;
-        memory_stack <= issue_stack;
+        memory_depth <= issue_pop ? bit_position(stack_top) : 4'd8;
+        memory_done <= stack_next == 9'd0;
+        memory_stack_push <= stack_push;
+        memory_stack_next <= stack_next;
+        memory_overflow_push <= issue_overflow | stack_full;
         memory_best_distance <= issue_best_distance;
         memory_best_index <= issue_best_index;
         memory_matched <= issue_matched;
@@ -275,19 +299,11 @@ module search_lane (
             memory_valid <= advance;
     end
 
-    // MEM: the word arrives, and the stack and next-node candidates are formed beside it
+    // MEM: the word arrives, and the next node after a pop is formed beside it
 
     wire [59:0] memory_word = bank_rdata | {40'd0, memory_top_value};
-
-    wire       stack_full = bit_count(memory_stack) == 4'd4;
-    wire [8:0] stack_trimmed = memory_stack & (memory_stack - 9'd1);
-    wire [8:0] stack_push = (stack_full ? stack_trimmed : memory_stack) | memory_depth_bit;
-    wire [8:0] stack_next = memory_pop ? (memory_stack & ~memory_stack_top) : memory_stack;
-    wire [8:0] next_top = highest_bit(stack_next);
-    wire [3:0] this_depth = memory_pop ? bit_position(memory_stack_top) : 4'd8;
-    wire [3:0] next_shift = this_depth - bit_position(next_top);
-    wire [9:0] next_node = memory_node >> next_shift;
-    wire       next_done = stack_next == 9'd0;
+    wire [3:0]  next_shift = memory_depth - bit_position(highest_bit(memory_stack_next));
+    wire [9:0]  next_node = memory_node >> next_shift;
 
     wire execute_clk;
 
@@ -325,10 +341,10 @@ module search_lane (
         execute_operand <= memory_operand;
         execute_node <= memory_node;
         execute_next_node <= next_node;
-        execute_done <= next_done;
-        execute_stack_push <= stack_push;
-        execute_stack_next <= stack_next;
-        execute_overflow_push <= memory_overflow | stack_full;
+        execute_done <= memory_done;
+        execute_stack_push <= memory_stack_push;
+        execute_stack_next <= memory_stack_next;
+        execute_overflow_push <= memory_overflow_push;
         execute_overflow <= memory_overflow;
         execute_best_distance <= memory_best_distance;
         execute_best_index <= memory_best_index;
@@ -344,41 +360,62 @@ module search_lane (
 
     // EXE: differences, the 4096 mm clamp and 12-bit squares
 
-    wire [20:0] difference_x = {execute_operand[19], execute_operand[19:0]} - {execute_data[19], execute_data[19:0]};
-    wire [20:0] difference_y = {execute_operand[39], execute_operand[39:20]} - {execute_data[39], execute_data[39:20]};
-    wire [20:0] difference_z = {execute_operand[59], execute_operand[59:40]} - {execute_data[59], execute_data[59:40]};
+    // Each difference is split at bit 12. The low twelve bits feed the square, in
+    // three nibbles of which the upper two are built for both borrows in, and the
+    // upper part only tells whether the difference is far and on which side of the
+    // split the point lies. The nibbles are kept as nets, because synthesis with
+    // time to spare folds them back into one slow borrow chain.
+    // A level step adds the inverted best to the square of x, so that UPD is left
+    // with the sign of one sum.
+    wire [77:0] square_sum;
+    wire [77:0] square_carry;
+    wire [77:0] square_third;
+    wire [2:0]  far;
+    wire [2:0]  right;
+    wire [25:0] best_row = execute_burst ? 26'd0 : ~{2'b00, execute_best_distance};
 
-    wire [25:0] sum_row_x;
-    wire [25:0] carry_row_x;
-    wire [25:0] sum_row_y;
-    wire [25:0] carry_row_y;
-    wire [25:0] sum_row_z;
-    wire [25:0] carry_row_z;
+    genvar axis;
 
-    square_rows square_of_x (
-        .difference(difference_x[12:0]),
-        .sum_row(sum_row_x),
-        .carry_row(carry_row_x)
-    );
+    generate
+        for (axis = 0; axis < 3; axis = axis + 1) begin : axis_square
+            wire [19:0] point = execute_operand[20*axis +: 20];
+            wire [19:0] value = execute_data[20*axis +: 20];
+            (* keep *) wire [4:0] low = {1'b0, point[3:0]} - {1'b0, value[3:0]};
+            (* keep *) wire [4:0] middle = {1'b0, point[7:4]} - {1'b0, value[7:4]};
+            (* keep *) wire [4:0] middle_borrowed = {1'b0, point[7:4]} - {1'b0, value[7:4]} - 5'd1;
+            (* keep *) wire [4:0] upper = {1'b0, point[11:8]} - {1'b0, value[11:8]};
+            (* keep *) wire [4:0] upper_borrowed = {1'b0, point[11:8]} - {1'b0, value[11:8]} - 5'd1;
+            wire [4:0]  middle_bits = low[4] ? middle_borrowed : middle;
+            wire [4:0]  upper_bits = middle_bits[4] ? upper_borrowed : upper;
+            wire        borrow = upper_bits[4];
+            wire [8:0]  high = {point[19], point[19:12]} - {value[19], value[19:12]};
+            wire [12:0] difference = {point[12] ^ value[12] ^ borrow, upper_bits[3:0], middle_bits[3:0], low[3:0]};
 
-    square_rows square_of_y (
-        .difference(difference_y[12:0]),
-        .sum_row(sum_row_y),
-        .carry_row(carry_row_y)
-    );
+            // The whole difference lies within -4096 to 4095 when its part above
+            // bit 11 is 0 or -1, that is high - borrow. At -4096 the square is 2^24,
+            // above every best distance, so that case needs no flag of its own.
+            wire high_zero = high == 9'd0;
+            wire high_one = high == 9'd1;
+            wire high_minus_one = high == 9'h1ff;
 
-    square_rows square_of_z (
-        .difference(difference_z[12:0]),
-        .sum_row(sum_row_z),
-        .carry_row(carry_row_z)
-    );
+            assign far[axis] = borrow ? ~(high_zero | high_one) : ~(high_zero | high_minus_one);
 
-    // A difference beyond 13 bits is far. At -4096 the square is 2^24, which is
-    // above every best distance, so that case needs no flag of its own.
-    wire far_x = ~(&difference_x[20:12]) & (|difference_x[20:12]);
-    wire far_y = ~(&difference_y[20:12]) & (|difference_y[20:12]);
-    wire far_z = ~(&difference_z[20:12]) & (|difference_z[20:12]);
-    wire goes_right = ~difference_x[20] & (|difference_x[19:0]);
+            // The point lies right of the split when its upper part is larger, or
+            // equal with a larger low part
+            wire high_positive = ~high[8] & (|high[7:0]);
+            wire low_larger = ~borrow & (|(point[11:0] ^ value[11:0]));
+
+            assign right[axis] = high_positive | (high_zero & low_larger);
+
+            square_rows square (
+                .difference(difference),
+                .addend(axis == 0 ? best_row : 26'd0),
+                .sum_row(square_sum[26*axis +: 26]),
+                .carry_row(square_carry[26*axis +: 26]),
+                .third_row(square_third[26*axis +: 26])
+            );
+        end
+    endgenerate
 
     wire square_clk;
 
@@ -394,12 +431,15 @@ module search_lane (
     reg        square_burst;
     reg        square_pop;
     reg [2:0]  square_slot;
-    reg [25:0] square_x;
-    reg [25:0] square_x_carry;
-    reg [25:0] square_y;
-    reg [25:0] square_y_carry;
-    reg [25:0] square_z;
-    reg [25:0] square_z_carry;
+    reg [25:0] square_x_sum;
+    reg [23:3] square_x_carry;
+    reg [25:2] square_x_third;
+    reg [25:0] square_y_sum;
+    reg [23:3] square_y_carry;
+    reg [24:13] square_y_third;
+    reg [25:0] square_z_sum;
+    reg [23:3] square_z_carry;
+    reg [24:13] square_z_third;
     reg        square_far_x;
     reg        square_far_any;
     reg        square_right;
@@ -419,15 +459,18 @@ module search_lane (
         square_burst <= execute_burst;
         square_pop <= execute_pop;
         square_slot <= execute_slot;
-        square_x <= sum_row_x;
-        square_x_carry <= carry_row_x;
-        square_y <= sum_row_y;
-        square_y_carry <= carry_row_y;
-        square_z <= sum_row_z;
-        square_z_carry <= carry_row_z;
-        square_far_x <= far_x;
-        square_far_any <= far_x | far_y | far_z;
-        square_right <= goes_right;
+        square_x_sum <= square_sum[25:0];
+        square_x_carry <= square_carry[23:3];
+        square_x_third <= square_third[25:2];
+        square_y_sum <= square_sum[51:26];
+        square_y_carry <= square_carry[49:29];
+        square_y_third <= square_third[50:39];
+        square_z_sum <= square_sum[77:52];
+        square_z_carry <= square_carry[75:55];
+        square_z_third <= square_third[76:65];
+        square_far_x <= far[0];
+        square_far_any <= |far;
+        square_right <= right[0];
         square_node <= execute_node;
         square_next_node <= execute_next_node;
         square_done <= execute_done;
@@ -447,85 +490,150 @@ module search_lane (
             square_valid <= execute_valid;
     end
 
+    // Rows of the squares. Only these bits can be one, by the shape of the tree.
+    wire [25:0] row_x0 = square_x_sum;
+    wire [25:0] row_x1 = {2'b00, square_x_carry, 3'b000};
+    wire [25:0] row_x2 = {square_x_third, 2'b00};
+    wire [25:0] row_y0 = square_y_sum;
+    wire [25:0] row_y1 = {2'b00, square_y_carry, 3'b000};
+    wire [25:0] row_y2 = {1'b0, square_y_third, 13'd0};
+    wire [25:0] row_z0 = square_z_sum;
+    wire [25:0] row_z1 = {2'b00, square_z_carry, 3'b000};
+    wire [25:0] row_z2 = {1'b0, square_z_third, 13'd0};
+
+    // First carry-save level of each square, which UPD and SUM share
+    wire [25:0] sum_1a = row_x0 ^ row_x1 ^ row_x2;
+    wire [25:0] carry_1a = ((row_x0 & row_x1) | (row_x0 & row_x2) | (row_x1 & row_x2)) << 1;
+    wire [25:0] sum_1b = row_y0 ^ row_y1 ^ row_y2;
+    wire [25:0] carry_1b = ((row_y0 & row_y1) | (row_y0 & row_y2) | (row_y1 & row_y2)) << 1;
+    wire [25:0] sum_1c = row_z0 ^ row_z1 ^ row_z2;
+    wire [25:0] carry_1c = ((row_z0 & row_z1) | (row_z0 & row_z2) | (row_z1 & row_z2)) << 1;
+
+    // Bit 25 of three sums: the level step's margin, and the burst distance held
+    // against the kept best and against the last candidate. The carry into bit 25
+    // comes from four short chains, the upper three built for both carries in and
+    // joined as a tree. Their carries are kept as nets, because synthesis with
+    // time to spare joins the chains into one.
+    wire [77:0] adder_a;
+    wire [77:0] adder_b;
+    wire [2:0]  adder_top;
+
     // UPD: compare, child, push or pop, write back
 
-    // The square is still in two rows: square < best when square - best is negative,
-    // and the square is at most 2^24, so 26 bits hold the difference.
-    wire        update_write = square_valid & ~square_burst;
-    wire [25:0] square_margin = square_x + square_x_carry + ~{2'b00, square_best_distance} + 26'd1;
-    wire        closer = ~square_far_x & square_margin[25];
-    reg  [9:0] update_node;
-    reg  [8:0] update_stack;
-    reg        update_overflow;
-    reg  [1:0] update_state;
+    // The rows of x hold square - best - 1, so square < best when their sum plus
+    // one is negative. The square is at most 2^24, so 26 bits hold the difference.
+    wire update_write = square_valid & ~square_burst;
 
-    always @* begin
-        if (square_pop) begin
-            update_node = closer ? (square_node ^ 10'd1) : square_next_node;
-            update_stack = square_stack_next;
-            update_overflow = square_overflow;
-            update_state = closer ? STATE_DESCEND : square_done ? STATE_DONE : STATE_POP;
-        end else begin
-            update_node = {square_node[8:0], square_right};
-            update_stack = closer ? square_stack_push : square_stack_next;
-            update_overflow = closer ? square_overflow_push : square_overflow;
-            update_state = STATE_DESCEND;
-        end
-    end
+    assign adder_a[25:0] = sum_1a;
+    assign adder_b[25:0] = carry_1a | 26'd1;
 
-    wire [58:0] update_data = {update_state, square_matched, update_overflow, update_stack, square_best_distance, square_best_index, update_node};
+    wire closer = ~square_far_x & adder_top[0];
 
-    // SUM: the six rows of a burst surfel's distance, reduced to two
+    // Fields that the compare decides, for both of its outcomes
+    wire [9:0]  descend_node = {square_node[8:0], square_right};
+    wire [9:0]  closer_node = square_pop ? (square_node ^ 10'd1) : descend_node;
+    wire [9:0]  farther_node = square_pop ? square_next_node : descend_node;
+    wire [8:0]  closer_stack = square_pop ? square_stack_next : square_stack_push;
+    wire        closer_overflow = square_pop ? square_overflow : square_overflow_push;
+    wire [1:0]  farther_state = ~square_pop ? STATE_DESCEND : square_done ? STATE_DONE : STATE_POP;
 
-    wire [25:0] sum_1a = square_x ^ square_x_carry ^ square_y;
-    wire [25:0] carry_1a = ((square_x & square_x_carry) | (square_x & square_y) | (square_x_carry & square_y)) << 1;
-    wire [25:0] sum_1b = square_y_carry ^ square_z ^ square_z_carry;
-    wire [25:0] carry_1b = ((square_y_carry & square_z) | (square_y_carry & square_z_carry) | (square_z & square_z_carry)) << 1;
-    wire [25:0] sum_2 = sum_1a ^ carry_1a ^ sum_1b;
-    wire [25:0] carry_2 = ((sum_1a & carry_1a) | (sum_1a & sum_1b) | (carry_1a & sum_1b)) << 1;
-    wire [25:0] distance_sum = sum_2 ^ carry_2 ^ carry_1b;
-    wire [25:0] distance_carry = ((sum_2 & carry_2) | (sum_2 & carry_1b) | (carry_2 & carry_1b)) << 1;
+    // SUM: the nine rows of a burst surfel's distance, reduced to two
 
-    wire compare_load = square_valid & square_burst;
-    wire compare_clk;
+    wire [25:0] sum_2a = sum_1a ^ carry_1a ^ sum_1b;
+    wire [25:0] carry_2a = ((sum_1a & carry_1a) | (sum_1a & sum_1b) | (carry_1a & sum_1b)) << 1;
+    wire [25:0] sum_2b = carry_1b ^ sum_1c ^ carry_1c;
+    wire [25:0] carry_2b = ((carry_1b & sum_1c) | (carry_1b & carry_1c) | (sum_1c & carry_1c)) << 1;
+    wire [25:0] sum_3 = sum_2a ^ carry_2a ^ sum_2b;
+    wire [25:0] carry_3 = ((sum_2a & carry_2a) | (sum_2a & sum_2b) | (carry_2a & sum_2b)) << 1;
+    wire [25:0] distance_sum = sum_3 ^ carry_3 ^ carry_2b;
+    wire [25:0] distance_carry = ((sum_3 & carry_3) | (sum_3 & carry_2b) | (carry_3 & carry_2b)) << 1;
 
-    clock_gate compare_gate (
+    wire sum_load = square_valid & square_burst;
+    wire sum_clk;
+
+    clock_gate sum_gate (
         .clk(clk),
-        .enable(compare_load),
+        .enable(sum_load),
         .test_enable(scan_en),
-        .gated_clk(compare_clk)
+        .gated_clk(sum_clk)
     );
 
-    reg        compare_valid;
-    reg [5:0]  compare_context;
-    reg        compare_last;
-    reg [25:0] compare_sum;
-    reg [25:0] compare_carry;
-    reg        compare_far;
-    reg [11:0] compare_index;
-    reg [9:0]  compare_next_node;
-    reg        compare_done;
-    reg [8:0]  compare_stack;
-    reg        compare_overflow;
+    reg        sum_valid;
+    reg [5:0]  sum_context;
+    reg        sum_first;
+    reg        sum_last;
+    reg [25:0] sum_row;
+    reg [25:1] sum_carry;
+    reg        sum_far;
+    reg [11:0] sum_index;
+    reg [9:0]  sum_next_node;
+    reg        sum_done;
+    reg [8:0]  sum_stack;
+    reg        sum_overflow;
 
-    always @(posedge compare_clk) begin
-        compare_context <= square_context;
-        compare_last <= square_slot == 3'd7;
-        compare_sum <= distance_sum;
-        compare_carry <= distance_carry;
-        compare_far <= square_far_any;
-        compare_index <= {square_node[8:0], square_slot};
-        compare_next_node <= square_next_node;
-        compare_done <= square_done;
-        compare_stack <= square_stack_next;
-        compare_overflow <= square_overflow;
+    always @(posedge sum_clk) begin
+        sum_context <= square_context;
+        sum_first <= square_slot == 3'd0;
+        sum_last <= square_slot == 3'd7;
+        sum_row <= distance_sum;
+        sum_carry <= distance_carry[25:1];
+        sum_far <= square_far_any;
+        sum_index <= {square_node[8:0], square_slot};
+        sum_next_node <= square_next_node;
+        sum_done <= square_done;
+        sum_stack <= square_stack_next;
+        sum_overflow <= square_overflow;
     end
 
     always @(posedge clk) begin
         if (rst)
-            compare_valid <= 1'b0;
+            sum_valid <= 1'b0;
         else
-            compare_valid <= compare_load;
+            sum_valid <= sum_load;
+    end
+
+    // ADD: the distance as one word
+
+    // Three squares stay below 2^26, so the two rows give the distance exactly
+    // modulo 2^26, and anything from 2^24 up cannot beat a best below the gate.
+    wire [25:0] distance = sum_row + {sum_carry, 1'b0};
+    wire        total_clk;
+
+    clock_gate total_gate (
+        .clk(clk),
+        .enable(sum_valid),
+        .test_enable(scan_en),
+        .gated_clk(total_clk)
+    );
+
+    reg        total_valid;
+    reg [5:0]  total_context;
+    reg        total_last;
+    reg [23:0] total_distance;
+    reg        total_far;
+    reg [11:0] total_index;
+    reg [9:0]  total_next_node;
+    reg        total_done;
+    reg [8:0]  total_stack;
+    reg        total_overflow;
+
+    always @(posedge total_clk) begin
+        total_context <= sum_context;
+        total_last <= sum_last;
+        total_distance <= distance[23:0];
+        total_far <= sum_far | (|distance[25:24]);
+        total_index <= sum_index;
+        total_next_node <= sum_next_node;
+        total_done <= sum_done;
+        total_stack <= sum_stack;
+        total_overflow <= sum_overflow;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            total_valid <= 1'b0;
+        else
+            total_valid <= sum_valid;
     end
 
     // CMP: running best of the burst, strictly closer only
@@ -543,21 +651,59 @@ module search_lane (
     wire [11:0] running_index = candidate_taken ? candidate_index : kept_index;
     wire        running_matched = kept_matched | candidate_taken;
 
-    // Three squares stay below 2^26, but the rows only hold the sum modulo 2^26,
-    // so the margin is a valid sign only below 2^25. Anything above cannot win.
-    wire [25:0] distance = compare_sum + compare_carry;
-    wire [25:0] distance_margin = compare_sum + compare_carry + ~{2'b00, running_distance} + 26'd1;
-    wire        better = compare_valid & ~compare_far & ~distance[25] & distance_margin[25];
+    // The distance is held against both the kept best and the last candidate, so
+    // that the choice between them comes after the compare rather than before it.
+    // best - distance - 1 is not negative exactly when the distance is below the best.
+    assign adder_a[51:26] = {2'b00, kept_distance};
+    assign adder_b[51:26] = ~{2'b00, total_distance};
+    assign adder_a[77:52] = {2'b00, candidate_distance};
+    assign adder_b[77:52] = ~{2'b00, total_distance};
 
-    // The first surfel of a burst loads the context's best while it is in SUM
-    wire burst_start = compare_load & (square_slot == 3'd0);
+    genvar adder;
+
+    generate
+        for (adder = 0; adder < 3; adder = adder + 1) begin : top_bit
+            wire [25:0] a = adder_a[26*adder +: 26];
+            wire [25:0] b = adder_b[26*adder +: 26];
+            wire [7:0]  first = {1'b0, a[6:0]} + {1'b0, b[6:0]};
+            wire [6:0]  second = {1'b0, a[12:7]} + {1'b0, b[12:7]};
+            wire [6:0]  second_carried = {1'b0, a[12:7]} + {1'b0, b[12:7]} + 7'd1;
+            wire [6:0]  third = {1'b0, a[18:13]} + {1'b0, b[18:13]};
+            wire [6:0]  third_carried = {1'b0, a[18:13]} + {1'b0, b[18:13]} + 7'd1;
+            wire [6:0]  fourth = {1'b0, a[24:19]} + {1'b0, b[24:19]};
+            wire [6:0]  fourth_carried = {1'b0, a[24:19]} + {1'b0, b[24:19]} + 7'd1;
+
+            (* keep *) wire carry_7 = first[7];
+            (* keep *) wire second_out = second[6];
+            (* keep *) wire second_carried_out = second_carried[6];
+            (* keep *) wire third_out = third[6];
+            (* keep *) wire third_carried_out = third_carried[6];
+            (* keep *) wire fourth_out = fourth[6];
+            (* keep *) wire fourth_carried_out = fourth_carried[6];
+
+            wire upper_out = third_out ? fourth_carried_out : fourth_out;
+            wire upper_carried_out = third_carried_out ? fourth_carried_out : fourth_out;
+            wire carry_13 = carry_7 ? second_carried_out : second_out;
+            wire carry_25 = carry_13 ? upper_carried_out : upper_out;
+
+            assign adder_top[adder] = a[25] ^ b[25] ^ carry_25;
+        end
+    endgenerate
+
+    wire below_running = candidate_taken ? ~adder_top[2] : ~adder_top[1];
+    wire better = total_valid & ~total_far & below_running;
+
+    // The first surfel of a burst loads the context's best while it is in ADD.
+    // The square registers still hold that best then, because a burst keeps REQ
+    // until its last read, so no other step can follow it into EXE before that.
+    wire burst_start = sum_valid & sum_first;
 
     always @(posedge clk) begin
         if (burst_start) begin
             kept_distance <= square_best_distance;
             kept_index <= square_best_index;
             kept_matched <= square_matched;
-        end else if (compare_valid) begin
+        end else if (total_valid) begin
             kept_distance <= running_distance;
             kept_index <= running_index;
             kept_matched <= running_matched;
@@ -565,21 +711,21 @@ module search_lane (
     end
 
     always @(posedge clk) begin
-        if (compare_valid) begin
-            candidate_distance <= distance[23:0];
-            candidate_index <= compare_index;
+        if (total_valid) begin
+            candidate_distance <= total_distance;
+            candidate_index <= total_index;
         end
     end
 
     always @(posedge clk) begin
         if (rst | burst_start)
             candidate_taken <= 1'b0;
-        else if (compare_valid)
+        else if (total_valid)
             candidate_taken <= better;
     end
 
     // Burst result, held until the write port is free
-    wire        burst_end = compare_valid & compare_last;
+    wire        burst_end = total_valid & total_last;
     reg         pending_valid;
     reg  [5:0]  pending_context;
     reg  [1:0]  pending_state;
@@ -595,16 +741,16 @@ module search_lane (
 
     always @(posedge clk) begin
         if (burst_end) begin
-            pending_context <= compare_context;
-            pending_state <= compare_done ? STATE_DONE : STATE_POP;
-            pending_overflow <= compare_overflow;
-            pending_stack <= compare_stack;
-            pending_node <= compare_next_node;
+            pending_context <= total_context;
+            pending_state <= total_done ? STATE_DONE : STATE_POP;
+            pending_overflow <= total_overflow;
+            pending_stack <= total_stack;
+            pending_node <= total_next_node;
             pending_kept_distance <= running_distance;
             pending_kept_index <= running_index;
             pending_kept_matched <= running_matched;
-            pending_candidate_distance <= distance[23:0];
-            pending_candidate_index <= compare_index;
+            pending_candidate_distance <= total_distance;
+            pending_candidate_index <= total_index;
             pending_taken <= better;
         end
     end
@@ -619,11 +765,18 @@ module search_lane (
     wire [23:0] pending_distance = pending_taken ? pending_candidate_distance : pending_kept_distance;
     wire [11:0] pending_index = pending_taken ? pending_candidate_index : pending_kept_index;
     wire        pending_matched = pending_kept_matched | pending_taken;
-    wire [58:0] pending_data = {pending_state, pending_matched, pending_overflow, pending_stack, pending_distance, pending_index, pending_node};
 
-    // Write port: a level step first, else the held burst result
+    // Write port: a level step first, else the held burst result. The fields that
+    // the compare decides are kept as nets for both outcomes, so that closer drives
+    // only the last choice.
+    wire [21:0] pending_fields = {pending_state, pending_overflow, pending_stack, pending_node};
+    (* keep *) wire [21:0] closer_fields = update_write ? {STATE_DESCEND, closer_overflow, closer_stack, closer_node} : pending_fields;
+    (* keep *) wire [21:0] farther_fields = update_write ? {farther_state, square_overflow, square_stack_next, farther_node} : pending_fields;
+    wire [21:0] fields = closer ? closer_fields : farther_fields;
+    wire [36:0] result = update_write ? {square_matched, square_best_distance, square_best_index} : {pending_matched, pending_distance, pending_index};
+
     assign write_select = update_write ? square_context : pending_valid ? pending_context : 6'd0;
-    assign write_data = update_write ? update_data : pending_data;
+    assign write_data = {fields[21:20], result[36], fields[19:10], result[35:0], fields[9:0]};
 
     always @(posedge clk) begin
         if (rst) begin

@@ -1,9 +1,12 @@
-// Square of a 13-bit two's complement difference, left as two rows whose sum is the square
+// Square of a 13-bit two's complement difference plus an addend, left as three rows
+// whose sum is the result modulo 2^26
 
 module square_rows (
     input  [12:0] difference,
+    input  [25:0] addend,
     output [25:0] sum_row,
-    output [25:0] carry_row
+    output [25:0] carry_row,
+    output [25:0] third_row
 );
 
     // Products of the low twelve bits: d_i at column 2i, d_i*d_j at column i+j+1
@@ -57,21 +60,21 @@ module square_rows (
             sign_row[i+13] = ~(difference[i] & difference[12]);
     end
 
-    // Carry-save tree, eight rows to two; the late sign row enters at the second level
+    // Carry-save tree, nine rows to three
     wire [25:0] sum_1a = row_a ^ row_b ^ row_c;
     wire [25:0] carry_1a = ((row_a & row_b) | (row_a & row_c) | (row_b & row_c)) << 1;
     wire [25:0] sum_1b = row_d ^ row_e ^ row_f;
     wire [25:0] carry_1b = ((row_d & row_e) | (row_d & row_f) | (row_e & row_f)) << 1;
+    wire [25:0] sum_1c = diagonal ^ addend ^ sign_row;
+    wire [25:0] carry_1c = ((diagonal & addend) | (diagonal & sign_row) | (addend & sign_row)) << 1;
 
     wire [25:0] sum_2a = sum_1a ^ carry_1a ^ sum_1b;
     wire [25:0] carry_2a = ((sum_1a & carry_1a) | (sum_1a & sum_1b) | (carry_1a & sum_1b)) << 1;
-    wire [25:0] sum_2b = carry_1b ^ diagonal ^ sign_row;
-    wire [25:0] carry_2b = ((carry_1b & diagonal) | (carry_1b & sign_row) | (diagonal & sign_row)) << 1;
+    wire [25:0] sum_2b = carry_1b ^ sum_1c ^ carry_1c;
+    wire [25:0] carry_2b = ((carry_1b & sum_1c) | (carry_1b & carry_1c) | (sum_1c & carry_1c)) << 1;
 
-    wire [25:0] sum_3 = sum_2a ^ carry_2a ^ sum_2b;
-    wire [25:0] carry_3 = ((sum_2a & carry_2a) | (sum_2a & sum_2b) | (carry_2a & sum_2b)) << 1;
-
-    assign sum_row = sum_3 ^ carry_3 ^ carry_2b;
-    assign carry_row = ((sum_3 & carry_3) | (sum_3 & carry_2b) | (carry_3 & carry_2b)) << 1;
+    assign sum_row = sum_2a ^ carry_2a ^ sum_2b;
+    assign carry_row = ((sum_2a & carry_2a) | (sum_2a & sum_2b) | (carry_2a & sum_2b)) << 1;
+    assign third_row = carry_2b;
 
 endmodule
