@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 6,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=stalls",

@@ -224,16 +224,16 @@ class Sums:
     matches: int = 0
     drops: int = 0
     overflows: int = 0
-    # Sums that reached a rail during the scan, as (beat, sign)
+    # Sums that reached a rail during the scan, and sums that left one, as (beat, sign of the rail)
     rail_hits: set = field(default_factory=set)
-    rail_exits: int = 0
+    rail_exits: set = field(default_factory=set)
 
     def accumulate(self, beat, value, term):
         total = saturate_sum(value + term)
         if total in (SUM_MAX, SUM_MIN) and total != value:
             self.rail_hits.add((beat, 1 if total > 0 else -1))
         elif value in (SUM_MAX, SUM_MIN) and total != value:
-            self.rail_exits += 1
+            self.rail_exits.add((beat, 1 if value > 0 else -1))
         return total
 
     def add(self, config, point, surfel):
@@ -283,25 +283,26 @@ class ScanResult:
     queries: list
 
 
+def add_point(sums, config, tree, point):
+    """Take one point through the transform, the box, the search and the sums."""
+    moved = transform(config, point)
+    if not inside_box(config, moved):
+        sums.drops += 1
+        return Query(point, moved, False)
+
+    found = search(tree, moved, config.gate)
+    if found.overflow:
+        sums.overflows += 1
+    if found.matched:
+        sums.matches += 1
+        sums.add(config, moved, tree.surfels[found.best])
+    return Query(point, moved, True, found)
+
+
 def run_scan(config, tree, points, scan_number=0):
     """Process one scan in point order and return its packet."""
     sums = Sums()
-    queries = []
-    for point in points:
-        moved = transform(config, point)
-        if not inside_box(config, moved):
-            sums.drops += 1
-            queries.append(Query(point, moved, False))
-            continue
-
-        found = search(tree, moved, config.gate)
-        queries.append(Query(point, moved, True, found))
-        if found.overflow:
-            sums.overflows += 1
-        if found.matched:
-            sums.matches += 1
-            sums.add(config, moved, tree.surfels[found.best])
-
+    queries = [add_point(sums, config, tree, point) for point in points]
     return ScanResult(packet(sums, scan_number, config.tag), sums, queries)
 
 

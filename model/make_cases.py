@@ -12,10 +12,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import hexfiles
 from icp_model import (COORD_MAX, COORD_MIN, DISTANCE_MAX, INTERNAL_NODES, LEAF_DEPTH,
-                       MAP_BEATS, ONE, PACKET_BEATS, SQUARER_LIMIT, SUM_MAX, SUM_MIN, Config,
-                       inside_box, map_beats, node_depth, point_word, rotate, run_scan, search,
-                       segment_bytes, transform)
-from map_builder import LEVEL, TILTED, MapFrame, build_tree, scene_a, scene_b
+                       MAP_BEATS, ONE, PACKET_BEATS, PAIRS, SQUARER_LIMIT, SUM_MAX, SUM_MIN,
+                       Config, Sums, add_point, inside_box, map_beats, node_depth, point_word,
+                       rotate, run_scan, search, segment_bytes, transform)
+from map_builder import LEVEL, TILTED, MapFrame, Target, build_tree, scene_a, scene_b
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -62,12 +62,15 @@ CONFIG_A = config_a()
 CONFIG_B = config_b()
 
 # The overflow run has the wide gate of a first iteration. The clamp and
-# saturation runs open the gate to its largest code, and the saturation run
-# also takes the whole coordinate range and a weight shift that keeps every
-# residual on the first table entry.
+# saturation runs open the gate to its largest code. The saturation run also
+# takes the whole coordinate range and a weight shift that keeps every residual
+# on the first table entry, and its sensor is aligned with the map, so that
+# points reach the corners of the range. Its translation carries points past
+# the edge at the top of x and the bottom of y.
 CONFIG_OVERFLOW = replace(CONFIG_A, gate=2000 * 2000)
 CONFIG_CLAMP = replace(CONFIG_A, gate=DISTANCE_MAX)
-CONFIG_SATURATE = replace(CONFIG_A, gate=DISTANCE_MAX, weight_shift=18,
+CONFIG_SATURATE = replace(CONFIG_A, rotation=(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE),
+                          translation=(6000, -6000, 0), gate=DISTANCE_MAX, weight_shift=18,
                           box_min=(COORD_MIN,) * 3, box_max=(COORD_MAX,) * 3)
 
 
@@ -131,7 +134,7 @@ def outside_box(rng, scene, config):
 SCAN_PLAN = {
     "workload": [("cfgA", "mapA")] * 4,
     "stalls": [("cfgA", "mapA")] * 3,
-    "core_reset": [("cfgA", "mapA")] * 3,
+    "core_reset": [("cfgA", "mapA")] * 3 + [("cfgB", "mapA")],
     "ring_reset": [("cfgA", "mapA")] + [("cfgB", "mapA")] * 2,
     "saturate": [("cfgA", "mapA")] * 2,
     "overflow": [("cfgA", "mapA")] * 2,
@@ -161,6 +164,8 @@ class Case:
     broken_maps: dict = field(default_factory=dict)
     # Figures that show the case does its job: (description, test on the figures)
     expect: list = field(default_factory=list)
+    # Configuration whose copy waits for the end of scan 0
+    copy_probe: str = None
 
 
 def scene_maps():
@@ -186,10 +191,77 @@ def street_case(name, seed, maps, plan):
     return case
 
 
+# Configuration fields in the order the pipeline uses them
+PIPELINE_FIELDS = [("rotation",), ("translation",), ("box_min", "box_max"), ("gate",),
+                   ("weight_shift", "weight_table")]
+
+
+def late_copies(early, late):
+    """What a point would use if a copy landed at each depth of the pipeline while it passed."""
+    return [replace(early, **{name: getattr(late, name)
+                              for group in PIPELINE_FIELDS[depth:] for name in group})
+            for depth in range(len(PIPELINE_FIELDS))]
+
+
+def late_copy_sums(case, late):
+    """Sums of scan 0 with its TLAST point under each late copy."""
+    scan = case.scans[0]
+    early = case.configs[scan.config]
+    tree = case.maps[scan.map]
+    results = []
+    for mixed in late_copies(early, late):
+        sums = Sums()
+        for point in scan.points[:-1]:
+            add_point(sums, early, tree, point)
+        add_point(sums, mixed, tree, scan.points[-1])
+        results.append(sums.values())
+    return results
+
+
+def copy_probe(case, candidates, late_name):
+    """A matched point whose sums change under every late copy of another configuration."""
+    early = case.configs[case.scans[0].config]
+    tree = case.maps[case.scans[0].map]
+
+    def alone(config, point):
+        sums = Sums()
+        add_point(sums, config, tree, point)
+        return sums
+
+    for point in reversed(candidates):
+        own = alone(early, point)
+        if own.matches and all(alone(mixed, point).values() != own.values()
+                               for mixed in late_copies(early, case.configs[late_name])):
+            return point
+    raise RuntimeError(f"{case.name}: no point shows a late copy of {late_name}")
+
+
 def workload(maps):
     case = street_case("workload", 1, maps, [(400, "cfgA", "mapA")] * 4)
     case.expect.append(("lane slots well under 48", lambda figure: figure["slots_mean"] <= 38))
+    case.expect.append(("2,000 different split and surfel differences on every axis",
+                        lambda figure: min(figure["differences"]) >= 2000))
     return case
+
+
+def difference_counts(case):
+    """Different magnitudes below 4,096 that the squarers see, for splits and surfels by axis."""
+    seen = [set() for _ in range(6)]
+    for scan in case.scans:
+        config = case.configs[scan.config]
+        for point in scan.points:
+            moved = transform(config, point)
+            if not inside_box(config, moved):
+                continue
+            trace = []
+            search(case.maps[scan.map], moved, config.gate, trace)
+            for kind, index, value in trace:
+                if kind == "split":
+                    seen[node_depth(index) % 3].add(abs(value))
+                else:
+                    for axis in range(3):
+                        seen[3 + axis].add(abs(value[axis]))
+    return [len({value for value in values if value <= SQUARER_LIMIT}) for values in seen]
 
 
 def level_frame_slots():
@@ -314,6 +386,9 @@ def conflicts(maps):
     return case
 
 
+ORDINARY_CLAMP_POINTS = 160
+
+
 def clamp(maps):
     """Differences of exactly 4,095 and 4,096 mm against surfels and splits."""
     rng = random.Random(11)
@@ -346,9 +421,10 @@ def clamp(maps):
                 if sensor is not None:
                     points.append(sensor)
 
-    # Ordinary returns in between
-    for _ in range(12):
-        spot = scene.sample(rng, rng.choice(["ground", "wall"]), SENSOR_A, 15000)
+    # Ordinary returns in between, which under the widest gate test thousands of
+    # different differences on every axis
+    for _ in range(ORDINARY_CLAMP_POINTS):
+        spot = scene.sample(rng, rng.choice(["ground", "wall", "pole"]), SENSOR_A, 15000)
         points.append(to_sensor(config, spot))
     rng.shuffle(points)
     half = len(points) // 2
@@ -364,6 +440,10 @@ def clamp(maps):
         case.expect.append((f"surfel at 4,096 on axis {axis}",
                             lambda figure, axis=axis: figure["surfel_4096"][axis] >= 1))
     case.expect.append(("ties between the passes of a sign", lambda figure: figure["ties"] >= 1))
+    case.expect.append(("400 different split differences on every axis",
+                        lambda figure: min(figure["differences"][:3]) >= 400))
+    case.expect.append(("1,900 different surfel differences on every axis",
+                        lambda figure: min(figure["differences"][3:]) >= 1900))
     return case
 
 
@@ -389,41 +469,160 @@ def split_probe(tree, config, axis, difference, shallow):
     return None
 
 
+# Sums of the packet by block: a = p' x n gives index 0 to 2 and n gives 3 to 5
+A_BLOCK = [beat for beat, (i, j) in enumerate(PAIRS) if j < 3]
+AN_ROWS = [[beat for beat, (i, j) in enumerate(PAIRS) if i == row and j >= 3] for row in range(3)]
+AN_BLOCK = sum(AN_ROWS, [])
+GA_BLOCK = [len(PAIRS) + i for i in range(3)]
+DIAGONAL = [beat for beat, (i, j) in enumerate(PAIRS) if i == j]
+
+# A point sits this far from its target on every axis, which keeps it just
+# inside the widest gate (3 x 2,364^2 < 2^24 - 1) with a residual near its
+# largest.
+REACH = 2362
+
+
+def range_end(config, axis, side):
+    """The transformed coordinate at one end of an axis."""
+    point = [0, 0, 0]
+    point[axis] = COORD_MAX if side > 0 else COORD_MIN
+    return transform(config, point)[axis]
+
+
+def far_target(config, place, facing):
+    """Surfels near a corner or an edge of the range, with a full-scale normal.
+
+    place gives the end of each axis (0 for the middle) and facing the sign of
+    each normal code. On an axis where the normal faces out of the range the
+    surfel sits REACH mm in, so that points in front of it reach the end. Where
+    it faces in, the surfel sits REACH mm in as well, and points behind it
+    reach the end.
+    """
+    spot = [range_end(config, axis, side) if side else 0 for axis, side in enumerate(place)]
+    normal = tuple(32767 if sign > 0 else -32768 for sign in facing)
+    position = tuple(value - REACH * sign if side in (0, sign) else value + REACH * sign
+                     for value, side, sign in zip(spot, place, facing))
+    return Target(position, normal)
+
+
+class SaturationScan:
+    """Points aimed at far targets, added until the sums reach the rails wanted."""
+
+    def __init__(self, rng, config, tree):
+        self.rng = rng
+        self.config = config
+        self.tree = tree
+        self.sums = Sums()
+        self.points = []
+
+    def aim(self, target, side):
+        # In front of the surfel (side 1) or behind it, 2,360 to 2,364 mm out on
+        # every axis. In front, a coordinate at the edge of the range goes past
+        # it, so the transform saturates where the translation allows.
+        spot = [p + side * (REACH + self.rng.randint(-2, 2)) * (1 if n > 0 else -1)
+                for p, n in zip(target.position, target.normal)]
+        point = to_sensor(self.config, spot)
+        self.points.append(point)
+        add_point(self.sums, self.config, self.tree, point)
+
+    def goal(self, target, side, blocks):
+        """Rails that the large terms of a target push the sums of some blocks to.
+
+        A term below 2^33 would need more than 16,000 adds to fill a sum, so
+        such sums are not waited for.
+        """
+        probe = Sums()
+        spot = [p + side * REACH * (1 if n > 0 else -1)
+                for p, n in zip(target.position, target.normal)]
+        add_point(probe, self.config, self.tree, to_sensor(self.config, spot))
+        return {(beat, 1 if probe.values()[beat] > 0 else -1)
+                for block in blocks for beat in block if abs(probe.values()[beat]) >= 1 << 33}
+
+    def fill(self, target, side, blocks, extra=16):
+        wanted = self.goal(target, side, blocks)
+        assert wanted, "a phase with nothing to fill"
+        while not wanted <= self.sums.rail_hits:
+            self.aim(target, side)
+            assert len(self.points) < 20000, "the rails are out of reach"
+        for _ in range(extra):
+            self.aim(target, side)
+
+
+def saturation_scene(config):
+    """Scene A with surfel clusters at far corners and edges of the range.
+
+    A corner target makes two components of a full scale, so that a term of the
+    a-n block is about 2^36 and some 2,060 terms fill 48 bits. An edge target
+    makes all three components large, which gives the a-a block every sign
+    pattern.
+    """
+    corners = {
+        "xz": far_target(config, (1, 1, 1), (1, -1, 1)),
+        "-xz": far_target(config, (-1, -1, -1), (1, -1, 1)),
+        "yz": far_target(config, (1, -1, 1), (1, 1, -1)),
+        "-yz": far_target(config, (-1, 1, -1), (1, 1, -1)),
+    }
+    edges = [far_target(config, (1, 0, -1), (-1, 1, -1)),
+             far_target(config, (1, 0, 1), (-1, -1, 1)),
+             far_target(config, (-1, 0, -1), (-1, 1, 1))]
+    scene = scene_a()
+    scene.targets = list(corners.values()) + edges
+    return scene, corners, edges
+
+
 def saturate(maps):
-    """Far targets with full-scale normals, so that a few hundred terms fill 48 bits."""
+    """Every sum that a few thousand terms can fill goes to both of its rails and back.
+
+    Scan 0 drives rows x and z of the a-n block and scan 1 rows y and z: points
+    in front of one corner target take those six sums to one rail, the opposite
+    corner takes them to the other, and points behind the first target, where the
+    residual changes sign, first take g0 to g2 the other way. Short runs at the
+    edge targets then give the a-a block both signs, and a last few points take
+    sums off their rails, so that the packet carries whatever a saturated add left.
+    The n-n sums (at most about 2^30 a term) and g3 to g5 (about 2^33) would need
+    tens of thousands of terms and are left alone.
+    """
     rng = random.Random(12)
-    tree = maps["mapA"]
     config = CONFIG_SATURATE
-    targets = scene_a().targets
-
-    def aimed(target, count):
-        # Points lie 2,362 mm out on every axis on the normal's side, which
-        # keeps them just inside the widest gate with a residual near its
-        # largest. They are aimed past the edge on x, so that the transform
-        # saturates there.
-        edge = 1 if target.position[0] > 0 else -1
-        points = []
-        for _ in range(count):
-            spot = [p + (2362 + rng.randint(-2, 2)) * (1 if n > 0 else -1)
-                    for p, n in zip(target.position, target.normal)]
-            spot[0] += edge * 6000
-            points.append(to_sensor(config, spot))
-        return points
-
-    # Scan 0 fills the sums; a few points of the other target pull some of
-    # them off their rails, and the last ones push them back.
-    scan0 = aimed(targets[0], 420) + aimed(targets[1], 12) + aimed(targets[0], 30)
-    scan1 = aimed(targets[1], 140)
+    scene, corners, edges = saturation_scene(config)
+    tree = build_tree(scene.surfels())
     case = Case("saturate", {"cfgA": config}, {"mapA": tree})
-    case.scans = [Scan(scan0, "cfgA", "mapA"), Scan(scan1, "cfgA", "mapA")]
+
+    for first, second in (("xz", "-xz"), ("yz", "-yz")):
+        scan = SaturationScan(rng, config, tree)
+        scan.fill(corners[first], -1, [GA_BLOCK])
+        scan.fill(corners[first], 1, [AN_BLOCK, GA_BLOCK])
+        scan.fill(corners[second], 1, [AN_BLOCK])
+        for edge in edges:
+            scan.fill(edge, 1, [A_BLOCK])
+        for _ in range(16):
+            scan.aim(corners[first], -1)
+        case.scans.append(Scan(scan.points, "cfgA", "mapA"))
+
     case.expect = [
-        ("a matrix sum on each rail", lambda figure: figure["rails_matrix"] == {1, -1}),
-        ("a gradient sum on each rail", lambda figure: figure["rails_gradient"] == {1, -1}),
-        ("a sum leaves its rail", lambda figure: figure["rail_exits"] >= 1),
+        ("the a-a block reaches every rail its terms allow, in each scan",
+         lambda figure: all(both_rails(hits, A_BLOCK, DIAGONAL)
+                            for hits in figure["scan_rails"])),
+        ("rows x and z of the a-n block reach both rails in scan 0",
+         lambda figure: both_rails(figure["scan_rails"][0], AN_ROWS[0] + AN_ROWS[2])),
+        ("rows y and z of the a-n block reach both rails in scan 1",
+         lambda figure: both_rails(figure["scan_rails"][1], AN_ROWS[1] + AN_ROWS[2])),
+        ("g0 to g2 reach both rails",
+         lambda figure: both_rails(set().union(*figure["scan_rails"]), GA_BLOCK)),
+        ("in each scan a sum of each block leaves each rail",
+         lambda figure: all({sign for beat, sign in exits if beat in block} == {1, -1}
+                            for exits in figure["scan_exits"]
+                            for block in (A_BLOCK, AN_BLOCK, GA_BLOCK))),
         ("the transform saturates at both ends",
          lambda figure: figure["transform_saturations"] == {1, -1}),
     ]
     return case
+
+
+def both_rails(hits, beats, positive_only=()):
+    """Whether every sum reached both rails, or the top one where no term is negative."""
+    return all((beat, 1) in hits and ((beat, -1) in hits or beat in positive_only)
+               for beat in beats)
 
 
 def map_errors(maps):
@@ -435,13 +634,38 @@ def map_errors(maps):
     return case
 
 
+def ring_ops(maps):
+    """A copy of B waits for scan 0, whose points are far returns but for its TLAST point.
+
+    Nothing of scan 0 is then in the sums while the copy waits, and the bench
+    holds the TLAST point back until everything before it has drained, so
+    that only that point keeps the copy from landing.
+    """
+    plan = [(400, "cfgA", "mapA"), (120, "cfgB", "mapA"), (120, "cfgB", "mapA")]
+    case = street_case("ring_ops", 5, maps, plan)
+    case.copy_probe = "cfgB"
+    rng = random.Random(14)
+    scene = scene_a()
+    far = [to_sensor(CONFIG_A, outside_box(rng, scene, CONFIG_A)) for _ in range(120)]
+    case.scans[0].points = far + [copy_probe(case, case.scans[0].points, "cfgB")]
+    case.expect = [
+        ("scan 0 keeps only its TLAST point",
+         lambda figure: figure["scan_drops"][0] == figure["scan_points"][0] - 1),
+        ("every late copy would change scan 0",
+         lambda figure: figure["late_copy_changes"] == len(PIPELINE_FIELDS)),
+        ("most kept points match", lambda figure: figure["matches"] >= 0.85 * figure["kept"]),
+    ]
+    return case
+
+
 def all_cases():
     maps = scene_maps()
     two_configs = [(400, "cfgA", "mapA"), (120, "cfgB", "mapA"), (120, "cfgB", "mapA")]
     return [
         workload(maps),
         street_case("stalls", 2, maps, [(100, "cfgA", "mapA")] * 3),
-        street_case("core_reset", 3, maps, [(120, "cfgA", "mapA")] * 3),
+        street_case("core_reset", 3, maps,
+                    [(120, "cfgA", "mapA")] * 3 + [(120, "cfgB", "mapA")]),
         street_case("ring_reset", 4, maps, two_configs),
         saturate(maps),
         overflow(maps),
@@ -449,7 +673,7 @@ def all_cases():
         empty_scans(maps),
         clamp(maps),
         conflicts(maps),
-        street_case("ring_ops", 5, maps, two_configs),
+        ring_ops(maps),
         map_errors(maps),
     ]
 
@@ -492,9 +716,9 @@ def figures(case, results):
     # Saturation
     rails = {(beat, sign) for result in results for beat, sign in result.sums.rail_hits}
     figure["rail_hits"] = len(rails)
-    figure["rails_matrix"] = {sign for beat, sign in rails if beat < 21}
-    figure["rails_gradient"] = {sign for beat, sign in rails if beat >= 21}
-    figure["rail_exits"] = sum(result.sums.rail_exits for result in results)
+    figure["rail_exits"] = sum(len(result.sums.rail_exits) for result in results)
+    figure["scan_rails"] = [result.sums.rail_hits for result in results]
+    figure["scan_exits"] = [result.sums.rail_exits for result in results]
     at_rail = [value for result in results for value in result.sums.values()
                if value in (SUM_MAX, SUM_MIN)]
     figure["at_rail"] = len(at_rail)
@@ -513,9 +737,17 @@ def figures(case, results):
     # Buckets where the queries other than the slowest start their scans
     figure["first_buckets"] = first_buckets(case)
 
+    # Scan 0 against a copy that lands too early
+    if case.copy_probe:
+        late = case.configs[case.copy_probe]
+        figure["late_copy_changes"] = sum(values != results[0].sums.values()
+                                          for values in late_copy_sums(case, late))
+
     # Clamp figures need the trace of every query
     if case.name == "clamp":
         figure.update(clamp_figures(case))
+    if case.name in ("workload", "clamp"):
+        figure["differences"] = difference_counts(case)
     return figure
 
 
@@ -629,9 +861,15 @@ def report(case, figure):
                                                         for difference, count in hits.items()))
         extras.append(f"matches at 4,095 by axis {figure['match_4095']}, "
                       f"surfel tests at 4,096 by axis {figure['surfel_4096']}")
+    if case.copy_probe:
+        extras.append(f"late copies of {case.copy_probe} that would change scan 0 "
+                      f"{figure['late_copy_changes']} of {len(PIPELINE_FIELDS)}")
     if case.name == "empty_scans":
         extras.append(f"points by scan {figure['scan_points']}, drops by scan "
                       f"{figure['scan_drops']}, matches by scan {figure['scan_matches']}")
+    if "differences" in figure:
+        extras.append("different differences below 4,096 by axis: splits "
+                      f"{figure['differences'][:3]}, surfels {figure['differences'][3:]}")
     if case.name == "workload":
         extras.append(f"estimated lane slots per query {figure['slots_mean']:.1f} = level "
                       f"steps {figure['level_steps']:.2f} + 8 x bucket scans "

@@ -307,7 +307,7 @@ def scene_a():
     poles += [Pole(x, y) for x in (-7600, 7600) for y in (-15000, 15000)]
     signs = [Sign((-15000, 2500, 9500), (1, 0, 0)), Sign((15000, -2500, 9500), (-1, 0, 0)),
              Sign((2500, 15000, 9500), (0, -1, 0)), Sign((-2500, -15000, 9500), (0, 0, 1))]
-    # Full-scale normal codes at the edge of the range drive the saturation run.
+    # Two clusters with full-scale normal codes near the edge of the range, far from every street
     targets = [Target((521925, 470000, 250000), (32767, -32768, -32768)),
                Target((-521926, -470000, -250000), (-32768, 32767, -32768))]
     crowns = [Crown(6000, 12500), Crown(-13500, -6500)]

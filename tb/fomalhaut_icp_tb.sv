@@ -17,6 +17,9 @@ module fomalhaut_icp_tb #(
     localparam int SEGMENT_BYTES = 117;
     localparam int STALL_CYCLES = 30000;
     localparam int FIRST_ACCESS_CYCLES = 8;
+    localparam int QUIET_CYCLES = 64;
+    localparam int DRAIN_CYCLES = 1000;
+    localparam int HELD_UPDATE_EDGES = 8;
 
     // Ports are sampled 10 ps before the clock edge and driven 50 ps (sources) or 100 ps (scenario) after it.
     // This keeps the bench clear of the simulators' ordering within one time step.
@@ -787,6 +790,14 @@ module fomalhaut_icp_tb #(
         join_none
     endtask
 
+    // The held-back TLAST point goes only after every earlier result has drained, so that the point alone
+    // still stands between a waiting copy and the boundary.
+    task automatic release_after_drain(input int last);
+        wait_points(last, "the points before the held-back TLAST point");
+        steps(DRAIN_CYCLES);
+        point_end = point_count;
+    endtask
+
     task automatic expect_all();
         for (int packet = 0; packet < packet_count; packet++) begin
             expect_packet(packet);
@@ -853,7 +864,8 @@ module fomalhaut_icp_tb #(
 
     task automatic run_core_reset();
         int half;
-        need_scans(3);
+        bit quiet_over;
+        need_scans(4);
         power_on("mapA");
         need_good_map();
         expect_packet(0);
@@ -867,7 +879,7 @@ module fomalhaut_icp_tb #(
         begin_core_reset();
         steps(3);
         restart_map(0);
-        restart_points(scan_first[1], point_count);
+        restart_points(scan_first[1], scan_first[3]);
         steps(5);
         end_core_reset();
         step();
@@ -886,7 +898,7 @@ module fomalhaut_icp_tb #(
         steps(3);
         cut_done = 1'b0;
         restart_map(0);
-        restart_points(scan_first[2], point_count);
+        restart_points(scan_first[2], scan_first[3]);
         steps(5);
         end_core_reset();
         step();
@@ -909,6 +921,53 @@ module fomalhaut_icp_tb #(
         wait_status(114, MAP_VALID | MAP_ERROR, MAP_ERROR, "map error after the cut map load");
         restart_map(0);
         wait_packets(1, "the packet of scan 0 after the map reload");
+
+        // Reset while a copy waits
+        // The copy of B waits for a TLAST that the source holds back, so the ring keeps its request through the
+        // reset and stays busy until the core has copied, acknowledged and reported twice. ring_update is held
+        // until eight edges after the core's quiet time, well inside that period, and the segment has moved one
+        // byte, so an update taken by mistake would change the shadow.
+        load_config("cfgB", 1'b1);
+        restart_points(scan_first[1], half);
+        wait_points(half, "the first half of scan 1 before the update to B");
+        ring_shift_config(1'b1);
+        ring_pulse_update();
+        ring_read();
+        check_status(114, 8'hff, MAP_VALID | CONFIGURED | COPY_BUSY | SHADOW_VALID,
+                     "status while the copy of B waits");
+        check_shadow(1'b1, "shadow while the copy of B waits");
+        ring_in = 8'h5a;
+        ring_shift = 1'b1;
+        ring_edges(1);
+        ring_shift = 1'b0;
+        ring_in = 8'd0;
+        quiet_over = 1'b0;
+        fork
+            begin
+                ring_update = 1'b1;
+                wait (quiet_over);
+                ring_edges(HELD_UPDATE_EDGES);
+                ring_update = 1'b0;
+            end
+            begin
+                ring_edges(1);
+                begin_core_reset();
+                steps(3);
+                restart_map(0);
+                restart_points(scan_first[3], point_count);
+                steps(5);
+                end_core_reset();
+                step();
+                expect_packet(3);
+                steps(QUIET_CYCLES + 1);
+                quiet_over = 1'b1;
+            end
+        join
+        ring_read();
+        check_status(114, REFUSED | SHADOW_VALID, REFUSED | SHADOW_VALID,
+                     "status after the updates held through the reset");
+        check_shadow(1'b1, "shadow after the updates held through the reset");
+        wait_packets(1, "the packet of scan 3, with B back after the reset");
         finish_run();
     endtask
 
@@ -976,7 +1035,7 @@ module fomalhaut_icp_tb #(
         ring_read();
         check_status(114, 8'hff, MAP_VALID | CONFIGURED | COPY_BUSY | SHADOW_VALID,
                      "status after the refusal was read");
-        point_end = point_count;
+        release_after_drain(scan_first[1] - 1);
 
         // Status in mid scan 2
         half = scan_first[2] + (scan_first[3] - scan_first[2]) / 2;
@@ -1084,7 +1143,7 @@ module fomalhaut_icp_tb #(
                 finish_run();
             end
             "core_reset": begin
-                watchdog_cycles = watchdog_cycles + 5 * 12000;
+                watchdog_cycles = watchdog_cycles + 6 * 12000;
                 run_core_reset();
             end
             "ring_reset":  run_ring_reset();
