@@ -5,10 +5,17 @@ Design review
 The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Findings R1 to R12 come from that review and S1 to
 S5 from a second reading of the plan. F1 to F4 were found while writing the
-specification. Every fix is part of ``plan.rst`` and ``interface.rst``. The
-last column names the testbench run (``+test=``), the sign-off check or the
-run record that covers the finding. At the time of writing none of these has
-run, and ``runs/`` records them as they are made.
+specification, and A1 to A6, which change the architecture, while building
+and synthesizing the RTL. Every fix is part of ``plan.rst`` and
+``interface.rst``. The last column names the
+testbench run (``+test=``), the sign-off check or the run record that covers
+the finding.
+
+At commit 36c32d7 all twelve testbench runs pass in the four-state
+simulator, and the workload run measures 37.32 lane cycles a query. Flat
+synthesis and placement of that commit have been run, and placement meets
+709 ps with ideal clocks. The sign-off checks named below have not run yet,
+and ``runs/`` records them as they are made.
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +169,14 @@ run, and ``runs/`` records them as they are made.
      - EXE held the 21-bit subtraction, the clamp and a whole 12-bit square
        with its final adder, about 850 ps at SS against 709 ps.
      - high
-     - EXE squares the low 13 bits of the difference as a signed number and
-       stops at a carry-save pair. UPD folds the compare with the best into
-       one 3:2 level and one 25-bit carry chain. Both stages come to about
-       630 ps, and the level loop stays at five cycles.
-     - sign-off setup at SS, ``clamp``
+     - EXE splits the difference at bit 12, with the borrows of the upper
+       4-bit pieces formed both ways in advance, and squares the low 13 bits
+       as a signed number with the inverted best as one more row. It hands
+       UPD three rows, and UPD folds the compare into one 3:2 level and a
+       sign from four short carry chains. The bucket scan gets its own SUM,
+       ADD and CMP stages and writes back once. The level loop stays at five
+       cycles, and placement of commit 36c32d7 meets 709 ps.
+     - ``clamp``, placement of commit 36c32d7, sign-off setup at SS
    * - F2
      - The ``reload`` run held ``sum_tready`` low from scan 0's packet until
        all of scan 2's points were sent. Map B can load only after scan 1's
@@ -200,3 +210,86 @@ run, and ``runs/`` records them as they are made.
      - Busy lasts until the ring has taken two status transfers after the
        copy's acknowledge has fallen, and a new offer needs busy clear.
      - ``core_reset``, ``ring_ops``
+   * - A1
+     - At the first synthesis the transform, one point a cycle through nine
+       multipliers, cost about 13,000 cells (12,328 and the intake's 795 in
+       the unit synthesis of commit dffe092) against the plan's 5,000 for
+       transform and intake, for a need of about 0.1 points a cycle.
+     - medium
+     - One row of ``R`` a cycle through three multipliers, so one point every
+       three cycles, with the recoded row, the translation and the box bounds
+       registered beside the multipliers. The transform takes 4,179 cells at
+       commit 36c32d7, and ``pt_tready`` falls when points come faster.
+     - ``workload`` (``lane_cycles_per_query`` 37.32 at commit 36c32d7) and
+       every other bench run
+   * - A2
+     - The reorder buffer loaded each of its 4,736 slot flip-flops through a
+       multiplexer, 14,605 cells in the unit synthesis of commit dffe092,
+       whose total of kept units came to 91,166 against the plan's 72,000.
+     - medium
+     - One clock gate a slot, and one each for the head and result
+       registers. The reorder buffer takes 10,077 cells at commit 36c32d7.
+     - ``conflicts``, ``reload``, ``workload``
+   * - A3
+     - The reorder buffer took its re-read surfel in the cycle after the
+       grant, straight from the return multiplexer. The plan's MEM budget
+       leaves about 190 ps after that multiplexer, and the reorder buffer
+       sits much farther from the macros than a lane's data register.
+     - medium
+     - The crossbar registers the word beside the macros and presents it in
+       cycle ``t+2``. A match's re-read then takes three cycles, against one
+       correspondence every nine.
+     - ``reload``, ``conflicts``, placement of commit 36c32d7
+   * - A4
+     - The synchronized core reset both cleared the core and masked
+       ``pt_tready``, ``map_tready`` and ``sum_tvalid``, so the reset tree's
+       buffers sat on port paths with an inside share of 298 to 368 ps.
+     - medium
+     - The synchronizer's output masks the four stream outputs from edge 2
+       after ``rst_n`` falls, and a register copy resets the core one edge
+       later. ``map_tready`` comes from a register that resets low and
+       rises at edge 4 after release, so a first map beat is taken at
+       edge 5.
+     - ``core_reset`` (access in the first cycle after release), sign-off
+       port budgets
+   * - A5
+     - Each split bank takes one write a cycle, and the map loader has one
+       write path into the crossbar, so a split beat cannot be written in
+       two cycles as specified.
+     - low
+     - Each split beat is written one value a cycle, and ``map_tready`` is
+       high at most every fourth cycle during beats 0 to 127. A load takes
+       at least 4,608 cycles instead of 4,352. While the loader writes it
+       holds off the grants of every arbiter.
+     - ``map_errors``, ``reload``, ``core_reset``
+   * - A6
+     - While writing the bench cases, the reference model put the street
+       scene at 68.1 lane slots a query with the map built level with the
+       street, against 48. The split axis cycles with depth, so z splits
+       inside a flat road and x and y splits along walls pass the push and
+       pop tests almost always.
+     - high
+     - The CPU builds the map in a frame where no large plane is square to
+       an axis and turns the solved pose back (integration notes). Turned by
+       27 degrees of yaw, 35 of pitch and 20 of roll, the workload needs
+       31.8 slots by the model. No change inside the block removes this, and
+       a map built in a level frame misses the rate.
+     - ``workload`` (37.32 at commit 36c32d7, map built in the turned frame)
+
+Other departures of the RTL and its layout from the plan need no fix:
+
+* A context entry stores 125 bits. The node is kept as its heap position
+  ``n + 1``, the state takes two bits, and a matched bit saves the retire
+  port a compare with the gate. The three spare bits are not stored.
+* The clock gates number 165 at four lanes. Each lane has six, for the
+  registers after CTX, REQ, MEM and EXE and the bucket scan's SUM and ADD.
+  The reorder buffer has 66 and the normal-equation unit 43 (its operand
+  groups and each sum), and the sum output, the crossbar and the
+  configuration groups have the rest.
+* Synthesis of commit 36c32d7 gives 22,390 flip-flops against the plan's
+  17,000, and the core is sized again by the plan's rules to 296.46 x
+  197.64 µm.
+* Every ``scan_out`` port is gated by ``scan_en`` at placement, so it stays
+  low in ``func``. This makes ``scan_en`` to ``scan_out`` the one path from
+  an input port to an output port without a register, and ``scan_en`` is
+  constant in each mode.

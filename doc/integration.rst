@@ -2,11 +2,11 @@
 fomalhaut-icp integration notes
 =================================
 
-fomalhaut-icp is delivered as one flat hard macro for the ECU's top level. Its
-core is planned at 289.98 x 193.32 µm, with about 2 µm more on every side
-for the die, until the first synthesis resizes it. Pins sit on three
-edges: points and sums on the west, the map on the north, and clocks, resets,
-the ring and scan on the south. The east edge has none. The block routes
+fomalhaut-icp is delivered as one flat hard macro for the ECU's top level.
+The floorplan of commit 36c32d7 gives a die of 300.56 x 201.96 µm around a
+core of 296.46 x 197.64 µm, and the die follows the netlist until the RTL is
+frozen. Pins sit on three edges: points and sums on the west, the map on the
+north, and clocks, resets, the ring and scan on the south. The east edge has none. The block routes
 signals on M1 to M7 and its supply on M8 and M9, so the top level cannot route
 over it. The ports, registers and their rules are specified in
 ``interface.rst``.
@@ -23,11 +23,13 @@ must deliver the sources' clocks with the same delay. The Liberty views give
 the block's clock latency.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized
-inside the block. Each takes effect two edges of its clock after assertion
-and ends two edges after release, so both clocks must run while either reset
-is held, and each reset must stay low for at least three rising edges of its
-clock. After ``rst_n`` the configuration comes back from the ring by itself
-only while ``ring_clk`` runs.
+inside the block, so both clocks must run while either reset is held, and
+each reset must stay low for at least three rising edges of its clock. The
+core's stream ports go idle at the second ``clk`` edge after ``rst_n``
+falls, the core state clears at the fourth, and a map beat can be taken at
+the fifth edge after ``rst_n`` rises. ``interface.rst`` gives these edges for both resets. After
+``rst_n`` the configuration comes back from the ring by itself only while
+``ring_clk`` runs.
 
 
 Traffic rules
@@ -48,11 +50,30 @@ the next point as the first of a new scan.
 
 The DMA may offer a map at any time. The block lets the current scan finish,
 drains, makes any waiting configuration copy, and then takes the map, which
-lasts at least 4,352 cycles (3.1 µs). A map must be exactly 4,224 beats with
+lasts at least 4,608 cycles (3.3 µs). A map must be exactly 4,224 beats with
 TLAST on the last one. If ``rst_n`` cuts a load, the remainder is discarded as
 a short map when its TLAST arrives, and a complete map must follow before
 points are accepted again.
 
+
+Map frame
+=========
+
+The CPU must build the map in a frame where no large plane, such as the road
+or a wall, is square to an axis, and the block reaches its rate only then.
+The split axis cycles with depth, so in a map built level with the street
+the z splits inside a flat road and the x and y splits along a wall pass
+nearly every backtracking test. The reference model puts such a street
+scene at about 68 lane slots a query against the 48 that the rate allows.
+Turned from the street by 27 degrees of yaw, 35 of pitch and 20 of roll, the
+same scene needs about 32, and the workload run of the bench at commit
+36c32d7 measures 37.32 lane cycles a query.
+
+The CPU therefore rotates every surfel and normal into that frame before it
+builds the tree, loads the pose from the sensor into the same frame, and
+turns the pose it solves back into its own frame. The box is tested in the
+map frame, so its faces are square to the map frame's axes, not to the
+street's.
 
 Configuration ring
 ==================
@@ -131,11 +152,14 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` high in ``shift``. Chains 0 to 13 shift on ``clk`` and
-chains 14 and 15 on ``ring_clk``, both at 10 ns in ``shift``. The chain
-lengths are to be filled from the first scan insertion. The functional
-outputs toggle during a shift, so the top level must ignore them, and
-``scan_en`` must be tied low or driven low in functional use. Both resets must
-be applied before functional operation after a shift.
+chains 14 and 15 on ``ring_clk``, both at 10 ns in ``shift``. In the
+placement of commit 36c32d7 the ``clk`` chains hold 1,468 or 1,469
+flip-flops and the ``ring_clk`` chains 916 and 917, so a full load takes
+1,469 shifts. The scan outputs are gated by ``scan_en`` and stay low in
+functional use. The functional outputs toggle during a shift, so the top
+level must ignore them, and ``scan_en`` must be tied low or driven low in
+functional use. Both resets must be applied before functional operation
+after a shift.
 
 
 Hand-off views

@@ -5,8 +5,8 @@ fomalhaut-icp interface
 The block has three AXI4-Stream interfaces on ``clk`` (points in, map in,
 sums out), an 8-bit configuration ring on ``ring_clk``, and the scan ports.
 Every port is sampled or driven on the rising edge of its clock, every output
-comes from a register, and no input reaches an output without passing a
-register. The streams follow the AXI4-Stream handshake. A beat transfers in a
+comes from a register through at most one gate, and no input but ``scan_en``
+reaches an output without passing a register. The streams follow the AXI4-Stream handshake. A beat transfers in a
 cycle where ``tvalid`` and ``tready`` are both high, a source holds its beat
 stable until it transfers, and the block never waits for ``tready`` before
 raising its own ``tvalid``. There is no TKEEP, TSTRB, TID, TDEST or TUSER.
@@ -146,7 +146,9 @@ Ports
      - Scan chain outputs.
 
 Chains 0 to 13 shift on ``clk`` and chains 14 and 15 on ``ring_clk``. The
-chains are stitched in layout, so in the RTL ``scan_out`` reads 0.
+chains are stitched in layout, where each ``scan_out`` leaves through an AND
+gate with ``scan_en``, so it reads 0 in ``func``. In the RTL ``scan_out`` is
+tied to 0.
 
 
 Point stream
@@ -173,15 +175,25 @@ packet, even if all of its points are dropped. A point outside the box after
 the transform is dropped and counted in its own scan's status word. A dropped
 point that carries ``pt_tlast`` still ends its scan.
 
-``pt_tready`` is low in any of these cases:
+``pt_tready`` comes from a register, so it can only follow a condition a
+cycle or two late, and a two-entry buffer behind the port takes the beats
+that arrive meanwhile. It is low in any of these cases:
 
 * the core's synchronized reset is asserted,
 * the map is not valid, or the core has no configuration,
 * a hold is active (a map or a configuration copy is waiting for the drained
-  boundary, and the scan's TLAST point has been taken),
-* the reorder-buffer slot of the next point is still occupied,
-* the beat carries ``pt_tlast`` and four scans' drop counts are already
-  waiting for their status words.
+  boundary) and the scan's TLAST point has been taken, or no point of a new
+  scan has,
+* the buffer is full.
+
+The buffer fills when points come faster than the transform takes them, one
+every three cycles, so a steady stream is taken at that rate, with at most
+two beats in a row. It also fills when a stage after the transform stalls:
+no context is free, the reorder-buffer slot of the next point is still
+occupied, or the point carries TLAST and four scans' drop counts are already
+waiting for their status words. While a hold is active inside a scan,
+``pt_tready`` is high at most every second cycle, because a TLAST taken in
+one cycle is known only in the next.
 
 While a sum packet waits for ``sum_tready``, the next scan's results wait in
 the block and the intake stops once the 64 reorder-buffer slots are used. A
@@ -218,8 +230,9 @@ carry the 4,096 surfels in index order.
      - Stored and ignored.
 
 ``map_tlast`` must be high on beat 4,223 and on no other beat. During beats 0
-to 127 ``map_tready`` is high at most every second cycle, because each beat
-writes two values into each split bank. Surfel beats may go one a cycle.
+to 127 ``map_tready`` is high at most every fourth cycle, because each beat
+writes its four split values one a cycle. Surfel beats may go one a cycle,
+so a load takes at least 4,608 cycles.
 
 A load starts only at a drained scan boundary. When ``map_tvalid`` is high
 while no load is running, the block lets the current scan finish (it takes
@@ -380,8 +393,8 @@ an update.
      - Scan number of the last packet formed, read only. The packet may not
        have been sent yet.
    * - 116
-     - Bits 3:0 are the configuration tag in force in the core, read only.
-       Bits 7:4 are 0.
+     - Bits 3:0 are the configuration tag in force in the core, read only,
+       and 0 while the core has no configuration. Bits 7:4 are 0.
 
 .. list-table::
    :header-rows: 1
@@ -481,11 +494,39 @@ configuration. A core reset alone therefore gets its configuration back
 without any CPU action. After ``ring_rst_n`` the shadow is no longer valid,
 so a later core reset needs a new update.
 
-The core sends its status (map valid, map error, configured, copy pending,
-last scan number, tag in force) continuously, one transfer after another.
+The core sends a 16-bit status word continuously, one transfer after
+another. It loads the word as it raises its request and holds it until the
+next, and the ring copies it when it sees the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Status word bits
+     - Field
+     - Shown in
+   * - 0
+     - map valid
+     - byte 114 bit 0
+   * - 1
+     - map error
+     - byte 114 bit 1
+   * - 2
+     - core configured
+     - byte 114 bit 2
+   * - 3
+     - copy pending
+     - busy only
+   * - 11:4
+     - scan number of the last packet formed
+     - byte 115
+   * - 15:12
+     - configuration tag in force, 0 while the core has no configuration
+     - byte 116 bits 3:0
+
 Copy pending means that the core has seen a request and not yet made the
-copy. It is not shown in byte 114 and acts only through busy.
-The status copy that a capture reads is at most about two transfers old.
+copy. The status copy that a capture reads is at most about two transfers
+old.
 
 
 Drained scan boundary
@@ -502,11 +543,10 @@ the map and configuration are valid.
 Resets
 ======
 
-Each reset acts through a two-flop synchronizer, two edges of its own clock
-after assertion and two after release. It must be held for at least three
-rising edges of its clock, and both clocks must run while it is held. A
-transfer that completes in the two edges between the assertion of ``rst_n``
-and its synchronized effect is lost with the rest of the core state.
+Each reset passes a two-flop synchronizer in its own domain. Below, edge
+``k`` is the ``k``-th rising edge of the domain's clock after the reset input
+changes. A reset must be held low for at least three rising edges of its
+clock, and both clocks must run while it is held.
 
 .. list-table::
    :header-rows: 1
@@ -523,16 +563,20 @@ and its synchronized effect is lost with the rest of the core state.
      - The SRAM contents, which are not used until a new map has loaded. The
        whole ring domain.
    * - Ports while asserted
-     - ``pt_tready``, ``map_tready``, ``sum_tvalid`` and ``sum_tlast`` are
-       low. ``pt_tvalid``, ``map_tvalid`` and ``sum_tready`` are ignored.
+     - From edge 2 after ``rst_n`` falls, ``pt_tready``, ``map_tready``,
+       ``sum_tvalid`` and ``sum_tlast`` are low and ``pt_tvalid``,
+       ``map_tvalid`` and ``sum_tready`` are ignored. The core state clears
+       at edge 4 and stays clear while the reset is held. A point or map
+       beat taken at edge 1 or 2 is lost with the rest of the core state, and
+       a packet cut short there has no TLAST.
    * - After release
-     - The core's handshake outputs stay low for 64 cycles. A map beat may be
-       offered from the first cycle and is taken as beat 0 of a new load once
-       ``map_tready`` rises, a few cycles later. Points are refused until the
-       map is valid and the configuration is back, which the ring sends by
-       itself when its shadow is valid. The next packet is scan number 1. The
-       point source must restart its scan, because the next point begins a
-       new scan.
+     - The core runs from edge 4 after ``rst_n`` rises. ``map_tready`` is
+       high from edge 4, so a map beat offered from the first cycle is taken
+       as beat 0 of a new load at edge 5. The core's handshake outputs stay
+       low for 64 cycles. Points are refused until the map is valid and the
+       configuration is back, which the ring sends by itself when its shadow
+       is valid. The next packet is scan number 1. The point source must
+       restart its scan, because the next point begins a new scan.
 
 .. list-table::
    :header-rows: 1
@@ -541,21 +585,22 @@ and its synchronized effect is lost with the rest of the core state.
    * - ``ring_rst_n``
      - Ring reset
    * - Clears
-     - The segment (``ring_out`` reads 0), shadow valid, update refused, the
-       status copy (bytes 114 to 116 read 0 until the first status transfer)
-       and the ring sides of both handshakes.
+     - The segment, shadow valid, update refused, the status copy (byte 114
+       bits 0 to 2 and bytes 115 and 116 read 0 until the first status
+       transfer) and the ring sides of both handshakes.
    * - Keeps
      - The shadow's contents. The core's configuration, map and traffic, which
        run on undisturbed. A copy that the core has already seen still
        completes from the unchanged shadow.
    * - Ports while asserted
-     - ``ring_shift``, ``ring_update`` and ``ring_capture`` are ignored and
-       ``ring_out`` is 0.
+     - From edge 3 after ``ring_rst_n`` falls, ``ring_out`` reads 0, because
+       it is segment byte 116, and ``ring_shift``, ``ring_update`` and
+       ``ring_capture`` are ignored.
    * - After release
-     - A shift acts from the first edge. An update is refused until busy
-       clears, two status transfers after the release once the core is out
-       of reset. A capture returns the kept shadow (unknown after power-up
-       until the first update).
+     - The ring acts again from edge 3 after ``ring_rst_n`` rises. An update
+       is refused until busy clears, two status transfers after the release
+       once the core is out of reset. A capture returns the kept shadow
+       (unknown after power-up until the first update).
 
 
 Modes
@@ -586,9 +631,9 @@ Where requests meet
        timing only, not the sums.
    * - Two lanes on the same bank and address
      - As above. Requests are not merged.
-   * - The map loader and any other requester on a bank
-     - The loader always wins. It runs only at a drained boundary, so no
-       other request exists.
+   * - The map loader and any other requester
+     - While the loader writes, no other requester is granted on any bank.
+       It writes only at a drained boundary, so no other request is waiting.
    * - Entry and retire on one context
      - Cannot coincide. Entry writes only a free context, and a context
        becomes free at the end of the cycle in which retire reads it.

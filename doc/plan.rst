@@ -68,33 +68,40 @@ Units
    * - Unit
      - Function
    * - point intake
-     - AXI4-Stream slave with a skid buffer, one point a beat. Stops at the
-       drained-boundary hold and counts drops per scan into a four-deep FIFO.
+     - AXI4-Stream slave. The port is registered, ``pt_tready`` comes from a
+       flip-flop, and a two-entry buffer takes the beats that arrive after
+       it falls. Stops at the drained-boundary hold.
    * - transform
-     - ``p' = R p + t`` with nine 16x20 products, rounding and saturation to
-       20 bits, then the inclusive box test. One point a cycle, pipelined.
+     - ``p' = R p + t`` one row of ``R`` a cycle through three 16x20
+       multipliers, so one point every three cycles. Rounding, saturation to
+       20 bits and the inclusive box test follow in two more stages.
+   * - slot allocator
+     - Gives each kept point and each dropped TLAST point the next reorder
+       slot, counts drops per scan into a four-deep FIFO and holds the next
+       query in the entry register.
    * - query scheduler
-     - Gives each kept point its sequence number and reorder slot, and writes
-       it into a free context through the entry port, round-robin over lanes.
+     - Writes the query into a free context through the entry port, taking
+       the lanes in turn.
    * - context file
-     - LANES x 6 entries of 128 bits in flip-flops, one clock gate an entry.
-       Each lane has a read and a write port on its own six entries. The entry
+     - LANES x 6 entries of 125 flip-flops, one clock gate an entry. Each
+       lane has a read and a write port on its own six entries. The entry
        port and the retire port reach every entry.
    * - search lane (LANES of them)
      - The five-stage level loop and the bucket scan below.
    * - bank crossbar
-     - One arbiter a macro (18), granting every requester in the cycle of
-       the request with rotating priority, plus address and read-return
-       multiplexers.
+     - One arbiter a macro (18), granting in the cycle of the request with
+       rotating priority, plus address and read-return multiplexers and the
+       reorder buffer's read register beside the macros.
    * - retire unit
      - Reads a finished context, frees it and files the result in the reorder
        buffer.
    * - reorder buffer
-     - 64 slots by sequence number. Releases in order, reads the best surfel
-       again for a match and hands the correspondence on.
+     - 64 slots by sequence number, one clock gate a slot. Releases in order,
+       reads the best surfel again for a match and hands the correspondence
+       on.
    * - normal-equation unit
-     - Residual, weight, Jacobian row and the 21 + 6 saturating 48-bit sums,
-       plus the scan's counters.
+     - Residual, weight, Jacobian row and the 21 + 6 saturating 48-bit sums
+       in three accumulator lanes, plus the scan's counters.
    * - sum output
      - The snapshot of one packet and its 28 beats.
    * - map loader
@@ -104,8 +111,10 @@ Units
      - Ring segment, shadow and status copy on ``ring_clk``, and the ring
        sides of the configuration and status handshakes.
    * - core configuration
-     - The core's copy of the configuration and the core sides of both
-       handshakes.
+     - The core's copy of the configuration and the core side of the
+       configuration handshake.
+   * - status sender
+     - The core side of the status handshake.
    * - boundary control
      - Raises the hold and orders the copy and the map load at the drained
        boundary.
@@ -149,7 +158,7 @@ parent nodes for backtracking.
      - Surfel ``s`` of bucket ``b = s >> 3`` and slot ``k = s & 7`` in bank
        ``8(b mod 2) + k`` at address ``b >> 1``.
    * - context file
-     - LANES x 6 x 128 flip-flops
+     - LANES x 6 x 125 flip-flops
      - One in-flight query per entry.
 
 A bucket is striped over the eight banks of its group, so a lane reads one
@@ -164,45 +173,75 @@ with the enable low, so the testbench uses the project's own models of both
 macros, in which a write replaces the word and the read data holds while the
 enable is low.
 
+Bank crossbar
+-------------
+
+Every macro has its own arbiter, and all 18 decide in the cycle of the
+request. A requester drives its request in cycle ``t``, the winner's address
+reaches the macro pins in ``t``, and the macro captures it at the end of
+``t``. The crossbar registers which macro each requester won, and in
+``t+1`` its return multiplexer presents the word to a lane, which registers
+it at the end of ``t+1``. The reorder buffer sits far from the macros, so
+its word is registered once more beside them and reaches it in ``t+2``. A
+requester that is not granted asks again in the next cycle.
+
+The surfel arbiters rotate priority among the lanes and the reorder buffer,
+and the split arbiters among the lanes. While the map loader writes, it holds
+off the grants of every arbiter, which keeps its bank decode off the grant
+path. It writes only at a drained boundary, where no other request is
+waiting.
+
 Query context
 -------------
 
+An entry holds one query. Of its 128 bits, 125 are stored, and the three
+spare bits read as 0.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 14 56 30
 
-   * - Field
-     - Bits
-     - Start value
-   * - point ``p'`` (x, y, z)
-     - 60
+   * - Bits
+     - Field
+     - Value at entry
+   * - 59:0
+     - point ``p'``, x in 19:0, y in 39:20, z in 59:40
      - from the transform
-   * - node
-     - 10
+   * - 65:60
+     - reorder slot
+     - from the slot allocator
+   * - 75:66
+     - node, as the heap position ``m = n + 1``
+     - 1 (the root)
+   * - 87:76
+     - best surfel index
      - 0
-   * - best surfel index
-     - 12
-     - 0
-   * - best squared distance
-     - 24
+   * - 111:88
+     - best squared distance
      - the gate ``G``
-   * - stack, a mask of depths 0 to 8
-     - 9
+   * - 120:112
+     - stack, bit ``d`` for depth ``d``
      - 0
-   * - state
-     - 3
-     - descend
-   * - reorder slot
-     - 6
-     - from the scheduler
-   * - overflow flag
+   * - 121
+     - overflow flag
+     - 0
+   * - 122
+     - matched, set when a surfel below the best has been taken
+     - 0
+   * - 124:123
+     - state: 0 free, 1 descend, 2 pop, 3 done
      - 1
-     - 0
-   * - spare
-     - 3
-     - 0
+   * - 127:125
+     - spare, not stored
+     - 
 
-The fields add up to 128 bits.
+In the descend state the node field is the node that the next step visits.
+In the pop state it is the child, on the current path, of the ancestor that
+the next pop tests, so the ancestor is ``m >> 1`` and its far child is
+``m ^ 1``. A lane reads every field but the slot and writes bits 124:66
+back. The point and the slot are written only at entry, and the retire port
+reads the point, the slot, the best index and bits 122:121. The matched bit
+is the same as ``best < G`` and saves the retire port a 24-bit compare.
 
 Search rules
 ------------
@@ -239,6 +278,7 @@ Heap numbering makes the pop cheap. With ``m = n + 1``, the bits of ``m``
 below its top set bit spell the path from the root (0 for left). For a leaf
 (``m`` has ten bits) the ancestor at depth ``d`` is ``m >> (9 - d)``, and the
 far child of that ancestor is ``(m >> (8 - d)) ^ 1``, both in the ``m`` form.
+The context keeps its node in this form, and a leaf's bucket is ``m - 512``.
 
 Worked example
 --------------
@@ -365,7 +405,8 @@ Search lane
 ===========
 
 A lane runs one tree level of one query in five cycles, from the context read
-to the write-back.
+to the write-back, and starts a step in every cycle in which one of its
+contexts is ready.
 
 .. list-table::
    :header-rows: 1
@@ -377,59 +418,108 @@ to the write-back.
      - What binds at 709 ps
    * - CTX
      - 1
-     - Pick a ready context and read it through the lane's read port into the
-       operand register.
-     - The pick among six ready flags, the 6:1 multiplexer of 128 bits and
+     - Pick a ready context, read it through the lane's read port into the
+       operand registers and register its bank request, one-hot over the
+       18 macros.
+     - The pick among six ready flags, the 6:1 multiplexer of 125 bits and
        the wire from the context slice to the lane.
    * - REQ
      - 2
-     - Form the split or surfel address, win the macro's arbiter and drive
-       the SRAM pins.
+     - Present the request to the arbiters, take the grant and drive the
+       SRAM pins. A top-level split is read from the registers instead.
      - Arbitration and grant, then the wire out to the outer macros, whose
        address pins lie about 130 µm to the side of the spine's centre line,
        and the macro's 50 ps input setup.
    * - MEM
      - 3
-     - SRAM read, return multiplexer, lane data register.
+     - SRAM read, return multiplexer, lane data register. The next node
+       after a failing pop is formed beside it.
      - Clock-to-output of 240 ps (218 ps in the typical view with 10 %
        derate), about 120 ps of buffered wire back and about 100 ps of
        return multiplexer. About 190 ps remain.
    * - EXE
      - 4
-     - The 21-bit split difference, the clamp detect and the square, kept as
-       a carry-save pair.
-     - The subtraction and three levels of compression of the 13-bit square.
+     - The split difference, the far and side tests, and the square of the
+       low 13 bits with the inverted best added in, left as three rows.
+     - A 4-bit subtraction and two selects for the borrow into bit 12,
+       then three levels of 3:2 compression.
    * - UPD
      - 5
-     - Compare with the best, choose the child, push or pop, write back
-       through the lane's write port.
-     - One carry chain for ``sq(e) - best``, then the mask update and the
-       write port's multiplexer and wire.
+     - One 3:2 level and the sign of ``sq(e) - best``, then the child, the
+       push or pop and the write-back through the lane's write port.
+     - The sign from four short carry chains, then the last multiplexer of
+       the write data and the wire to the context slice.
 
 The next step of the same query reads its context in cycle 6, so no bypass
 is needed. A lane that loses arbitration retries the same request in the
 next cycle. Top-level nodes (depths 0 to 4) need no bank, and their level
 step passes REQ and MEM with the register value.
 
-The square does not finish in EXE. A 21-bit subtraction takes 150 to 200 ps
-at SS and a 12-bit squarer with its final adder about 500 ps, which with
-clock-to-output, setup and uncertainty comes to about 850 ps. We therefore
-square the low 13 bits of ``e`` as a signed number (exact whenever
-``|e| <= 4095``, and larger differences are clamped anyway) and stop after
-compressing the partial products to two rows, about 630 ps in all. UPD adds
-the two rows and the inverted best in one 3:2 level and resolves the sign of
-``sq(e) - best`` with one 25-bit carry chain. The child choice, the mask
-update and the write-back depend only on that sign and on the sign of ``e``
-from EXE, which also brings UPD to about 630 ps. These are estimates from
-typical gate delays, and placed timing at SS replaces them.
+What a context reads next (a bucket in surfel group 0 or 1, a split in bank
+0 or 1, or a top-level split) is decoded for all six contexts from their
+state and node bits beside the picker. Only a five-way choice then follows
+the pick, and REQ starts from a registered request.
+
+EXE does not resolve the square to one word. A 21-bit subtraction followed
+by a 12-bit squarer and its final adder was estimated at about 850 ps at SS,
+so EXE splits the difference at bit 12. The low twelve bits are subtracted in
+three 4-bit pieces, and the upper two are formed for both borrows in, so the
+borrow into bit 12 is known after two multiplexers. A separate subtraction of
+bits 12 to 19 only tells whether ``|e|`` is 4,096 or more and on which side
+of the split the point lies. The low 13 bits are squared as a signed number,
+which is exact whenever ``|e| <= 4095``. At -4,096 the square is ``2^24``,
+which no best reaches. A level step puts its split coordinate on the first of
+the three squarers, and the inverted best is one more row of that squarer's
+compressor, so EXE hands UPD three rows whose sum is ``sq(e) - best - 1``
+modulo ``2^26``.
+
+UPD adds those rows in one 3:2 level, puts the missing 1 into the empty bit 0
+of the carry row, and takes the sign of the sum from four short carry chains
+(one of seven bits and three of six, the upper three built for both carries
+in) joined as a carry select. The fields to write back are formed for both
+outcomes of the compare beside it, so the sign drives only the last
+multiplexer before the write port. Placement of commit 36c32d7, timed with
+ideal clocks and estimated wires at SS, meets 709 ps with 28.8 ps to spare
+after repair. Before repair its worst lane path, in EXE, missed by 12.5 ps.
 
 A leaf is scanned as a burst of eight reads, one a cycle, one from each bank
-of its group. A bucket scan is not a tree level, so its distance pipeline
-takes more stages (differences, squares, then sum, clamp and compare). The
-running best stays in the lane and is written back once, after the eighth
-surfel. A lost grant stalls the burst rather than letting a later slot go
-first, because the compares must run in slot order for ties to keep the
-first surfel.
+of its group. The bucket scan is not a tree level, so its distance takes more
+stages than a level step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work in a bucket scan
+   * - CTX
+     - As for a level step. The request names the first bank of the
+       bucket's group.
+   * - REQ
+     - Eight reads, one a grant, slot ``k`` from bank ``8(b mod 2) + k`` at
+       address ``b >> 1``. The request moves on one bank at each grant, and
+       no other context enters REQ until the eighth read is granted.
+   * - MEM
+     - As for a level step, one surfel a cycle.
+   * - EXE
+     - The three differences and squares, nine rows.
+   * - SUM
+     - Nine rows to two.
+   * - ADD
+     - The distance as one word. It counts as far when any axis was far or
+       the sum is ``2^24`` or more.
+   * - CMP
+     - The distance against the kept best and against the last candidate at
+       once. The running best is chosen between them in the next cycle.
+   * - write-back
+     - After the eighth surfel the result waits in a holding register until
+       a cycle in which no level step writes, and is then written once.
+
+Without conflicts a bucket scan reads its context in cycle 1, makes its
+reads in cycles 2 to 9 and writes back in cycle 15 at the earliest. It
+occupies REQ, and so eight lane slots, for the eight reads only. A lost grant
+stalls the burst rather than letting a later slot go first, because the
+compares must run in slot order for ties to keep the first surfel.
 
 
 Number formats and arithmetic
@@ -588,6 +678,27 @@ reads the context written back at the end of UPD. Six entries a lane are
 therefore the least that keeps a lane busy, five in the level loop and one
 ready.
 
+Map frame
+---------
+
+These counts hold only if few queries backtrack far, and that depends on the
+frame in which the CPU builds the map. The split axis cycles with depth. In a
+map built level with the street, a z split inside a stretch of flat road
+divides surfels of one plane, and so do x and y splits along a wall. A query
+near the road or a wall then has a small split difference at almost every
+such node, passes the push and pop tests and scans many buckets. The
+reference model puts the workload's streets at 68.1 lane slots a query in a
+level frame. With the map frame turned from the street by 27 degrees of yaw,
+35 of pitch and 20 of roll, the same streets need 31.8, and the workload run
+measures 37.32 lane cycles a query at commit 36c32d7 (13,343 cycles for
+1,430 kept points at four lanes).
+
+The rate of ``LANES/48`` therefore holds only if the CPU builds the map in a
+frame where no large plane is square to an axis, and turns the solved pose
+back into its own frame. A map built level with the street misses the rate,
+since its queries need about 68 lane slots against the 48 allowed. The
+integration notes give this as one of the CPU's duties.
+
 Top-level split registers
 -------------------------
 
@@ -627,12 +738,14 @@ Other rates
      - One correspondence every ``48/LANES`` cycles at most (9.6 at five
        lanes). The unit is built for one every 9 cycles.
    * - intake and transform
-     - One point a cycle. A dropped point costs one intake cycle.
+     - One point every three cycles, kept or dropped. Five lanes with 10 %
+       of the points dropped need one every 8.6 cycles.
    * - reorder-buffer surfel reads
-     - One for each match, about one every 10 cycles.
+     - One for each match, about one every 10 cycles. Each takes three
+       cycles from the request to the result register.
    * - map load
-     - 128 split beats at one every two cycles and 4,096 surfel beats at one
-       a cycle, at least 4,352 cycles (3.1 µs).
+     - 128 split beats at one every four cycles and 4,096 surfel beats at
+       one a cycle, at least 4,608 cycles (3.3 µs).
    * - sum packet
      - 28 cycles with ``sum_tready`` high.
    * - ring load
@@ -645,55 +758,96 @@ As an example, a scan of 10,000 kept points at four lanes takes at most
 Size
 ====
 
-The table holds the plan's estimates, in synthesized cells at
-``LANES = 4``. They stay estimates until the first synthesis, whose figures
-go in the right-hand column. The first synthesis also sets ``LANES`` to the
-value that comes nearest 85,000 placed cells, and the rate must be met at
-that value. A fifth lane adds about 8,000 placed cells.
+The unit figures below come from synthesis of commit 36c32d7 at
+``LANES = 4`` with every module kept whole (``make synth-units``), which
+counts each unit on its own. Kept modules cannot share logic or drop unread
+outputs across their boundaries, so the units add up to 78,963 standard
+cells, against 73,328 in the flat synthesis of the same commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 46 18 36
 
    * - Unit
      - Plan estimate
-     - First synthesis
-   * - lanes
+     - Synthesis of 36c32d7, units kept
+   * - four search lanes
      - 20,000
-     - to be filled from the first synthesis run
+     - 18,172
    * - context file
      - 9,000
-     - to be filled from the first synthesis run
+     - 9,884
+   * - bank crossbar and arbiters
+     - 5,000
+     - 5,527
    * - normal-equation unit
      - 10,000
-     - to be filled from the first synthesis run
-   * - crossbar and arbiters
-     - 5,000
-     - to be filled from the first synthesis run
+     - 15,716, of which the three accumulator lanes take 10,251
    * - transform and intake
      - 5,000
-     - to be filled from the first synthesis run
+     - 5,213 (transform 4,179, intake 405, slot allocator 626)
    * - reorder buffer and retire
      - 9,000
-     - to be filled from the first synthesis run
+     - 10,651 (reorder buffer 10,077, retire unit 574)
    * - ring, configuration copy and status
      - 7,500
-     - to be filled from the first synthesis run
+     - 6,454 (ring 4,609, core configuration 1,759, status sender 86)
    * - sums, map loader, top-level splits, scheduler
      - 6,500
-     - to be filled from the first synthesis run
-   * - total synthesized
+     - 7,199 (sum output 4,129, map loader 2,914, scheduler 156)
+   * - boundary control, reset synchronizers and glue
+     - 
+     - 147
+   * - total
      - about 72,000
-     - to be filled from the first synthesis run
-   * - total placed
-     - about 84,000
-     - to be filled from the first placement run
+     - 78,963
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Whole block at ``LANES = 4``
+     - Plan
+     - Commit 36c32d7
+   * - standard cells, flat synthesis
+     - about 72,000
+     - 73,328
    * - flip-flops
      - about 17,000
-     - to be filled from the first synthesis run
+     - 22,390
+   * - clock gates
+     - 
+     - 165
+   * - standard cells after placement, without taps
+     - about 84,000
+     - 80,331
+   * - tap cells
+     - 
+     - 4,488
 
-The context file's placed area and its worst port slack are reported from
-placement onward.
+The placed count stays below the specification's 85,000 because two parts of
+the planned design were changed after the first synthesis. The plan's transform
+took a point every cycle. At commit dffe092 it cost 12,328 cells by the same
+kept-unit synthesis, and at one point every three cycles it costs 4,179. The
+reorder buffer loaded its 64 slots of 74 bits through a multiplexer on every
+flip-flop. With one clock gate a slot it takes 10,077 cells instead of
+14,605. We add no logic to make up the difference.
+
+The first synthesis also sets ``LANES``. Flat synthesis and placement of
+commit 36c32d7 at ``LANES = 5`` give 81,572 and 89,230 standard cells, so a
+fifth lane with its six context entries and its share of the crossbar adds
+8,244 synthesized and 8,899 placed cells (a lane alone is about 4,550, and six
+entries about 2,470). Counted as placed instances with the taps, four lanes
+come to 84,819 and five to 93,790, and four lanes come nearest 85,000.
+Counted without taps, four lanes fall 4,669 short and five lanes 4,230 over.
+We keep ``LANES = 4``. The workload run measures 37.32 lane cycles a query
+there against the specification's 48, and placement leaves 28.8 ps of slack
+at four lanes against 13.5 ps at five. The bench has not been run at five
+lanes.
+
+The context file's placed area and its worst port slack are to be reported
+from placement onward. The placement of commit 36c32d7 does not report them
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -702,11 +856,11 @@ placement onward.
    * - Context file figure
      - Value
    * - placed area
-     - to be filled from the first placement run
+     - not yet measured
    * - worst read-port slack at SS
-     - to be filled from the first placement run
+     - not yet measured
    * - worst write, entry or retire port slack at SS
-     - to be filled from the first placement run
+     - not yet measured
 
 
 Floorplan
@@ -730,6 +884,12 @@ rows, 193.32 µm, and a width of 5,370 sites, 289.98 µm, for 56,059
 each side and eight rows (2.16 µm) at each end for the pins. The first
 synthesis replaces the cell estimate, and the core is sized again from it by
 the same rules.
+
+For commit 36c32d7 the cells take 12,616 µm\ :sup:`2` with the flip-flops
+counted at their scan size, and the floorplan comes to a core of 296.46 x
+197.64 µm (732 rows) at 61.1 % utilization, in a die of 300.56 x 201.96 µm.
+The spine is then 126.41 µm wide and the middle band 29.64 µm tall. The
+figures in the rest of this section are those of the estimate.
 
 Macro groups
 ------------
@@ -922,23 +1082,70 @@ preprocessor and the fabric. The port budgets below assume that match. The
 ring clock's tree is short because its logic sits near its pin.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en``
-on the test enable. There is one for each context entry (24 at four lanes),
-each accumulator group, each configuration group (the core copy on ``clk``
-and the ring shadow on ``ring_clk``) and each lane stage group. Each sits
-beside its loads.
+on the test enable, and each sits beside its loads. There are
+``12 x LANES + 117`` of them, 165 at four lanes, as synthesis of commit
+36c32d7 counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Unit
+     - Gates
+     - Register groups
+   * - context file
+     - 6 a lane
+     - One an entry.
+   * - search lane
+     - 6 a lane
+     - The operand registers after CTX, REQ, MEM and EXE, and the bucket
+       scan's SUM and ADD registers.
+   * - reorder buffer
+     - 66
+     - One a slot, the head register and the result register.
+   * - bank crossbar
+     - 1
+     - The reorder buffer's read word.
+   * - normal-equation unit
+     - 43
+     - Nine operand groups (the correspondence, the residual, the weight
+       with lever arm ``x``, the first cross product, the normal copy, lever
+       arms ``y`` and ``z``, and the two Jacobian banks), the seven weighted
+       terms, and each of the 27 sums.
+   * - sum output
+     - 3
+     - The snapshot, the status word and the output register.
+   * - core configuration
+     - 3
+     - Pose and box, gate, weights and tag.
+   * - configuration ring
+     - 1
+     - The shadow, on ``ring_clk``.
 
 
 Resets
 ======
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring. Each acts through a
-two-flop synchronizer in its own domain and reaches the logic as a
-synchronous reset, because ASAP7's scan flip-flops have no asynchronous
-reset. A reset therefore takes effect two edges after assertion and ends two
-edges after release, and the clocks must run while it is held. The ports of
-a domain are idle while its synchronized reset is asserted. The
-synchronized reset is a single-cycle path from the synchronizer to every
-flop it clears and is buffered like any other net.
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Each passes a two-flop
+synchronizer in its own domain and reaches the logic as a synchronous reset,
+because ASAP7's scan flip-flops have no asynchronous reset, so the clocks
+must run while a reset is held.
+
+In the core, the synchronizer's output goes only to the stream ports and to
+one register. It is high from the second rising edge of ``clk`` after
+``rst_n`` falls, and from that cycle it masks ``pt_tready``, ``map_tready``,
+``sum_tvalid`` and ``sum_tlast`` through one gate each. The register copies
+it one edge later, and that copy is the reset of every other core
+flip-flop. The reset tree thus sits on no port path, and it is a
+single-cycle path from its register to every flop it clears, buffered like
+any other net. On release the mask lifts
+at the second edge and the core leaves reset at the third. The ports stay
+low meanwhile, because the registers behind them were cleared and rise only
+once the core runs (``map_tready`` at the fourth edge).
+
+The ring has one reset, straight from its synchronizer. It clears the
+segment, so ``ring_out``, which is segment byte 116, reads 0 from the third
+``ring_clk`` edge after ``ring_rst_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -985,21 +1192,25 @@ Modes and scan
 Every flip-flop is a scan flip-flop. There are 16 chains, balanced within
 each clock and stitched in placement order. Chains 0 to 13 are on ``clk``
 and chains 14 and 15 on ``ring_clk``. No chain crosses a clock or ends on a
-synchronizer's first stage. With about 15,200 core flip-flops and 1,800 ring
-flip-flops, the core chains are about 1,090 long and the ring chains about
-900, so a full load takes about 11 µs at 100 MHz. The chain lengths are to be
-filled from the first scan insertion.
+synchronizer's first stage. Synthesis of commit 36c32d7 gives 20,557 core
+flip-flops and 1,833 ring flip-flops, and its placement stitches core chains
+of 1,468 and 1,469 flip-flops and ring chains of 916 and 917, so a full load
+takes about 14.7 µs at 100 MHz. Each ``scan_out`` leaves through an AND gate
+with ``scan_en``, added at placement, so it stays low in ``func``. In the RTL
+``scan_out`` is tied to 0.
 
 
 Timing budget
 =============
 
 Every input and output is registered at the boundary, and no path runs
-combinationally from an input port to an output port. The outside budget of
-each interface is fixed by the specification. The inside share is what is
-left of the period after the outside budget and the 21 ps setup uncertainty,
-measured to the clock at the port register, since the outside tree matches
-ours.
+combinationally from an input port to an output port except from ``scan_en``
+to each ``scan_out``, which is constant in both modes. The stream ready and
+valid outputs pass one gate after their register, which masks them in reset.
+The outside budget of each interface is fixed by the specification. The
+inside share is what is left of the period after the outside budget and the
+21 ps setup uncertainty, measured to the clock at the port register, since
+the outside tree matches ours.
 
 .. list-table::
    :header-rows: 1
