@@ -136,11 +136,14 @@ class Match:
         return self.level_steps + BUCKET_SIZE * self.bucket_scans + self.pops
 
 
-def search(tree, point, gate, trace=None):
+def search(tree, point, gate, trace=None, compares=None):
     """Nearest surfel inside the gate, in the engine's exact visiting order.
 
     With trace a list, every split test is appended as ("split", node,
     difference) and every surfel test as ("surfel", index, differences).
+    With compares a list, every split test is appended as ("split", node,
+    difference, best) and every surfel test as ("surfel", index, differences,
+    distance, best), with the best as it stood before the test.
     """
     found = Match(distance=gate)
     stack = 0
@@ -153,6 +156,8 @@ def search(tree, point, gate, trace=None):
             difference = point[depth % 3] - tree.splits[node]
             if trace is not None:
                 trace.append(("split", node, difference))
+            if compares is not None:
+                compares.append(("split", node, difference, found.distance))
             near = 2 * node + 1 if difference <= 0 else 2 * node + 2
             if square(difference) < found.distance:
                 stack, lost = push(stack, depth)
@@ -167,6 +172,9 @@ def search(tree, point, gate, trace=None):
             if trace is not None:
                 trace.append(("surfel", index, tuple(p - s for p, s in zip(point, position))))
             candidate = distance(point, position)
+            if compares is not None:
+                compares.append(("surfel", index, tuple(p - s for p, s in zip(point, position)),
+                                 candidate, found.distance))
             if candidate < found.distance:
                 found.distance = candidate
                 found.best = index
@@ -185,6 +193,8 @@ def search(tree, point, gate, trace=None):
             difference = point[depth % 3] - tree.splits[ancestor]
             if trace is not None:
                 trace.append(("split", ancestor, difference))
+            if compares is not None:
+                compares.append(("split", ancestor, difference, found.distance))
             if square(difference) < found.distance:
                 node = ((path >> (LEAF_DEPTH - 1 - depth)) ^ 1) - 1
                 found.backtracks += 1

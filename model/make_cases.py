@@ -11,11 +11,13 @@ from dataclasses import dataclass, field, replace
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import hexfiles
-from icp_model import (COORD_MAX, COORD_MIN, DISTANCE_MAX, INTERNAL_NODES, LEAF_DEPTH,
-                       MAP_BEATS, ONE, PACKET_BEATS, PAIRS, SQUARER_LIMIT, SUM_MAX, SUM_MIN,
-                       Config, Sums, add_point, inside_box, map_beats, node_depth, point_word,
-                       rotate, run_scan, search, segment_bytes, transform)
-from map_builder import LEVEL, TILTED, MapFrame, Target, build_tree, scene_a, scene_b
+from icp_model import (BUCKET_SIZE, COORD_MAX, COORD_MIN, DISTANCE_MAX, INTERNAL_NODES,
+                       LEAF_DEPTH, MAP_BEATS, ONE, PACKET_BEATS, PAIRS, SQUARER_LIMIT, SUM_MAX,
+                       SUM_MIN, Config, Sums, Surfel, add_point, inside_box, map_beats,
+                       node_depth, point_word, rotate, run_scan, search, segment_bytes,
+                       transform)
+from map_builder import (LEVEL, TILTED, MapFrame, Target, build_tree, scene_a, scene_b,
+                         unit_normal)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -62,13 +64,14 @@ CONFIG_A = config_a()
 CONFIG_B = config_b()
 
 # The overflow run has the wide gate of a first iteration. The clamp and
-# saturation runs open the gate to its largest code. The saturation run also
-# takes the whole coordinate range and a weight shift that keeps every residual
-# on the first table entry, and its sensor is aligned with the map, so that
-# points reach the corners of the range. Its translation carries points past
-# the edge at the top of x and the bottom of y.
+# saturation runs open the gate to its largest code and the box to the whole
+# coordinate range. The saturation run also takes a weight shift that keeps
+# every residual on the first table entry, and its sensor is aligned with the
+# map, so that points reach the corners of the range. Its translation carries
+# points past the edge at the top of x and the bottom of y.
 CONFIG_OVERFLOW = replace(CONFIG_A, gate=2000 * 2000)
-CONFIG_CLAMP = replace(CONFIG_A, gate=DISTANCE_MAX)
+CONFIG_CLAMP = replace(CONFIG_A, gate=DISTANCE_MAX, box_min=(COORD_MIN,) * 3,
+                       box_max=(COORD_MAX,) * 3)
 CONFIG_SATURATE = replace(CONFIG_A, rotation=(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE),
                           translation=(6000, -6000, 0), gate=DISTANCE_MAX, weight_shift=18,
                           box_min=(COORD_MIN,) * 3, box_max=(COORD_MAX,) * 3)
@@ -140,7 +143,7 @@ SCAN_PLAN = {
     "overflow": [("cfgA", "mapA")] * 2,
     "reload": [("cfgA", "mapA")] * 2 + [("cfgB", "mapB")],
     "empty_scans": [("cfgA", "mapA")] * 5,
-    "clamp": [("cfgA", "mapA")] * 2,
+    "clamp": [("cfgA", "mapA")] * 7,
     "conflicts": [("cfgA", "mapA")] * 2,
     "ring_ops": [("cfgA", "mapA")] + [("cfgB", "mapA")] * 2,
     "map_errors": [("cfgA", "mapA")],
@@ -386,15 +389,15 @@ def conflicts(maps):
     return case
 
 
-ORDINARY_CLAMP_POINTS = 160
+ORDINARY_CLAMP_POINTS = 200
 
 
 def clamp(maps):
-    """Differences of exactly 4,095 and 4,096 mm against surfels and splits."""
+    """Differences of exactly 4,095 and 4,096 mm against surfels and splits, then the probes."""
     rng = random.Random(11)
-    tree = maps["mapA"]
     config = CONFIG_CLAMP
     scene = scene_a()
+    tree, region = probe_map(config)
     points = []
 
     # Away from a sign plate: both ways along its facing axis, and outwards
@@ -417,7 +420,8 @@ def clamp(maps):
         for difference in (SQUARER_LIMIT, -SQUARER_LIMIT, SQUARER_LIMIT + 1,
                            -SQUARER_LIMIT - 1):
             for shallow in (True, False):
-                sensor = split_probe(tree, config, axis, difference, shallow)
+                sensor = split_probe(tree, config, axis, difference, shallow,
+                                     region.nodes)
                 if sensor is not None:
                     points.append(sensor)
 
@@ -431,6 +435,10 @@ def clamp(maps):
 
     case = Case("clamp", {"cfgA": config}, {"mapA": tree})
     case.scans = [Scan(points[:half], "cfgA", "mapA"), Scan(points[half:], "cfgA", "mapA")]
+    probes = region.scan_points()
+    for first in range(0, len(probes), PROBE_SCAN_POINTS):
+        case.scans.append(Scan(probes[first:first + PROBE_SCAN_POINTS], "cfgA", "mapA"))
+
     for value in (4095, -4095, 4096, -4096):
         case.expect.append((f"split difference {value}",
                             lambda figure, value=value: figure["split_hits"][value] >= 2))
@@ -444,14 +452,17 @@ def clamp(maps):
                         lambda figure: min(figure["differences"][:3]) >= 400))
     case.expect.append(("1,900 different surfel differences on every axis",
                         lambda figure: min(figure["differences"][3:]) >= 1900))
+    case.expect.append(("no sum reaches a rail, so that every changed match shows",
+                        lambda figure: figure["rail_hits"] == 0))
+    case.expect += probe_checks()
     return case
 
 
-def split_probe(tree, config, axis, difference, shallow):
+def split_probe(tree, config, axis, difference, shallow, avoid=()):
     """A point that meets a split of one axis at exactly the given difference."""
     depths = [d for d in range(LEAF_DEPTH) if d % 3 == axis and (d <= 4) == shallow]
     for node in range(INTERNAL_NODES):
-        if node_depth(node) not in depths:
+        if node_depth(node) not in depths or node in avoid:
             continue
         # The first surfel under the node gives the other two coordinates.
         first = node
@@ -467,6 +478,444 @@ def split_probe(tree, config, axis, difference, shallow):
         if ("split", node, difference) in trace:
             return sensor
     return None
+
+
+# Probe region of the clamp run
+#
+# Node 5 and its subtree of 128 buckets hold a region away from the streets,
+# laid out by hand in cubes of 20 m, one a bucket. Each probe point sees only
+# the surfels placed for it, so that one compare decides its result. Points go
+# to the lanes in turn, so every probe point is sent PROBE_REPEATS times in a row.
+
+PROBE_ROOT = 5
+PROBE_LOW = (40000, -120000, 40000)
+PROBE_HIGH = (120000, -40000, 200000)
+PROBE_REPEATS = 5
+PROBE_SCAN_POINTS = 250
+# A point stays this far from every split it must not push on, and probe points
+# stay twice the squarer range apart, so that none sees another one's surfels.
+PROBE_MARGIN = SQUARER_LIMIT + 9
+PROBE_SPACING = 2 * SQUARER_LIMIT + 1
+# Neither the gate 2^24 - 1 nor 2^24 - 4 is a sum of three squares, and 2^24
+# only as 4096^2, so these are the nearest distances to the gate a surfel can
+# have. The two above it reach the sum clamp.
+GATE_OFFSETS = (-4, -2, -1, 2, 3)
+PAIR_STEPS = range(24)
+POP_DEPTHS = range(2, LEAF_DEPTH)
+
+
+def three_squares(rng, total):
+    """A random difference vector with the given squared length, or None."""
+    # Numbers of the form 4^a (8b + 7) are not sums of three squares.
+    reduced = total
+    while reduced and reduced % 4 == 0:
+        reduced //= 4
+    if reduced % 8 == 7:
+        return None
+
+    firsts = list(range(min(SQUARER_LIMIT, math.isqrt(total)) + 1))
+    rng.shuffle(firsts)
+    for first in firsts:
+        rest = total - first * first
+        found = []
+        for second in range(min(SQUARER_LIMIT, math.isqrt(rest)) + 1):
+            third = math.isqrt(rest - second * second)
+            if third <= SQUARER_LIMIT and third * third == rest - second * second:
+                found.append((first, second, third))
+        if found:
+            vector = list(rng.choice(found))
+            rng.shuffle(vector)
+            return tuple(value * rng.choice((-1, 1)) for value in vector)
+    return None
+
+
+def shorter_vector(rng, total):
+    """A random difference vector whose squared length is below total."""
+    reach = math.isqrt(total - 1)
+    while True:
+        vector = tuple(rng.randint(-reach, reach) for _ in range(3))
+        if sum(value * value for value in vector) < total:
+            return vector
+
+
+def random_normal(rng):
+    return unit_normal(rng.gauss(0, 1), rng.gauss(0, 1), rng.gauss(0, 1))
+
+
+def common_offsets(rng, used):
+    """Offsets on two axes that keep a surfel inside the gate."""
+    while True:
+        offsets = [rng.randint(-SQUARER_LIMIT, SQUARER_LIMIT) for _ in range(2)]
+        if used + sum(value * value for value in offsets) < DISTANCE_MAX:
+            return offsets
+
+
+def axis_pair(rng, axis, step):
+    """Two difference vectors that differ on one axis, the first 2^step farther.
+
+    The squares of two differences differ by 2^step when their difference and
+    their sum are powers of two. No two squares differ by 2, so for step 1 the
+    pair also moves on the next axis, as (y + 2, y) against (y + 1, y + 1).
+    """
+    if step == 1:
+        low = rng.randint(0, SQUARER_LIMIT - 2)
+        first = {axis: low + 2, (axis + 1) % 3: low}
+        second = {axis: low + 1, (axis + 1) % 3: low + 1}
+    elif step == 0:
+        first, second = {axis: 1}, {axis: 0}
+    else:
+        choices = [power for power in range(1, step // 2 + 1)
+                   if (1 << (power - 1)) + (1 << (step - power - 1)) <= SQUARER_LIMIT]
+        power = rng.choice(choices)
+        first = {axis: (1 << (power - 1)) + (1 << (step - power - 1))}
+        second = {axis: (1 << (step - power - 1)) - (1 << (power - 1))}
+    used = max(sum(value * value for value in first.values()),
+               sum(value * value for value in second.values()))
+    rest = [k for k in range(3) if k not in first]
+    offsets = common_offsets(rng, used)
+    vectors = []
+    for changed in (first, second):
+        vector = [0, 0, 0]
+        for k, value in changed.items():
+            vector[k] = value * rng.choice((-1, 1))
+        for k, value in zip(rest, offsets):
+            vector[k] = value
+        vectors.append(tuple(vector))
+    return vectors
+
+
+def spread_pair(rng, step):
+    """Two difference vectors that differ on every axis, the first farther by step."""
+    while True:
+        second = shorter_vector(rng, DISTANCE_MAX - step)
+        length = sum(value * value for value in second)
+        first = three_squares(rng, length + step)
+        if first is not None and all(a != b for a, b in zip(first, second)):
+            return first, second
+
+
+class ProbeRegion:
+    """The hand-laid subtree of the clamp run's map and the points aimed into it."""
+
+    def __init__(self, rng, config, tree):
+        self.rng = rng
+        self.config = config
+        self.tree = tree
+        self.boxes = {}
+        self.nodes = set()
+        self.slots = {}
+        self.points = []
+        self.probes = []
+        pending = [(PROBE_ROOT, PROBE_LOW, PROBE_HIGH)]
+        while pending:
+            node, low, high = pending.pop()
+            self.boxes[node] = (low, high)
+            if node >= INTERNAL_NODES:
+                self.slots[node - INTERNAL_NODES] = []
+                continue
+            self.nodes.add(node)
+            axis = node_depth(node) % 3
+            middle = (low[axis] + high[axis]) // 2
+            tree.splits[node] = middle
+            pending.append((2 * node + 1, low, high[:axis] + (middle,) + high[axis + 1:]))
+            pending.append((2 * node + 2, low[:axis] + (middle,) + low[axis + 1:], high))
+
+    def descend(self, point, node):
+        """Splits within the squarer range on the way from a node, and the leaf reached."""
+        near = []
+        while node < INTERNAL_NODES:
+            difference = point[node_depth(node) % 3] - self.tree.splits[node]
+            if abs(difference) <= SQUARER_LIMIT:
+                near.append((node, difference))
+            node = 2 * node + 1 if difference <= 0 else 2 * node + 2
+        return near, node
+
+    def leaves(self, node):
+        if node >= INTERNAL_NODES:
+            return [node]
+        return self.leaves(2 * node + 1) + self.leaves(2 * node + 2)
+
+    def site(self, leaf, axis=None, plane=None, difference=None):
+        """A transformed point in a leaf's cube, clear of the other probe points."""
+        low, high = self.boxes[leaf]
+        spot = [self.rng.randint(low[k] + PROBE_MARGIN, high[k] - PROBE_MARGIN) for k in range(3)]
+        if axis is not None:
+            spot[axis] = plane + difference
+        sensor = to_sensor(self.config, tuple(spot))
+        moved = transform(self.config, sensor)
+        if any(max(abs(a - b) for a, b in zip(moved, other)) < PROBE_SPACING
+               for other in self.points):
+            return None
+        return sensor, moved
+
+    def room(self, bucket, count):
+        return len(self.slots[bucket]) + count <= BUCKET_SIZE
+
+    def add(self, kind, sensor, moved, placed, winner):
+        """Records a probe. placed lists (bucket, surfel), members of one bucket in order."""
+        group = len(self.probes)
+        for rank, (bucket, surfel) in enumerate(placed):
+            self.slots[bucket].append((surfel, group, rank))
+        self.points.append(moved)
+        self.probes.append((kind, sensor, moved, winner))
+
+    def surfel(self, moved, vector):
+        return Surfel(tuple(p - v for p, v in zip(moved, vector)), random_normal(self.rng))
+
+    def burst(self, kind, vectors, winner):
+        """A point whose own bucket holds a surfel at each difference vector, in order.
+
+        winner is the position of the surfel that must match, or None.
+        """
+        while True:
+            bucket = self.rng.choice([b for b in self.slots if self.room(b, len(vectors))])
+            leaf = bucket + INTERNAL_NODES
+            placed = self.site(leaf)
+            if placed is None:
+                continue
+            sensor, moved = placed
+            near, reached = self.descend(moved, PROBE_ROOT)
+            if near or reached != leaf:
+                continue
+            surfels = [self.surfel(moved, vector) for vector in vectors]
+            self.add(kind, sensor, moved, [(bucket, surfel) for surfel in surfels],
+                     None if winner is None else surfels[winner])
+            return
+
+    def pop(self, depth, at_best):
+        """A point near a split at one depth, whose pop finds its square at the best or best - 1.
+
+        The first descent pushes at that split alone and finds a surfel at the
+        square of the split difference (or one more). The far child leads to a
+        bucket that holds a nearer surfel, so the result shows whether the pop
+        went there.
+        """
+        axis = depth % 3
+        nodes = sorted(node for node in self.nodes if node_depth(node) == depth)
+        while True:
+            node = self.rng.choice(nodes)
+            plane = self.tree.splits[node]
+            difference = self.rng.randint(1, SQUARER_LIMIT - 8) * self.rng.choice((-1, 1))
+            near_child = 2 * node + 1 if difference <= 0 else 2 * node + 2
+            far_child = 4 * node + 3 - near_child
+            leaf = self.rng.choice([leaf for leaf in self.leaves(near_child)
+                                    if plane in (self.boxes[leaf][0][axis],
+                                                 self.boxes[leaf][1][axis])])
+            placed = self.site(leaf, axis, plane, difference)
+            if placed is None:
+                continue
+            sensor, moved = placed
+            near, reached = self.descend(moved, PROBE_ROOT)
+            far_near, far_leaf = self.descend(moved, far_child)
+            if [entry[0] for entry in near] != [node] or reached != leaf or far_near:
+                continue
+            best = near[0][1] ** 2 + (0 if at_best else 1)
+            bucket, far_bucket = leaf - INTERNAL_NODES, far_leaf - INTERNAL_NODES
+            if best == 0 or not (self.room(bucket, 1) and self.room(far_bucket, 1)):
+                continue
+            first = self.surfel(moved, three_squares(self.rng, best))
+            nearer = self.surfel(moved, shorter_vector(self.rng, best))
+            self.add("pop at best" if at_best else "pop below best", sensor, moved,
+                     [(bucket, first), (far_bucket, nearer)], first if at_best else nearer)
+            return
+
+    def fill(self):
+        """Fills the free slots, shuffles every bucket and writes the subtree into the tree.
+
+        A filler sits at the low corner of its cube, more than the squarer range
+        away from every point that visits the bucket. Pair members keep their order.
+        """
+        index_of = {}
+        for bucket, entries in self.slots.items():
+            low = self.boxes[bucket + INTERNAL_NODES][0]
+            while len(entries) < BUCKET_SIZE:
+                entries.append((Surfel(low, random_normal(self.rng)), None, 0))
+            self.rng.shuffle(entries)
+            for group in {entry[1] for entry in entries if entry[1] is not None}:
+                places = [k for k, entry in enumerate(entries) if entry[1] == group]
+                members = sorted((entries[k] for k in places), key=lambda entry: entry[2])
+                for place, member in zip(places, members):
+                    entries[place] = member
+            for slot, (surfel, _, _) in enumerate(entries):
+                self.tree.surfels[bucket * BUCKET_SIZE + slot] = surfel
+                index_of[id(surfel)] = bucket * BUCKET_SIZE + slot
+        return index_of
+
+    def check(self, index_of):
+        """Every probe point gets exactly the result it was built for."""
+        for kind, _, moved, winner in self.probes:
+            found = search(self.tree, moved, self.config.gate)
+            wanted = None if winner is None else index_of[id(winner)]
+            got = found.best if found.matched else None
+            if got != wanted or found.overflow:
+                raise RuntimeError(f"clamp: {kind} probe at {moved} gives surfel {got}, "
+                                   f"built for {wanted}")
+
+    def scan_points(self):
+        order = list(range(len(self.probes)))
+        self.rng.shuffle(order)
+        return [self.probes[k][1] for k in order for _ in range(PROBE_REPEATS)]
+
+
+def probe_map(config):
+    """Scene A with the probe region laid into node 5's subtree, and the region.
+
+    Placeholders at the region's corner nearest the streets make the balanced
+    tree give node 5 exactly those 1,024 surfels, and the splits above it then
+    lie far from the region.
+    """
+    rng = random.Random(15)
+    scene = scene_a()
+    corner = (PROBE_LOW[0], PROBE_HIGH[1], PROBE_LOW[2])
+    count = BUCKET_SIZE << (LEAF_DEPTH - node_depth(PROBE_ROOT))
+    scene.targets.append(Target(corner, (0, 0, ONE), count))
+    tree = build_tree(scene.surfels())
+    region = ProbeRegion(rng, config, tree)
+    buckets = sorted(region.slots)
+    placeholders = tree.surfels[buckets[0] * BUCKET_SIZE:(buckets[-1] + 1) * BUCKET_SIZE]
+    if len(placeholders) != count or any(surfel.position != corner for surfel in placeholders):
+        raise RuntimeError(f"clamp: node {PROBE_ROOT} does not hold the probe region")
+
+    for offset in GATE_OFFSETS:
+        for _ in range(4):
+            vector = three_squares(rng, config.gate + offset)
+            region.burst("gate", [vector], 0 if offset < 0 else None)
+    for axis in range(3):
+        for step in PAIR_STEPS:
+            region.burst("pair", axis_pair(rng, axis, step), 1)
+        for _ in range(4):
+            first = [rng.randint(1, SQUARER_LIMIT)] + common_offsets(rng, SQUARER_LIMIT ** 2)
+            first = tuple(first[(k - axis) % 3] for k in range(3))
+            second = tuple(-value if k == axis else value for k, value in enumerate(first))
+            region.burst("tie", [first, second], 0)
+    for step in PAIR_STEPS:
+        for _ in range(2):
+            region.burst("pair", list(spread_pair(rng, 1 << step)), 1)
+    for _ in range(6):
+        region.burst("tie", list(spread_pair(rng, 0)), 0)
+    for depth in POP_DEPTHS:
+        for at_best in (True, False):
+            for _ in range(6):
+                region.pop(depth, at_best)
+
+    region.check(region.fill())
+    return tree, region
+
+
+def in_region(point):
+    return all(low <= value <= high for low, value, high in zip(PROBE_LOW, point, PROBE_HIGH))
+
+
+def probe_figures(case):
+    """Compares in the case that one unit decides, from the model's log of every compare.
+
+    A surfel compare counts against the gate when no surfel has been taken yet,
+    as a tie or a pair when it meets the best at the same distance or nearer by
+    a power of two. A pair is listed by the axes on which the two difference
+    vectors differ. A split compare counts when its square is the best or the
+    best - 1.
+    """
+    gate_hits = {offset: 0 for offset in GATE_OFFSETS}
+    pairs = {}
+    split_hits = {0: 0, -1: 0}
+    split_depths = set()
+    best_bits = set()
+    split_bits = set()
+    operand_bits = [set() for _ in range(3)]
+    runs = []
+    for scan in case.scans:
+        config = case.configs[scan.config]
+        tree = case.maps[scan.map]
+        previous = None
+        for point in scan.points:
+            moved = transform(config, point)
+            if in_region(moved):
+                if point == previous:
+                    runs[-1] += 1
+                else:
+                    runs.append(1)
+            previous = point
+            if not inside_box(config, moved):
+                continue
+            compares = []
+            search(tree, moved, config.gate, compares=compares)
+            best_vector = None
+            for entry in compares:
+                if entry[0] == "split":
+                    _, node, difference, best = entry
+                    margin = difference * difference - best
+                    if best < config.gate and abs(difference) <= SQUARER_LIMIT and margin in (0, -1):
+                        split_hits[margin] += 1
+                        split_depths.add((node_depth(node), margin))
+                        best_bits.update((bit, best >> bit & 1) for bit in range(24))
+                        split_bits.update((bit, abs(difference) >> bit & 1) for bit in range(12))
+                        split_bits.add(("sign", difference < 0))
+                    continue
+                _, _, vector, distance, best = entry
+                total = sum(value * value for value in vector)
+                nearer = best - distance
+                sensitive = False
+                if best_vector is None:
+                    if max(map(abs, vector)) <= SQUARER_LIMIT and total - best in gate_hits:
+                        gate_hits[total - best] += 1
+                        sensitive = True
+                elif nearer >= 0 and nearer & (nearer - 1) == 0:
+                    axes = tuple(k for k in range(3) if vector[k] != best_vector[k])
+                    key = ("tie" if nearer == 0 else nearer.bit_length() - 1, axes)
+                    pairs[key] = pairs.get(key, 0) + 1
+                    sensitive = True
+                if sensitive:
+                    for axis in range(3):
+                        operand_bits[axis].update((bit, abs(vector[axis]) >> bit & 1)
+                                                  for bit in range(12))
+                        operand_bits[axis].add(("sign", vector[axis] < 0))
+                if distance < best:
+                    best_vector = vector
+    return {"gate_hits": gate_hits, "pairs": pairs, "split_at_best": split_hits,
+            "split_depths": split_depths, "best_bits": best_bits, "split_bits": split_bits,
+            "operand_bits": operand_bits, "probe_runs": runs}
+
+
+def pair_count(figure, step, axes):
+    return figure["pairs"].get((step, axes), 0)
+
+
+def pair_on_axis(figure, step, axis):
+    """Pairs nearer by 2^step that differ on one axis alone, or for step 1 on it and the next."""
+    axes = tuple(sorted((axis, (axis + 1) % 3))) if step == 1 else (axis,)
+    return pair_count(figure, step, axes)
+
+
+def probe_checks():
+    every_bit = {(bit, value) for bit in range(12) for value in (0, 1)}
+    every_bit |= {("sign", False), ("sign", True)}
+    return [
+        (f"every probe point is sent {PROBE_REPEATS} times in a row",
+         lambda figure: figure["probe_runs"] and min(figure["probe_runs"]) >= PROBE_REPEATS),
+        ("split compares at the best and the best - 1 at every depth of the region",
+         lambda figure: all((depth, margin) in figure["split_depths"]
+                            for depth in POP_DEPTHS for margin in (0, -1))),
+        ("30 probe points meet the best and 30 the best - 1 at a split",
+         lambda figure: min(figure["split_at_best"].values()) >= 30 * PROBE_REPEATS),
+        ("every bit of the best is 0 and 1 in those split compares",
+         lambda figure: figure["best_bits"] == {(bit, value) for bit in range(24)
+                                                for value in (0, 1)}),
+        ("every bit of the split difference is 0 and 1, with both signs",
+         lambda figure: figure["split_bits"] == every_bit),
+        ("four probe points at each distance next to the gate",
+         lambda figure: min(figure["gate_hits"].values()) >= 4 * PROBE_REPEATS),
+        ("ties on every axis alone and on all three",
+         lambda figure: all(pair_count(figure, "tie", axes) >= PROBE_REPEATS
+                            for axes in ((0,), (1,), (2,), (0, 1, 2)))),
+        ("pairs nearer by every power of two from 1 to 2^23 on every axis",
+         lambda figure: all(pair_on_axis(figure, step, axis) >= PROBE_REPEATS
+                            for step in PAIR_STEPS for axis in range(3))),
+        ("pairs nearer by every power of two that differ on all three axes",
+         lambda figure: all(pair_count(figure, step, (0, 1, 2)) >= PROBE_REPEATS
+                            for step in PAIR_STEPS)),
+        ("every bit of every axis difference is 0 and 1, with both signs, in those compares",
+         lambda figure: all(bits == every_bit for bits in figure["operand_bits"])),
+    ]
 
 
 # Sums of the packet by block: a = p' x n gives index 0 to 2 and n gives 3 to 5
@@ -746,6 +1195,7 @@ def figures(case, results):
     # Clamp figures need the trace of every query
     if case.name == "clamp":
         figure.update(clamp_figures(case))
+        figure.update(probe_figures(case))
     if case.name in ("workload", "clamp"):
         figure["differences"] = difference_counts(case)
     return figure
@@ -861,6 +1311,24 @@ def report(case, figure):
                                                         for difference, count in hits.items()))
         extras.append(f"matches at 4,095 by axis {figure['match_4095']}, "
                       f"surfel tests at 4,096 by axis {figure['surfel_4096']}")
+        runs = figure["probe_runs"]
+        extras.append(f"probe points {len(runs)}, each sent {min(runs)} to {max(runs)} "
+                      f"times in a row")
+        extras.append("surfel compares against the gate by sum of squares - gate: "
+                      + ", ".join(f"{offset:+d}: {count}"
+                                  for offset, count in figure["gate_hits"].items()))
+        extras.append(f"split compares at the best {figure['split_at_best'][0]}, at the "
+                      f"best - 1 {figure['split_at_best'][-1]}, at depths "
+                      f"{sorted({depth for depth, _ in figure['split_depths']})}")
+        ties = {axes: count for (step, axes), count in figure["pairs"].items() if step == "tie"}
+        extras.append("ties by differing axes: " + ", ".join(
+            f"{''.join('xyz'[k] for k in axes) or 'none'}: {count}"
+            for axes, count in sorted(ties.items())))
+        for axes in ((0,), (1,), (2,), (0, 1, 2)):
+            counts = [pair_count(figure, step, axes) if len(axes) != 1
+                      else pair_on_axis(figure, step, axes[0]) for step in PAIR_STEPS]
+            extras.append(f"pairs nearer by 2^0 to 2^23 on {''.join('xyz'[k] for k in axes)}: "
+                          + " ".join(str(count) for count in counts))
     if case.copy_probe:
         extras.append(f"late copies of {case.copy_probe} that would change scan 0 "
                       f"{figure['late_copy_changes']} of {len(PIPELINE_FIELDS)}")
