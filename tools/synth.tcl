@@ -38,7 +38,7 @@ if {[info exists ::env(SYNTH_UNITS)]} {
 # The clock gates are instantiated by hand and have no other reader than their registers
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # Cells by unit: each module's own cells plus those of the modules below it, for the top's units and the
 # units of the three paths

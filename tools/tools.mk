@@ -18,3 +18,22 @@ synth_run = SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
 
 # Layout scripts, which are plain OpenROAD Tcl
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
+
+# Every tool that the flow, the checks and CI call, and its version
+TOOL_VERSION_FLAGS := $(SYNTH_EXE):--version $(PNR_EXE):--version $(SIM_EXE):--version $(EQUIV_EXE):--version \
+	signoff:--version verilator:--version openroad:-version yosys:-V klayout:-v
+
+.PHONY: tools-check
+
+tools-check:
+	@missing=; for entry in $(TOOL_VERSION_FLAGS); do \
+		command -v $${entry%%:*} > /dev/null || missing="$$missing $${entry%%:*}"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "tools-check: not found on PATH:$$missing"; exit 1; fi
+	@for entry in $(TOOL_VERSION_FLAGS); do \
+		tool=$${entry%%:*}; \
+		output=$$($$tool $${entry#*:} 2>&1 < /dev/null) || { echo "tools-check: '$$tool $${entry#*:}' failed"; exit 1; }; \
+		version=$$(printf '%s\n' "$$output" | head -n 1); \
+		[ -n "$$version" ] || { echo "tools-check: $$tool gave no version"; exit 1; }; \
+		printf '%-10s %s\n' "$$tool" "$$version"; \
+	done
