@@ -12,6 +12,8 @@ all: handoff
 include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
+include tools/scan.mk
+include tools/equiv.mk
 
 # Reference model and test cases
 cases:
@@ -28,10 +30,26 @@ quick:
 early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF)
 
+# Slack, overflow, router violations and unrouted nets of the final stage, unless signoff/pending lists them
+flow-gate: $(FINAL_GDS)
+	python3 scripts/flow_gate.py --stage-report $(FINAL_DIR)/final.rpt --overflow-report $(GROUTE_DIR)/overflow.rpt \
+		--pending signoff/pending --require-routed
+
 floorplan-check: $(PLACE_DEF)
 	$(FLOOR_CHECK) $(PLACE_DEF)
 
-ci: quick groute early floorplan-check equiv
+# Continuous integration, in order and stopping at the first failure. The flow runs at full size
+# through detailed routing to the final database.
+ci:
+	$(MAKE) quick
+	$(MAKE) model-check
+	$(MAKE) final
+	$(MAKE) flow-gate
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) floorplan-check-selftest
+	$(MAKE) reset-x
+	$(MAKE) equiv
 
 signoff: handoff
 	signoff run $(CONFIG)

@@ -1,4 +1,4 @@
-# Layout flow from the RTL to a first global route, with checkpoints in build/flow
+# Layout flow from the RTL to the final layout, with checkpoints in build/flow
 
 BUILD ?= build
 FLOW_OUT := $(BUILD)/flow
@@ -16,6 +16,8 @@ LIB_FILES_SS := $(foreach vt,$(VT_FLAVOURS),\
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+LIB_FILES_FF := $(subst _SS_,_FF_,$(LIB_FILES_SS))
+LIB_FILES_TT := $(subst _SS_,_TT_,$(LIB_FILES_SS))
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -25,7 +27,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakera
 # come only from the swap and the RTL, and the remaining flops and latches have no scan twin
 DONT_USE_CELLS := DFFHQx4_* DFFASRHQNx1_* DFFLQN* DFFLQx4_* DHLx* DLLx* SDF* ICG*
 
-export PLATFORM_DIR LIB_FILES_SS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS LANES
+export PLATFORM_DIR LIB_FILES_SS LIB_FILES_FF LIB_FILES_TT MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS LANES
 
 # Checkpoints
 SYNTH_DIR := $(FLOW_OUT)/synth
@@ -38,22 +40,39 @@ SCAN_ODB := $(FLOOR_DIR)/3_scan.odb
 PLACE_DIR := $(FLOW_OUT)/place
 PLACE_ODB := $(PLACE_DIR)/place.odb
 PLACE_DEF := $(PLACE_DIR)/fomalhaut_icp.def
+CTS_DIR := $(FLOW_OUT)/cts
+CTS_ODB := $(CTS_DIR)/cts.odb
 GROUTE_DIR := $(FLOW_OUT)/groute
 GROUTE_ODB := $(GROUTE_DIR)/groute.odb
+ROUTE_DIR := $(FLOW_OUT)/route
+ROUTE_ODB := $(ROUTE_DIR)/route.odb
+FINAL_DIR := $(FLOW_OUT)/final
+FINAL_ODB := $(FINAL_DIR)/fomalhaut_icp.odb
+FINAL_DEF := $(FINAL_DIR)/fomalhaut_icp.def
+FINAL_NETLIST := $(FINAL_DIR)/fomalhaut_icp.v
+FINAL_SPEF := $(FINAL_DIR)/fomalhaut_icp.spef
+FINAL_GDS := $(FINAL_DIR)/fomalhaut_icp.gds
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 FLOOR_CHECK := python3 scripts/check_floorplan.py $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
+# KLayout streams the GDS from Python
+PYTHON_EXE ?= python3
 
 # Pictures are drawn by OpenROAD from a DEF, with no display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: synth synth-units floorplan place groute floorplan-check-selftest flow-clean FORCE
+.PHONY: synth synth-units floorplan place cts groute route final clock-insertion clock-insertion-selftest floorplan-check-selftest flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
 synth-units: $(UNITS_DIR)/units_summary.rpt
 floorplan: $(SCAN_ODB)
 place: $(PLACE_DEF)
+cts: $(CTS_ODB)
 groute: $(GROUTE_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_GDS)
 
 # A stamp is rewritten only when the content of its files or settings changes, so a stage
 # redoes only then, whatever the files' times say
@@ -112,15 +131,75 @@ $(PLACE_DEF): $(PLACE_DIR)/inputs.sha256
 
 $(PLACE_ODB): $(PLACE_DEF)
 
+# Clock trees, with setup and hold repaired at SS and FF
+$(CTS_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
+	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/cts.tcl flow/timing_report.tcl \
+		flow/corner_report.tcl scripts/clock_insertion.tcl,$(LIB_FILES_FF) $(LIB_FILES_TT))
+
+$(CTS_ODB): $(CTS_DIR)/inputs.sha256
+	STAGE_IN=$(PLACE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	DESIGN=$@ REPORT=$(CTS_DIR)/clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) scripts/clock_insertion.tcl > $(CTS_DIR)/clock_insertion.log 2>&1 || { tail -5 $(CTS_DIR)/clock_insertion.rpt; exit 1; }
+
 # Global route
-$(GROUTE_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
-	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) flow/load.tcl flow/groute.tcl flow/routing_layers.tcl flow/timing_report.tcl,)
+$(GROUTE_DIR)/inputs.sha256: $(CTS_ODB) FORCE
+	$(call content_stamp,$(CTS_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/groute.tcl flow/routing_layers.tcl \
+		flow/timing_report.tcl flow/corner_report.tcl,$(LIB_FILES_FF))
 
 $(GROUTE_ODB): $(GROUTE_DIR)/inputs.sha256
-	STAGE_IN=$(PLACE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
+	STAGE_IN=$(CTS_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) flow/groute.tcl > $(GROUTE_DIR)/groute.log 2>&1 || { tail -20 $(GROUTE_DIR)/groute.log; exit 1; }
 	python3 scripts/congestion_map.py $(GROUTE_DIR)/fomalhaut_icp.def $(GROUTE_DIR)/congestion.rpt \
 		$(GROUTE_DIR)/congestion.png > $(GROUTE_DIR)/overflow.rpt
+
+# Detailed route, only from a global route without overflow
+$(ROUTE_DIR)/inputs.sha256: $(GROUTE_ODB) FORCE
+	$(call content_stamp,$(GROUTE_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/route.tcl flow/routing_layers.tcl,$(LIB_FILES_FF))
+
+$(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
+	@test "$$(cut -d' ' -f1 $(GROUTE_DIR)/overflow.rpt)" = 0 || { echo "global route: $$(cat $(GROUTE_DIR)/overflow.rpt)"; exit 1; }
+	STAGE_IN=$(GROUTE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+
+# Fill, final views and timing on extracted wires, then the GDS and a picture
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
+	$(call content_stamp,$(ROUTE_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/final.tcl flow/routing_layers.tcl \
+		flow/timing_report.tcl flow/corner_report.tcl flow/picture.tcl scripts/merge_gds.py scripts/clock_insertion.tcl,\
+		$(LIB_FILES_FF) $(LIB_FILES_TT) $(CELL_GDS))
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
+	STAGE_IN=$(ROUTE_ODB) STAGE_OUT=$(FINAL_ODB) FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+
+$(FINAL_ODB) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DEF)
+
+# The fakeram macros have no layout, so they stay empty cells in the GDS, with their pins in the DEF
+$(FINAL_GDS): $(FINAL_DEF)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --top fomalhaut_icp \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+		$(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $@ > $(FINAL_DIR)/merge_gds.log 2>&1 \
+		|| { tail -5 $(FINAL_DIR)/merge_gds.log; exit 1; }
+	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/final.png $(PICTURE_RUN) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) REPORT=$(FINAL_DIR)/clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) scripts/clock_insertion.tcl > $(FINAL_DIR)/clock_insertion.log 2>&1 || { tail -5 $(FINAL_DIR)/clock_insertion.rpt; exit 1; }
+	python3 scripts/report_cells.py $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS) > $(FINAL_DIR)/cell_mix.rpt
+
+# Insertion delay and skew on the latest database with a tree: the final one with extracted wires once it
+# exists, else the clock tree stage's with estimated ones
+CLOCK_CHECK_DB = $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(CTS_ODB))
+CLOCK_CHECK_SPEF = $(if $(wildcard $(FINAL_ODB)),$(FINAL_SPEF))
+clock-insertion: $(CTS_ODB)
+	DESIGN=$(CLOCK_CHECK_DB) SPEF=$(CLOCK_CHECK_SPEF) REPORT=$(dir $(CLOCK_CHECK_DB))clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) scripts/clock_insertion.tcl > $(dir $(CLOCK_CHECK_DB))clock_insertion.log 2>&1 \
+		|| { tail -5 $(dir $(CLOCK_CHECK_DB))clock_insertion.rpt; exit 1; }
+	cat $(dir $(CLOCK_CHECK_DB))clock_insertion.rpt
+
+# The insertion check must fail with its limit lowered to 200 ps
+clock-insertion-selftest: $(CTS_ODB)
+	DESIGN=$(CTS_ODB) REPORT=$(CTS_DIR)/clock_insertion_low.rpt INSERTION_LIMIT=200 FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) scripts/clock_insertion.tcl > $(CTS_DIR)/clock_insertion_low.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL' $(CTS_DIR)/clock_insertion_low.rpt
 
 # The floorplan check must fail on the placed DEF with one surfel macro turned to R270
 floorplan-check-selftest: $(PLACE_DEF)

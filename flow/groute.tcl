@@ -1,15 +1,47 @@
-# Global route, congestion and timing on the routed estimate
+# Global route, repair on the routed estimate, congestion and timing
 
-source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/timing_report.tcl
+source [file dirname [info script]]/corner_report.tcl
 source [file dirname [info script]]/routing_layers.tcl
 
-# Overflow is reported rather than fatal here, so that a congested first route still leaves its map
-global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $stage_dir/congestion.rpt
+# Overflow is reported rather than fatal here, so that a congested route still leaves its map
+global_route -congestion_iterations 50 -allow_congestion -verbose
 
 estimate_parasitics -global_routing
+write_timing_report $stage_dir/groute_timing_unrepaired.rpt
+write_corner_summary $stage_dir/groute_unrepaired.rpt groute-unrepaired
+
+# Repair on the routed estimate, with the routes of the nets that it touches made again
+# Hold gets a margin of 5 ps at both corners, since extracted wires and the router's detours move it by a
+# few picoseconds. The SRAMs ask 50 ps of hold at every corner on each input.
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+
+# Hold buffers land where there is room, sometimes far from their loads, and one of them drove a slew over
+# the Liberty limit once extracted. Slew and load are repaired after them, with a tenth in hand, and setup
+# once more for what that cost. scan_en is freed from its case analysis for this, as in placement, since
+# sign-off found 15 pins of its tree over the slew limit.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+detailed_placement
+
+# The router writes its congestion report only when something overflows, so an empty one stands for a clean
+# route. A route made again from scratch here, rather than around the first one, left more overflow.
+file delete -force $stage_dir/congestion.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+if {![file exists $stage_dir/congestion.rpt]} {
+    close [open $stage_dir/congestion.rpt w]
+}
+check_placement
+
+# Reports
+estimate_parasitics -global_routing
 write_timing_report $stage_dir/groute_timing.rpt
+write_corner_summary $stage_dir/groute.rpt groute
 
 write_guides [file rootname $::env(STAGE_OUT)].guide
 write_db $::env(STAGE_OUT)

@@ -3,6 +3,90 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_report.tcl
 
+# Room around the split macros
+# The split macros stand in the crossbar, where only M6 crosses them. The first global routes after the
+# clock tree overflowed at their ends and pin edges, where nets between the logic on either side squeeze
+# round them, so global placement holds cells to 30 % in a 10 um ring round each of them. Even so about
+# 860 nets crossed the east one, more than its M6 tracks, mostly from logic placed beside its outer side.
+# That side, out to the spine's edge, is held to 20 %, so that such logic goes north or south of the macro.
+set ring 10.0
+set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0 / $dbu}]
+set spine_left 0.0
+set spine_right 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        set box [$inst getBBox]
+        if {[$box xMax] / double($dbu) < $core_middle} {
+            set spine_left [expr {max($spine_left, [$box xMax] / double($dbu))}]
+        } else {
+            set spine_right [expr {min($spine_right, [$box xMin] / double($dbu))}]
+        }
+    }
+}
+set density_caps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x32"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    foreach region [list \
+        [list [expr {$x1 - $ring}] [expr {$y1 - $ring}] [expr {$x2 + $ring}] $y1] \
+        [list [expr {$x1 - $ring}] $y2 [expr {$x2 + $ring}] [expr {$y2 + $ring}]]] {
+        lappend density_caps [create_blockage -region $region -max_density 30]
+    }
+    if {$x2 < $core_middle} {
+        lappend density_caps [create_blockage -region [list $spine_left $y1 $x1 $y2] -max_density 20]
+        lappend density_caps [create_blockage -region [list $x2 $y1 [expr {$x2 + $ring}] $y2] -max_density 30]
+    } else {
+        lappend density_caps [create_blockage -region [list [expr {$x1 - $ring}] $y1 $x1 $y2] -max_density 30]
+        lappend density_caps [create_blockage -region [list $x2 $y1 $spine_right $y2] -max_density 20]
+    }
+}
+
+# Room in the east band
+# The east band holds no ports, only logic that spills out of the spine, while the east banks' data
+# crosses it to reach the spine. Its mouth at the spine's edge was the worst spot of the first global route
+# and came back whenever the split macros were eased, so cells are held to 40 % in the band.
+set band_bottom [[$block getCoreArea] yMin]
+set band_top [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [[$inst getBBox] xMin] / double($dbu) >= $spine_right} {
+        set box [$inst getBBox]
+        if {[$box yMin] == [[$block getCoreArea] yMin]} {
+            set band_bottom [expr {max($band_bottom, [$box yMax])}]
+        } else {
+            set band_top [expr {min($band_top, [$box yMin])}]
+        }
+    }
+}
+lappend density_caps [create_blockage -max_density 40 -region [list $spine_right [expr {$band_bottom / double($dbu)}] \
+    [expr {[[$block getCoreArea] xMax] / double($dbu)}] [expr {$band_top / double($dbu)}]]]
+
+# Room under the M9 straps
+# Each strap stands on a stack from the M2 rail to M9 at every other row, which takes about a third of the
+# horizontal tracks in the strap's width and the vertical ones within the stack. With the split macros'
+# rings in place, the last global-route overflows lay under the straps, so cells are held to 50 % there.
+set columns {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend columns [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set core [$block getCoreArea]
+foreach column [lsort -unique $columns] {
+    lassign $column x1 x2
+    lappend density_caps [create_blockage -max_density 50 -region [list [expr {$x1 / double($dbu)}] \
+        [expr {[$core yMin] / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]]
+}
+
 # Global placement
 # The first pass only tells the pins where their logic is, and the timing-driven pass then places everything.
 # On one netlist, densities of 0.60, 0.65, 0.75 and 0.80 left -56 to -41 ps after repair, and 0.70 met timing.
@@ -10,6 +94,11 @@ set density 0.70
 global_placement -skip_io -density $density
 source [file dirname [info script]]/pins.tcl
 global_placement -timing_driven -density $density
+
+# The density caps serve global placement alone, since the checks of legal placement count the taps under them
+foreach blockage $density_caps {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Scan domains
 # A flop belongs to the clock port that its CLK pin reaches back through clock gates and buffers
@@ -153,6 +242,29 @@ close $report
 
 # Pins again, now that the chains reach them
 source [file dirname [info script]]/pins.tcl
+
+# Port buffers
+# Every port but the two clocks meets its logic through a buffer of its own at the pin, so that the load
+# and drive that the port budgets assume stay as they are whatever repair does inside. The buffers are
+# kept from repair, which otherwise folded 11 of them into the map loader's first gates, and since repair
+# cannot size them either they are x4 from the start: an x2 took 41 ps at SS to reach its logic.
+set index 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getName] in {clk ring_clk} || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set box [$port getBBox]
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name port_buffer_$index -net_name port_net_$index]
+    set_dont_touch [get_cells $buffer]
+    incr index
+}
 
 # Repair and legalization
 # scan_en is held by case analysis in both modes, and repair leaves a constant net alone. It is freed
