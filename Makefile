@@ -5,7 +5,7 @@ THREADS ?= 8
 BUILD := build
 CONFIG := signoff/fomalhaut_icp.toml
 
-.PHONY: all cases model-check quick early floorplan-check ci signoff handoff clean
+.PHONY: all cases model-check quick early floorplan-check flow-gate ci signoff handoff clean
 
 all: handoff
 
@@ -51,8 +51,16 @@ ci:
 	$(MAKE) reset-x
 	$(MAKE) equiv
 
+# Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's
+# own checks of what it does not measure
 signoff: handoff
 	signoff run $(CONFIG)
+	$(MAKE) flow-gate
+	$(MAKE) clock-insertion
+	$(MAKE) scan-shift
+	$(MAKE) floorplan-check
+	$(MAKE) reset-x
+	python3 scripts/report_cells.py $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

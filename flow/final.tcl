@@ -16,9 +16,16 @@ foreach flavour {R L SL} {
 filler_placement $fillers
 check_placement
 
+# Supply pins
+# Every cell made after the supply grid, the scan flops of the swap, the tree, repair and the fillers, has
+# its supply pins joined here.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 # The router's rules once more on the filled layout. The count goes into the stage report, and the
 # sign-off check of the routing judges it.
-detailed_route -check_only -output_drc $stage_dir/final_drc.rpt
+drt::check_drc -output_file $stage_dir/final_drc.rpt
 set drc_file [open $stage_dir/final_drc.rpt]
 set router_violations [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file

@@ -134,10 +134,10 @@ $(PLACE_ODB): $(PLACE_DEF)
 # Clock trees, with setup and hold repaired at SS and FF
 $(CTS_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
 	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/cts.tcl flow/timing_report.tcl \
-		flow/corner_report.tcl scripts/clock_insertion.tcl,$(LIB_FILES_FF) $(LIB_FILES_TT))
+		flow/corner_report.tcl scripts/clock_insertion.tcl,$(LIB_FILES_FF) $(LIB_FILES_TT) $(CTS_ARGS))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha256
-	STAGE_IN=$(PLACE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
+	STAGE_IN=$(PLACE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) CTS_ARGS="$(CTS_ARGS)" \
 		$(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	DESIGN=$@ REPORT=$(CTS_DIR)/clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) scripts/clock_insertion.tcl > $(CTS_DIR)/clock_insertion.log 2>&1 || { tail -5 $(CTS_DIR)/clock_insertion.rpt; exit 1; }
@@ -209,3 +209,25 @@ floorplan-check-selftest: $(PLACE_DEF)
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
+
+# Hand-off views: GDS, LEF abstract, Liberty at each corner, netlist, SPEF and the constraints by mode
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+
+handoff: $(HANDOFF_DIR)/fomalhaut_icp_ff.lib
+
+$(HANDOFF_DIR)/view.sdc: $(FUNC_SDC) $(FINAL_GDS)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+$(HANDOFF_DIR)/fomalhaut_icp_ff.lib: $(HANDOFF_DIR)/view.sdc flow/handoff.tcl
+	for corner in $(HANDOFF_CORNERS); do \
+		libs="$(LIB_FILES_SS)"; \
+		[ $$corner = tt ] && libs="$(LIB_FILES_TT)"; \
+		[ $$corner = ff ] && libs="$(LIB_FILES_FF)"; \
+		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
+			VIEW_SDC=$(HANDOFF_DIR)/view.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+			$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/

@@ -1,0 +1,19 @@
+# Hand-off views of the final database: the LEF abstract once, and the Liberty timing view of one corner a
+# session, since with several corners loaded the fast view takes the slow clock-to-output
+
+set corner $::env(CORNER)
+foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(FINAL_ODB)
+
+# The constraints without the ports' driving cells, which would count the driver into every arc
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(FINAL_SPEF)
+
+set out $::env(HANDOFF_DIR)
+write_timing_model -library_name fomalhaut_icp_$corner $out/fomalhaut_icp_$corner.lib
+
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $out/fomalhaut_icp.lef
+}

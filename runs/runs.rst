@@ -1,0 +1,54 @@
+====
+Runs
+====
+
+One row a run that decided something, newest last. Slack is at SS (0.63 V,
+100 C) with 5 % OCV and the specification's uncertainty; hold is at FF.
+Overflow is the global route's total; router markers come from the router's
+own check of the final layout. Area is standard-cell area without taps and
+fill. Every run is at ``LANES = 4`` and the full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 10 10 9 10 9 10 12
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - Markers
+     - Area um2
+     - Record
+   * - 1
+     - 77c3341
+     - placement, no repair
+     - -167.5
+     - -13,869
+     - not run
+     - not run
+     - not run
+     - 12,599 (synthesis)
+     - ``r01_trial_placement.rst``
+   * - 2
+     - 77c3341 to 36c32d7
+     - global route
+     - -27.6
+     - -366.8
+     - not run
+     - 213
+     - not run
+     - 13,140
+     - ``r02_first_global_route.rst``
+   * - 3
+     - 36c32d7
+     - final (routed, filled, GDS)
+     - +11.2
+     - 0
+     - +7.7
+     - 0
+     - 16
+     - 13,988.5
+     - ``r03_first_route.rst``
