@@ -57,6 +57,7 @@ signoff: handoff
 	signoff run $(CONFIG)
 	$(MAKE) flow-gate
 	$(MAKE) clock-insertion
+	$(MAKE) context-file
 	$(MAKE) scan-shift
 	$(MAKE) floorplan-check
 	$(MAKE) reset-x

@@ -231,3 +231,17 @@ $(HANDOFF_DIR)/fomalhaut_icp_ff.lib: $(HANDOFF_DIR)/view.sdc flow/handoff.tcl
 			|| { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+
+# Context file: placed area and worst slack of each kind of port, on the final database
+CONTEXT_REPORT := $(FINAL_DIR)/context_file.rpt
+context-file: $(FINAL_GDS)
+	DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FUNC_SDC=$(FUNC_SDC) REPORT=$(CONTEXT_REPORT) \
+		$(PNR_RUN) scripts/context_file_report.tcl > $(FINAL_DIR)/context_file.log 2>&1 \
+		|| { cat $(CONTEXT_REPORT); exit 1; }
+	cat $(CONTEXT_REPORT)
+
+# The context file report must fail when every port is asked for 500 ps of slack
+context-file-selftest: $(FINAL_GDS)
+	DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FUNC_SDC=$(FUNC_SDC) REPORT=$(FINAL_DIR)/context_file_high.rpt SLACK_FLOOR=500 \
+		$(PNR_RUN) scripts/context_file_report.tcl > $(FINAL_DIR)/context_file_high.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL read port' $(FINAL_DIR)/context_file_high.rpt
