@@ -38,3 +38,28 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "outside resets, each into its own two-flop synchronizer"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["pt_tdata[60]", "pt_tdata[61]", "pt_tdata[62]", "pt_tdata[63]"]
+reason = "bits 63:60 of a point beat carry no coordinate and are ignored, as the interface specifies"
+
+# Handshake requests and acknowledges, each into a two-flop synchronizer of the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.cfg_req", "u_config_ring.status_ack", "u_core_config.cfg_ack", "u_status_sender.status_req"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes"
+
+# Held data, taken only while the synchronized request says it is stable
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.shadow_rotation", "u_config_ring.shadow_translation", "u_config_ring.shadow_box_min", "u_config_ring.shadow_box_max", "u_config_ring.shadow_gate", "u_config_ring.shadow_weight_shift", "u_config_ring.shadow_weight_table", "u_config_ring.shadow_tag"]
+to = ["u_core_config.rotation", "u_core_config.translation", "u_core_config.box_min", "u_core_config.box_max", "u_core_config.gate", "u_core_config.weight_shift", "u_core_config.weight_table", "u_core_config.config_tag"]
+reason = "the shadow is held from request to acknowledge, and the core copies it through clock gates enabled by the copy that follows its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sender.status_word"]
+to = ["u_config_ring.status_copy"]
+reason = "the status word is held from request to acknowledge, and the ring loads it only while its synchronized request is high"
