@@ -19,6 +19,10 @@ synth_run = SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT)
 # Layout scripts, which are plain OpenROAD Tcl
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
 
+# laypnr's own limit on the skew of a clock tree, which flow/cts.tcl adds to clock_tree_synthesis. Without it
+# the builder allows a tenth of the period and left 35 ps of skew on clk, against 19 ps with it.
+CTS_ARGS ?= -max_skew 20
+
 # Every tool that the flow, the checks and CI call, and its version
 TOOL_VERSION_FLAGS := $(SYNTH_EXE):--version $(PNR_EXE):--version $(SIM_EXE):--version $(EQUIV_EXE):--version \
 	signoff:--version verilator:--version openroad:-version yosys:-V klayout:-v
