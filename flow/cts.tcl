@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 
 # Clock gates in SLVT
-# The gates sit a tree level or four above their registers, so their enables must arrive that much earlier,
+# A gate sits up to four tree levels above its registers, so its enable must arrive that much earlier,
 # and the worst path after the tree ran from sum_tready into a gate's enable. The RTL instantiates the RVT
 # gate, whose enable setup at SS is 57 ps against 34 ps for its SLVT twin of the same footprint, so all of
 # them are swapped before the tree is built around them.
@@ -42,14 +42,18 @@ set tree_buffers {}
 foreach size {4f 6f 8 12f 16f 24} {
     lappend tree_buffers BUFx${size}_ASAP7_75t_SL
 }
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL -max_skew 20
+# CTS_ARGS adds the options of the router's own tree builder
+set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL {*}$tree_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Middle of the early and late arrival of the rising clock edge at a pin at SS, which is the arrival
 # without derates
 proc rise_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene ss -digits 2 $pin}
+    if {[catch {with_output_to_variable text {report_arrival -scene ss -digits 2 $pin}}]} {
+        with_output_to_variable text {report_arrival -corner ss -digits 2 $pin}
+    }
     if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
         error "no rising clock arrival at [get_full_name $pin]"
     }
