@@ -186,6 +186,54 @@ foreach entry $taps {
     lappend checked [list $macro $tap $feed_net]
 }
 estimate_parasitics -placement
+
+# Outliers
+# The choice above reads each net's arrival at its driver, not at the far end of the stub to the tap. Where
+# the registers near a macro's pin are few, only a distant leaf may lie within reach, and in one placement
+# the outer north-east macro came 82 ps late that way. A macro still more than 10 ps off the target tries the
+# eight nets within 150 um that the first estimate ranks best, each measured with the tap on it, and keeps
+# the one that comes nearest the target.
+set reach [expr {150 * $dbu}]
+set refined {}
+foreach entry $checked {
+    lassign $entry macro tap feed_net
+    set sram_pin [get_pins [$macro getName]/clk]
+    set best_error [expr {abs([rise_arrival $sram_pin] - $target)}]
+    if {$best_error > 10.0} {
+        set tap_box [$tap getBBox]
+        set tap_x [expr {([$tap_box xMin] + [$tap_box xMax]) / 2}]
+        set tap_y [expr {([$tap_box yMin] + [$tap_box yMax]) / 2}]
+        set ranked {}
+        foreach candidate $tree_nets {
+            lassign $candidate net x y arrival
+            set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+            if {$distance <= $reach} {
+                lappend ranked [list $net [expr {abs($arrival + 35.0 - $target) + $distance / 4000.0}]]
+            }
+        }
+        foreach candidate [lrange [lsort -real -index 1 $ranked] 0 7] {
+            set net [lindex $candidate 0]
+            if {$net eq $feed_net} {
+                continue
+            }
+            set previous [[$tap findITerm A] getNet]
+            [$tap findITerm A] disconnect
+            odb::dbITerm_connect [$tap findITerm A] $net
+            estimate_parasitics -placement
+            set error [expr {abs([rise_arrival $sram_pin] - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set feed_net $net
+            } else {
+                [$tap findITerm A] disconnect
+                odb::dbITerm_connect [$tap findITerm A] $previous
+            }
+        }
+        estimate_parasitics -placement
+    }
+    lappend refined [list $macro $tap $feed_net]
+}
+set checked $refined
 foreach entry $checked {
     lassign $entry macro tap feed_net
     puts $report [format "%-28s %-40s %8.1f %8.1f %8.1f" [$macro getName] [$feed_net getName] \

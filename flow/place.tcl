@@ -70,6 +70,9 @@ lappend density_caps [create_blockage -max_density 40 -region [list $spine_right
 # Each strap stands on a stack from the M2 rail to M9 at every other row, which takes about a third of the
 # horizontal tracks in the strap's width and the vertical ones within the stack. With the split macros'
 # rings in place, the last global-route overflows lay under the straps, so cells are held to 50 % there.
+# With a second pair between each two over the spine, one M3 edge under a strap still stayed a track over
+# through every congestion pass, among the select nets of a multiplexer array placed across the strap, so the
+# hold is 40 %.
 set columns {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -83,7 +86,7 @@ foreach net {VDD VSS} {
 set core [$block getCoreArea]
 foreach column [lsort -unique $columns] {
     lassign $column x1 x2
-    lappend density_caps [create_blockage -max_density 50 -region [list [expr {$x1 / double($dbu)}] \
+    lappend density_caps [create_blockage -max_density 40 -region [list [expr {$x1 / double($dbu)}] \
         [expr {[$core yMin] / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]]
 }
 
