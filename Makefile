@@ -22,9 +22,9 @@ cases:
 model-check:
 	python3 model/check_model.py
 
-# Sign-off groups that need only the sources
+# Sign-off groups that need only the sources; coverage is held from the RTL freeze on
 quick:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/quick
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick
 
 # Constraints and taps on the placed design
 early: $(PLACE_DEF)
