@@ -73,7 +73,9 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch {0.114 0.11
 # SRAM grid, down from the M9 straps to the M4 stripes
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
     -orient {R0 R180 MX MY} -halo {3.0 2.0 3.0 2.0} -grid_over_boundary
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
+# Four cuts across, as at the rails. Across the whole 1.6 um strap the stack's M7 pads were 1.5 um wide,
+# over the deck's 0.64 um limit on a horizontal M7 shape (M7.W.2).
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
 
 pdngen
 
@@ -98,8 +100,10 @@ foreach net {VSS VDD} first_rail [list 20 [expr {20 + $strap_rails / 2}]] {
 
 # Thin the SRAM stacks to every fourth stripe pair
 # Each stack takes two or three M6 tracks over the macro, which the crossbar needs to cross the groups. The
-# stripes are 0.768 um apart for each net, counted from the macro's own origin. A stack that would meet an M8
-# strap of the other net goes too. The metal patches that the generator adds to a stack go with its vias.
+# stripes are 0.768 um apart for each net, counted from the macro's own origin. A stack within 0.3 um of an M8
+# strap goes too: against the other net it would short, and on its own net its M8 pad stood 16 nm past the
+# strap's edge, which the router's check marked as 16 Min Step faults. The metal patches that the generator
+# adds to a stack go with its vias.
 set stripe_pitch 0.768
 set stacks {}
 set clearance [expr {round(0.300 * $dbu)}]
@@ -129,7 +133,7 @@ foreach net {VDD VSS} {
                 }
                 set keep [expr {int(floor($local / $stripe_pitch)) % 4 == 0}]
                 foreach {strap_net strap_y} $m8_straps {
-                    if {$strap_net ne $net && abs($strap_y - $y) < $clearance} {
+                    if {abs($strap_y - $y) < $clearance} {
                         set keep 0
                     }
                 }
