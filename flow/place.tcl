@@ -257,8 +257,14 @@ foreach port [$block getBTerms] {
     if {$net eq "NULL" || [$port getName] in {clk ring_clk} || [$net getSigType] ni {SIGNAL CLOCK}} {
         continue
     }
+    # A buffer that synthesis already put at the port is kept and sized to x4 like ours. Left free, repair
+    # once removed the one on sum_tready and hung a new gate straight on the port.
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $loads 0] getInst]
+        $buffer swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+        set_dont_touch [get_cells [$buffer getName]]
+        set_dont_touch [get_nets [$net getName]]
         continue
     }
     set box [$port getBBox]
@@ -266,6 +272,7 @@ foreach port [$block getBTerms] {
         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
         -buffer_name port_buffer_$index -net_name port_net_$index]
     set_dont_touch [get_cells $buffer]
+    set_dont_touch [get_nets [[$port getNet] getName]]
     incr index
 }
 
