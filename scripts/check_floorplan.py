@@ -276,6 +276,20 @@ def check_chains(design, fail):
         for inst, pin in terms:
             loads[net].append((inst, pin))
 
+    def reaches_out(net, index, depth=8):
+        """Whether a net comes to scan output index through buffers alone, as through the port's own buffer."""
+        if ("PIN", f"scan_out[{index}]") in loads[net]:
+            return True
+        if depth == 0:
+            return False
+        for inst, pin in loads[net]:
+            master = design.components.get(inst, ("",))[0]
+            if pin == "A" and master.startswith(("BUF", "HB")):
+                output = pin_net.get((inst, "Y"))
+                if output and reaches_out(output, index, depth - 1):
+                    return True
+        return False
+
     def next_link(net, index):
         """The next flop of a chain, or 'out' at its scan output, through repair buffers and the output gate."""
         queue, seen = [net], {net}
@@ -292,7 +306,7 @@ def check_chains(design, fail):
                 if pin == "A" and master.startswith(PASS_THROUGH):
                     output = pin_net.get((inst, "Y"))
                     if output and output not in seen and (not master.startswith("AND2") or
-                                                          ("PIN", f"scan_out[{index}]") in loads[output]):
+                                                          reaches_out(output, index)):
                         seen.add(output)
                         queue.append(output)
         return None
