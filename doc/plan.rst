@@ -1045,9 +1045,21 @@ supply stripes at the M9 straps. No strap runs on M3 to M7, which stay for
 signals. The block's supply pins are its M9 straps. The M9 straps run in
 VDD and VSS pairs, one pair over the centre of every macro column, at the
 macro pitch stretched to span the core, so every surfel macro and both split
-macros have both supplies straight above them. Static IR drop is held to the
+macros have both supplies straight above them. Over the spine a second pair
+stands halfway between each two, six pairs in all, so no row there is more
+than about 6 µm of rail from a stack. Static IR drop is held to the
 specification's 2 % per rail with each 256x128 macro at 1.2 mW and each
 256x32 macro at 0.4 mW.
+
+The rails set the drop. An M1 and an M2 rail of 18 nm in parallel have about
+28 Ω/µm, and at about 120 mW, nearly all of it in the spine and the bands, a
+rail carries roughly 3 µA/µm.
+With a pair only every 23.3 µm, the rows beside a split macro, whose own pair
+stands over the macro, are fed from one side over about 16 µm, and the first
+whole sign-off run read 20.8 mV on VDD (2.97 %) and 17.9 mV on VSS there
+against 14 mV. Halving the rail run over the spine cuts the rail's share of
+the drop to about a quarter. The middle bands between the surfel groups read
+at most 8 mV on that grid and keep one pair a column.
 
 
 Clocking
