@@ -1045,9 +1045,10 @@ supply stripes at the M9 straps. No strap runs on M3 to M7, which stay for
 signals. The block's supply pins are its M9 straps. The M9 straps run in
 VDD and VSS pairs, one pair over the centre of every macro column, at the
 macro pitch stretched to span the core, so every surfel macro and both split
-macros have both supplies straight above them. Over the spine a second pair
-stands halfway between each two, six pairs in all, so no row there is more
-than about 6 µm of rail from a stack. Static IR drop is held to the
+macros have both supplies straight above them. A second pair stands halfway
+between each two, so no row is more than about 6 µm of rail from a stack.
+Over the surfel groups these pairs stand on the channels between macros,
+which have no rows, and feed only the middle bands. Static IR drop is held to the
 specification's 2 % per rail with each 256x128 macro at 1.2 mW and each
 256x32 macro at 0.4 mW.
 
@@ -1058,8 +1059,9 @@ With a pair only every 23.3 µm, the rows beside a split macro, whose own pair
 stands over the macro, are fed from one side over about 16 µm, and the first
 whole sign-off run read 20.8 mV on VDD (2.97 %) and 17.9 mV on VSS there
 against 14 mV. Halving the rail run over the spine cuts the rail's share of
-the drop to about a quarter. The middle bands between the surfel groups read
-at most 8 mV on that grid and keep one pair a column.
+the drop to about a quarter. With added pairs over the spine alone, a clock
+buffer in the west middle band still read 15.5 mV, so the middle bands get
+them too.
 
 
 Clocking

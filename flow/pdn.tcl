@@ -35,37 +35,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
     -pitch [format %.3f $column_pitch] -offset [format %.3f $column_offset]
-# A pair halfway between each two over the spine
+# A pair halfway between each two
 # With one pair a column the M1 and M2 rails carried each cell's current up to half a column (11.7 um) to the
 # nearest stack, and rows beside the split macros, whose own pair stands over the macro, up to 16 um from one
 # side only: the static drop of the whole sign-off run on that grid was 20.8 mV on VDD and 17.9 mV on VSS
-# against 14 mV (2 %), worst beside the split macros and in the spine, and at most 8 mV in the middle bands
-# between the surfel groups. Over the groups an added pair would only stand on a channel between macros, so
-# the added pairs span the spine alone, from the west group's east edge to the east group's west edge.
-set west_edge [$core xMin]
-set east_edge [$core xMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-        set box [$inst getBBox]
-        if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
-            set west_edge [expr {max($west_edge, [$box xMax])}]
-        } else {
-            set east_edge [expr {min($east_edge, [$box xMin])}]
-        }
-    }
-}
-set west_edge [expr {($west_edge - [$core xMin]) / double($dbu)}]
-set east_edge [expr {($east_edge - [$core xMin]) / double($dbu)}]
-set spine_pairs {}
-for {set column 0} {$column_offset + ($column + 0.5) * $column_pitch < $east_edge} {incr column} {
-    set x1 [expr {$column_offset + ($column + 0.5) * $column_pitch}]
-    if {$x1 >= $west_edge && $x1 + $pair_width <= $east_edge} {
-        lappend spine_pairs $x1
-    }
-}
+# against 14 mV (2 %), worst beside the split macros and in the spine. With added pairs over the spine alone,
+# a clock buffer in the west middle band still dropped 15.5 mV. Over the surfel groups an added pair stands
+# on the channel between two macros, which has no rows, so it only feeds the middle bands.
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-    -pitch [format %.3f $column_pitch] -offset [format %.3f [lindex $spine_pairs 0]] \
-    -number_of_straps [llength $spine_pairs]
+    -pitch [format %.3f $column_pitch] -offset [format %.3f [expr {$column_offset + $column_pitch / 2}]]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch {0.114 0.114}
@@ -162,8 +140,8 @@ pdngen
 
 # Every macro must keep both supplies, counted by the M4 vias of its stacks
 set report [open $stage_dir/pdn.rpt w]
-puts $report [format "M9 strap pairs every %.3f um from %.3f um, straps %.1f um wide, and %d pairs between them over the spine" \
-    $column_pitch $column_offset $strap_width [expr {[llength $spine_pairs]}]]
+puts $report [format "M9 strap pairs every %.3f um from %.3f um, straps %.1f um wide" \
+    [expr {$column_pitch / 2}] $column_offset $strap_width]
 puts $report "M8 straps [expr {[llength $m8_straps] / 2}], 0.32 um wide"
 foreach inst $macros {
     foreach net {VDD VSS} {
