@@ -46,6 +46,8 @@ GROUTE_DIR := $(FLOW_OUT)/groute
 GROUTE_ODB := $(GROUTE_DIR)/groute.odb
 ROUTE_DIR := $(FLOW_OUT)/route
 ROUTE_ODB := $(ROUTE_DIR)/route.odb
+ECO_DIR := $(FLOW_OUT)/eco
+ECO_ODB := $(ECO_DIR)/eco.odb
 FINAL_DIR := $(FLOW_OUT)/final
 FINAL_ODB := $(FINAL_DIR)/fomalhaut_icp.odb
 FINAL_DEF := $(FINAL_DIR)/fomalhaut_icp.def
@@ -62,7 +64,7 @@ PYTHON_EXE ?= python3
 # Pictures are drawn by OpenROAD from a DEF, with no display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: synth synth-units floorplan place cts groute route final clock-insertion clock-insertion-selftest floorplan-check-selftest flow-clean FORCE
+.PHONY: synth synth-units floorplan place cts groute route eco final clock-insertion clock-insertion-selftest floorplan-check-selftest flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -72,6 +74,7 @@ place: $(PLACE_DEF)
 cts: $(CTS_ODB)
 groute: $(GROUTE_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_GDS)
 
 # A stamp is rewritten only when the content of its files or settings changes, so a stage
@@ -162,14 +165,23 @@ $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
 	STAGE_IN=$(GROUTE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 
+# Timing ECO on the routed database, which passes it on unchanged when timing is met
+$(ECO_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
+	$(call content_stamp,$(ROUTE_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/eco.tcl flow/routing_layers.tcl \
+		flow/timing_report.tcl flow/corner_report.tcl,$(LIB_FILES_FF))
+
+$(ECO_ODB): $(ECO_DIR)/inputs.sha256
+	STAGE_IN=$(ROUTE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+
 # Fill, final views and timing on extracted wires, then the GDS and a picture
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
-	$(call content_stamp,$(ROUTE_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/final.tcl flow/routing_layers.tcl \
+$(FINAL_DIR)/inputs.sha256: $(ECO_ODB) FORCE
+	$(call content_stamp,$(ECO_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/final.tcl flow/routing_layers.tcl \
 		flow/timing_report.tcl flow/corner_report.tcl flow/picture.tcl scripts/merge_gds.py scripts/clock_insertion.tcl,\
 		$(LIB_FILES_FF) $(LIB_FILES_TT) $(CELL_GDS))
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
-	STAGE_IN=$(ROUTE_ODB) STAGE_OUT=$(FINAL_ODB) FUNC_SDC=$(FUNC_SDC) \
+	STAGE_IN=$(ECO_ODB) STAGE_OUT=$(FINAL_ODB) FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 
 $(FINAL_ODB) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DEF)
