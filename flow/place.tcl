@@ -257,8 +257,8 @@ foreach port [$block getBTerms] {
     if {$net eq "NULL" || [$port getName] in {clk ring_clk} || [$net getSigType] ni {SIGNAL CLOCK}} {
         continue
     }
-    # A buffer that synthesis already put at the port is kept and sized to x4 like ours. Left free, repair
-    # once removed the one on sum_tready and hung a new gate straight on the port.
+    # A buffer already at the port, from synthesis or an earlier repair, is kept and sized to x4 like ours.
+    # Left free, a later repair once removed the one on sum_tready and hung a gate straight on the port.
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set buffer [[lindex $loads 0] getInst]
