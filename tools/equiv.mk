@@ -10,8 +10,8 @@ EQUIV_THREADS ?= $(THREADS)
 EQUIV_RESET_CYCLES ?= 8
 EQUIV_TOP := fomalhaut_icp
 
-# The global route is the last stage that the flow reaches today, and its database gets a netlist
-# written here. Once the design first routes, LAST_NETLIST becomes the final stage's own netlist.
+# The final stage's netlist is proved. The global route's netlist can be written here too, for a proof
+# before detailed routing (make equiv LAST_NETLIST=$(GROUTE_NETLIST)).
 GROUTE_NETLIST := $(GROUTE_DIR)/$(EQUIV_TOP).v
 LAST_NETLIST := $(FINAL_NETLIST)
 
