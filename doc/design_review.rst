@@ -6,16 +6,16 @@ The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Findings R1 to R12 come from that review and S1 to
 S5 from a second reading of the plan. F1 to F4 were found while writing the
 specification, and A1 to A6, which change the architecture, while building
-and synthesizing the RTL. Every fix is part of ``plan.rst`` and
+and synthesizing the RTL. L1 to L6 are faults of the layout that the flow and
+the sign-off runs found. Every fix is part of ``plan.rst`` and
 ``interface.rst``. The last column names the
 testbench run (``+test=``), the sign-off check or the run record that covers
 the finding.
 
 At commit 36c32d7 all twelve testbench runs pass in the four-state
-simulator, and the workload run measures 37.32 lane cycles a query. Flat
-synthesis and placement of that commit have been run, and placement meets
-709 ps with ideal clocks. The sign-off checks named below have not run yet,
-and ``runs/`` records them as they are made.
+simulator, and the workload run measures 37.32 lane cycles a query. The
+sign-off checks named below ran in the whole sign-off run of run 4, which
+``runs/`` records.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +275,52 @@ and ``runs/`` records them as they are made.
        31.8 slots by the model. No change inside the block removes this, and
        a map built in a level frame misses the rate.
      - ``workload`` (37.32 at commit 36c32d7, map built in the turned frame)
+   * - L1
+     - The grid had one M9 strap pair a column every 23.3 µm, so the cell
+       rails beside each split macro ran about 16 µm from one side to a
+       stack. The whole sign-off run read 2.97 % of static drop on VDD and
+       2.56 % on VSS against 2 %.
+     - high
+     - A pair halfway between each two, over the whole core. Over the surfel
+       groups these stand on the macro channels and feed only the middle
+       bands.
+     - sign-off ir group, run 4
+   * - L2
+     - The SRAM stacks took 14 cuts across a 1.6 µm strap, and their M7
+       pads broke the deck's 0.64 µm limit on a horizontal M7 shape
+       (M7.W.2, 38 markers in the sampled windows).
+     - medium
+     - Four cuts across, as at the rails.
+     - sign-off drc group, run 4
+   * - L3
+     - The SRAM stacks against an M8 strap of their own net left a 16 nm
+       step on the strap (16 Min Step markers of the router's check).
+     - low
+     - Stacks within 0.3 µm of any M8 strap are left out.
+     - router check in the final stage, run 4
+   * - L4
+     - A buffer that placement found standing at ``sum_tready`` was left
+       free, and a later repair removed it, so a gate met the port and the
+       port budget no longer held its load.
+     - medium
+     - A buffer found at a port is kept and sized to x4 like the added ones.
+     - sign-off electrical group (port_buffers), run 4
+   * - L5
+     - With few registers near the outer north-east SRAM, the clock tree
+       stage fed its tap from a distant leaf net, 82 ps after the registers'
+       mean and over the 380 ps insertion limit.
+     - medium
+     - A tap still more than 10 ps off its target is measured on its eight
+       best candidate feeds, and the nearest is kept.
+     - clock insertion check of the clock tree and final stages, run 4
+   * - L6
+     - One port path, ``map_tvalid`` to the map loader's ready register,
+       missed setup at SS by 6.9 ps after routing, with a hold buffer in it
+       and the register's clock 50 ps before the registers' mean.
+     - medium
+     - A timing ECO stage on the routed database repairs setup to a 10 ps
+       margin (three cells resized), and hold only where that breaks it.
+     - final stage timing and the sign-off slack group, run 4
 
 Other departures of the RTL and its layout from the plan need no fix:
 

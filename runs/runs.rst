@@ -52,3 +52,13 @@ fill. Every run is at ``LANES = 4`` and the full size.
      - 16
      - 13,988.5
      - ``r03_first_route.rst``
+   * - 4
+     - 36c32d7
+     - final with ECO, whole sign-off
+     - +9.3
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 14,036.0
+     - ``r04_supply_grid.rst``
