@@ -11,7 +11,7 @@ BENCH_FILES = tb/stream_source.sv tb/fomalhaut_icp_tb.sv
 BENCH_TESTS = workload stalls core_reset ring_reset saturate overflow reload empty_scans clamp conflicts ring_ops map_errors
 BENCH_PERIOD_NS ?= 0.709
 
-.PHONY: reset-x bench-4state
+.PHONY: reset-x reset-x-selftest bench-4state
 
 # No control output may be X or Z once both resets have acted
 reset-x:
@@ -22,6 +22,18 @@ reset-x:
 		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(SIM_DIR)/reset_x.log 2>&1 || status=$$?; \
 	tail -n 5 $(SIM_DIR)/reset_x.log; \
 	test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/reset_x.log)" = "RESET-X PASS"
+
+# The reset check must fail on a copy of the RTL in which the sum output's valid register loses its reset
+RESET_X_BAD := $(SIM_DIR)/reset_x_bad
+reset-x-selftest:
+	@mkdir -p $(RESET_X_BAD)
+	@sed '0,/valid_register <= 1.b0;/s//valid_register <= valid_register;/' rtl/sum_output.v > $(RESET_X_BAD)/sum_output.v
+	@! cmp -s rtl/sum_output.v $(RESET_X_BAD)/sum_output.v || { echo "reset-x-selftest: the reset was not removed"; exit 1; }
+	@printf '%s\n' $(filter-out rtl/sum_output.v,$(SIM_RTL)) $(RESET_X_BAD)/sum_output.v tb/reset_x_tb.sv > $(RESET_X_BAD)/reset_x.f
+	@status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(RESET_X_BAD)/reset_x.f --top reset_x_tb --seed $(SIM_SEED) \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(RESET_X_BAD)/reset_x.log 2>&1 || status=$$?; \
+	tail -n 2 $(RESET_X_BAD)/reset_x.log; \
+	test $$status -eq 1 && grep -q 'sum_tvalid x' $(RESET_X_BAD)/reset_x.log
 
 # Every run of the top-level testbench in four states, one log each
 bench-4state:
