@@ -48,7 +48,9 @@ ci:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) floorplan-check-selftest
+	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x
+	$(MAKE) reset-x-selftest
 	$(MAKE) equiv
 
 # Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's
@@ -62,6 +64,12 @@ signoff: handoff
 	$(MAKE) floorplan-check
 	$(MAKE) reset-x
 	python3 scripts/report_cells.py $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS)
+	$(MAKE) clock-insertion-selftest
+	$(MAKE) context-file-selftest
+	$(MAKE) scan-shift-selftest
+	$(MAKE) floorplan-check-selftest
+	$(MAKE) slvt-check-selftest
+	$(MAKE) reset-x-selftest
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -5,6 +5,7 @@ FLOW_OUT := $(BUILD)/flow
 LANES ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 
 # Platform views, used in place
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -64,7 +65,7 @@ PYTHON_EXE ?= python3
 # Pictures are drawn by OpenROAD from a DEF, with no display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: synth synth-units floorplan place cts groute route eco final clock-insertion clock-insertion-selftest floorplan-check-selftest flow-clean FORCE
+.PHONY: synth synth-units floorplan place cts groute route eco final clock-insertion clock-insertion-selftest slvt-check-selftest floorplan-check-selftest flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -213,6 +214,12 @@ clock-insertion-selftest: $(CTS_ODB)
 		$(PNR_RUN) scripts/clock_insertion.tcl > $(CTS_DIR)/clock_insertion_low.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL' $(CTS_DIR)/clock_insertion_low.rpt
 
+# The cell report must fail the final layout's SLVT share against a limit of 10 %
+slvt-check-selftest: $(FINAL_GDS)
+	python3 scripts/report_cells.py --slvt-limit 10 $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS) > $(FINAL_DIR)/cell_mix_low.rpt 2>&1; \
+		test $$? -eq 1
+	grep -q 'is over the limit' $(FINAL_DIR)/cell_mix_low.rpt
+
 # The floorplan check must fail on the placed DEF with one surfel macro turned to R270
 floorplan-check-selftest: $(PLACE_DEF)
 	sed -E '0,/(fakeram_256x128 \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) [A-Z]+ ;/s//\1 FE ;/' $(PLACE_DEF) > $(PLACE_DIR)/turned.def
@@ -232,7 +239,7 @@ $(HANDOFF_DIR)/view.sdc: $(FUNC_SDC) $(FINAL_GDS)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
-$(HANDOFF_DIR)/fomalhaut_icp_ff.lib: $(HANDOFF_DIR)/view.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/fomalhaut_icp_ff.lib: $(HANDOFF_DIR)/view.sdc flow/handoff.tcl $(SHIFT_SDC)
 	for corner in $(HANDOFF_CORNERS); do \
 		libs="$(LIB_FILES_SS)"; \
 		[ $$corner = tt ] && libs="$(LIB_FILES_TT)"; \
