@@ -161,3 +161,10 @@ bars (26 of 30, 19 of 20 in control logic). The project's own checks (flow
 gate, insertion delay, context file, scan shift, floorplan and the four-state
 reset check, with the self-tests of the insertion, context file and
 floorplan checks) passed on the same layout.
+
+``make signoff`` then ran in a fresh clone of commit 3949b11, after the CI
+script had built it from scratch, and passed in 27 minutes: the whole
+sign-off again gave SIGNOFF PASS, with the record group's 18 figures within
+their bounds of ``runs/signoff.csv`` (that clone has no locked limits beside
+it, so its lock group did not apply), and every own check and self-test
+passed.
