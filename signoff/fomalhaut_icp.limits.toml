@@ -85,3 +85,12 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lane_cycles_per_query"
 max = 48.0
+
+# Outline at the specification's 62 % starting utilization and 3:2. The frozen
+# netlist's cells, flops counted at their scan size, and the 18 macros take
+# about 35,800 um2, so the core is about 57,740 um2 (294.3 x 196.2 um), and
+# the die adds about 2 um a side for the pins. The range spans 62 % to 63 %.
+[[goal]]
+figure = "die_area_um2"
+min = 58900.0
+max = 59900.0
