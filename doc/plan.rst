@@ -875,21 +875,33 @@ other cells of about 0.09 µm\ :sup:`2`, the standard cells take about 11,150
 µm\ :sup:`2`. At 62 % starting utilization (cell and macro area over core
 area) the core needs 55,360 µm\ :sup:`2`, which at 3:2 is 711 rows of 0.27 µm.
 
-We round the row count up to the next one that leaves 4 when divided by 8.
-Eight rows are 2.16 µm, exactly 45 M4 tracks, so such a core is a whole number
-of M4 tracks plus half a track tall, and the M4 pins of the turned north
-macros, flush with the north edge, then land on M4 tracks. That gives 716
-rows, 193.32 µm, and a width of 5,370 sites, 289.98 µm, for 56,059
-µm\ :sup:`2` and a utilization of 61.2 %. The die adds 38 sites (2.05 µm) on
-each side and eight rows (2.16 µm) at each end for the pins. The first
-synthesis replaces the cell estimate, and the core is sized again from it by
-the same rules.
+The row count must leave 4 when divided by 8. Eight rows are 2.16 µm,
+exactly 45 M4 tracks, and the core starts 2.16 µm above the die's south edge,
+so such a core is a whole number of M4 tracks plus half a track tall, and the
+M4 pins of the turned north macros, flush with the north edge, then land on
+M4 tracks. The outline that the chip's top level sees is the die, so the die
+is 3:2 and the core is sized inside it:
+
+1. The die adds 38 sites (2.052 µm) on the west and east sides and eight rows
+   (2.16 µm) on the south side for the pins. For a die of width ``W`` and
+   height ``W / 1.5`` that holds the core with about that margin on the north
+   side too, the core's height ``h`` solves
+   ``(1.5 (h + 4.32) - 4.104) h = A / 0.62``, where ``A`` is the cell and
+   macro area.
+2. The row count is the legal one nearest ``h / 0.27``.
+3. The core width is ``A / 0.62`` over the core height, rounded down to whole
+   sites, so the utilization is never under 62 %.
+4. The die width is the core width plus the two side margins, and the die
+   height is two thirds of it. The north margin is what is left, and
+   ``flow/floorplan.tcl`` stops if it falls outside 1.5 to 3 µm.
 
 For commit 36c32d7 the cells take 12,616 µm\ :sup:`2` with the flip-flops
-counted at their scan size, and the floorplan comes to a core of 296.46 x
-197.64 µm (732 rows) at 61.1 % utilization, in a die of 300.56 x 201.96 µm.
-The spine is then 126.41 µm wide and the middle band 29.64 µm tall. The
-figures in the rest of this section are those of the estimate.
+counted at their scan size, so ``A`` is 35,790 µm\ :sup:`2` and the core
+needs 57,726 µm\ :sup:`2`. The height comes to 195.38 µm (723.6 rows), the
+nearest legal count is 724 rows (195.48 µm), and the width is 5,468 sites
+(295.272 µm). That gives a core of 57,720 µm\ :sup:`2` at 62.0 % starting
+utilization, in a die of 299.376 x 199.584 µm (59,750 µm\ :sup:`2`, exactly
+3:2) with a north margin of 1.944 µm.
 
 Macro groups
 ------------
@@ -898,9 +910,9 @@ The 16 surfel macros stand upright (84 µm tall) in four corner groups of
 four, with the spine of logic between the west and east groups. A group is
 four macros side by side with 6.048 µm routing channels between them (112
 sites), so it is ``4 x 16.72 + 3 x 6.048`` = 85.02 µm wide. Two groups and
-the spine fill the width, which leaves a spine of ``289.98 - 2 x 85.02`` =
-119.93 µm. North groups sit flush with the north core edge and south groups
-with the south edge, which leaves a band of ``193.32 - 2 x 84`` = 25.32 µm
+the spine fill the width, which leaves a spine of ``295.27 - 2 x 85.02`` =
+125.22 µm. North groups sit flush with the north core edge and south groups
+with the south edge, which leaves a band of ``195.48 - 2 x 84`` = 27.48 µm
 between them on each side.
 
 Every macro has a keep-out of 3 µm on its sides and 2 µm at its ends. The
@@ -947,13 +959,13 @@ pair nearest the middle on its side.
      | NW group  R180 |  map loader          | NE group  MX   |  84 µm
      |  banks 0-3     |                      |  banks 8-11    |
      +----------------+  lanes and context   +----------------+
-     | west band      |  slices, crossbar,   | east band      |  25.3 µm
+     | west band      |  slices, crossbar,   | east band      |  27.5 µm
      | pt_, sum_ pins |  split macros        |                |
      +----------------+                      +----------------+
      | SW group  MY   |                      | SE group  R0   |  84 µm
      |  banks 4-7     |  ring, resets, clock |  banks 12-15   |
      +----------------+----------------------+----------------+
-         85.02 µm            119.93 µm           85.02 µm
+         85.02 µm            125.22 µm           85.02 µm
      south edge: clock, reset, ring and scan pins
 
 Regions
@@ -977,9 +989,10 @@ Regions
      - Configuration ring, core configuration, reset synchronizers, clock
        entry.
 
-After the keep-outs, the rows left for cells are about 20,700
-µm\ :sup:`2` in the spine and 1,810 µm\ :sup:`2` in each band, 24,460
-µm\ :sup:`2` in all, so the cells fill them to about 46 %. The west band
+After the keep-outs, the rows left for cells are about 22,040
+µm\ :sup:`2` in the spine and 2,000 µm\ :sup:`2` in each band, 26,040
+µm\ :sup:`2` in all (counted from the rows of the floorplan of commit
+36c32d7), so the cells fill them to about 48 %. The west band
 alone is too small for the normal-equation unit, which is why that unit
 spills into the spine beside it.
 
@@ -1011,7 +1024,7 @@ Pins
 
 The west pins must fit the band, because the macro groups reach the west
 core edge above and below it. Kept 2 µm clear of the macro rows at each end,
-the band offers 21.3 µm, and the 134 pins on M4 at three tracks (0.144 µm)
+the band offers 23.5 µm, and the 134 pins on M4 at three tracks (0.144 µm)
 need 19.3 µm. The north and south pins are on M5 within the spine's width,
 where they have ample room.
 

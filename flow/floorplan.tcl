@@ -20,27 +20,34 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Core at 62 % starting utilization and 3:2
-# The height is a whole number of rows, and of 0.048 um tracks plus half a track, so that the M4 pins of the
-# macros turned upside down in the north groups land on M4 tracks once those macros are flush with the north edge
+# Die at 3:2 and core at 62 % starting utilization
+# The core height is a whole number of rows, and of 0.048 um tracks plus half a track, so that the M4 pins of
+# the macros turned upside down in the north groups land on M4 tracks once those macros are flush with the
+# north edge. With the core 2.16 um (45 tracks) above the die's edge, that holds for a row count that leaves 4
+# when divided by 8, and we take the one nearest the height at which a 3:2 die holds the core.
 set utilization 0.62
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set row_height 0.270
 set site_width 0.054
-set rows [expr {int(round(sqrt($core_area / 1.5) / $row_height))}]
-while {$rows % 8 != 4} {
-    incr rows
-}
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round(1.5 * $core_height / $site_width) * $site_width}]
-
-# Die with a margin of eight rows and 38 sites for the pins
 set core_x [expr {38 * $site_width}]
 set core_y [expr {8 * $row_height}]
+set b [expr {3.0 * $core_y - 2.0 * $core_x}]
+set height [expr {(-$b + sqrt($b * $b + 6.0 * $core_area)) / 3.0}]
+set rows [expr {int(round(($height / $row_height - 4) / 8.0)) * 8 + 4}]
+set core_height [expr {$rows * $row_height}]
+
+# The width is rounded down to whole sites, so the utilization is never under 62 %. The die's width follows
+# from the core, and its height from the width, which leaves the north margin a little off the south one.
+set core_width [expr {floor($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_x}]
-set die_height [expr {$core_height + 2 * $core_y}]
+set die_height [expr {$die_width / 1.5}]
+set north_margin [expr {$die_height - $core_y - $core_height}]
+if {$north_margin < 1.5 || $north_margin > 3.0} {
+    error [format "a 3:2 die leaves %.3f um north of the core" $north_margin]
+}
+
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
+    -die_area [list 0 0 [format %.3f $die_width] [format %.3f $die_height]] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
@@ -144,6 +151,7 @@ puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um (%.0f um2)" \
     $die_width $die_height $core_width $core_height [expr {$core_width * $core_height}]]
 puts $report [format "cells %.0f um2 with flops at scan size, macros %.0f um2, utilization %.1f %%" \
     $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "die aspect %.4f, north margin %.3f um, %d rows" [expr {$die_width / $die_height}] $north_margin $rows]
 puts $report [format "middle band %.2f um, spine %.2f um" $band $spine]
 foreach name [concat $surfel_banks $split_banks] {
     set inst [$block findInst $name]

@@ -7,6 +7,7 @@ import re
 import sys
 
 UTILIZATION_RANGE = (58.0, 72.0)   # starts at 62 %, and placement repair adds a few points
+DIE_ASPECT = 1.5
 HALO_X, HALO_Y = 3.0, 2.0
 ORIENTATIONS = {"north_west": "S", "south_west": "FN", "north_east": "FS", "south_east": "N"}
 SPLIT_ORIENTATIONS = {"west": "FN", "east": "N"}
@@ -136,6 +137,13 @@ def check(design, sizes, layers_file, failures):
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
         return (x, y, x + width, y + height)
+
+    # Outline
+    die_width = design.die[2] - design.die[0]
+    die_height = design.die[3] - design.die[1]
+    print(f"die {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.4f}")
+    if abs(die_width / die_height - DIE_ASPECT) > 0.001:
+        fail(f"die aspect {die_width / die_height:.4f}, not {DIE_ASPECT}")
 
     # Core from the macros, which are flush with its north and south edges
     boxes = {name: box(name) for name in macros}
