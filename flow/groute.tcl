@@ -31,7 +31,13 @@ detailed_placement
 
 # The router writes its congestion report only when something overflows, so an empty one stands for a clean
 # route. A route made again from scratch here, rather than around the first one, left more overflow.
+# The first route's markers stay in the database and went into this report although the final route had
+# none, so they are removed first.
 file delete -force $stage_dir/congestion.rpt
+set first_markers [$block findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $first_markers
+}
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 if {![file exists $stage_dir/congestion.rpt]} {
     close [open $stage_dir/congestion.rpt w]
