@@ -15,7 +15,8 @@ write_timing_report $stage_dir/eco_timing_before.rpt
 write_corner_summary $stage_dir/eco_before.rpt eco-before
 
 # Nothing to mend
-# The routed database goes on as it is when setup and hold are met at both corners.
+# The routed database goes on as it is when setup and hold are met at both corners. The script is run at
+# the top level, not in a procedure, so it ends with exit rather than return.
 set missed 0
 foreach corner {ss ff} {
     if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
@@ -27,7 +28,7 @@ if {!$missed} {
     puts $report "no change: setup and hold met at both corners"
     close $report
     write_db $::env(STAGE_OUT)
-    return
+    exit
 }
 
 # Cells as routed
