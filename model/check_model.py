@@ -2,6 +2,7 @@
 """Self-check of the reference model and of the written test cases."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -15,7 +16,7 @@ from icp_model import (DISTANCE_MAX, MAP_BEATS, ONE, PACKET_BEATS, SUM_MAX, SUM_
                        segment_bytes, split_bank, square, status_bytes, status_word,
                        surfel_bank, surfel_from_word, surfel_word, transform, tree_from_beats)
 from make_cases import CASES, SCAN_PLAN, scene_maps
-from map_builder import build_tree
+from map_builder import TILTED, MapFrame, build_tree
 
 # 5 degrees of yaw: cos and sin in Q1.14 are 16322 and 1428
 YAW5 = Config(rotation=(16322, -1428, 0, 1428, 16322, 0, 0, 0, ONE),
@@ -186,6 +187,41 @@ def check_search(check, name, tree, rng, count):
           f"search of every surfel")
 
 
+def check_frame(check, name, frame):
+    """Every facade normal at least 35.26 degrees from every axis.
+
+    A normal square to the up direction u comes within asin(|u_i|) of axis i,
+    so the bound holds only with u on a diagonal, (1, 1, 1)/sqrt(3) up to signs.
+    """
+    up = frame.rotate((0, 0, 1))
+    limit = math.degrees(math.asin(1 / math.sqrt(3)))
+    worst = None
+    for tenth in range(3600):
+        heading = math.radians(tenth / 10)
+        normal = frame.rotate((math.cos(heading), math.sin(heading), 0))
+        angle = math.degrees(math.acos(min(1.0, max(abs(value) for value in normal))))
+        if worst is None or angle < worst[0] - 1e-9:
+            worst = (angle, tenth / 10)
+    text = (f"up lands on ({', '.join(f'{value:.3f}' for value in up)}), and a facade at a "
+            f"heading of {worst[1]:.1f} degrees has its normal {worst[0]:.2f} degrees from an axis")
+    if worst[0] < limit - 1e-6:
+        check.fail(f"frame {name}", text)
+    else:
+        check.passed += 1
+        print(f"frame {name}: {text}")
+
+
+def parse_frame(text):
+    """yaw,pitch,roll in degrees."""
+    try:
+        angles = tuple(float(value) for value in text.split(","))
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"expected yaw,pitch,roll, got {text!r}")
+    if len(angles) != 3:
+        raise argparse.ArgumentTypeError(f"expected three angles, got {text!r}")
+    return text, MapFrame(*angles)
+
+
 def random_map(rng):
     surfels = [Surfel(tuple(rng.randint(-6000, 6000) for _ in range(3)),
                       (0, 0, ONE)) for _ in range(SURFELS)]
@@ -265,11 +301,16 @@ def main():
                              "translation of (350, -220, 180), as x,y,z=x',y',z'")
     parser.add_argument("--map", action="append", default=[],
                         help="also compare the search on a map file against every surfel")
+    parser.add_argument("--frame", type=parse_frame, action="append", default=[],
+                        help="also check a map frame given as yaw,pitch,roll in degrees")
     arguments = parser.parse_args()
 
     check = Checker()
     check_arithmetic(check, arguments.transform)
     check_packing(check)
+    check_frame(check, "of the maps", TILTED)
+    for name, frame in arguments.frame:
+        check_frame(check, name, frame)
 
     rng = random.Random(2024)
     maps = scene_maps()

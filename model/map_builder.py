@@ -89,10 +89,13 @@ class MapFrame:
         return tuple(round(value) for value in self.rotate(world))
 
 
-# The map is built in a frame tilted against the road and the facades. In a
-# level frame every z split inside a stretch of flat road divides interleaved
-# surfels, and a query there scans about eight buckets instead of two.
-TILTED = MapFrame(yaw=27.0, pitch=35.0, roll=20.0)
+# The map is built in a frame that sends the street's up direction to
+# (1, 1, 1)/sqrt(3). The road's normal is then 54.7 degrees from every axis and
+# a facade's normal, at any heading, at least 35.3 degrees. In a level frame
+# every z split inside a stretch of flat road divides interleaved surfels, and
+# a query there scans about eight buckets instead of two.
+UP_PITCH = math.degrees(math.acos(1 / math.sqrt(3)))
+TILTED = MapFrame(yaw=45.0, pitch=UP_PITCH, roll=0.0)
 LEVEL = MapFrame()
 
 
@@ -327,3 +330,4 @@ def scene_b():
              for y in (-5800, 5800)]
     signs = [Sign((-10000, 0, 9500), (1, 0, 0)), Sign((9000, 0, 9500), (0, 1, 0))]
     return Scene(streets, walls, poles, signs, [], seed=202)
+
