@@ -17,7 +17,7 @@ from icp_model import (BUCKET_SIZE, COORD_MAX, COORD_MIN, DISTANCE_MAX, INTERNAL
                        node_depth, point_word, rotate, run_scan, search, segment_bytes,
                        transform)
 from map_builder import (LEVEL, TILTED, MapFrame, Target, build_tree, scene_a, scene_b,
-                         unit_normal)
+                         scene_c, unit_normal)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -135,7 +135,7 @@ def outside_box(rng, scene, config):
 
 # Configuration and map of every scan, by run
 SCAN_PLAN = {
-    "workload": [("cfgA", "mapA")] * 4,
+    "workload": [("cfgA", "mapA")] * 4 + [("cfgA", "mapC")] * 4,
     "stalls": [("cfgA", "mapA")] * 3,
     "core_reset": [("cfgA", "mapA")] * 3 + [("cfgB", "mapA")],
     "ring_reset": [("cfgA", "mapA")] + [("cfgB", "mapA")] * 2,
@@ -171,14 +171,17 @@ class Case:
     copy_probe: str = None
 
 
+SCENES = {"mapA": scene_a, "mapB": scene_b, "mapC": scene_c}
+
+
 def scene_maps():
-    return {"mapA": build_tree(scene_a().surfels()), "mapB": build_tree(scene_b().surfels())}
+    return {name: build_tree(scene().surfels()) for name, scene in SCENES.items()}
 
 
 def street_case(name, seed, maps, plan):
     """Ordinary street scans, one for each (points, configuration, map) entry of the plan."""
     rng = random.Random(seed)
-    scenes = {"mapA": scene_a(), "mapB": scene_b()}
+    scenes = {name: scene() for name, scene in SCENES.items()}
     configs = {"cfgA": (CONFIG_A, SENSOR_A), "cfgB": (CONFIG_B, SENSOR_B)}
     case = Case(name, {}, {})
     for count, config_name, map_name in plan:
@@ -240,8 +243,11 @@ def copy_probe(case, candidates, late_name):
 
 
 def workload(maps):
-    case = street_case("workload", 1, maps, [(400, "cfgA", "mapA")] * 4)
+    case = street_case("workload", 1, maps,
+                       [(400, "cfgA", "mapA")] * 4 + [(400, "cfgA", "mapC")] * 4)
     case.expect.append(("lane slots well under 48", lambda figure: figure["slots_mean"] <= 38))
+    case.expect.append(("lane slots well under 48 on each scene",
+                        lambda figure: max(figure["scene_slots"].values()) <= 38))
     case.expect.append(("2,000 different split and surfel differences on every axis",
                         lambda figure: min(figure["differences"]) >= 2000))
     return case
@@ -267,9 +273,9 @@ def difference_counts(case):
     return [len({value for value in values if value <= SQUARER_LIMIT}) for values in seen]
 
 
-def level_frame_slots():
-    """Workload estimate for the same streets with the map built in a level frame."""
-    scene = scene_a()
+def level_frame_slots(scene_name):
+    """Workload estimate for one scene with the map built in a level frame."""
+    scene = SCENES[scene_name]()
     scene.frame = LEVEL
     scene.targets = []
     tree = build_tree(scene.surfels())
@@ -1162,6 +1168,14 @@ def figures(case, results):
         "scan_matches": [result.sums.matches for result in results],
     }
 
+    # Lane slots by scene
+    by_scene = {}
+    for scan, result in zip(case.scans, results):
+        by_scene.setdefault(scan.map, []).extend(query.match.lane_slots
+                                                 for query in result.queries if query.kept)
+    figure["scene_slots"] = {name: statistics.mean(slots) for name, slots in by_scene.items()
+                             if slots}
+
     # Saturation
     rails = {(beat, sign) for result in results for beat, sign in result.sums.rail_hits}
     figure["rail_hits"] = len(rails)
@@ -1342,6 +1356,8 @@ def report(case, figure):
         extras.append(f"estimated lane slots per query {figure['slots_mean']:.1f} = level "
                       f"steps {figure['level_steps']:.2f} + 8 x bucket scans "
                       f"{figure['bucket_scans']:.2f} + pops {figure['pops']:.2f}")
+        extras.append("by scene: " + ", ".join(f"{name} {slots:.1f}" for name, slots in
+                                               figure["scene_slots"].items()))
     for extra in extras:
         print(f"{'':<13}{extra}")
 
@@ -1355,7 +1371,9 @@ def main():
         figure = figures(case, results)
         report(case, figure)
         if case.name == "workload":
-            print(f"{'':<13}the same streets in a level map frame: {level_frame_slots():.1f}")
+            print(f"{'':<13}the same scenes in a level map frame: "
+                  + ", ".join(f"{name} {level_frame_slots(name):.1f}"
+                              for name in figure["scene_slots"]))
         for description, test in case.expect:
             if not test(figure):
                 failures.append(f"{case.name}: {description}")

@@ -331,3 +331,31 @@ def scene_b():
     signs = [Sign((-10000, 0, 9500), (1, 0, 0)), Sign((9000, 0, 9500), (0, 1, 0))]
     return Scene(streets, walls, poles, signs, [], seed=202)
 
+
+@dataclass
+class Plaza(Scene):
+    """Scene whose ground is a disc about the origin, inside the bounds of its one street box."""
+    radius: int = 12000
+
+    def on_street(self, x, y):
+        return math.hypot(x, y) <= self.radius
+
+
+# Scene C: a plaza ringed by 24 facades, one facing every 15 degrees. The even
+# ones front the plaza 12 m out, and the odd ones stand 16 m out behind the gaps.
+def scene_c():
+    walls = []
+    for k in range(24):
+        angle = math.radians(15 * k)
+        reach, half = (12000, 3500) if k % 2 == 0 else (16000, 4000)
+        centre = (reach * math.cos(angle), reach * math.sin(angle))
+        along = (-math.sin(angle), math.cos(angle))
+        start = tuple(round(c - half * a) for c, a in zip(centre, along))
+        end = tuple(round(c + half * a) for c, a in zip(centre, along))
+        walls.append(Wall(start, end, (6400, 8000, 7200, 9600)[k % 4],
+                          (-math.cos(angle), -math.sin(angle))))
+    poles = [Pole(round(9000 * math.cos(angle)), round(9000 * math.sin(angle)))
+             for angle in (math.radians(22.5 + 45 * k) for k in range(8))]
+    signs = [Sign((-6000, 4000, 9500), (1, 0, 0)), Sign((5000, -6000, 9500), (0, 1, 0))]
+    return Plaza([(-12000, -12000, 12000, 12000)], walls, poles, signs, seed=303,
+                 radius=12000)

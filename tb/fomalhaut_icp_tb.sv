@@ -151,7 +151,6 @@ module fomalhaut_icp_tb #(
     int scan_count = 0;
     int scan_first [0:MAX_SCANS];
     int packet_count = 0;
-    int drops_total = 0;
     int map_beats = 0;
     string map_loaded = "";
 
@@ -232,12 +231,6 @@ module fomalhaut_icp_tb #(
             fail($sformatf("%s holds %0d beats, not whole packets", path, lines));
         end
         packet_count = lines / PACKET_BEATS;
-
-        // Drops of every scan
-        drops_total = 0;
-        for (int packet = 0; packet < packet_count; packet++) begin
-            drops_total = drops_total + int'(sum_words[packet * PACKET_BEATS + STATUS_BEAT][31:16]);
-        end
     endtask
 
     task automatic load_config(input string name, input bit second);
@@ -846,18 +839,63 @@ module fomalhaut_icp_tb #(
         wait_packets(packet_count, "every packet");
     endtask
 
-    task automatic run_workload();
-        longint cycles;
-        int kept;
-        run_streams(0, 0, 100);
+    // Workload
+    // Scans 0 to 3 run on map A (street crossing) and scans 4 to 7 on map C (plaza with a facade every 15 degrees).
+    // Each scene is timed from its first accepted point to its last sum beat. The map load between them is not
+    // part of the point rate, so the run's figure adds the two scenes' cycles and kept points.
+    localparam int SCENE_SCANS = 4;
+
+    function automatic int kept_points(input int first_scan, input int last_scan);
+        int drops;
+        drops = 0;
+        for (int packet = first_scan; packet < last_scan; packet++) begin
+            drops = drops + int'(sum_words[packet * PACKET_BEATS + STATUS_BEAT][31:16]);
+        end
+        return scan_first[last_scan] - scan_first[first_scan] - drops;
+    endfunction
+
+    task automatic run_scene(input string map_name, input int first_scan, output longint cycles,
+                             output int kept);
+        for (int packet = first_scan; packet < first_scan + SCENE_SCANS; packet++) begin
+            expect_packet(packet);
+        end
+        first_point_cycle = -1;
+        restart_points(scan_first[first_scan], scan_first[first_scan + SCENE_SCANS]);
+        wait_packets(first_scan + SCENE_SCANS, {"the packets of ", map_name});
         cycles = last_sum_cycle - first_point_cycle;
-        kept = point_count - drops_total;
+        kept = kept_points(first_scan, first_scan + SCENE_SCANS);
         if (kept <= 0) begin
-            fail("the workload keeps no points");
+            fail($sformatf("the workload keeps no points on %s", map_name));
         end else begin
-            $display("FIGURE cycles %0d", cycles);
-            $display("FIGURE queries %0d", kept);
-            $display("FIGURE lane_cycles_per_query %0.2f", real'(cycles) * LANES / kept);
+            $display("FIGURE %s_lane_cycles_per_query %0.2f", map_name, real'(cycles) * LANES / kept);
+            $display("%s: %0d cycles for %0d kept points", map_name, cycles, kept);
+        end
+    endtask
+
+    task automatic run_workload();
+        longint street_cycles;
+        longint plaza_cycles;
+        int street_kept;
+        int plaza_kept;
+        need_scans(2 * SCENE_SCANS);
+        if (scan_count != 2 * SCENE_SCANS) begin
+            fail($sformatf("the workload has %0d scans, not %0d", scan_count, 2 * SCENE_SCANS));
+        end
+        power_on("mapA");
+        need_good_map();
+        run_scene("mapA", 0, street_cycles, street_kept);
+
+        load_map("mapC");
+        need_good_map();
+        restart_map(0);
+        wait_map("the load of map C");
+        run_scene("mapC", SCENE_SCANS, plaza_cycles, plaza_kept);
+
+        if (!failed) begin
+            $display("FIGURE cycles %0d", street_cycles + plaza_cycles);
+            $display("FIGURE queries %0d", street_kept + plaza_kept);
+            $display("FIGURE lane_cycles_per_query %0.2f",
+                     real'(street_cycles + plaza_cycles) * LANES / (street_kept + plaza_kept));
         end
         finish_run();
     endtask
