@@ -142,7 +142,7 @@ SCAN_PLAN = {
     "saturate": [("cfgA", "mapA")] * 2,
     "overflow": [("cfgA", "mapA")] * 2,
     "reload": [("cfgA", "mapA")] * 2 + [("cfgB", "mapB")],
-    "empty_scans": [("cfgA", "mapA")] * 5,
+    "empty_scans": [("cfgA", "mapA")] * 6,
     "clamp": [("cfgA", "mapA")] * 7,
     "conflicts": [("cfgA", "mapA")] * 2,
     "ring_ops": [("cfgA", "mapA")] + [("cfgB", "mapA")] * 2,
@@ -312,7 +312,36 @@ def empty_scans(maps):
         ("scan 1 opens with 40 drops", lambda figure: figure["scan_drops"][1] == 40),
         ("scan 3 ends on its only drop", lambda figure: figure["scan_drops"][3] == 1),
     ]
+    case.scans.append(Scan(drop_bound_scan(rng, scene, DROP_BOUND_GROUPS), "cfgA", "mapA"))
+    case.expect += drop_bound_checks(len(scans))
     return case
+
+
+# Drop bound
+#
+# Every point takes three transform cycles, kept or dropped, so four lanes get
+# a kept point every 12 cycles only while at most three points in four are
+# dropped. The last scan of the empty_scans run sits exactly at that bound.
+
+DROP_BOUND_GROUPS = 100
+
+
+def drop_bound_scan(rng, scene, groups):
+    """Groups of three far returns and one ground return."""
+    points = []
+    for _ in range(groups):
+        points += [to_sensor(CONFIG_A, outside_box(rng, scene, CONFIG_A)) for _ in range(3)]
+        points.append(to_sensor(CONFIG_A, scene.sample(rng, "ground", SENSOR_A, 15000)))
+    return points
+
+
+def drop_bound_checks(scan):
+    return [
+        ("the drop-bound scan drops the first three points of every four",
+         lambda figure: figure["scan_kept"][scan] == [index % 4 == 3 for index in
+                                                      range(4 * DROP_BOUND_GROUPS)]),
+        ("the drop-bound scan ends the run", lambda figure: figure["scans"] == scan + 1),
+    ]
 
 
 def overflow(maps):
@@ -1166,6 +1195,7 @@ def figures(case, results):
         "scan_points": [len(result.queries) for result in results],
         "scan_drops": [result.sums.drops for result in results],
         "scan_matches": [result.sums.matches for result in results],
+        "scan_kept": [[query.kept for query in result.queries] for result in results],
     }
 
     # Lane slots by scene

@@ -1157,6 +1157,78 @@ module fomalhaut_icp_tb #(
         finish_run();
     endtask
 
+    // Drop bound
+    // The last scan of the empty_scans run drops the first three points of every four, the most at which four lanes
+    // still get a kept point every 12 cycles. It starts from a drained pipeline as one continuous stream. After the
+    // two beats that the empty buffer takes in a row, the intake must take a beat exactly every third cycle, dropped
+    // or kept, and the scan's status word must count three drops in every four points.
+    localparam int BOUND_FILL_BEATS = 2;
+    localparam int BOUND_BEAT_CYCLES = 3;
+    int bound_first = -1;
+    int bound_end = -1;
+    int bound_taken = 0;
+    int bound_spacings = 0;
+    longint bound_last_cycle = -1;
+    int status_words = 0;
+    logic [63:0] last_status_word = '0;
+
+    always @(posedge sample_clk) begin
+        bit taken;
+        taken = (pt_tvalid === 1'b1) && (pt_tready === 1'b1);
+        if (bound_first >= 0 && point_index > bound_first && point_index < bound_end) begin
+            if (pt_tvalid !== 1'b1) begin
+                fail($sformatf("the drop-bound stream paused at point %0d", point_index));
+            end
+        end
+        if (bound_first >= 0 && taken && point_index >= bound_first && point_index < bound_end) begin
+            if (point_index >= bound_first + BOUND_FILL_BEATS) begin
+                if (cycle - bound_last_cycle != BOUND_BEAT_CYCLES) begin
+                    fail($sformatf("drop-bound point %0d taken %0d cycles after the one before, not %0d",
+                                   point_index - bound_first, cycle - bound_last_cycle, BOUND_BEAT_CYCLES));
+                end
+                bound_spacings = bound_spacings + 1;
+            end
+            bound_last_cycle = cycle;
+            bound_taken = bound_taken + 1;
+        end
+        if (sum_tvalid === 1'b1 && sum_tready === 1'b1 && sum_tlast === 1'b1) begin
+            last_status_word = sum_tdata;
+            status_words = status_words + 1;
+        end
+    end
+
+    task automatic run_empty_scans();
+        int bound_scan;
+        int points;
+        int drops;
+        need_scans(2);
+        bound_scan = scan_count - 1;
+        power_on("mapA");
+        need_good_map();
+        expect_all();
+        restart_points(0, scan_first[bound_scan]);
+        wait_packets(bound_scan, "the packets before the drop-bound scan");
+
+        bound_first = scan_first[bound_scan];
+        bound_end = point_count;
+        points = bound_end - bound_first;
+        restart_points(bound_first, bound_end);
+        wait_packets(scan_count, "the packet of the drop-bound scan");
+        drops = int'(last_status_word[31:16]);
+        if (points % 4 != 0 || bound_taken != points) begin
+            fail($sformatf("the drop-bound scan took %0d of %0d points", bound_taken, points));
+        end else if (status_words != scan_count) begin
+            fail($sformatf("%0d status words for %0d scans", status_words, scan_count));
+        end else if (drops != 3 * points / 4) begin
+            fail($sformatf("the drop-bound scan counts %0d drops of %0d points, not %0d", drops, points,
+                           3 * points / 4));
+        end else begin
+            $display("drop bound: %0d points, %0d taken exactly %0d cycles apart, %0d drops counted", points,
+                     bound_spacings, BOUND_BEAT_CYCLES, drops);
+        end
+        finish_run();
+    endtask
+
     // Run selection
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -1185,7 +1257,8 @@ module fomalhaut_icp_tb #(
                 run_core_reset();
             end
             "ring_reset":  run_ring_reset();
-            "saturate", "overflow", "empty_scans", "clamp", "conflicts": begin
+            "empty_scans": run_empty_scans();
+            "saturate", "overflow", "clamp", "conflicts": begin
                 run_streams(0, 0, 100);
                 finish_run();
             end
