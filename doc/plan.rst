@@ -662,9 +662,11 @@ Throughput
 The sustained rate must be at least ``LANES/48`` queries a cycle. A lane
 starts at most one step a cycle, so this is the same as saying that a query
 may use at most 48 lane slots on average, counting the slots lost to retries
-and idle cycles. The workload run measures it as ``lane_cycles_per_query``,
-the cycles from the first accepted point to the last sum beat times
-``LANES``, divided by the kept points, and the specification's limit is 48.
+and idle cycles. The workload run measures it as ``lane_cycles_per_query``
+over its two scenes. Each scene is timed from its first accepted point to its
+last sum beat, and the two times, added and multiplied by ``LANES``, are
+divided by the kept points of both. The map load between the scenes is left
+out, since it is not part of the point rate. The specification's limit is 48.
 
 A query without backtracking takes 17 slots, nine level steps and a burst of
 eight. A backtrack from depth ``d`` costs a pop, ``8 - d`` level steps and
@@ -687,17 +689,52 @@ map built level with the street, a z split inside a stretch of flat road
 divides surfels of one plane, and so do x and y splits along a wall. A query
 near the road or a wall then has a small split difference at almost every
 such node, passes the push and pop tests and scans many buckets. The
-reference model puts the workload's streets at 68.1 lane slots a query in a
-level frame. With the map frame turned from the street by 27 degrees of yaw,
-35 of pitch and 20 of roll, the same streets need 31.8, and the workload run
-measures 37.32 lane cycles a query at commit 36c32d7 (13,343 cycles for
-1,430 kept points at four lanes).
+reference model puts the workload's street crossing at 68.1 lane slots a
+query in a level frame, against the 48 allowed.
 
-The rate of ``LANES/48`` therefore holds only if the CPU builds the map in a
-frame where no large plane is square to an axis, and turns the solved pose
-back into its own frame. A map built level with the street misses the rate,
-since its queries need about 68 lane slots against the 48 allowed. The
-integration notes give this as one of the CPU's duties.
+The map frame is therefore turned so that the street's up direction ``u``
+lands on a diagonal of the map's axes, ``(1, 1, 1)/sqrt(3)`` or the same with
+any signs. A facade's normal is square to ``u``, so at its worst heading it
+comes within ``asin(|u_i|)`` of axis ``i``. With ``u`` on the diagonal that
+is 35.26 degrees on every axis, for a facade at any heading, and the road's
+normal is 54.74 degrees from every axis. Any other ``u`` has a smaller
+component on some axis and brings some facade heading closer to that axis.
+
+We write the turn from the street frame to the map frame as
+``Rz(yaw) Ry(pitch) Rx(roll)``, each a right-handed rotation about the named
+axis in degrees, with roll applied first. ``u`` is then the third column of
+that matrix::
+
+   u = (cos(yaw) sin(pitch) cos(roll) + sin(yaw) sin(roll),
+        sin(yaw) sin(pitch) cos(roll) - cos(yaw) sin(roll),
+        cos(pitch) cos(roll))
+
+Yaw 45, pitch 54.74 (``acos(1/sqrt(3))``) and roll 0 put ``u`` on
+``(1, 1, 1)/sqrt(3)``. A facade's heading is the direction that it faces,
+counted from the street's x axis toward its y axis. With that turn, facades
+at headings of 0, 60, 120 degrees and so on are the worst, 35.26 degrees
+from the nearest axis, and those at 30, 90, 150 degrees and so on the best,
+at 45 degrees. Once ``u`` is fixed, any further turn about it only moves
+these headings.
+
+The first turn, 27 degrees of yaw, 35 of pitch and 20 of roll, put ``u`` at
+(0.636, -0.060, 0.770). A facade at a heading of 68.1 degrees then had its
+normal at (0.039, 0.998, 0.046), 3.4 degrees from the y axis, and the
+workload's crossing, with facades at 0 and 90 degrees only, could not show
+it. By the model, queries on such a facade take about 35 to 40 lane slots,
+against about 30 at other headings.
+
+The workload run therefore has a second scene, a plaza ringed by 24 facades
+that face every 15 degrees. In the turned frame the model puts the crossing
+at 29.2 lane slots a query and the plaza at 29.3 (47.5 in a level frame).
+The workload run measures 36.77 lane cycles a query on the crossing and
+35.37 on the plaza, 36.07 over both (26,058 cycles for 2,890 kept points at
+four lanes).
+
+The rate of ``LANES/48`` therefore holds only if the CPU builds the map in
+such a frame and turns the solved pose back into its own frame. A map built
+level with the street misses the rate. The integration notes give this as
+one of the CPU's duties.
 
 Top-level split registers
 -------------------------
@@ -840,7 +877,7 @@ fifth lane with its six context entries and its share of the crossbar adds
 entries about 2,470). Counted as placed instances with the taps, four lanes
 come to 84,819 and five to 93,790, and four lanes come nearest 85,000.
 Counted without taps, four lanes fall 4,669 short and five lanes 4,230 over.
-We keep ``LANES = 4``. The workload run measures 37.32 lane cycles a query
+We keep ``LANES = 4``. The workload run measures 36.07 lane cycles a query
 there against the specification's 48, and placement leaves 28.8 ps of slack
 at four lanes against 13.5 ps at five. The bench has not been run at five
 lanes.
