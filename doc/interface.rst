@@ -195,6 +195,33 @@ waiting for their status words. While a hold is active inside a scan,
 ``pt_tready`` is high at most every second cycle, because a TLAST taken in
 one cycle is known only in the next.
 
+Every point holds the transform for three cycles, whether it is kept or
+dropped. When a share ``d`` of a scan's points is dropped, even a continuous
+stream therefore brings a kept point only every ``3/(1 - d)`` cycles. The
+rate of ``LANES/48`` queries a cycle needs one every ``48/LANES`` cycles, so
+it holds only while ``d`` is at most ``1 - 3 * LANES/48``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``LANES``
+     - Largest drop share at the full rate
+   * - 2
+     - 87.5 %
+   * - 3
+     - 81.25 %
+   * - 4
+     - 75 %
+   * - 5
+     - 68.75 %
+
+A scan that drops more runs below the rate however fast its points arrive.
+At the bound, with queries of well under 48 lane slots, a continuous stream
+offered to a drained block is taken two beats in a row and then exactly one
+beat every three cycles, and the scan's status word counts every dropped
+point.
+
 While a sum packet waits for ``sum_tready``, the next scan's results wait in
 the block and the intake stops once the 64 reorder-buffer slots are used. A
 source must therefore not make the rest of a scan wait for the sums of an
