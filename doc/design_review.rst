@@ -7,15 +7,17 @@ concrete cases through it. Findings R1 to R12 come from that review and S1 to
 S5 from a second reading of the plan. F1 to F4 were found while writing the
 specification, and A1 to A6, which change the architecture, while building
 and synthesizing the RTL. L1 to L6 are faults of the layout that the flow and
-the sign-off runs found. Every fix is part of ``plan.rst`` and
-``interface.rst``. The last column names the
-testbench run (``+test=``), the sign-off check or the run record that covers
-the finding.
+the sign-off runs found. T1 and T2 come from a later reading of the model and
+the testbench against the plan. Every fix is part of ``plan.rst`` and
+``interface.rst``. The last column names the testbench run (``+test=``), the
+sign-off check or the run record that covers the finding.
 
 At commit 36c32d7 all twelve testbench runs pass in the four-state
 simulator, and the workload run measures 37.32 lane cycles a query. The
 sign-off checks named below ran in the whole sign-off run of run 4, which
-``runs/`` records.
+``runs/`` records. With the changes of rows T1 and T2 the twelve runs pass in
+the sign-off bench group, with 100 % of lines and 99.8 % of branches covered,
+and the workload run measures 36.07 lane cycles a query over its two scenes.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +275,8 @@ sign-off checks named below ran in the whole sign-off run of run 4, which
        an axis and turns the solved pose back (integration notes). Turned by
        27 degrees of yaw, 35 of pitch and 20 of roll, the workload needs
        31.8 slots by the model. No change inside the block removes this, and
-       a map built in a level frame misses the rate.
+       a map built in a level frame misses the rate. Row T1 replaces this
+       turn.
      - ``workload`` (37.32 at commit 36c32d7, map built in the turned frame)
    * - L1
      - The grid had one M9 strap pair a column every 23.3 µm, so the cell
@@ -321,6 +324,36 @@ sign-off checks named below ran in the whole sign-off run of run 4, which
      - A timing ECO stage on the routed database repairs setup to a 10 ps
        margin (three cells resized), and hold only where that breaks it.
      - final stage timing and the sign-off slack group, run 4
+   * - T1
+     - The turn of row A6 sends the street's up direction to (0.636, -0.060,
+       0.770). A facade at a heading of 68.1 degrees then has its normal at
+       (0.039, 0.998, 0.046), 3.4 degrees from the y axis, so y splits
+       inside it pass the push and pop tests much as in a level frame. By
+       the model, queries on such a facade take about 35 to 40 lane slots
+       against about 30 at other headings. The workload scene has facades at
+       0 and 90 degrees only and could not show this.
+     - medium
+     - The map frame sends the street's up direction to (1, 1, 1)/sqrt(3),
+       with 45 degrees of yaw, 54.74 of pitch and no roll. A facade's normal
+       then stays at least 35.26 degrees from every axis at any heading (the
+       worst at 0, 60 and 120 degrees and so on) and the road's normal 54.74
+       degrees. The workload run gets a second scene, a plaza with a facade
+       facing every 15 degrees, and the model's self-check holds the frame to
+       the bound.
+     - ``workload`` (36.77 on the crossing, 35.37 on the plaza, 36.07 over
+       both), model self-check
+   * - T2
+     - Every point holds the transform for three cycles, kept or dropped. At
+       four lanes a scan that drops more than 75 % of its points (68.75 % at
+       five) brings kept points less often than one every ``48/LANES``
+       cycles, so it misses the rate however fast its points arrive.
+     - low
+     - None in the block, because the transform takes a point every three
+       cycles on purpose (A1). The bound is specified for the point stream,
+       and the integration notes ask for far returns to be cut before the
+       stream.
+     - ``empty_scans`` (a scan at 75 % drops is taken one beat every three
+       cycles, and its 300 drops are counted)
 
 Other departures of the RTL and its layout from the plan need no fix:
 
