@@ -65,7 +65,7 @@ PYTHON_EXE ?= python3
 # Pictures are drawn by OpenROAD from a DEF, with no display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: synth synth-units floorplan place cts groute route eco final clock-insertion clock-insertion-selftest slvt-check-selftest floorplan-check-selftest flow-clean FORCE
+.PHONY: synth synth-units floorplan place cts groute route eco final worst-endpoints clock-insertion clock-insertion-selftest slvt-check-selftest floorplan-check-selftest flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -202,6 +202,14 @@ $(FINAL_GDS): $(FINAL_DEF)
 # exists, else the clock tree stage's with estimated ones
 CLOCK_CHECK_DB = $(if $(wildcard $(FINAL_ODB)),$(FINAL_ODB),$(CTS_ODB))
 CLOCK_CHECK_SPEF = $(if $(wildcard $(FINAL_ODB)),$(FINAL_SPEF))
+# Ten worst setup endpoints at SS and hold endpoints at FF of the final layout, one corner a session
+worst-endpoints: $(FINAL_DEF)
+	CORNER=ss CHECK=max DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FUNC_SDC=$(FUNC_SDC) REPORT=$(FINAL_DIR)/worst_setup_ss.rpt \
+		$(PNR_RUN) scripts/worst_endpoints.tcl > $(FINAL_DIR)/worst_setup_ss.log 2>&1 || { tail -5 $(FINAL_DIR)/worst_setup_ss.log; exit 1; }
+	CORNER=ff CHECK=min DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FUNC_SDC=$(FUNC_SDC) REPORT=$(FINAL_DIR)/worst_hold_ff.rpt \
+		$(PNR_RUN) scripts/worst_endpoints.tcl > $(FINAL_DIR)/worst_hold_ff.log 2>&1 || { tail -5 $(FINAL_DIR)/worst_hold_ff.log; exit 1; }
+	cat $(FINAL_DIR)/worst_setup_ss.rpt $(FINAL_DIR)/worst_hold_ff.rpt
+
 clock-insertion: $(CTS_ODB)
 	DESIGN=$(CLOCK_CHECK_DB) SPEF=$(CLOCK_CHECK_SPEF) REPORT=$(dir $(CLOCK_CHECK_DB))clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) scripts/clock_insertion.tcl > $(dir $(CLOCK_CHECK_DB))clock_insertion.log 2>&1 \
