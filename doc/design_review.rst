@@ -332,7 +332,7 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        the model, queries on such a facade take about 35 to 40 lane slots
        against about 30 at other headings. The workload scene has facades at
        0 and 90 degrees only and could not show this.
-     - medium
+     - high
      - The map frame sends the street's up direction to (1, 1, 1)/sqrt(3),
        with 45 degrees of yaw, 54.74 of pitch and no roll. A facade's normal
        then stays at least 35.26 degrees from every axis at any heading (the
@@ -366,8 +366,8 @@ Other departures of the RTL and its layout from the plan need no fix:
   groups and each sum), and the sum output, the crossbar and the
   configuration groups have the rest.
 * Synthesis of commit 36c32d7 gives 22,390 flip-flops against the plan's
-  17,000, and the core is sized again by the plan's rules to 296.46 x
-  197.64 µm.
+  17,000, and the core is sized again by the plan's rules to 295.27 x
+  195.48 µm in a 3:2 die of 299.38 x 199.58 µm.
 * Every ``scan_out`` port is gated by ``scan_en`` at placement, so it stays
   low in ``func``. This makes ``scan_en`` to ``scan_out`` the one path from
   an input port to an output port without a register, and ``scan_en`` is
