@@ -6,9 +6,13 @@ foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 read_db $::env(FINAL_ODB)
+read_spef $::env(FINAL_SPEF)
 
-# The constraints without the ports' driving cells, which would count the driver into every arc
+# The constraints without the ports' driving cells, which would count the driver into every arc. With the
+# clocks propagated, every arc runs through the clock tree and the view carries the tree's latency.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+# A load that the constraints set after the parasitics is timed wrongly until they are read again
 read_spef $::env(FINAL_SPEF)
 
 set out $::env(HANDOFF_DIR)
