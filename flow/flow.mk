@@ -229,27 +229,61 @@ floorplan-check-selftest: $(PLACE_DEF)
 flow-clean:
 	rm -rf $(FLOW_OUT)
 
-# Hand-off views: GDS, LEF abstract, Liberty at each corner, netlist, SPEF and the constraints by mode
+# Hand-off views: GDS and DEF, LEF abstract, both netlists, SPEF, and the Liberty view and the constraints of
+# each mode at each corner. Only delivered files go into build/handoff, logs and scratch files into
+# build/flow/handoff.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(FLOW_OUT)/handoff
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_COMBINATIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fomalhaut_icp_$(corner).lib)
+HANDOFF_SDCS := $(foreach combination,$(HANDOFF_COMBINATIONS),$(HANDOFF_DIR)/fomalhaut_icp_$(combination).sdc)
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/fomalhaut_icp,.gds .def .v _synth.v .spef)
+HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_DIR)/fomalhaut_icp.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST
 
-handoff: $(HANDOFF_DIR)/fomalhaut_icp_ff.lib
+# The kit's Liberty files of a corner, and the mode and corner of a name such as func_ss
+corner_libs = $(LIB_FILES_$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))))
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF_DIR)/view.sdc: $(FUNC_SDC) $(FINAL_GDS)
+# A file left from an earlier set of views goes, and so does a manifest older than any view
+handoff: $(HANDOFF_FILES)
+	@find $(HANDOFF_DIR) -maxdepth 1 -type f $(foreach file,$(HANDOFF_FILES) $(HANDOFF_MANIFEST),! -path $(file)) -print -delete
+	@if [ -f $(HANDOFF_MANIFEST) ] && [ -n "$$(find $(HANDOFF_FILES) -newer $(HANDOFF_MANIFEST))" ]; then \
+		rm -v $(HANDOFF_MANIFEST); fi
+
+# The GDS, DEF and synthesized netlist are the files that the sign-off reads
+$(HANDOFF_DIR)/fomalhaut_icp.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/fomalhaut_icp.def: $(FINAL_DEF)
+$(HANDOFF_DIR)/fomalhaut_icp_synth.v: $(SYNTH_NETLIST)
+$(HANDOFF_DIR)/fomalhaut_icp.v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/fomalhaut_icp.spef: $(FINAL_SPEF)
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Liberty views, and the LEF abstract with the one at SS
+$(HANDOFF_WORK)/view.sdc: $(FUNC_SDC) $(FINAL_GDS)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
-$(HANDOFF_DIR)/fomalhaut_icp_ff.lib: $(HANDOFF_DIR)/view.sdc flow/handoff.tcl $(SHIFT_SDC)
-	for corner in $(HANDOFF_CORNERS); do \
-		libs="$(LIB_FILES_SS)"; \
-		[ $$corner = tt ] && libs="$(LIB_FILES_TT)"; \
-		[ $$corner = ff ] && libs="$(LIB_FILES_FF)"; \
-		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
-			VIEW_SDC=$(HANDOFF_DIR)/view.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
-			$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+$(HANDOFF_DIR)/fomalhaut_icp_%.lib: $(HANDOFF_WORK)/view.sdc flow/handoff.tcl
+	@mkdir -p $(@D)
+	CORNER=$* CORNER_LIBS="$(call corner_libs,$*)" FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEW_SDC=$< \
+		HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/handoff_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/fomalhaut_icp.lef: $(HANDOFF_DIR)/fomalhaut_icp_ss.lib
+
+# Constraints that need no file outside the hand-off
+$(HANDOFF_DIR)/fomalhaut_icp_%.sdc: $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_GDS) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) CORNER_LIBS="$(call corner_libs,$(call corner_of,$*))" \
+		MODE_SDC=constraints/$(call mode_of,$*).sdc FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
+		RAW_SDC=$(HANDOFF_WORK)/$*_written.sdc OUT=$@ $(PNR_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 
 # Context file: placed area and worst slack of each kind of port, on the final database
 CONTEXT_REPORT := $(FINAL_DIR)/context_file.rpt
