@@ -63,6 +63,7 @@ signoff: handoff
 	$(MAKE) scan-shift
 	$(MAKE) floorplan-check
 	$(MAKE) reset-x
+	$(MAKE) handoff-sdc-check
 	python3 scripts/report_cells.py $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS)
 	$(MAKE) clock-insertion-selftest
 	$(MAKE) context-file-selftest
@@ -70,6 +71,7 @@ signoff: handoff
 	$(MAKE) floorplan-check-selftest
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x-selftest
+	$(MAKE) handoff-sdc-check-selftest
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

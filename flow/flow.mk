@@ -65,7 +65,8 @@ PYTHON_EXE ?= python3
 # Pictures are drawn by OpenROAD from a DEF, with no display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: synth synth-units floorplan place cts groute route eco final clock-insertion clock-insertion-selftest slvt-check-selftest floorplan-check-selftest flow-clean FORCE
+.PHONY: synth synth-units floorplan place cts groute route eco final clock-insertion clock-insertion-selftest slvt-check-selftest floorplan-check-selftest flow-clean FORCE \
+	handoff-sdc-check handoff-sdc-check-selftest
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -284,6 +285,34 @@ $(HANDOFF_DIR)/fomalhaut_icp_%.sdc: $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_GDS) script
 		MODE_SDC=constraints/$(call mode_of,$*).sdc FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 		RAW_SDC=$(HANDOFF_WORK)/$*_written.sdc OUT=$@ $(PNR_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+# Each mode and corner timed under the hand-off constraints and under the flow's own, in separate sessions,
+# and compared
+HANDOFF_CHECK := $(HANDOFF_WORK)/sdc_check
+port_timing = CORNER_LIBS="$(call corner_libs,$(2))" FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) SDC=$(1) \
+	REPORT=$(3).rpt $(PNR_RUN) scripts/port_timing.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+handoff-sdc-check: $(addprefix sdc-compare-,$(HANDOFF_COMBINATIONS))
+
+sdc-compare-%: $(HANDOFF_SDCS) scripts/port_timing.tcl scripts/compare_port_timing.py FORCE
+	@mkdir -p $(HANDOFF_CHECK)
+	$(call port_timing,constraints/$(call mode_of,$*).sdc,$(call corner_of,$*),$(HANDOFF_CHECK)/$*_flow)
+	$(call port_timing,$(HANDOFF_DIR)/fomalhaut_icp_$*.sdc,$(call corner_of,$*),$(HANDOFF_CHECK)/$*_handoff)
+	@python3 scripts/compare_port_timing.py $(HANDOFF_CHECK)/$*_flow.rpt $(HANDOFF_CHECK)/$*_handoff.rpt \
+		> $(HANDOFF_CHECK)/$*.cmp; status=$$?; echo "$* constraints, flow's against hand-off"; \
+		cat $(HANDOFF_CHECK)/$*.cmp; exit $$status
+
+# The comparison must fail when the hand-off constraints give sum_tready its bare budget as input delay
+handoff-sdc-check-selftest: $(HANDOFF_DIR)/fomalhaut_icp_func_ss.sdc scripts/port_timing.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	sed -E 's/^(set_input_delay -clock clk -max )[0-9.]+( \[get_ports sum_tready\])$$/\1355\2/' $< \
+		> $(HANDOFF_CHECK)/altered_func_ss.sdc
+	! cmp -s $< $(HANDOFF_CHECK)/altered_func_ss.sdc
+	$(call port_timing,$(FUNC_SDC),ss,$(HANDOFF_CHECK)/selftest_flow)
+	$(call port_timing,$(HANDOFF_CHECK)/altered_func_ss.sdc,ss,$(HANDOFF_CHECK)/selftest_altered)
+	python3 scripts/compare_port_timing.py $(HANDOFF_CHECK)/selftest_flow.rpt $(HANDOFF_CHECK)/selftest_altered.rpt \
+		> $(HANDOFF_CHECK)/altered.cmp; test $$? -eq 1
+	grep -q '^FAIL setup sums_in' $(HANDOFF_CHECK)/altered.cmp
 
 # Context file: placed area and worst slack of each kind of port, on the final database
 CONTEXT_REPORT := $(FINAL_DIR)/context_file.rpt
