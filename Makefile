@@ -4,6 +4,7 @@ LANES ?= 4
 THREADS ?= 8
 BUILD := build
 CONFIG := signoff/fomalhaut_icp.toml
+SIGNOFF_OUT := $(BUILD)/signoff/full
 
 .PHONY: all cases model-check quick early floorplan-check flow-gate ci signoff handoff clean
 
@@ -53,10 +54,11 @@ ci:
 	$(MAKE) reset-x-selftest
 	$(MAKE) equiv
 
-# Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off and the project's
-# own checks of what it does not measure
+# Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off, the hand-off's
+# manifest against it, and the project's own checks of what it does not measure
 signoff: handoff
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT)
+	$(MAKE) handoff-manifest
 	$(MAKE) flow-gate
 	$(MAKE) clock-insertion
 	$(MAKE) context-file
@@ -72,6 +74,7 @@ signoff: handoff
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x-selftest
 	$(MAKE) handoff-sdc-check-selftest
+	$(MAKE) handoff-manifest-selftest
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

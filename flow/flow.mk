@@ -66,7 +66,7 @@ PYTHON_EXE ?= python3
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 .PHONY: synth synth-units floorplan place cts groute route eco final clock-insertion clock-insertion-selftest slvt-check-selftest floorplan-check-selftest flow-clean FORCE \
-	handoff-sdc-check handoff-sdc-check-selftest
+	handoff-sdc-check handoff-sdc-check-selftest handoff-manifest handoff-manifest-selftest
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -313,6 +313,24 @@ handoff-sdc-check-selftest: $(HANDOFF_DIR)/fomalhaut_icp_func_ss.sdc scripts/por
 	python3 scripts/compare_port_timing.py $(HANDOFF_CHECK)/selftest_flow.rpt $(HANDOFF_CHECK)/selftest_altered.rpt \
 		> $(HANDOFF_CHECK)/altered.cmp; test $$? -eq 1
 	grep -q '^FAIL setup sums_in' $(HANDOFF_CHECK)/altered.cmp
+
+# Manifest of the hand-off folder against the sign-off run's report
+write_manifest = python3 scripts/handoff_manifest.py --handoff $(1) --report $(SIGNOFF_OUT)/report.json \
+	--config $(CONFIG) --signed-off gds=fomalhaut_icp.gds --signed-off def=fomalhaut_icp.def \
+	--signed-off synth=fomalhaut_icp_synth.v --stamps $(FLOW_OUT) --out $(1)/MANIFEST $(notdir $(HANDOFF_FILES))
+
+handoff-manifest: $(HANDOFF_FILES)
+	$(call write_manifest,$(HANDOFF_DIR))
+
+# The manifest must refuse a delivered synthesized netlist with one line more than the signed-off one
+handoff-manifest-selftest: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF_WORK)/altered
+	mkdir -p $(HANDOFF_WORK)/altered
+	ln -s $(abspath $(HANDOFF_FILES)) $(HANDOFF_WORK)/altered/
+	rm $(HANDOFF_WORK)/altered/fomalhaut_icp_synth.v
+	{ echo '// altered'; cat $(HANDOFF_DIR)/fomalhaut_icp_synth.v; } > $(HANDOFF_WORK)/altered/fomalhaut_icp_synth.v
+	$(call write_manifest,$(HANDOFF_WORK)/altered) > $(HANDOFF_WORK)/altered.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL fomalhaut_icp_synth.v differs from the signed-off' $(HANDOFF_WORK)/altered.log
 
 # Context file: placed area and worst slack of each kind of port, on the final database
 CONTEXT_REPORT := $(FINAL_DIR)/context_file.rpt

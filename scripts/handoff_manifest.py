@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Write the manifest of the hand-off folder, and fail unless it holds the signed-off layout."""
+
+import argparse
+import fnmatch
+import hashlib
+import json
+import pathlib
+import subprocess
+import sys
+import tomllib
+
+# Paths whose changes cannot reach the database or the sign-off, so a commit that touches only these
+# keeps the hand-off's source commit
+NOT_BUILD_INPUTS = ["doc", "runs", "README.rst"]
+
+CONTENTS = [
+    ("fomalhaut_icp.gds", "layout; the SRAM macros fakeram_256x128 and fakeram7_256x32 are empty cells"),
+    ("fomalhaut_icp.def", "routed layout with fill, as the sign-off read it"),
+    ("fomalhaut_icp.lef", "abstract: outline, signal pins, M9 supply pins, obstructions"),
+    ("fomalhaut_icp_synth.v", "synthesized netlist, the one the sign-off read (no scan chains or clock tree)"),
+    ("fomalhaut_icp.v", "layout netlist of the final database: scan chains, clock tree, buffers, no taps or fill"),
+    ("fomalhaut_icp.spef", "parasitics extracted from the final database"),
+    ("fomalhaut_icp_??.lib", "timing view of the block at one corner, with its clock latency"),
+    ("fomalhaut_icp_*_??.sdc", "constraints of one mode at one corner, port delays as numbers"),
+]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*words):
+    result = subprocess.run(["git", *words], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"FAIL git {' '.join(words)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--handoff", required=True, help="hand-off folder")
+    parser.add_argument("--report", required=True, help="report.json of the sign-off run")
+    parser.add_argument("--config", required=True, help="sign-off configuration, whose [files] the run read")
+    parser.add_argument("--signed-off", action="append", default=[], metavar="KIND=FILE",
+                        help="a [files] entry of the configuration and the delivered file that must equal it")
+    parser.add_argument("--stamps", required=True, help="folder of the flow's input stamps (*.sha256)")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("files", nargs="+", help="delivered files, by name")
+    args = parser.parse_args()
+
+    failures = []
+    handoff = pathlib.Path(args.handoff)
+
+    # Delivered files
+    delivered = {}
+    for name in args.files:
+        path = handoff / name
+        if not path.is_file():
+            failures.append(f"{path} is missing")
+            continue
+        contents = [text for pattern, text in CONTENTS if fnmatch.fnmatch(name, pattern)]
+        if not contents:
+            failures.append(f"{name} has no description in {sys.argv[0]}")
+            continue
+        delivered[name] = (path.stat().st_size, sha256(path), contents[0])
+    for path in sorted(handoff.iterdir()):
+        if path.name not in args.files and path.name != pathlib.Path(args.out).name:
+            failures.append(f"{path} is not a delivered file")
+
+    # Sign-off run
+    with open(args.report) as report_file:
+        report = json.load(report_file)
+    inputs = report.get("inputs")
+    verdict = report.get("verdict")
+    if not inputs or not verdict:
+        raise SystemExit(f"FAIL {args.report} has no inputs or no verdict")
+    with open(args.config, "rb") as config_file:
+        configured = tomllib.load(config_file).get("files", {})
+
+    # The signed-off layout and netlist, byte for byte
+    signed_off = {}
+    for entry in args.signed_off:
+        kind, _, name = entry.partition("=")
+        source = configured.get(kind)
+        if source is None:
+            failures.append(f"{args.config} has no [files] {kind}")
+        elif source not in inputs:
+            failures.append(f"the sign-off run did not read {source} ({kind})")
+        elif name not in delivered:
+            failures.append(f"{name} is not delivered")
+        elif delivered[name][1] != inputs[source]:
+            failures.append(f"{name} differs from the signed-off {source}: {delivered[name][1]} against {inputs[source]}")
+        else:
+            signed_off[name] = (kind, source)
+    for source in inputs:
+        if source.startswith("build/") and source not in [value[1] for value in signed_off.values()]:
+            failures.append(f"the sign-off read {source}, which no delivered file stands for")
+
+    # Sources: the sign-off's, and every stage's of the flow, must be those in the tree
+    pathspec = ["--", "."] + [f":(exclude){path}" for path in NOT_BUILD_INPUTS]
+    tracked = set(git("ls-files").splitlines())
+    checked = [(source, digest, args.report) for source, digest in inputs.items() if not source.startswith("build/")]
+    for stamp in sorted(pathlib.Path(args.stamps).rglob("*.sha256")):
+        for line in stamp.read_text().splitlines():
+            digest, _, source = line.partition("  ")
+            if len(digest) == 64 and source in tracked:
+                checked.append((source, digest, stamp))
+    for source, digest, origin in checked:
+        if not pathlib.Path(source).is_file():
+            failures.append(f"{source}, read as {origin} says, is not in the tree")
+        elif sha256(source) != digest:
+            failures.append(f"{source} has changed since {origin} was written")
+    dirty = git("status", "--porcelain", "--untracked-files=all", *pathspec).splitlines()
+    for line in dirty:
+        failures.append(f"build input not committed: {line}")
+    commit = git("log", "-1", "--format=%H", *pathspec).strip()
+
+    if failures:
+        for failure in failures:
+            print(f"FAIL {failure}")
+        return 1
+
+    with open(args.out, "w") as out:
+        out.write(f"# Generated by scripts/handoff_manifest.py from {args.handoff} and {args.report}. Do not edit.\n")
+        out.write(f"design {report.get('top', '')}\n")
+        out.write(f"commit {commit} (the newest commit that changed a build input; the tree was clean)\n")
+        out.write(f"signoff {verdict} (signoff {report.get('version', '')}, {args.report})\n")
+        if report.get("not_run"):
+            out.write(f"not_run {' '.join(report['not_run'])}\n")
+        for name, (kind, source) in sorted(signed_off.items()):
+            out.write(f"signed_off {name} is the {kind} file that the sign-off read ({source})\n")
+        out.write("# file name bytes sha256 contents\n")
+        for name, (size, digest, text) in sorted(delivered.items()):
+            out.write(f"file {name} {size} {digest} {text}\n")
+    print(f"{args.out}: {len(delivered)} files at commit {commit[:12]}, sign-off {verdict}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
