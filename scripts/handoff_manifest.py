@@ -19,7 +19,8 @@ CONTENTS = [
     ("fomalhaut_icp.def", "routed layout with fill, as the sign-off read it"),
     ("fomalhaut_icp.lef", "abstract: outline, signal pins, M9 supply pins, obstructions"),
     ("fomalhaut_icp_synth.v", "synthesized netlist, the one the sign-off read (no scan chains or clock tree)"),
-    ("fomalhaut_icp.v", "layout netlist of the final database: scan chains, clock tree, buffers, no taps or fill"),
+    ("fomalhaut_icp.v", "layout netlist, written with the DEF from the final database: scan chains, clock tree and "
+     "buffers, no taps or fill (the sign-off writes its own from the DEF)"),
     ("fomalhaut_icp.spef", "parasitics extracted from the final database"),
     ("fomalhaut_icp_??.lib", "timing view of the block at one corner, with its clock latency"),
     ("fomalhaut_icp_*_??.sdc", "constraints of one mode at one corner, port delays as numbers"),
@@ -84,9 +85,11 @@ def main():
 
     # The signed-off layout and netlist, byte for byte
     signed_off = {}
+    claimed = set()
     for entry in args.signed_off:
         kind, _, name = entry.partition("=")
         source = configured.get(kind)
+        claimed.add(source)
         if source is None:
             failures.append(f"{args.config} has no [files] {kind}")
         elif source not in inputs:
@@ -98,7 +101,7 @@ def main():
         else:
             signed_off[name] = (kind, source)
     for source in inputs:
-        if source.startswith("build/") and source not in [value[1] for value in signed_off.values()]:
+        if source.startswith("build/") and source not in claimed:
             failures.append(f"the sign-off read {source}, which no delivered file stands for")
 
     # Sources: the sign-off's, and every stage's of the flow, must be those in the tree
@@ -134,7 +137,8 @@ def main():
             out.write(f"not_run {' '.join(report['not_run'])}\n")
         for name, (kind, source) in sorted(signed_off.items()):
             out.write(f"signed_off {name} is the {kind} file that the sign-off read ({source})\n")
-        out.write("# file name bytes sha256 contents\n")
+        out.write("# Delivered files by name, bytes, SHA-256 and contents. To check them:\n")
+        out.write("#   awk '$1 == \"file\" {print $4 \"  \" $2}' MANIFEST | sha256sum -c\n")
         for name, (size, digest, text) in sorted(delivered.items()):
             out.write(f"file {name} {size} {digest} {text}\n")
     print(f"{args.out}: {len(delivered)} files at commit {commit[:12]}, sign-off {verdict}")
