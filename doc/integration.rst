@@ -3,98 +3,272 @@ fomalhaut-icp integration notes
 =================================
 
 fomalhaut-icp is delivered as one flat hard macro for the ECU's top level.
-The floorplan of commit 36c32d7 gives a die of 300.56 x 201.96 µm around a
-core of 296.46 x 197.64 µm, and the die follows the netlist until the RTL is
-frozen. Pins sit on three edges: points and sums on the west, the map on the
-north, and clocks, resets, the ring and scan on the south. The east edge has none. The block routes
-signals on M1 to M7 and its supply on M8 and M9, so the top level cannot route
-over it. The ports, registers and their rules are specified in
-``interface.rst``.
+The layout of run 4 has a die of 300.56 x 201.96 µm around a core of 296.46 x
+197.64 µm, and the new floorplan at 3:2 and 62 % will change both. Pins sit
+on three edges: points and sums on the west, the map on the north, and
+clocks, resets, the ring and scan on the south. The east edge has none. The
+block routes signals on M1 to M7 and its supply on M8 and M9, so the top
+level cannot route over it. The ports, registers and their rules are
+specified in ``interface.rst``.
 
 
-Clocks and resets
-=================
+Hand-off views
+==============
 
-``clk`` runs at 709 ps and ``ring_clk`` at 100 MHz, asynchronous to each
-other. Insertion delay inside the block is at most 380 ps at SS to every
-flip-flop and SRAM clock pin, to match the trees of the lidar preprocessor and
-the fabric. The port budgets below assume that match, so the top-level tree
-must deliver the sources' clocks with the same delay. The Liberty views give
-the block's clock latency.
+``make`` builds every view from the routed database into ``build/handoff``,
+and ``make signoff`` adds ``MANIFEST`` after the sign-off run. The manifest
+gives each file's size and SHA-256, the commit the sources were built from
+(the newest commit that changed a build input, with a clean tree) and the
+verdict of the sign-off run. It is only written when the delivered GDS, DEF
+and synthesized netlist are byte for byte the files that run read. The
+README states whether that database is signed off.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized
-inside the block, so both clocks must run while either reset is held, and
-each reset must stay low for at least three rising edges of its clock. The
-core's stream ports go idle at the second ``clk`` edge after ``rst_n``
-falls, the core state clears at the fourth, and a map beat can be taken at
-the fifth edge after ``rst_n`` rises. ``interface.rst`` gives these edges for both resets. After
-``rst_n`` the configuration comes back from the ring by itself only while
-``ring_clk`` runs.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents and use
+   * - ``fomalhaut_icp.gds``
+     - The layout, for the chip's GDS merge. The SRAM macros are empty cells
+       (see below).
+   * - ``fomalhaut_icp.def``
+     - The routed layout with fill, as the sign-off read it. It is for
+       checks against the GDS and for tools that take the block as DEF.
+   * - ``fomalhaut_icp.lef``
+     - Abstract for floorplanning and routing the top level.
+   * - ``fomalhaut_icp_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing views for the top level's timing at each corner.
+   * - ``fomalhaut_icp_func_ss.sdc`` and the other five
+     - The block's constraints for each mode (``func``, ``shift``) at each
+       corner, for timing the block flat with its netlist and SPEF.
+   * - ``fomalhaut_icp.v``
+     - The layout netlist, written with the DEF from the final database.
+       It has the scan chains, the clock tree and every buffer, and no taps
+       or fill. This is the netlist for flat timing and gate-level
+       simulation.
+   * - ``fomalhaut_icp_synth.v``
+     - The synthesized netlist that the sign-off read, before scan, clock
+       tree and repair. It is the reference for equivalence only. The
+       sign-off writes its own layout netlist from the DEF.
+   * - ``fomalhaut_icp.spef``
+     - Parasitics extracted from the final database, one set for every
+       corner because ASAP7 has one set of rules.
+
+SRAM macros
+-----------
+
+The kit has abstract views only for its SRAMs, so the GDS instantiates the
+18 macros as empty cells. The top level must merge the layout of exactly
+these cell names into the chip's GDS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Instances
+     - Use
+   * - ``fakeram_256x128``
+     - 16
+     - Surfel banks 0 to 15, 16.72 x 84 µm each
+   * - ``fakeram7_256x32``
+     - 2
+     - Split banks 0 and 1, 8.36 x 42 µm each
+
+LEF abstract
+------------
+
+The abstract is a ``CLASS BLOCK`` macro of 300.564 x 201.96 µm. It
+obstructs M1 to M9 and the threshold-voltage implant layers over the whole
+outline, so the top level routes nothing over the block on any metal up to
+M9. The block's M8 straps are inside that obstruction and are not pins.
+The only supply pins are 25 ``VDD`` and 25 ``VSS`` straps on M9, 1.6 µm wide
+and running from y = 2.151 to 199.809 µm. Each rail repeats every 11.656 µm,
+the first ``VDD`` strap at x = 10.112 µm and the first ``VSS`` strap at x =
+7.512 µm. Because the M9 obstruction surrounds them, the top level reaches
+them only from above, with V9 vias from its straps on the Pad layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - west
+     - M4
+     - 134
+     - ``pt_*`` and ``sum_*``
+   * - north
+     - M5
+     - 131
+     - ``map_*``
+   * - south
+     - M5
+     - 56
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*``,
+       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - east
+     - 
+     - 0
+     - 
+
+Liberty views
+-------------
+
+Each view is written by the timer from the final database with its
+parasitics, the functional constraints without the ports' driving cells, and
+the clocks propagated. Every arc therefore runs through the block's clock
+tree, and the clock pins carry the tree's latency as
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables. For a sharp edge
+at ``clk`` these read 236.5 and 274.7 ps at SS, 187.6 and 216.4 ps at TT, and
+160.5 and 186.4 ps at FF (run 4). The views state their corner in
+``nom_process``, ``nom_voltage`` and ``nom_temperature``, which are those of
+the kit's cell libraries, and have no ``operating_conditions`` group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 12 16 26
+
+   * - View
+     - Corner
+     - Process
+     - Voltage
+     - Temperature
+     - Use
+   * - ``fomalhaut_icp_ss.lib``
+     - SS
+     - 1
+     - 0.63 V
+     - 100 C
+     - Setup and hold
+   * - ``fomalhaut_icp_tt.lib``
+     - TT
+     - 1
+     - 0.70 V
+     - 25 C
+     - Typical timing, power
+   * - ``fomalhaut_icp_ff.lib``
+     - FF
+     - 1
+     - 0.77 V
+     - 0 C
+     - Hold
+
+The SRAM macros have one typical view (0.7 V, 25 C), which serves every
+corner with a derate of 10 % either way. SRAM timing in all three views is
+therefore an estimate.
+
+Constraints
+-----------
+
+The project's constraints count every port budget from the mean clock
+arrival at the block's registers, which they take from the sign-off
+installation. The hand-off constraints need nothing outside the hand-off.
+For each mode and corner they hold the same clocks, uncertainty, derates,
+case analysis, exceptions, drive and load, and write each port delay as a
+number. The number is the budget plus or minus the early or late arrival of
+the rising clock edge at the register nearest the mean, at that corner, and
+a comment in each file gives those arrivals. For example, ``pt_tdata`` gets
+an input delay of 320 ps plus 286.1 ps of late arrival at SS for ``-max``.
+
+``make handoff-sdc-check`` times the final database once under the
+project's constraints and once under each hand-off file, and compares the
+worst setup and hold slack of the design and of each port group. On run 4
+every figure agreed within 0.001 ps with clock reconvergence pessimism
+removal off. With it on, the inputs agree and the outputs read lower under
+the hand-off files, by up to 25.3 ps (``map_tready`` and ``pt_tready`` at
+SS), because a fixed number gets no credit for the clock path that an
+output's register shares with the reference register. The hand-off files are
+the more pessimistic.
 
 
-Traffic rules
-=============
+Clocks
+======
 
-The sum consumer must be reset together with ``rst_n``. A core reset can cut
-a packet short without TLAST, and a consumer that keeps running would merge
-it with the next packet. The scan number in each status word restarts at 1
-after ``rst_n`` and lets the CPU check that no packet was lost.
+``clk`` runs at 709 ps in ``func`` and ``ring_clk`` at 10 ns, asynchronous to
+each other. Both enter at the south edge under the spine. In ``shift`` both
+run at 10 ns.
 
-Neither the sum consumer nor the point source may wait on the other. While a
-packet is unsent, the block accepts at most the points that fit its 64
-reorder-buffer slots, and a map load or a configuration copy can wait for
-that packet to be read.
+Insertion delay inside the block is at most 380 ps at SS to every flip-flop
+and SRAM clock pin. The figures below are the latest arrivals with derates,
+each port driven by a ``BUFx4_ASAP7_75t_R``, on the layout of run 4, and
+will change with the new floorplan.
 
-The point source restarts its scan after ``rst_n``, because the block treats
-the next point as the first of a new scan.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 14 14 32
 
-The DMA may offer a map at any time. The block lets the current scan finish,
-drains, makes any waiting configuration copy, and then takes the map, which
-lasts at least 4,608 cycles (3.3 µs). A map must be exactly 4,224 beats with
-TLAST on the last one. If ``rst_n`` cuts a load, the remainder is discarded as
-a short map when its TLAST arrives, and a complete map must follow before
-points are accepted again.
+   * - Clock
+     - Corner
+     - Minimum
+     - Mean
+     - Maximum
+     - Sinks
+   * - ``clk``
+     - SS
+     - 273.3 ps
+     - 287.5 ps
+     - 299.2 ps
+     - 20,557 flip-flops and 18 SRAMs
+   * - ``clk``
+     - FF
+     - 180.1 ps
+     - 190.7 ps
+     - 200.6 ps
+     - 
+   * - ``ring_clk``
+     - SS
+     - 203.0 ps
+     - 209.0 ps
+     - 213.2 ps
+     - 1,833 flip-flops
+   * - ``ring_clk``
+     - FF
+     - 134.8 ps
+     - 140.2 ps
+     - 144.4 ps
+     - 
+
+The port budgets assume that the registers outside, in the lidar
+preprocessor, the DMA, the CPU's sum consumer and the ring, see their clock
+when the block's registers do. The top-level trees must therefore reach
+those registers with the delay from the block's clock pin to its registers
+added, which is the latency in the Liberty views. A mismatch comes off the
+port budgets, one way for setup and the other for hold.
 
 
-Map frame
-=========
+Resets
+======
 
-The CPU must build the map in a frame where no large plane, such as the road
-or a wall, is square to an axis, and the block reaches its rate only then.
-The split axis cycles with depth, so in a map built level with the street
-the z splits inside a flat road and the x and y splits along a wall pass
-nearly every backtracking test. The reference model puts such a street
-scene at about 68 lane slots a query against the 48 that the rate allows.
-Turned from the street by 27 degrees of yaw, 35 of pitch and 20 of roll, the
-same scene needs about 32, and the workload run of the bench at commit
-36c32d7 measures 37.32 lane cycles a query.
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each passes a
+two-flop synchronizer in its own domain. Both clocks must run while either
+reset is held, and each reset must stay low for at least three rising edges
+of its clock. Edge ``k`` below is the ``k``-th rising edge of the domain's
+clock after the reset input changes.
 
-The CPU therefore rotates every surfel and normal into that frame before it
-builds the tree, loads the pose from the sensor into the same frame, and
-turns the pose it solves back into its own frame. The box is tested in the
-map frame, so its faces are square to the map frame's axes, not to the
-street's.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
-Configuration ring
-==================
+   * - Reset
+     - Assertion
+     - Release
+   * - ``rst_n``
+     - From edge 2 the stream ports are idle (``pt_tready``, ``map_tready``,
+       ``sum_tvalid`` and ``sum_tlast`` low). The core state clears at
+       edge 4.
+     - The core runs from edge 4, ``map_tready`` is high from edge 4, and a
+       map beat offered from the first cycle is taken at edge 5.
+   * - ``ring_rst_n``
+     - ``ring_out`` reads 0 from edge 3. The core keeps running.
+     - The ring acts again from edge 3.
 
-The block's segment is 117 bytes of the ECU's 8-bit ring. The CPU loads a
-configuration by shifting it in, pulsing ``ring_update`` and checking the
-ring status with ``ring_capture``, as ``interface.rst`` describes step by
-step. In short, the CPU waits until copy busy is 0 before an update, checks
-update refused after it (a refused update must be shifted in again), and
-waits for busy to clear before it trusts the status bytes.
-
-Each configuration carries a 4-bit tag in its control byte, and every scan's
-status word returns the tag that scan used. The CPU should give consecutive
-configurations different tags, because an update that races the first point
-of a scan may apply after that scan.
-
-The copy reaches the core only at a drained scan boundary, so a configuration
-sent during a scan applies from the next one. After ``ring_rst_n`` the ring no
-longer holds a valid shadow, so a later core reset needs a new update, and
-updates are refused until the core has reported its status, which it starts
-64 cycles after ``rst_n`` is released.
+After ``rst_n`` the configuration comes back from the ring by itself only
+while ``ring_clk`` runs. ``interface.rst`` gives what each reset clears and
+keeps.
 
 
 Port budgets
@@ -134,17 +308,41 @@ path, measured from the clock at the source or sink register.
 
 The block was timed with each input driven by a ``BUFx4_ASAP7_75t_R`` and
 each output loaded with 10 fF, with 21 ps of setup and 10 ps of hold
-uncertainty, at SS (0.63 V, 100 C) for setup and at SS and FF for hold.
+uncertainty, at SS for setup and at SS and FF for hold.
 
 
 Power
 =====
 
-The block's supply pins are its M9 straps, which the top-level grid
-joins from above. Its static IR drop limit of 2 % per rail is the block's
-share only. In a hierarchy the drops of the levels add, so the top-level owner
-budgets the rest of the chip's allowance for the grid above the block. The
-analysis takes each 256x128 SRAM at 1.2 mW and each 256x32 SRAM at 0.4 mW.
+The block has one supply, ``VDD``, and ground, ``VSS``. Its grid has M1 and
+M2 rails, M8 straps and the M9 straps that are its pins. The static IR drop
+limit of 2 % per rail is the block's share only. In a hierarchy the drops of
+the levels add, so the top-level owner budgets the rest of the chip's
+allowance for the grid above the block's M9 pins.
+
+The sign-off of run 4 measured the block's own drop from its M9 pins at TT
+(0.70 V), with 122.7 mW on the workload and each 256x128 SRAM taken at
+1.2 mW and each 256x32 SRAM at 0.4 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Rail
+     - Drop
+     - Share of 2 %
+     - Worst place
+   * - ``VDD``
+     - 10.2 mV (1.45 %)
+     - 73 %
+     - at the west split macro
+   * - ``VSS``
+     - 13.7 mV (1.96 %)
+     - 98 %
+     - at the west split macro
+
+The SRAM powers are the specification's figures, not the macros' own, so
+these drops are estimates.
 
 
 Scan
@@ -152,40 +350,103 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` high in ``shift``. Chains 0 to 13 shift on ``clk`` and
-chains 14 and 15 on ``ring_clk``, both at 10 ns in ``shift``. In the
-placement of commit 36c32d7 the ``clk`` chains hold 1,468 or 1,469
-flip-flops and the ``ring_clk`` chains 916 and 917, so a full load takes
-1,469 shifts. The scan outputs are gated by ``scan_en`` and stay low in
-functional use. The functional outputs toggle during a shift, so the top
-level must ignore them, and ``scan_en`` must be tied low or driven low in
-functional use. Both resets must be applied before functional operation
-after a shift.
+chains 14 and 15 on ``ring_clk``, both at 10 ns, and the tester drives and
+reads every port 4 ns from the clock. In the placement of commit 36c32d7 the
+``clk`` chains hold 1,468 or 1,469 flip-flops and the ``ring_clk`` chains 916
+and 917, so a full load takes 1,469 shifts. The scan outputs are gated by
+``scan_en`` and stay low in functional use. The functional outputs toggle
+during a shift, so the top level must ignore them, and ``scan_en`` must be
+tied low or driven low in functional use. Both resets must be applied before
+functional operation after a shift.
 
 
-Hand-off views
-==============
+Traffic rules
+=============
 
-The Makefile builds every view from the routed database. The README states
-whether that database is signed off. Figures that rest on the typical-only
-SRAM views are estimates.
+The sum consumer must be reset together with ``rst_n``. A core reset can cut
+a packet short without TLAST, and a consumer that keeps running would merge
+it with the next packet. The scan number in each status word restarts at 1
+after ``rst_n`` and lets the CPU check that no packet was lost.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+Neither the sum consumer nor the point source may wait on the other. While a
+packet is unsent, the block accepts at most the points that fit its 64
+reorder-buffer slots, and a map load or a configuration copy can wait for
+that packet to be read.
 
-   * - View
-     - Contents
-   * - GDS
-     - The full layout, with the SRAM macros merged in.
-   * - LEF abstract
-     - Outline, pins on their edges and layers, M1 to M9 obstructions, and
-       the M9 supply straps.
-   * - Liberty
-     - One timing model for each sign-off corner (SS for setup, FF for hold),
-       with the timing of every port and the clock latency.
-   * - Netlist
-     - The final Verilog netlist with scan chains and the SRAM wrappers.
-   * - SPEF
-     - Extracted parasitics for each corner.
-   * - SDC
-     - One constraint set for each mode, ``func`` and ``shift``.
+The point source restarts its scan after ``rst_n``, because the block treats
+the next point as the first of a new scan.
+
+The DMA may offer a map at any time. The block lets the current scan finish,
+drains, makes any waiting configuration copy, and then takes the map, which
+lasts at least 4,608 cycles (3.3 µs). A map must be exactly 4,224 beats with
+TLAST on the last one. If ``rst_n`` cuts a load, the remainder is discarded as
+a short map when its TLAST arrives, and a complete map must follow before
+points are accepted again.
+
+
+CPU duties
+==========
+
+Map frame
+---------
+
+The split axis cycles with depth, so a large plane that is nearly square to
+an axis of the map frame, such as the road or a facade, makes most queries
+near it backtrack, and the block then misses its rate. The CPU must build the
+map in a frame where no such plane comes near an axis, load the pose in the
+same frame and turn the solved pose back into its own.
+
+.. note::
+
+   Gap: the rule that fixes this frame follows design review finding T1 and
+   is not written here yet.
+
+Dropped points
+--------------
+
+.. note::
+
+   Gap: the bound on the share of points that the box may drop, which
+   follows from the transform's three cycles for every point (design review
+   finding T2), is not written here yet.
+
+Configuration ring
+------------------
+
+The block's segment is 117 bytes of the ECU's 8-bit ring. The CPU loads a
+configuration by shifting it in, pulsing ``ring_update`` and checking the
+ring status with ``ring_capture``, as ``interface.rst`` describes step by
+step. In short, the CPU waits until copy busy is 0 before an update, checks
+update refused after it (a refused update must be shifted in again), and
+waits for busy to clear before it trusts the status bytes. Core configured
+must then be 1 and byte 116 must hold the new tag.
+
+Each configuration carries a 4-bit tag in its control byte, and every scan's
+status word returns the tag that scan used. The CPU should give consecutive
+configurations different tags, because an update that races the first point
+of a scan may apply after that scan.
+
+The copy reaches the core only at a drained scan boundary, so a configuration
+sent during a scan applies from the next one. After ``ring_rst_n`` the ring no
+longer holds a valid shadow, so a later core reset needs a new update, and
+updates are refused until the core has reported its status, which it starts
+64 cycles after ``rst_n`` is released.
+
+
+Not checked
+===========
+
+* The sign-off DRC runs its deck on 131 of the die's 651 windows, drawn by
+  seed, so the other windows are not checked. It also leaves out the
+  markers of the 16 rules that stock blocks break too.
+* DRC and LVS see the SRAM macros only as their LEF pins, and ASAP7 has no
+  LVS deck, so the GDS's metal was traced to the cells' pins and no device
+  was extracted.
+* SRAM timing rests on the typical view only, and the SRAM powers in the
+  drop analysis are the specification's figures.
+* The Liberty views and the LEF abstract were not read back into a top-level
+  flow, and the Liberty views were not compared with flat timing of the
+  block.
+* The hand-off constraints were compared with the project's own on the
+  flow's extraction, not on the sign-off's own.
+* The CPU duties above are not checked by anything in the block.
