@@ -390,25 +390,53 @@ CPU duties
 Map frame
 ---------
 
-The split axis cycles with depth, so a large plane that is nearly square to
-an axis of the map frame, such as the road or a facade, makes most queries
-near it backtrack, and the block then misses its rate. The CPU must build the
-map in a frame where no such plane comes near an axis, load the pose in the
-same frame and turn the solved pose back into its own.
+The CPU must build the map in a frame where no large plane, such as the road
+or a wall, is square to an axis, and the block reaches its rate only then.
+The split axis cycles with depth, so in a map built level with the street the
+z splits inside a flat road and the x and y splits along a wall pass nearly
+every backtracking test. The reference model puts the workload's street
+crossing at 68.1 lane slots a query in such a frame, against the 48 that the
+rate allows.
 
-.. note::
+The rule is that the street's up direction must land on a diagonal of the
+map's axes, (1, 1, 1)/sqrt(3) or the same with any signs. A facade's normal
+is square to the up direction ``u``, so it can come within asin(\|u_i\|) of
+axis ``i`` and no closer. On the diagonal that is 35.26 degrees for a facade
+at any heading, and the road's normal is 54.74 degrees from every axis. Any
+other up direction lets some facade heading come closer to an axis. For
+example, a turn of 27 degrees of yaw, 35 of pitch and 20 of roll puts up at
+(0.636, -0.060, 0.770), and a facade facing 68.1 degrees from the street's x
+axis then has its normal 3.4 degrees from the map's y axis.
 
-   Gap: the rule that fixes this frame follows design review finding T1 and
-   is not written here yet.
+We write the turn from the street frame to the map frame as Rz(yaw) Ry(pitch)
+Rx(roll), each a right-handed rotation about the named axis in degrees, with
+roll applied first. Up then lands on the third column of that matrix. Yaw 45
+degrees, pitch 54.7356 degrees (acos(1/sqrt(3))) and roll 0 put it on (1, 1,
+1)/sqrt(3), which is the turn the reference model and the testbench use. A
+further turn about the up direction only moves which facade headings come
+nearest an axis. The street frame must be level, so the up direction is the
+map's own vertical and not the vehicle's.
+
+The CPU therefore rotates every surfel and normal into that frame before it
+builds the tree, loads the pose from the sensor into the same frame, and
+turns the pose it solves back into its own frame. The box is tested in the
+map frame, so its faces are square to the map frame's axes, not to the
+street's. In that frame the workload run of the bench measures 36.77 lane
+cycles a query on the street crossing and 35.37 on a plaza ringed by facades
+that face every 15 degrees, 36.07 over both, against 48.
 
 Dropped points
 --------------
 
-.. note::
-
-   Gap: the bound on the share of points that the box may drop, which
-   follows from the transform's three cycles for every point (design review
-   finding T2), is not written here yet.
+Every point holds the transform for three cycles, whether the box keeps it or
+drops it. A scan whose points fall mostly outside the box therefore brings
+kept points to the lanes more slowly than the rate needs, however fast the
+preprocessor sends them. The rate of ``LANES``/48 queries a cycle holds only
+while at most ``1 - 3 x LANES/48`` of a scan's points are dropped, which is
+75 % at four lanes and 68.75 % at five (``interface.rst``, point stream). The
+lidar preprocessor should cut returns that the box would drop, such as far
+returns and the vehicle's own body, before it streams the scan. The drop
+count in each scan's status word shows how close a scan came to the bound.
 
 Configuration ring
 ------------------
@@ -449,4 +477,6 @@ Not checked
   block.
 * The hand-off constraints were compared with the project's own on the
   flow's extraction, not on the sign-off's own.
-* The CPU duties above are not checked by anything in the block.
+* The CPU duties above are not checked by anything in the block. The map
+  frame and the drop bound rest on the reference model and the bench's
+  scenes.
