@@ -65,7 +65,9 @@ PYTHON_EXE ?= python3
 # Pictures are drawn by OpenROAD from a DEF, with no display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: synth synth-units floorplan place cts groute route eco final worst-endpoints clock-insertion clock-insertion-selftest slvt-check-selftest floorplan-check-selftest flow-clean FORCE
+.PHONY: synth synth-units floorplan place cts groute route eco final worst-endpoints clock-insertion clock-insertion-selftest \
+	slvt-check-selftest floorplan-check-selftest flow-clean FORCE \
+	handoff-sdc-check handoff-sdc-check-selftest handoff-manifest handoff-manifest-selftest
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
@@ -237,27 +239,107 @@ floorplan-check-selftest: $(PLACE_DEF)
 flow-clean:
 	rm -rf $(FLOW_OUT)
 
-# Hand-off views: GDS, LEF abstract, Liberty at each corner, netlist, SPEF and the constraints by mode
+# Hand-off views: GDS and DEF, LEF abstract, both netlists, SPEF, and the Liberty view and the constraints of
+# each mode at each corner. Only delivered files go into build/handoff, logs and scratch files into
+# build/flow/handoff.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(FLOW_OUT)/handoff
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_COMBINATIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fomalhaut_icp_$(corner).lib)
+HANDOFF_SDCS := $(foreach combination,$(HANDOFF_COMBINATIONS),$(HANDOFF_DIR)/fomalhaut_icp_$(combination).sdc)
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/fomalhaut_icp,.gds .def .v _synth.v .spef)
+HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_DIR)/fomalhaut_icp.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST
 
-handoff: $(HANDOFF_DIR)/fomalhaut_icp_ff.lib
+# The kit's Liberty files of a corner, and the mode and corner of a name such as func_ss
+corner_libs = $(LIB_FILES_$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))))
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF_DIR)/view.sdc: $(FUNC_SDC) $(FINAL_GDS)
+# A file left from an earlier set of views goes, and so does a manifest older than any view
+handoff: $(HANDOFF_FILES)
+	@find $(HANDOFF_DIR) -maxdepth 1 -type f $(foreach file,$(HANDOFF_FILES) $(HANDOFF_MANIFEST),! -path $(file)) -print -delete
+	@if [ -f $(HANDOFF_MANIFEST) ] && [ -n "$$(find $(HANDOFF_FILES) -newer $(HANDOFF_MANIFEST))" ]; then \
+		rm -v $(HANDOFF_MANIFEST); fi
+
+# The GDS, DEF and synthesized netlist are the files that the sign-off reads
+$(HANDOFF_DIR)/fomalhaut_icp.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/fomalhaut_icp.def: $(FINAL_DEF)
+$(HANDOFF_DIR)/fomalhaut_icp_synth.v: $(SYNTH_NETLIST)
+$(HANDOFF_DIR)/fomalhaut_icp.v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/fomalhaut_icp.spef: $(FINAL_SPEF)
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Liberty views, and the LEF abstract with the one at SS
+$(HANDOFF_WORK)/view.sdc: $(FUNC_SDC) $(FINAL_GDS)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
-$(HANDOFF_DIR)/fomalhaut_icp_ff.lib: $(HANDOFF_DIR)/view.sdc flow/handoff.tcl $(SHIFT_SDC)
-	for corner in $(HANDOFF_CORNERS); do \
-		libs="$(LIB_FILES_SS)"; \
-		[ $$corner = tt ] && libs="$(LIB_FILES_TT)"; \
-		[ $$corner = ff ] && libs="$(LIB_FILES_FF)"; \
-		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
-			VIEW_SDC=$(HANDOFF_DIR)/view.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
-			$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+$(HANDOFF_DIR)/fomalhaut_icp_%.lib: $(HANDOFF_WORK)/view.sdc flow/handoff.tcl
+	@mkdir -p $(@D)
+	CORNER=$* CORNER_LIBS="$(call corner_libs,$*)" FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEW_SDC=$< \
+		HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/handoff_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/fomalhaut_icp.lef: $(HANDOFF_DIR)/fomalhaut_icp_ss.lib
+
+# Constraints that need no file outside the hand-off
+$(HANDOFF_DIR)/fomalhaut_icp_%.sdc: $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_GDS) scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) CORNER_LIBS="$(call corner_libs,$(call corner_of,$*))" \
+		MODE_SDC=constraints/$(call mode_of,$*).sdc FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
+		RAW_SDC=$(HANDOFF_WORK)/$*_written.sdc OUT=$@ $(PNR_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+# Each mode and corner timed under the hand-off constraints and under the flow's own, in separate sessions,
+# and compared
+HANDOFF_CHECK := $(HANDOFF_WORK)/sdc_check
+port_timing = CORNER_LIBS="$(call corner_libs,$(2))" FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) SDC=$(1) \
+	REPORT=$(3).rpt $(PNR_RUN) scripts/port_timing.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+handoff-sdc-check: $(addprefix sdc-compare-,$(HANDOFF_COMBINATIONS))
+
+sdc-compare-%: $(HANDOFF_SDCS) scripts/port_timing.tcl scripts/compare_port_timing.py FORCE
+	@mkdir -p $(HANDOFF_CHECK)
+	$(call port_timing,constraints/$(call mode_of,$*).sdc,$(call corner_of,$*),$(HANDOFF_CHECK)/$*_flow)
+	$(call port_timing,$(HANDOFF_DIR)/fomalhaut_icp_$*.sdc,$(call corner_of,$*),$(HANDOFF_CHECK)/$*_handoff)
+	@python3 scripts/compare_port_timing.py $(HANDOFF_CHECK)/$*_flow.rpt $(HANDOFF_CHECK)/$*_handoff.rpt \
+		> $(HANDOFF_CHECK)/$*.cmp; status=$$?; echo "$* constraints, flow's against hand-off"; \
+		cat $(HANDOFF_CHECK)/$*.cmp; exit $$status
+
+# The comparison must fail when the hand-off constraints give sum_tready its bare budget as input delay
+handoff-sdc-check-selftest: $(HANDOFF_DIR)/fomalhaut_icp_func_ss.sdc scripts/port_timing.tcl
+	@mkdir -p $(HANDOFF_CHECK)
+	sed -E 's/^(set_input_delay -clock clk -max )[0-9.]+( \[get_ports sum_tready\])$$/\1355\2/' $< \
+		> $(HANDOFF_CHECK)/altered_func_ss.sdc
+	! cmp -s $< $(HANDOFF_CHECK)/altered_func_ss.sdc
+	$(call port_timing,$(FUNC_SDC),ss,$(HANDOFF_CHECK)/selftest_flow)
+	$(call port_timing,$(HANDOFF_CHECK)/altered_func_ss.sdc,ss,$(HANDOFF_CHECK)/selftest_altered)
+	python3 scripts/compare_port_timing.py $(HANDOFF_CHECK)/selftest_flow.rpt $(HANDOFF_CHECK)/selftest_altered.rpt \
+		> $(HANDOFF_CHECK)/altered.cmp; test $$? -eq 1
+	grep -q '^FAIL setup sums_in' $(HANDOFF_CHECK)/altered.cmp
+
+# Manifest of the hand-off folder against the sign-off run's report
+write_manifest = python3 scripts/handoff_manifest.py --handoff $(1) --report $(SIGNOFF_OUT)/report.json \
+	--config $(CONFIG) --signed-off gds=fomalhaut_icp.gds --signed-off def=fomalhaut_icp.def \
+	--signed-off synth=fomalhaut_icp_synth.v --stamps $(FLOW_OUT) --out $(1)/MANIFEST $(notdir $(HANDOFF_FILES))
+
+handoff-manifest: $(HANDOFF_FILES)
+	$(call write_manifest,$(HANDOFF_DIR))
+
+# The manifest must refuse a delivered synthesized netlist with one line more than the signed-off one
+handoff-manifest-selftest: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF_WORK)/altered
+	mkdir -p $(HANDOFF_WORK)/altered
+	ln -s $(abspath $(HANDOFF_FILES)) $(HANDOFF_WORK)/altered/
+	rm $(HANDOFF_WORK)/altered/fomalhaut_icp_synth.v
+	{ echo '// altered'; cat $(HANDOFF_DIR)/fomalhaut_icp_synth.v; } > $(HANDOFF_WORK)/altered/fomalhaut_icp_synth.v
+	$(call write_manifest,$(HANDOFF_WORK)/altered) > $(HANDOFF_WORK)/altered.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL fomalhaut_icp_synth.v differs from the signed-off' $(HANDOFF_WORK)/altered.log
 
 # Context file: placed area and worst slack of each kind of port, on the final database
 CONTEXT_REPORT := $(FINAL_DIR)/context_file.rpt
