@@ -144,7 +144,7 @@ SCAN_PLAN = {
     "reload": [("cfgA", "mapA")] * 2 + [("cfgB", "mapB")],
     "empty_scans": [("cfgA", "mapA")] * 5,
     "clamp": [("cfgA", "mapA")] * 7,
-    "conflicts": [("cfgA", "mapA")] * 2,
+    "conflicts": [("cfgA", "mapA")] * 9,
     "ring_ops": [("cfgA", "mapA")] + [("cfgB", "mapA")] * 2,
     "map_errors": [("cfgA", "mapA")],
 }
@@ -386,6 +386,38 @@ def conflicts(maps):
         ("drops near 10 %", lambda figure: 0.05 <= figure["drops"] / figure["points"] <= 0.15),
         ("fast queries start in few buckets", lambda figure: figure["first_buckets"] <= 4),
     ]
+    return case
+
+
+# Scans that the conflicts run sends one at a time after its two streamed scans
+FULL_CONTEXT_POINTS = 40
+LONE_SCANS = 6
+
+
+def held_and_lone_scans(case):
+    """Copies of the slow query that hold every context, then lone fast points.
+
+    The slow copies keep every context busy long after the intake has stopped,
+    so the bench can count the points that the block holds. Each lone point is
+    a scan of its own and goes to the next lane, so the bench can compare the
+    latency of the lanes.
+    """
+    config = case.configs["cfgA"]
+    tree = case.maps["mapA"]
+    slow = case.scans[0].points[0]
+
+    def matched(point):
+        moved = transform(config, point)
+        return inside_box(config, moved) and search(tree, moved, config.gate).matched
+
+    lone = next(point for point in case.scans[0].points[1:] if matched(point))
+    case.scans.append(Scan([slow] * FULL_CONTEXT_POINTS, "cfgA", "mapA"))
+    case.scans += [Scan([lone], "cfgA", "mapA") for _ in range(LONE_SCANS)]
+    case.expect.append(("the held scan repeats the slow query",
+                        lambda figure: figure["scan_points"][2] == FULL_CONTEXT_POINTS
+                        and figure["scan_drops"][2] == 0))
+    case.expect.append(("every lone point matches",
+                        lambda figure: figure["scan_matches"][3:] == [1] * LONE_SCANS))
     return case
 
 
@@ -1121,7 +1153,7 @@ def all_cases():
         street_case("reload", 7, maps, [(120, "cfgA", "mapA")] * 2 + [(120, "cfgB", "mapB")]),
         empty_scans(maps),
         clamp(maps),
-        conflicts(maps),
+        held_and_lone_scans(conflicts(maps)),
         ring_ops(maps),
         map_errors(maps),
     ]

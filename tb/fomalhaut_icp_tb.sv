@@ -1119,6 +1119,80 @@ module fomalhaut_icp_tb #(
         finish_run();
     endtask
 
+    // Held points and lone-point latency
+    // Copies of a slow query hold every context for hundreds of cycles, so the points taken until the
+    // intake stops are what the block can hold: one a context, one in the entry register, one each in the
+    // transform's operand and output registers, and two in the intake buffer.
+    localparam int HELD_QUIET_CYCLES = 200;
+    localparam int HELD_OUTSIDE_CONTEXTS = 5;
+    localparam int LONE_SCANS = 6;
+    localparam int LONE_GAP_CYCLES = 100;
+
+    longint lone_point_cycle = -1;
+    longint lone_sum_cycle = -1;
+    bit sum_valid_before = 1'b0;
+
+    always @(posedge sample_clk) begin
+        if (pt_tvalid === 1'b1 && pt_tready === 1'b1) begin
+            lone_point_cycle = cycle;
+        end
+        if (sum_tvalid === 1'b1 && !sum_valid_before) begin
+            lone_sum_cycle = cycle;
+        end
+        sum_valid_before = (sum_tvalid === 1'b1);
+    end
+
+    task automatic run_conflicts();
+        int taken_first;
+        int seen;
+        int quiet;
+        int held;
+        longint latency;
+        longint first_latency;
+        need_scans(3 + LONE_SCANS);
+        power_on("mapA");
+        need_good_map();
+        expect_all();
+        restart_points(0, scan_first[2]);
+        wait_packets(2, "the packets of the streamed scans");
+
+        // Every context busy
+        taken_first = points_taken;
+        restart_points(scan_first[2], scan_first[3]);
+        quiet = 0;
+        waiting_for = "the intake to stop behind the held queries";
+        while (quiet < HELD_QUIET_CYCLES) begin
+            seen = points_taken;
+            step();
+            quiet = (points_taken == seen) ? quiet + 1 : 0;
+        end
+        held = points_taken - taken_first;
+        $display("points held with every context busy: %0d", held);
+        if (held != 6 * LANES + HELD_OUTSIDE_CONTEXTS) begin
+            fail($sformatf("%0d points taken while every context was busy, expected %0d", held,
+                           6 * LANES + HELD_OUTSIDE_CONTEXTS));
+        end
+        wait_packets(3, "the packet of the held scan");
+
+        // Every lane must give a lone point the same latency. The scheduler's lane choice moves on in every
+        // idle cycle, so each lone point is offered a cycle later than the last to reach another lane.
+        first_latency = -1;
+        for (int scan = 3; scan < 3 + LONE_SCANS; scan++) begin
+            steps(LONE_GAP_CYCLES + scan);
+            restart_points(scan_first[scan], scan_first[scan + 1]);
+            wait_packets(scan + 1, $sformatf("the packet of lone scan %0d", scan));
+            latency = lone_sum_cycle - lone_point_cycle;
+            $display("lone scan %0d: packet %0d cycles after its point", scan, latency);
+            if (first_latency < 0) begin
+                first_latency = latency;
+            end else if (latency != first_latency) begin
+                fail($sformatf("lone scan %0d took %0d cycles to its packet, scan 3 took %0d", scan, latency,
+                               first_latency));
+            end
+        end
+        finish_run();
+    endtask
+
     // Run selection
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -1147,7 +1221,8 @@ module fomalhaut_icp_tb #(
                 run_core_reset();
             end
             "ring_reset":  run_ring_reset();
-            "saturate", "overflow", "empty_scans", "clamp", "conflicts": begin
+            "conflicts":   run_conflicts();
+            "saturate", "overflow", "empty_scans", "clamp": begin
                 run_streams(0, 0, 100);
                 finish_run();
             end
