@@ -144,7 +144,7 @@ SCAN_PLAN = {
     "reload": [("cfgA", "mapA")] * 2 + [("cfgB", "mapB")],
     "empty_scans": [("cfgA", "mapA")] * 5,
     "clamp": [("cfgA", "mapA")] * 7,
-    "conflicts": [("cfgA", "mapA")] * 9,
+    "conflicts": [("cfgA", "mapA")] * 57,
     "ring_ops": [("cfgA", "mapA")] + [("cfgB", "mapA")] * 2,
     "map_errors": [("cfgA", "mapA")],
 }
@@ -417,7 +417,49 @@ def held_and_lone_scans(case):
                         lambda figure: figure["scan_points"][2] == FULL_CONTEXT_POINTS
                         and figure["scan_drops"][2] == 0))
     case.expect.append(("every lone point matches",
-                        lambda figure: figure["scan_matches"][3:] == [1] * LONE_SCANS))
+                        lambda figure: figure["scan_matches"][3:3 + LONE_SCANS] == [1] * LONE_SCANS))
+    return case
+
+
+PAIR_SCANS = 48
+
+
+def leaf_query(tree, config, point):
+    """The model's search of a transformed point and the bucket where it starts its scan."""
+    trace = []
+    found = search(tree, point, config.gate, trace)
+    return found, next(index for kind, index, _ in trace if kind == "surfel") // 8
+
+
+def pair_scans(case):
+    """Scans of an unmatched point and a matched one, which the bench sends at varied gaps.
+
+    Both queries descend nine levels and scan one bucket without a pop. The
+    unmatched one starts in an odd bucket and the matched one in an even
+    bucket, so their surfel reads never meet, and the matched one keeps a best
+    surfel outside bank 0, where an unmatched result's best index points.
+    """
+    rng = random.Random(11)
+    config = case.configs["cfgA"]
+    tree = case.maps["mapA"]
+    chosen = {}
+    while len(chosen) < 2:
+        surfel = tree.surfels[rng.randrange(len(tree.surfels))].position
+        spot = tuple(value + rng.randint(-1500, 1500) for value in surfel)
+        sensor = to_sensor(config, spot)
+        moved = transform(config, sensor)
+        if not inside_box(config, moved):
+            continue
+        found, bucket = leaf_query(tree, config, moved)
+        if found.bucket_scans != 1 or found.pops != 0 or found.matched == bucket % 2:
+            continue
+        if found.matched and found.best % 16 == 0:
+            continue
+        chosen.setdefault(found.matched, sensor)
+    case.scans += [Scan([chosen[False], chosen[True]], "cfgA", "mapA")
+                   for _ in range(PAIR_SCANS)]
+    case.expect.append(("every pair matches its second point only",
+                        lambda figure: figure["scan_matches"][3 + LONE_SCANS:] == [1] * PAIR_SCANS))
     return case
 
 
@@ -1153,7 +1195,7 @@ def all_cases():
         street_case("reload", 7, maps, [(120, "cfgA", "mapA")] * 2 + [(120, "cfgB", "mapB")]),
         empty_scans(maps),
         clamp(maps),
-        held_and_lone_scans(conflicts(maps)),
+        pair_scans(held_and_lone_scans(conflicts(maps))),
         ring_ops(maps),
         map_errors(maps),
     ]
@@ -1237,7 +1279,8 @@ def first_buckets(case):
     buckets = set()
     if case.name != "conflicts":
         return 0
-    for scan in case.scans:
+    # The streamed scans only, because the later ones are sent one at a time
+    for scan in case.scans[:2]:
         config = case.configs[scan.config]
         for point in scan.points:
             moved = transform(config, point)

@@ -1119,7 +1119,7 @@ module fomalhaut_icp_tb #(
         finish_run();
     endtask
 
-    // Held points and lone-point latency
+    // Conflicts run: points held behind busy contexts, and latency
     // Copies of a slow query hold every context for hundreds of cycles, so the points taken until the
     // intake stops are what the block can hold: one a context, one in the entry register, one each in the
     // transform's operand and output registers, and two in the intake buffer.
@@ -1127,6 +1127,10 @@ module fomalhaut_icp_tb #(
     localparam int HELD_OUTSIDE_CONTEXTS = 5;
     localparam int LONE_SCANS = 6;
     localparam int LONE_GAP_CYCLES = 100;
+    localparam int PAIR_GAP_MAX = 19;
+    localparam int PAIR_GAP_MIN = 3;
+    // A point offered after one edge is taken at the next
+    localparam int PAIR_OFFER_CYCLES = 1;
 
     longint lone_point_cycle = -1;
     longint lone_sum_cycle = -1;
@@ -1149,7 +1153,9 @@ module fomalhaut_icp_tb #(
         int held;
         longint latency;
         longint first_latency;
-        need_scans(3 + LONE_SCANS);
+        longint unmatched_cycle;
+        int gap;
+        need_scans(3 + LONE_SCANS + LANES);
         power_on("mapA");
         need_good_map();
         expect_all();
@@ -1188,6 +1194,47 @@ module fomalhaut_icp_tb #(
             end else if (latency != first_latency) begin
                 fail($sformatf("lone scan %0d took %0d cycles to its packet, scan 3 took %0d", scan, latency,
                                first_latency));
+            end
+        end
+
+        // Pairs of an unmatched and a matched point
+        // The gaps between the two run down from PAIR_GAP_MAX, LANES pairs at each gap, and skip those where
+        // the two share a lane (a multiple of LANES) or start their level steps in the same cycle (a
+        // multiple of five). The matched point then meets no request of the other, so its latency must
+        // not change. An unmatched result reads no surfel, and a read by mistake takes bank 0 from the
+        // burst of the matched point at one of the gaps.
+        gap = PAIR_GAP_MAX + 1;
+        first_latency = -1;
+        for (int scan = 3 + LONE_SCANS; scan < scan_count; scan++) begin
+            if ((scan - 3 - LONE_SCANS) % LANES == 0) begin
+                gap = gap - 1;
+                while (gap % LANES == 0 || gap % 5 == 0) begin
+                    gap = gap - 1;
+                end
+                if (gap < PAIR_GAP_MIN) begin
+                    gap = PAIR_GAP_MAX;
+                end
+            end
+            steps(LONE_GAP_CYCLES + scan);
+            restart_points(scan_first[scan], scan_first[scan] + 1);
+            wait_points(scan_first[scan] + 1, $sformatf("the unmatched point of pair scan %0d", scan));
+            unmatched_cycle = lone_point_cycle;
+            while (cycle + PAIR_OFFER_CYCLES < unmatched_cycle + gap) begin
+                step();
+            end
+            point_end = scan_first[scan + 1];
+            wait_packets(scan + 1, $sformatf("the packet of pair scan %0d", scan));
+            if (lone_point_cycle - unmatched_cycle != gap) begin
+                fail($sformatf("pair scan %0d: matched point taken %0d cycles after the unmatched one, not %0d",
+                               scan, lone_point_cycle - unmatched_cycle, gap));
+            end
+            latency = lone_sum_cycle - lone_point_cycle;
+            if (first_latency < 0) begin
+                first_latency = latency;
+                $display("pair scans: packet %0d cycles after the matched point", latency);
+            end else if (latency != first_latency) begin
+                fail($sformatf("pair scan %0d with a gap of %0d took %0d cycles to its packet, the first pair %0d",
+                               scan, gap, latency, first_latency));
             end
         end
         finish_run();
