@@ -5,7 +5,8 @@ THREADS ?= 8
 BUILD := build
 CONFIG := signoff/fomalhaut_icp.toml
 
-.PHONY: all cases model-check quick early floorplan-check flow-gate ci signoff handoff clean
+.PHONY: all cases model-check quick early floorplan-check clock-polarity clock-polarity-selftest flow-gate ci signoff \
+	handoff clean
 
 all: handoff
 
@@ -38,6 +39,22 @@ flow-gate: $(FINAL_GDS)
 floorplan-check: $(PLACE_DEF)
 	$(FLOOR_CHECK) $(PLACE_DEF)
 
+# Every register, clock gate and macro must see the rising edge of its clock port
+CLOCK_POLARITY := python3 scripts/check_clock_polarity.py --clock clk --clock ring_clk
+
+clock-polarity: $(SYNTH_NETLIST) $(FINAL_NETLIST)
+	$(CLOCK_POLARITY) $(SYNTH_NETLIST)
+	$(CLOCK_POLARITY) $(FINAL_NETLIST)
+
+# The check must fail on the synthesized netlist with the clock of one reorder-buffer slot's gate inverted
+INVERT_GATE_CLOCK := if (s/(storage\[40\]\.gate\.u_icg\s*\([^;]*?\.CLK\()\s*([^)\s]+)\s*\)/$${1}inverted_clock)/) \
+	{ $$net = $$2; s/endmodule/wire inverted_clock;\nINVx1_ASAP7_75t_R selftest_inverter (.A($$net), .Y(inverted_clock));\nendmodule/ }
+
+clock-polarity-selftest: $(SYNTH_NETLIST)
+	perl -0pe '$(INVERT_GATE_CLOCK)' $(SYNTH_NETLIST) > $(SYNTH_DIR)/inverted_gate.v
+	$(CLOCK_POLARITY) $(SYNTH_DIR)/inverted_gate.v > $(SYNTH_DIR)/inverted_gate.check; test $$? -eq 1
+	grep -q 'FAIL .*storage\[40\]\.gate\.u_icg\.CLK .* through 1 inversions' $(SYNTH_DIR)/inverted_gate.check
+
 # Continuous integration, in order and stopping at the first failure. The flow runs at full size
 # through detailed routing to the final database.
 ci:
@@ -48,6 +65,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) floorplan-check-selftest
+	$(MAKE) clock-polarity
+	$(MAKE) clock-polarity-selftest
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x
 	$(MAKE) reset-x-selftest
@@ -62,12 +81,14 @@ signoff: handoff
 	$(MAKE) context-file
 	$(MAKE) scan-shift
 	$(MAKE) floorplan-check
+	$(MAKE) clock-polarity
 	$(MAKE) reset-x
 	python3 scripts/report_cells.py $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS)
 	$(MAKE) clock-insertion-selftest
 	$(MAKE) context-file-selftest
 	$(MAKE) scan-shift-selftest
 	$(MAKE) floorplan-check-selftest
+	$(MAKE) clock-polarity-selftest
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x-selftest
 
