@@ -144,7 +144,7 @@ SCAN_PLAN = {
     "reload": [("cfgA", "mapA")] * 2 + [("cfgB", "mapB")],
     "empty_scans": [("cfgA", "mapA")] * 5,
     "clamp": [("cfgA", "mapA")] * 7,
-    "conflicts": [("cfgA", "mapA")] * 57,
+    "conflicts": [("cfgA", "mapA")] * 65,
     "ring_ops": [("cfgA", "mapA")] + [("cfgB", "mapA")] * 2,
     "map_errors": [("cfgA", "mapA")],
 }
@@ -421,7 +421,7 @@ def held_and_lone_scans(case):
     return case
 
 
-PAIR_SCANS = 48
+PAIR_SCANS = 56
 
 
 def leaf_query(tree, config, point):

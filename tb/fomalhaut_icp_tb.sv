@@ -1154,16 +1154,20 @@ module fomalhaut_icp_tb #(
         longint latency;
         longint first_latency;
         longint unmatched_cycle;
+        longint gap_latency;
         int gap;
+        int first_gap;
         need_scans(3 + LONE_SCANS + LANES);
         power_on("mapA");
         need_good_map();
-        expect_all();
+        expect_packet(0);
+        expect_packet(1);
         restart_points(0, scan_first[2]);
         wait_packets(2, "the packets of the streamed scans");
 
         // Every context busy
         taken_first = points_taken;
+        expect_packet(2);
         restart_points(scan_first[2], scan_first[3]);
         quiet = 0;
         waiting_for = "the intake to stop behind the held queries";
@@ -1185,6 +1189,7 @@ module fomalhaut_icp_tb #(
         first_latency = -1;
         for (int scan = 3; scan < 3 + LONE_SCANS; scan++) begin
             steps(LONE_GAP_CYCLES + scan);
+            expect_packet(scan);
             restart_points(scan_first[scan], scan_first[scan + 1]);
             wait_packets(scan + 1, $sformatf("the packet of lone scan %0d", scan));
             latency = lone_sum_cycle - lone_point_cycle;
@@ -1198,24 +1203,28 @@ module fomalhaut_icp_tb #(
         end
 
         // Pairs of an unmatched and a matched point
-        // The gaps between the two run down from PAIR_GAP_MAX, LANES pairs at each gap, and skip those where
-        // the two share a lane (a multiple of LANES) or start their level steps in the same cycle (a
-        // multiple of five). The matched point then meets no request of the other, so its latency must
-        // not change. An unmatched result reads no surfel, and a read by mistake takes bank 0 from the
-        // burst of the matched point at one of the gaps.
+        // The gaps between the two run down from PAIR_GAP_MAX, LANES pairs at each gap, and skip multiples of
+        // five, where the two would start level steps in the same cycle. Each pair is offered a cycle later
+        // than the last, so the pairs of one gap start on every lane, and they must all give the matched
+        // point the same latency. Where the gap is not a multiple of LANES the two run on different lanes
+        // and meet at no bank, so the latency must then also be the same for every gap. An unmatched result
+        // reads no surfel, and a read by mistake takes bank 0 from the burst of the matched point at one of
+        // the gaps.
         gap = PAIR_GAP_MAX + 1;
         first_latency = -1;
         for (int scan = 3 + LONE_SCANS; scan < scan_count; scan++) begin
             if ((scan - 3 - LONE_SCANS) % LANES == 0) begin
                 gap = gap - 1;
-                while (gap % LANES == 0 || gap % 5 == 0) begin
+                while (gap % 5 == 0) begin
                     gap = gap - 1;
                 end
                 if (gap < PAIR_GAP_MIN) begin
                     gap = PAIR_GAP_MAX;
                 end
+                gap_latency = -1;
             end
             steps(LONE_GAP_CYCLES + scan);
+            expect_packet(scan);
             restart_points(scan_first[scan], scan_first[scan] + 1);
             wait_points(scan_first[scan] + 1, $sformatf("the unmatched point of pair scan %0d", scan));
             unmatched_cycle = lone_point_cycle;
@@ -1229,12 +1238,19 @@ module fomalhaut_icp_tb #(
                                scan, lone_point_cycle - unmatched_cycle, gap));
             end
             latency = lone_sum_cycle - lone_point_cycle;
-            if (first_latency < 0) begin
+            if (gap_latency < 0) begin
+                gap_latency = latency;
+                $display("pair scans with a gap of %0d: packet %0d cycles after the matched point", gap, latency);
+            end else if (latency != gap_latency) begin
+                fail($sformatf("pair scan %0d with a gap of %0d took %0d cycles to its packet, the first at that gap %0d",
+                               scan, gap, latency, gap_latency));
+            end
+            if (gap % LANES != 0 && first_latency < 0) begin
                 first_latency = latency;
-                $display("pair scans: packet %0d cycles after the matched point", latency);
-            end else if (latency != first_latency) begin
-                fail($sformatf("pair scan %0d with a gap of %0d took %0d cycles to its packet, the first pair %0d",
-                               scan, gap, latency, first_latency));
+                first_gap = gap;
+            end else if (gap % LANES != 0 && latency != first_latency) begin
+                fail($sformatf("pair scan %0d with a gap of %0d took %0d cycles to its packet, with a gap of %0d %0d",
+                               scan, gap, latency, first_gap, first_latency));
             end
         end
         finish_run();
