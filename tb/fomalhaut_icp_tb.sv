@@ -1229,6 +1229,143 @@ module fomalhaut_icp_tb #(
         finish_run();
     endtask
 
+    // Conflicts run: points held behind busy contexts, and latency
+    // Copies of a slow query hold every context for hundreds of cycles, so the points taken until the
+    // intake stops are what the block can hold: one a context, one in the entry register, one each in the
+    // transform's operand and output registers, and two in the intake buffer.
+    localparam int HELD_QUIET_CYCLES = 200;
+    localparam int HELD_OUTSIDE_CONTEXTS = 5;
+    localparam int LONE_SCANS = 6;
+    localparam int LONE_GAP_CYCLES = 100;
+    localparam int PAIR_GAP_MAX = 19;
+    localparam int PAIR_GAP_MIN = 3;
+    // A point offered after one edge is taken at the next
+    localparam int PAIR_OFFER_CYCLES = 1;
+
+    longint lone_point_cycle = -1;
+    longint lone_sum_cycle = -1;
+    bit sum_valid_before = 1'b0;
+
+    always @(posedge sample_clk) begin
+        if (pt_tvalid === 1'b1 && pt_tready === 1'b1) begin
+            lone_point_cycle = cycle;
+        end
+        if (sum_tvalid === 1'b1 && !sum_valid_before) begin
+            lone_sum_cycle = cycle;
+        end
+        sum_valid_before = (sum_tvalid === 1'b1);
+    end
+
+    task automatic run_conflicts();
+        int taken_first;
+        int seen;
+        int quiet;
+        int held;
+        longint latency;
+        longint first_latency;
+        longint unmatched_cycle;
+        longint gap_latency;
+        int gap;
+        int first_gap;
+        need_scans(3 + LONE_SCANS + LANES);
+        power_on("mapA");
+        need_good_map();
+        expect_packet(0);
+        expect_packet(1);
+        restart_points(0, scan_first[2]);
+        wait_packets(2, "the packets of the streamed scans");
+
+        // Every context busy
+        taken_first = points_taken;
+        expect_packet(2);
+        restart_points(scan_first[2], scan_first[3]);
+        quiet = 0;
+        waiting_for = "the intake to stop behind the held queries";
+        while (quiet < HELD_QUIET_CYCLES) begin
+            seen = points_taken;
+            step();
+            quiet = (points_taken == seen) ? quiet + 1 : 0;
+        end
+        held = points_taken - taken_first;
+        $display("points held with every context busy: %0d", held);
+        if (held != 6 * LANES + HELD_OUTSIDE_CONTEXTS) begin
+            fail($sformatf("%0d points taken while every context was busy, expected %0d", held,
+                           6 * LANES + HELD_OUTSIDE_CONTEXTS));
+        end
+        wait_packets(3, "the packet of the held scan");
+
+        // Every lane must give a lone point the same latency. The scheduler's lane choice moves on in every
+        // idle cycle, so each lone point is offered a cycle later than the last to reach another lane.
+        first_latency = -1;
+        for (int scan = 3; scan < 3 + LONE_SCANS; scan++) begin
+            steps(LONE_GAP_CYCLES + scan);
+            expect_packet(scan);
+            restart_points(scan_first[scan], scan_first[scan + 1]);
+            wait_packets(scan + 1, $sformatf("the packet of lone scan %0d", scan));
+            latency = lone_sum_cycle - lone_point_cycle;
+            $display("lone scan %0d: packet %0d cycles after its point", scan, latency);
+            if (first_latency < 0) begin
+                first_latency = latency;
+            end else if (latency != first_latency) begin
+                fail($sformatf("lone scan %0d took %0d cycles to its packet, scan 3 took %0d", scan, latency,
+                               first_latency));
+            end
+        end
+
+        // Pairs of an unmatched and a matched point
+        // The gaps between the two run down from PAIR_GAP_MAX, LANES pairs at each gap, and skip multiples of
+        // five, where the two would start level steps in the same cycle. Each pair is offered a cycle later
+        // than the last, so the pairs of one gap start on every lane, and they must all give the matched
+        // point the same latency. Where the gap is not a multiple of LANES the two run on different lanes
+        // and meet at no bank, so the latency must then also be the same for every gap. An unmatched result
+        // reads no surfel, and a read by mistake takes bank 0 from the burst of the matched point at one of
+        // the gaps.
+        gap = PAIR_GAP_MAX + 1;
+        first_latency = -1;
+        for (int scan = 3 + LONE_SCANS; scan < scan_count; scan++) begin
+            if ((scan - 3 - LONE_SCANS) % LANES == 0) begin
+                gap = gap - 1;
+                while (gap % 5 == 0) begin
+                    gap = gap - 1;
+                end
+                if (gap < PAIR_GAP_MIN) begin
+                    gap = PAIR_GAP_MAX;
+                end
+                gap_latency = -1;
+            end
+            steps(LONE_GAP_CYCLES + scan);
+            expect_packet(scan);
+            restart_points(scan_first[scan], scan_first[scan] + 1);
+            wait_points(scan_first[scan] + 1, $sformatf("the unmatched point of pair scan %0d", scan));
+            unmatched_cycle = lone_point_cycle;
+            while (cycle + PAIR_OFFER_CYCLES < unmatched_cycle + gap) begin
+                step();
+            end
+            point_end = scan_first[scan + 1];
+            wait_packets(scan + 1, $sformatf("the packet of pair scan %0d", scan));
+            if (lone_point_cycle - unmatched_cycle != gap) begin
+                fail($sformatf("pair scan %0d: matched point taken %0d cycles after the unmatched one, not %0d",
+                               scan, lone_point_cycle - unmatched_cycle, gap));
+            end
+            latency = lone_sum_cycle - lone_point_cycle;
+            if (gap_latency < 0) begin
+                gap_latency = latency;
+                $display("pair scans with a gap of %0d: packet %0d cycles after the matched point", gap, latency);
+            end else if (latency != gap_latency) begin
+                fail($sformatf("pair scan %0d with a gap of %0d took %0d cycles to its packet, the first at that gap %0d",
+                               scan, gap, latency, gap_latency));
+            end
+            if (gap % LANES != 0 && first_latency < 0) begin
+                first_latency = latency;
+                first_gap = gap;
+            end else if (gap % LANES != 0 && latency != first_latency) begin
+                fail($sformatf("pair scan %0d with a gap of %0d took %0d cycles to its packet, with a gap of %0d %0d",
+                               scan, gap, latency, first_gap, first_latency));
+            end
+        end
+        finish_run();
+    endtask
+
     // Run selection
     initial begin
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -1258,7 +1395,8 @@ module fomalhaut_icp_tb #(
             end
             "ring_reset":  run_ring_reset();
             "empty_scans": run_empty_scans();
-            "saturate", "overflow", "clamp", "conflicts": begin
+            "conflicts":   run_conflicts();
+            "saturate", "overflow", "clamp": begin
                 run_streams(0, 0, 100);
                 finish_run();
             end
