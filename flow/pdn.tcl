@@ -76,13 +76,17 @@ foreach net {VSS VDD} first_rail [list 20 [expr {20 + $strap_rails / 2}]] {
     }
 }
 
-# Thin the SRAM stacks to every fourth stripe pair
+# Thin the SRAM stacks to every fourth stripe pair, every second over the split macros
 # Each stack takes two or three M6 tracks over the macro, which the crossbar needs to cross the groups. The
 # stripes are 0.768 um apart for each net, counted from the macro's own origin. A stack within 0.3 um of an M8
 # strap goes too: against the other net it would short, and on its own net its M8 pad stood 16 nm past the
 # strap's edge, which the router's check marked as 16 Min Step faults. The metal patches that the generator
 # adds to a stack go with its vias.
 set stripe_pitch 0.768
+# A split macro draws nearly as much as a surfel macro on a quarter of its area, and with every fourth pair
+# its 13 stacks a net carried 0.48 mA each, twice a surfel macro's share. Its VSS pins dropped 14.8 mV at
+# the sign-off's macro power, over the 14 mV limit, so a split macro keeps every second stripe pair.
+set stack_step {fakeram_256x128 4 fakeram7_256x32 2}
 set stacks {}
 set clearance [expr {round(0.300 * $dbu)}]
 set macros {}
@@ -109,7 +113,7 @@ foreach net {VDD VSS} {
                 } else {
                     set local [expr {($y - [$macro yMin]) / double($dbu)}]
                 }
-                set keep [expr {int(floor($local / $stripe_pitch)) % 4 == 0}]
+                set keep [expr {int(floor($local / $stripe_pitch)) % [dict get $stack_step [[$inst getMaster] getName]] == 0}]
                 foreach {strap_net strap_y} $m8_straps {
                     if {abs($strap_y - $y) < $clearance} {
                         set keep 0
