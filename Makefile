@@ -5,6 +5,8 @@ THREADS ?= 8
 BUILD := build
 CONFIG := signoff/fomalhaut_icp.toml
 SIGNOFF_OUT := $(BUILD)/signoff/full
+# --record writes the recorded figures into runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: all cases model-check quick early floorplan-check clock-polarity clock-polarity-selftest flow-gate ci signoff \
 	handoff clean
@@ -76,7 +78,7 @@ ci:
 # Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off, the hand-off's
 # manifest against it, and the project's own checks of what it does not measure
 signoff: handoff
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) handoff-manifest
 	$(MAKE) flow-gate
 	$(MAKE) clock-insertion
@@ -86,6 +88,7 @@ signoff: handoff
 	$(MAKE) clock-polarity
 	$(MAKE) reset-x
 	$(MAKE) handoff-sdc-check
+	$(MAKE) worst-endpoints
 	python3 scripts/report_cells.py $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS)
 	$(MAKE) clock-insertion-selftest
 	$(MAKE) context-file-selftest
