@@ -11,8 +11,8 @@ import sys
 import tomllib
 
 # Paths whose changes cannot reach the database or the sign-off, so a commit that touches only these
-# keeps the hand-off's source commit
-NOT_BUILD_INPUTS = ["doc", "runs", "README.rst"]
+# keeps the hand-off's source commit: the documents, the run records and every reStructuredText file
+NOT_BUILD_INPUTS = [":(exclude)doc", ":(exclude)runs", ":(exclude,glob)**/*.rst"]
 
 CONTENTS = [
     ("fomalhaut_icp.gds", "layout; the SRAM macros fakeram_256x128 and fakeram7_256x32 are empty cells"),
@@ -105,7 +105,7 @@ def main():
             failures.append(f"the sign-off read {source}, which no delivered file stands for")
 
     # Sources: the sign-off's, and every stage's of the flow, must be those in the tree
-    pathspec = ["--", "."] + [f":(exclude){path}" for path in NOT_BUILD_INPUTS]
+    pathspec = ["--", "."] + NOT_BUILD_INPUTS
     tracked = set(git("ls-files").splitlines())
     checked = [(source, digest, args.report) for source, digest in inputs.items() if not source.startswith("build/")]
     for stamp in sorted(pathlib.Path(args.stamps).rglob("*.sha256")):
