@@ -59,12 +59,12 @@ time. The conflicts run sends its two streamed scans as before and then 63
 more scans one at a time, all written by ``make cases``.
 
 Points held behind busy contexts (mutant 10). Scan 2 is 40 copies of the
-slow query (270 lane slots). The copies hold every context for hundreds of
-cycles, so the points taken until the intake has been still for 200 cycles
-are what the block can hold. That is one point a context, one in the entry
-register, one each in the transform's operand and output registers and two
-in the intake buffer, ``6 x LANES + 5`` or 29 at four lanes. With the
-mutant, 28 are taken::
+slow query (164 lane slots in the map frame of review row T1, 270 before).
+The copies hold every context for hundreds of cycles, so the points taken
+until the intake has been still for 200 cycles are what the block can hold.
+That is one point a context, one in the entry register, one each in the
+transform's operand and output registers and two in the intake buffer,
+``6 x LANES + 5`` or 29 at four lanes. With the mutant, 28 are taken::
 
     points held with every context busy: 28
     BENCH FAIL conflicts: 28 points taken while every context was busy, expected 29 (cycle 8609)
@@ -215,7 +215,13 @@ commit e9a58ca, on four cores, took 7 minutes 28 s (bench 74 s, coverage
      - 65 scans, 470 points
    * - workload run
      - 13,343 cycles, 37.32 lane cycles a query
-     - unchanged
+     - unchanged on the cases of the old map frame
+
+Review row T1 then turned the map frame, and ``make cases`` wrote every case
+again. On the merged bench (commit f0f4568) the conflicts run gave the same
+counts (29 points held, 127 cycles for each lone point, 107 cycles at a gap
+of 19 and 114 at 16), and ``signoff run --only mutants`` again caught 28 of
+30 and 20 of 20, with 21 and 25 surviving.
 
 What stays open
 ===============
@@ -224,8 +230,8 @@ Mutants 21 and 25 still count as survivors in the sign-off figure, since no
 bench run can fail on them. The netlist check and the argument above stand
 in for them. The clock polarity check ran on netlists of the current layout
 build, which come from the same frozen RTL, and not on a flow run of this
-branch. The gate-level runs of the new conflicts run were not made, because
-they need the whole sign-off on a finished layout.
+branch. The gate-level runs of the new conflicts run come with the whole sign-off
+run of the closure layout (``r06_outline.rst``).
 
 The new checks are exact cycle counts, and they rest on structure rather
 than on the case data: the number of registers that hold a point outside the
