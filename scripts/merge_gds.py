@@ -54,7 +54,10 @@ def main():
     if missing:
         sys.exit(f"{len(missing)} cells have no layout: {', '.join(missing[:10])}")
 
-    result.write(args.out)
+    # Without the write time in the library and cell headers, the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print(f"wrote {args.out} with {result.cells()} cells")
 
 
