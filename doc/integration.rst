@@ -3,13 +3,13 @@ fomalhaut-icp integration notes
 =================================
 
 fomalhaut-icp is delivered as one flat hard macro for the ECU's top level.
-The layout of run 4 has a die of 300.56 x 201.96 µm around a core of 296.46 x
-197.64 µm, and the new floorplan at 3:2 and 62 % will change both. Pins sit
-on three edges: points and sums on the west, the map on the north, and
-clocks, resets, the ring and scan on the south. The east edge has none. The
-block routes signals on M1 to M7 and its supply on M8 and M9, so the top
-level cannot route over it. The ports, registers and their rules are
-specified in ``interface.rst``.
+The layout of run 6 has a die of 299.376 x 199.584 µm (3:2) around a core of
+295.272 x 195.480 µm, which holds 724 rows and was sized for 62 % starting
+utilization. Pins sit on three edges: points and sums on the west, the map
+on the north, and clocks, resets, the ring and scan on the south. The east
+edge has none. The block routes signals on M1 to M7 and its supply on M8 and
+M9, so the top level cannot route over it. The ports, registers and their
+rules are specified in ``interface.rst``.
 
 
 Hand-off views
@@ -79,15 +79,19 @@ these cell names into the chip's GDS:
 LEF abstract
 ------------
 
-The abstract is a ``CLASS BLOCK`` macro of 300.564 x 201.96 µm. It
+The abstract is a ``CLASS BLOCK`` macro of 299.376 x 199.584 µm. It
 obstructs M1 to M9 and the threshold-voltage implant layers over the whole
 outline, so the top level routes nothing over the block on any metal up to
 M9. The block's M8 straps are inside that obstruction and are not pins.
-The only supply pins are 25 ``VDD`` and 25 ``VSS`` straps on M9, 1.6 µm wide
-and running from y = 2.151 to 199.809 µm. Each rail repeats every 11.656 µm,
-the first ``VDD`` strap at x = 10.112 µm and the first ``VSS`` strap at x =
-7.512 µm. Because the M9 obstruction surrounds them, the top level reaches
-them only from above, with V9 vias from its straps on the Pad layer.
+The only supply pins are 25 ``VDD`` and 25 ``VSS`` straps on M9, 1.6 µm wide.
+Every ``VDD`` strap and 14 of the ``VSS`` straps run from y = 2.151 to
+197.649 µm. The 11 ``VSS`` straps over the spine (left edges from x = 88.757
+to 204.822 µm) run from y = 2.120 to 197.680 µm. Each rail repeats every
+11.6065 µm, which the 1 nm grid rounds to steps of 11.606 and 11.607 µm in
+turn. The first ``VDD`` strap has its left edge at x = 10.112 µm and the
+first ``VSS`` strap at x = 7.512 µm. Because the M9 obstruction surrounds
+them, the top level reaches them only from above, with V9 vias from its
+straps on the Pad layer.
 
 .. list-table::
    :header-rows: 1
@@ -122,11 +126,45 @@ Each view is written by the timer from the final database with its
 parasitics, the functional constraints without the ports' driving cells, and
 the clocks propagated. Every arc therefore runs through the block's clock
 tree, and the clock pins carry the tree's latency as
-``min_clock_tree_path`` and ``max_clock_tree_path`` tables. For a sharp edge
-at ``clk`` these read 236.5 and 274.7 ps at SS, 187.6 and 216.4 ps at TT, and
-160.5 and 186.4 ps at FF (run 4). The views state their corner in
-``nom_process``, ``nom_voltage`` and ``nom_temperature``, which are those of
-the kit's cell libraries, and have no ``operating_conditions`` group.
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables. For a sharp rising
+edge at the clock pin these read as follows on run 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Clock pin
+     - Corner
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+   * - ``clk``
+     - SS
+     - 220.0 ps
+     - 260.2 ps
+   * - ``clk``
+     - TT
+     - 170.5 ps
+     - 201.5 ps
+   * - ``clk``
+     - FF
+     - 143.7 ps
+     - 171.4 ps
+   * - ``ring_clk``
+     - SS
+     - 153.1 ps
+     - 171.8 ps
+   * - ``ring_clk``
+     - TT
+     - 121.8 ps
+     - 135.2 ps
+   * - ``ring_clk``
+     - FF
+     - 105.7 ps
+     - 117.2 ps
+
+The views state their corner in ``nom_process``, ``nom_voltage`` and
+``nom_temperature``, which are those of the kit's cell libraries, and have no
+``operating_conditions`` group.
 
 .. list-table::
    :header-rows: 1
@@ -172,17 +210,18 @@ case analysis, exceptions, drive and load, and write each port delay as a
 number. The number is the budget plus or minus the early or late arrival of
 the rising clock edge at the register nearest the mean, at that corner, and
 a comment in each file gives those arrivals. For example, ``pt_tdata`` gets
-an input delay of 320 ps plus 286.1 ps of late arrival at SS for ``-max``.
+an input delay of 320 ps plus 272.5 ps of late arrival at SS for ``-max``
+(592.538 ps in ``fomalhaut_icp_func_ss.sdc``).
 
 ``make handoff-sdc-check`` times the final database once under the
 project's constraints and once under each hand-off file, and compares the
-worst setup and hold slack of the design and of each port group. On run 4
+worst setup and hold slack of the design and of each port group. On run 6
 every figure agreed within 0.001 ps with clock reconvergence pessimism
 removal off. With it on, the inputs agree and the outputs read lower under
-the hand-off files, by up to 25.3 ps (``map_tready`` and ``pt_tready`` at
-SS), because a fixed number gets no credit for the clock path that an
-output's register shares with the reference register. The hand-off files are
-the more pessimistic.
+the hand-off files, by up to 22.6 ps (the hold check of ``pt_tready`` at
+SS, in both modes), because a fixed number gets no credit for the clock path
+that an output's register shares with the reference register. The hand-off
+files are the more pessimistic.
 
 
 Clocks
@@ -194,8 +233,7 @@ run at 10 ns.
 
 Insertion delay inside the block is at most 380 ps at SS to every flip-flop
 and SRAM clock pin. The figures below are the latest arrivals with derates,
-each port driven by a ``BUFx4_ASAP7_75t_R``, on the layout of run 4, and
-will change with the new floorplan.
+each port driven by a ``BUFx4_ASAP7_75t_R``, on the layout of run 6.
 
 .. list-table::
    :header-rows: 1
@@ -209,27 +247,27 @@ will change with the new floorplan.
      - Sinks
    * - ``clk``
      - SS
-     - 273.3 ps
-     - 287.5 ps
-     - 299.2 ps
+     - 254.3 ps
+     - 272.7 ps
+     - 287.2 ps
      - 20,557 flip-flops and 18 SRAMs
    * - ``clk``
      - FF
-     - 180.1 ps
-     - 190.7 ps
-     - 200.6 ps
+     - 161.9 ps
+     - 177.9 ps
+     - 186.1 ps
      - 
    * - ``ring_clk``
      - SS
-     - 203.0 ps
-     - 209.0 ps
-     - 213.2 ps
+     - 191.0 ps
+     - 195.7 ps
+     - 201.2 ps
      - 1,833 flip-flops
    * - ``ring_clk``
      - FF
-     - 134.8 ps
-     - 140.2 ps
-     - 144.4 ps
+     - 125.2 ps
+     - 128.6 ps
+     - 131.6 ps
      - 
 
 The port budgets assume that the registers outside, in the lidar
@@ -320,9 +358,15 @@ limit of 2 % per rail is the block's share only. In a hierarchy the drops of
 the levels add, so the top-level owner budgets the rest of the chip's
 allowance for the grid above the block's M9 pins.
 
-The sign-off of run 4 measured the block's own drop from its M9 pins at TT
-(0.70 V), with 122.7 mW on the workload and each 256x128 SRAM taken at
-1.2 mW and each 256x32 SRAM at 0.4 mW.
+The sign-off's drop analysis of run 6 measured the block's own drop from its
+M9 pins at TT (0.70 V), at the power of the workload run.
+
+Note that the analysis gives each SRAM the power of its Liberty view at the
+workload's activity, about 3.94 mW for either size, and then adds the
+specification's figure. Each 256x128 SRAM is therefore taken at 5.14 mW and
+each 256x32 SRAM at 4.34 mW, not at the specification's 1.2 and 0.4 mW. The
+drops below and their shares of the 2 % are judged at that higher SRAM
+power, and would be lower at the specification's figures.
 
 .. list-table::
    :header-rows: 1
@@ -333,16 +377,18 @@ The sign-off of run 4 measured the block's own drop from its M9 pins at TT
      - Share of 2 %
      - Worst place
    * - ``VDD``
-     - 10.2 mV (1.45 %)
-     - 73 %
-     - at the west split macro
+     - 12.35 mV (1.76 %)
+     - 88 %
+     - Clock buffer ``clkbuf_leaf_2__024657_`` at (180.79, 116.37) µm,
+       beside the east split macro
    * - ``VSS``
-     - 13.7 mV (1.96 %)
-     - 98 %
-     - at the west split macro
+     - 8.79 mV (1.26 %)
+     - 63 %
+     - Surfel banks 4 and 15, the outer macros of the south-west and
+       south-east groups
 
-The SRAM powers are the specification's figures, not the macros' own, so
-these drops are estimates.
+The SRAM part of that power rests on the kit's abstract SRAM views, so these
+drops are estimates.
 
 
 Scan
@@ -351,7 +397,7 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` high in ``shift``. Chains 0 to 13 shift on ``clk`` and
 chains 14 and 15 on ``ring_clk``, both at 10 ns, and the tester drives and
-reads every port 4 ns from the clock. In the placement of commit 36c32d7 the
+reads every port 4 ns from the clock. In the placement of run 6 the
 ``clk`` chains hold 1,468 or 1,469 flip-flops and the ``ring_clk`` chains 916
 and 917, so a full load takes 1,469 shifts. The scan outputs are gated by
 ``scan_en`` and stay low in functional use. The functional outputs toggle
@@ -464,14 +510,15 @@ updates are refused until the core has reported its status, which it starts
 Not checked
 ===========
 
-* The sign-off DRC runs its deck on 131 of the die's 651 windows, drawn by
+* The sign-off DRC runs its deck on a sample of the die's windows, drawn by
   seed, so the other windows are not checked. It also leaves out the
-  markers of the 16 rules that stock blocks break too.
+  markers of the rules that stock blocks break too.
 * DRC and LVS see the SRAM macros only as their LEF pins, and ASAP7 has no
   LVS deck, so the GDS's metal was traced to the cells' pins and no device
   was extracted.
-* SRAM timing rests on the typical view only, and the SRAM powers in the
-  drop analysis are the specification's figures.
+* SRAM timing rests on the typical view only. The SRAM powers in the drop
+  analysis are the Liberty views' figures with the specification's added,
+  not powers measured on the macros.
 * The Liberty views and the LEF abstract were not read back into a top-level
   flow, and the Liberty views were not compared with flat timing of the
   block.
