@@ -521,7 +521,10 @@ Not checked
   not powers measured on the macros.
 * The Liberty views and the LEF abstract were not read back into a top-level
   flow, and the Liberty views were not compared with flat timing of the
-  block.
+  block. The timing-model writer leaves out the path exceptions that name
+  ``-to`` points. These are the bounds on the block's own clock crossings,
+  which run between registers inside the block and have no arc in the
+  views, and the hold waivers on the same paths.
 * The hand-off constraints were compared with the project's own on the
   flow's extraction, not on the sign-off's own.
 * The CPU duties above are not checked by anything in the block. The map

@@ -62,3 +62,23 @@ fill. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 14,036.0
      - ``r04_supply_grid.rst``
+   * - 5
+     - 36c32d7
+     - bench and mutant check, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r05_surviving_mutants.rst``
+   * - 6
+     - 36c32d7
+     - final, whole sign-off
+     - +25.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 13,719.3
+     - ``r06_outline.rst``
