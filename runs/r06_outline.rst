@@ -227,6 +227,9 @@ de625cc and 027114a gave the same layout.
    * - clk insertion at SS, max (skew); at FF, max
      - 299.2 ps (27.0 ps); 200.6 ps
      - 287.2 ps (31.6 ps); 186.1 ps
+   * - SRAM clock taps against the registers' mean at SS
+     - -9.5 to +13.8 ps
+     - +2.0 to +15.9 ps
    * - static drop VDD / VSS
      - 1.45 % / 1.96 %
      - 1.76 % / 1.26 %

@@ -82,3 +82,13 @@ fill. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 13,719.3
      - ``r06_outline.rst``
+   * - 7
+     - 36c32d7
+     - release: whole sign-off from a fresh clone
+     - +25.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 13,719.3
+     - ``r07_release.rst``
