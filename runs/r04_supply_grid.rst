@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run 4: the first whole sign-off and the supply grid
-==================================================
+===================================================
 
 The whole sign-off run on the layout of run 3 stopped part way, but its
 power and IR groups had finished, and the drop was over the limit on both

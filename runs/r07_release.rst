@@ -1,6 +1,6 @@
-====================================
+=====================================
 Run 7: release 1.0 from a fresh clone
-====================================
+=====================================
 
 Release 1.0 is the database of commit 0349c70. The release commit b22968e
 adds only the records of run 6, the README and the integration notes, so its
