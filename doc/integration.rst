@@ -359,7 +359,9 @@ the levels add, so the top-level owner budgets the rest of the chip's
 allowance for the grid above the block's M9 pins.
 
 The sign-off's drop analysis of run 6 measured the block's own drop from its
-M9 pins at TT (0.70 V), at the power of the workload run, 120.8 mW in all.
+M9 pins at TT (0.70 V), at the power of the workload run: 120.8 mW in all,
+of which 91.0 mW is the SRAMs' as described below and 29.8 mW the standard
+cells'.
 
 Note that the analysis gives each SRAM the power of its Liberty view at the
 workload's activity, about 3.94 mW for either size, and then adds the
