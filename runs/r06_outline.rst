@@ -300,7 +300,8 @@ commit 0349c70 (33 minutes, eight threads), passed and wrote
     SIGNOFF PASS fomalhaut_icp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Its figures are those of the first run: setup +29.7 ps at SS, hold +6.2 ps
-at FF, 120.8 mW at the workload, die 59,751 µm\ :sup:`2`. Every own check and
+at FF, 120.8 mW at the workload (91.0 mW of it the SRAMs', with the
+specification's figures added), die 59,751 µm\ :sup:`2`. Every own check and
 self-test of ``make signoff`` passed after it (flow gate, insertion delay,
 context file, scan shift through the 16 chains, floorplan, four-state reset,
 clock polarity, the hand-off constraint comparison and the ten worst
