@@ -22,8 +22,9 @@ The same delivered files, to the byte, came from three builds in fresh
 clones at eight threads: commit 027114a (the first whole run, which failed
 only on the pending list), commit 0349c70 (the signed-off run) and the
 release commit. Before commit 027114a the GDS held its write time in the
-library and cell headers, so two merges of one layout differed there and
-nowhere else. The merge now writes no time. No other delivered file holds a
+library and cell headers, so two merges of one layout could not give the same
+file. The merge now writes no time, and two merges of the run 6 layout gave
+the same SHA-256. No other delivered file holds a
 date: the SPEF's ``*DATE`` field is empty, and the DEF, LEF, Liberty views,
 netlists and constraints name none.
 
