@@ -1,7 +1,7 @@
 # Four-state simulation with poppy: the reset check and the top-level testbench
 
 SIM_EXE ?= poppy
-SIM_DIR ?= build/sim
+SIM_DIR ?= $(BUILD)/sim
 SIM_SEED ?= 1
 SIM_TIMEOUT ?= 600
 SIM_THREADS ?= 4
