@@ -2,8 +2,11 @@
 
 LANES ?= 4
 THREADS ?= 8
-BUILD := build
-CONFIG := signoff/fomalhaut_icp.toml
+# Speed grade: empty for the 1.41 GHz part, 1g5 for fomalhaut_icp_1g5 (666 ps), which builds from the same
+# scripts into build/1g5 and signs off under its own configuration
+GRADE ?=
+BUILD := build$(if $(GRADE),/$(GRADE))
+CONFIG := signoff/fomalhaut_icp$(if $(GRADE),_$(GRADE)).toml
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # --record writes the recorded figures into runs/signoff.csv
 SIGNOFF_ARGS ?=

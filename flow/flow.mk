@@ -4,8 +4,16 @@ BUILD ?= build
 FLOW_OUT := $(BUILD)/flow
 LANES ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
-FUNC_SDC := constraints/func.sdc
+# The functional constraints of the grade (GRADE in the Makefile), and those that synthesis reads: both grades
+# are synthesized under the 1.41 GHz part's, so that they share one netlist and the grade's 666 ps is closed in
+# layout
+FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
 SHIFT_SDC := constraints/shift.sdc
+SYNTH_SDC := constraints/func.sdc
+MODE_SDC_func := $(FUNC_SDC)
+# Every file that the functional constraints read, for the stages' content stamps
+FUNC_SDC_FILES := $(sort $(FUNC_SDC) $(SYNTH_SDC))
+MODE_SDC_shift := $(SHIFT_SDC)
 
 # Platform views, used in place
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -90,22 +98,22 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),$(LANES) $(DONT_USE_CELLS) $(SYNTH_SETTINGS) $(LIB_FILES_SS) $(MACRO_LIBS))
+	$(call content_stamp,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT),$(LANES) $(DONT_USE_CELLS) $(SYNTH_SETTINGS) $(LIB_FILES_SS) $(MACRO_LIBS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
 		$(call synth_run,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/report_cells.py $(SYNTH_NETLIST) $(LIB_FILES_SS) $(MACRO_LIBS) > $(SYNTH_DIR)/cell_mix.rpt
 
 # Cells by unit, from a synthesis that keeps the hierarchy and whose netlist is not laid out
 $(UNITS_DIR)/units_summary.rpt: $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(UNITS_DIR)
-	SYNTH_UNITS=1 RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
+	SYNTH_UNITS=1 RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
 		$(call synth_run,$(UNITS_DIR)) > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
 
 # Floorplan, power grid and scan flops
 $(FLOOR_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) flow/load.tcl flow/floorplan.tcl flow/pins.tcl,$(DONT_USE_CELLS))
+	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC_FILES) flow/load.tcl flow/floorplan.tcl flow/pins.tcl,$(DONT_USE_CELLS))
 
 $(FLOOR_ODB): $(FLOOR_DIR)/floorplan.sha256
 	STAGE_IN=$(SYNTH_NETLIST) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
@@ -119,7 +127,7 @@ $(PDN_ODB): $(FLOOR_DIR)/pdn.sha256
 		$(PNR_RUN) flow/pdn.tcl > $(FLOOR_DIR)/pdn.log 2>&1 || { tail -20 $(FLOOR_DIR)/pdn.log; exit 1; }
 
 $(FLOOR_DIR)/scan.sha256: $(PDN_ODB) FORCE
-	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC) flow/load.tcl flow/scan_swap.tcl,)
+	$(call content_stamp,$(PDN_ODB) $(FUNC_SDC_FILES) flow/load.tcl flow/scan_swap.tcl,)
 
 $(SCAN_ODB): $(FLOOR_DIR)/scan.sha256
 	STAGE_IN=$(PDN_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
@@ -127,7 +135,7 @@ $(SCAN_ODB): $(FLOOR_DIR)/scan.sha256
 
 # Placement with scan stitching
 $(PLACE_DIR)/inputs.sha256: $(SCAN_ODB) FORCE
-	$(call content_stamp,$(SCAN_ODB) $(FUNC_SDC) flow/load.tcl flow/place.tcl flow/pins.tcl flow/timing_report.tcl,)
+	$(call content_stamp,$(SCAN_ODB) $(FUNC_SDC_FILES) flow/load.tcl flow/place.tcl flow/pins.tcl flow/timing_report.tcl,)
 
 $(PLACE_DEF): $(PLACE_DIR)/inputs.sha256
 	STAGE_IN=$(SCAN_ODB) STAGE_OUT=$(PLACE_ODB) STAGE_DEF=$@ FUNC_SDC=$(FUNC_SDC) \
@@ -139,7 +147,7 @@ $(PLACE_ODB): $(PLACE_DEF)
 
 # Clock trees, with setup and hold repaired at SS and FF
 $(CTS_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
-	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/cts.tcl flow/timing_report.tcl \
+	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/cts.tcl flow/timing_report.tcl \
 		flow/corner_report.tcl scripts/clock_insertion.tcl,$(LIB_FILES_FF) $(LIB_FILES_TT) $(CTS_ARGS))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha256
@@ -150,7 +158,7 @@ $(CTS_ODB): $(CTS_DIR)/inputs.sha256
 
 # Global route
 $(GROUTE_DIR)/inputs.sha256: $(CTS_ODB) FORCE
-	$(call content_stamp,$(CTS_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/groute.tcl flow/routing_layers.tcl \
+	$(call content_stamp,$(CTS_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/groute.tcl flow/routing_layers.tcl \
 		flow/timing_report.tcl flow/corner_report.tcl,$(LIB_FILES_FF))
 
 $(GROUTE_ODB): $(GROUTE_DIR)/inputs.sha256
@@ -161,7 +169,7 @@ $(GROUTE_ODB): $(GROUTE_DIR)/inputs.sha256
 
 # Detailed route, only from a global route without overflow
 $(ROUTE_DIR)/inputs.sha256: $(GROUTE_ODB) FORCE
-	$(call content_stamp,$(GROUTE_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/route.tcl flow/routing_layers.tcl,$(LIB_FILES_FF))
+	$(call content_stamp,$(GROUTE_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/route.tcl flow/routing_layers.tcl,$(LIB_FILES_FF))
 
 $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
 	@test "$$(cut -d' ' -f1 $(GROUTE_DIR)/overflow.rpt)" = 0 || { echo "global route: $$(cat $(GROUTE_DIR)/overflow.rpt)"; exit 1; }
@@ -170,7 +178,7 @@ $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
 
 # Timing ECO on the routed database, which passes it on unchanged when timing is met
 $(ECO_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
-	$(call content_stamp,$(ROUTE_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/eco.tcl flow/routing_layers.tcl \
+	$(call content_stamp,$(ROUTE_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/eco.tcl flow/routing_layers.tcl \
 		flow/timing_report.tcl flow/corner_report.tcl,$(LIB_FILES_FF))
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
@@ -179,7 +187,7 @@ $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 
 # Fill, final views and timing on extracted wires, then the GDS and a picture
 $(FINAL_DIR)/inputs.sha256: $(ECO_ODB) FORCE
-	$(call content_stamp,$(ECO_ODB) $(FUNC_SDC) flow/load_corners.tcl flow/final.tcl flow/routing_layers.tcl \
+	$(call content_stamp,$(ECO_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/final.tcl flow/routing_layers.tcl \
 		flow/timing_report.tcl flow/corner_report.tcl flow/picture.tcl scripts/merge_gds.py scripts/clock_insertion.tcl,\
 		$(LIB_FILES_FF) $(LIB_FILES_TT) $(CELL_GDS))
 
@@ -274,10 +282,11 @@ $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Liberty views, and the LEF abstract with the one at SS
-$(HANDOFF_WORK)/view.sdc: $(FUNC_SDC) $(FINAL_GDS)
+# Liberty views, and the LEF abstract with the one at SS, from the functional constraints without the port
+# drivers: a grade's own settings, then the shared file
+$(HANDOFF_WORK)/view.sdc: $(FUNC_SDC) $(SYNTH_SDC) $(FINAL_GDS)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+	{ grep -h '^set core_period' $(FUNC_SDC) || true; grep -v '^set_driving_cell' $(SYNTH_SDC); } > $@
 
 $(HANDOFF_DIR)/fomalhaut_icp_%.lib: $(HANDOFF_WORK)/view.sdc flow/handoff.tcl
 	@mkdir -p $(@D)
@@ -288,10 +297,10 @@ $(HANDOFF_DIR)/fomalhaut_icp_%.lib: $(HANDOFF_WORK)/view.sdc flow/handoff.tcl
 $(HANDOFF_DIR)/fomalhaut_icp.lef: $(HANDOFF_DIR)/fomalhaut_icp_ss.lib
 
 # Constraints that need no file outside the hand-off
-$(HANDOFF_DIR)/fomalhaut_icp_%.sdc: $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_GDS) scripts/handoff_sdc.tcl
+$(HANDOFF_DIR)/fomalhaut_icp_%.sdc: $(FUNC_SDC_FILES) $(SHIFT_SDC) $(FINAL_GDS) scripts/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) CORNER_LIBS="$(call corner_libs,$(call corner_of,$*))" \
-		MODE_SDC=constraints/$(call mode_of,$*).sdc FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
+		MODE_SDC=$(MODE_SDC_$(call mode_of,$*)) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
 		RAW_SDC=$(HANDOFF_WORK)/$*_written.sdc OUT=$@ $(PNR_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 
@@ -305,7 +314,7 @@ handoff-sdc-check: $(addprefix sdc-compare-,$(HANDOFF_COMBINATIONS))
 
 sdc-compare-%: $(HANDOFF_SDCS) scripts/port_timing.tcl scripts/compare_port_timing.py FORCE
 	@mkdir -p $(HANDOFF_CHECK)
-	$(call port_timing,constraints/$(call mode_of,$*).sdc,$(call corner_of,$*),$(HANDOFF_CHECK)/$*_flow)
+	$(call port_timing,$(MODE_SDC_$(call mode_of,$*)),$(call corner_of,$*),$(HANDOFF_CHECK)/$*_flow)
 	$(call port_timing,$(HANDOFF_DIR)/fomalhaut_icp_$*.sdc,$(call corner_of,$*),$(HANDOFF_CHECK)/$*_handoff)
 	@python3 scripts/compare_port_timing.py $(HANDOFF_CHECK)/$*_flow.rpt $(HANDOFF_CHECK)/$*_handoff.rpt \
 		> $(HANDOFF_CHECK)/$*.cmp; status=$$?; echo "$* constraints, flow's against hand-off"; \
