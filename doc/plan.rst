@@ -1324,3 +1324,76 @@ datapath-only maximum delay of 709 ps, because the receiving side samples the
 data no earlier than two edges of its own clock after the guarding request or
 acknowledge arrives. ``rst_n`` and ``ring_rst_n`` are asynchronous inputs
 whose only loads are the first synchronizer stages.
+
+
+Speed grade fomalhaut_icp_1g5
+=============================
+
+The 1.5 GHz grade is the same block with the core clock at 666 ps
+(1.5015 GHz) in ``func``. It drops into the place of the 1.41 GHz part at
+the ECU's top level, so everything that the top sees stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kept
+     - As in the 1.41 GHz part
+   * - RTL and netlist
+     - The same RTL, cycle for cycle, and the same synthesized netlist.
+       Both grades are synthesized under the 1.41 GHz part's constraints.
+   * - Ports, pins, outline
+     - Every port, pin place, the die of 299.376 x 199.584 µm and the 18
+       macro places, so the LEF abstract is the same.
+   * - Supply grid
+     - The same grid script for both grades.
+   * - Modes and scan
+     - ``func`` and ``shift``, 16 chains, ``shift`` at 10 ns as released.
+   * - Margins
+     - 21 ps setup and 10 ps hold uncertainty, 5 % derates and 10 % on the
+       SRAMs' typical views.
+   * - Port budgets
+     - The outside delays in picoseconds (320, 390 and 355 ps).
+   * - Limits
+     - Insertion delay at most 380 ps at SS, SLVT at most 28 % of cells,
+       static drop at most 2 % a rail.
+
+What differs is the core period, and with it the inside share of each
+port budget, the crossing bounds of one core period, the build and its
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - 1.41 GHz inside
+     - 1.5 GHz inside
+     - After the outside delay
+   * - ``pt_`` in and out
+     - 368 ps
+     - 325 ps
+     - 346 ps
+   * - ``map_`` in and out
+     - 298 ps
+     - 255 ps
+     - 276 ps
+   * - ``sum_`` in and out
+     - 333 ps
+     - 290 ps
+     - 311 ps
+
+The inside share again takes off the 21 ps setup uncertainty. The
+crossing bounds of ``func`` become 666 ps, because the receiving side
+still samples two of its own edges after the guarding request.
+
+The grade is built with ``make GRADE=1g5`` into ``build/1g5`` from the
+same scripts. Its functional constraints (``constraints/func_1g5.sdc``) set
+the period and read the 1.41 GHz part's file, so no budget or exception is
+written twice. The released layout, timed at 666 ps, misses by 17.6 ps at
+SS with the flow's extraction (59 endpoints). The misses fall into the
+normal-equation unit's partial products, the transform's row sums,
+``map_tlast`` to the map loader's port count, and two search lanes' square
+sums. Closure at 666 ps is the layout's work: repair aimed at the shorter
+period, port registers at their pins, and useful skew within the insertion
+limit.
