@@ -311,12 +311,145 @@ run (``r06_handoff_manifest.txt``, as the generator wrote it).
 Failed or not checked
 =====================
 
+The first whole run failed, and the second passed with the notes that the
+sign-off prints beside its groups. Each item below is one such note, or a
+group that had nothing to judge, with what covers it. The release run
+(``r07_release.rst``) printed the same notes.
+
 * The first whole run failed on the pending list, as above.
-* The DRC deck ran on 120 of the die's 600 windows, drawn by seed, and
-  85,654 markers in 16 rules that stock blocks break too were not judged.
-* The drop analysis took each SRAM at its Liberty power plus the
-  specification's figure, so the drop at the specification's SRAM power was
-  not measured on its own. It can only be lower.
-* Mutants 21 and 25 survive (``r05_surviving_mutants.rst``).
 * The GDS and DEF in the flow's own run of commit 0349c70 are byte for byte
   those of commit 027114a, since that commit changed only the pending list.
+
+Function and logic
+------------------
+
+* The structure group accepts four unread inputs because the configuration
+  lists them (``pt_tdata[63:60]``), and the interface ignores those bits.
+  The bench covers them. Every run puts the point's number (mod 16) into
+  those bits, and the sums must still match the model bit for bit.
+* The coverage figure leaves out 4 points in constant functions or in code
+  that the parameters switch off. Not covered. They make no logic of their
+  own at ``LANES = 4``, and no other lane count was built.
+* Mutants 21 and 25 survive (``r05_surviving_mutants.rst``). Mutant 21, an
+  inverted clock at the gate of reorder-buffer slot 40, is covered by the
+  clock polarity check of both netlists, which passed after this run.
+  Mutant 25, the search core's empty flag stuck at 1, rests on the argument
+  in run 5 and a monitor over the twelve bench runs, not on a proof that a
+  tool checked.
+* The equiv group (final netlist against the synthesized one) and the rtl
+  group (final netlist against the RTL) compare only with ``scan_en`` at 0.
+  This is partly covered. The scan shift simulation sends a pseudo-random
+  stream through each of the 16 chains of the final netlist with
+  ``scan_en`` high, without timing, and the ``shift`` mode is timed at
+  every corner. No proof covers the netlist with ``scan_en`` high.
+* Both groups leave out ``scan_out[15:0]``, which layout adds. This is
+  partly covered, as the scan shift simulation reads every chain at its
+  scan output. The outputs' value in functional use (low while ``scan_en``
+  is low) is not covered.
+* The rtl group left 22 of its 69,556 compare points to random simulation
+  (64 runs of 20,000 cycles), which found no difference. The note names
+  ``u_point_path.transform.total[10]`` to ``total[12]`` and 19 more. In
+  earlier whole runs on the same RTL and the same synthesized netlist, the
+  sign-off's list of open points held ``total[1]`` to ``total[22]``. Only
+  bit 0 of the transform's rounded row sum was proved there register by
+  register.
+  The list of this run itself was not kept.
+
+  The project's equivalence check covers these bits as far as the ports and
+  the SRAM pins can show them. We ran ``make equiv`` again on the released
+  final netlist (the SHA-256 of the hand-off manifest) in a separate build
+  folder with four threads, and it passed in 17 s with no difference. It
+  proves that the netlist's 76 output bits and the 2,310 input pins of the
+  18 SRAM macros equal those of the RTL in every cycle after a reset of
+  both domains, for any inputs, with ``scan_en`` held at 0 and the scan
+  outputs left out. The reference is the RTL as the synthesis
+  tool reads it. Because registers are not paired one to one, the proof
+  does not show ``total`` equal as a register, only that no difference in it
+  can reach an output or an SRAM pin. An unknown in the RTL may take any
+  value, and glitches on clocks and resets are not looked for. The check
+  reads the final netlist only, and the equiv group proved every register
+  of the final netlist equal to the synthesized one.
+* Crossings were searched in ``func`` only, because ``shift`` only shifts
+  the chains. The floorplan check covers the chains on the placed design,
+  since it fails a chain that holds flops of two clocks or ends on a
+  synchronizer's first stage. The scan shift simulation passed every chain
+  of the final netlist.
+* The crossing search takes every input that the constraints time against a
+  clock as synchronous, and only ``rst_n`` and ``ring_rst_n`` are listed as
+  asynchronous. That matches the interface specification, which puts every
+  other port on ``clk`` or ``ring_clk``. How the top level drives those
+  ports is not covered.
+* The crossing check judges structure only and leaves Gray coding, pulse
+  widths and the stability of held data to the bench. The design has no
+  Gray-coded crossing, and both handshakes are four-phase levels. This is
+  partly covered. The bench's ring runs carry configurations and status words
+  between the two clocks in zero-delay simulation, and the constraints bound
+  the held words' paths to one core period, which the slack group met. That
+  the shadow and the status word hold still while a request is up rests on
+  the design alone.
+
+Timing
+------
+
+* Paths through the SRAM macros are estimates, because the macros have a
+  typical timing view only, derated by 10 % either way. Not covered.
+* One set of RC rules serves the slow and the fast corner, since ASAP7 has
+  only one. Not covered. Wire delay is the same at both corners.
+* Fanout was not checked, because neither Liberty nor the constraints
+  limit it. Not covered. Slew and capacitance were checked and met their
+  limits.
+* ``rst_n`` and ``ring_rst_n`` are timed by a maximum delay of one core
+  period alone, with no port budget, and the specification gives none
+  because both are asynchronous. Covered by the crossings group, which
+  found each reset entering only its own two-flop synchronizer, and by the
+  bench, which resets each domain alone in mid-traffic.
+* The design's list of constraints names ``constraints/shift.sdc``, which
+  the main mode (``func``) does not read. Covered, since the configuration
+  times ``shift`` as a mode of its own with that file at every corner, and
+  the slack group passed it.
+
+Layout, power and decks
+-----------------------
+
+* The workload's activity comes from a simulation without cell delays, so
+  glitch power is left out of the 120.8 mW and of the drop. Not covered.
+* The drop analysis took each SRAM at its Liberty power plus the
+  specification's figure, so the drop at the specification's SRAM power was
+  not measured on its own. It can only be lower. Because the SRAM power
+  comes from the kit's abstract views, the power and the drop are
+  estimates. Not covered.
+* The drop analysis is static and feeds each rail from ideal supplies at its
+  25 M9 pins. Not covered. No dynamic drop was analyzed, and the drop above
+  the M9 pins is the top level's share (integration notes, Power).
+* The 28 clock nets that carry the clock tree's double-spacing rule were
+  checked against the LEF's spacing, not against that rule's. Not covered.
+* The antenna group had nothing to judge, because the kit has no antenna
+  rules. Not covered. The flow's own antenna check reads the same LEF and
+  finds nothing by construction.
+* DRC and LVS take the SRAM macros as black boxes made of their LEF pins.
+  Not covered, because the kit has abstract views only. The top level must
+  merge the macros' layouts (integration notes, SRAM macros).
+* Because ASAP7 has no LVS deck, LVS traced the GDS's metal and vias to the
+  cells' pins and extracted no device. Not covered.
+* The DRC deck ran on 120 of the die's 600 windows, drawn by seed. Not
+  covered, since no run with another seed was made.
+* 85,654 DRC markers in 16 rules that stock blocks break too were not
+  judged. Not covered.
+
+Groups with nothing to judge
+----------------------------
+
+* The frozen group had nothing to judge, because no ECO was made. No cover
+  is needed.
+* The rebuilt group had nothing to judge, because the repository commits no
+  built view. The hand-off manifest stands in, and run 7 rebuilt all 15
+  delivered files to the same sizes and SHA-256.
+* The levels group had nothing to judge, because the block is flat with no
+  hardened partition. No cover is needed.
+* No fault special to the design was planted for the sign-off (faults
+  group). This is partly covered. Each of the project's own checks has a
+  self-test that plants a fault in a copy and must fail, and all passed
+  after this run, but they test those checks only.
+* The record group wrote the figures of this recording run to
+  ``runs/signoff.csv`` and compared none. Run 7 covers it, since its record
+  group compared them and passed.

@@ -68,8 +68,98 @@ There were no differences to fix or explain.
 Not checked
 ===========
 
-The release run is one more whole sign-off on the same database, so it
-leaves out what run 6 left out: DRC on 120 of 600 windows, SRAM timing from
-a typical view, and a top-level read of the LEF and Liberty views. Thread
-counts other than eight were not tried for the delivered sums in this run;
-the flow's layout was equal at four and eight threads at run 4.
+The release run is one more whole sign-off on the database of run 6, and it
+printed the same notes. Its record group compared the figures this time and
+passed. Each note is listed here with what covers it, and run 6's record
+gives the details.
+
+Besides the notes, the LEF and Liberty views were not read into a
+top-level flow. Thread counts other than eight were not tried for the
+delivered sums in this run, and at run 4 the flow's layout was equal at
+four and eight threads.
+
+Function and logic
+------------------
+
+* Four unread inputs (``pt_tdata[63:60]``) are accepted because the
+  configuration lists them. The bench covers them, since every run puts the
+  point's number into those bits and the sums must still match the model.
+* 4 coverage points in constant functions or in code that the parameters
+  switch off are not counted. Not covered, and they make no logic of their
+  own at ``LANES = 4``.
+* Mutants 21 and 25 survive. The clock polarity check of both netlists
+  covers mutant 21. Mutant 25 rests on the argument and the monitor of run
+  5, not on a proof that a tool checked.
+* The equiv and rtl groups compare only with ``scan_en`` at 0. This is
+  partly covered by the scan shift simulation through all 16 chains of the
+  final netlist and by the timing of ``shift``. No proof covers the netlist
+  with ``scan_en`` high.
+* Both groups leave out ``scan_out[15:0]``. The scan shift simulation reads
+  every chain at its scan output, which covers them in part. Their value in
+  functional use is not covered.
+* The rtl group left 22 of 69,556 compare points to random simulation, which
+  found no difference. The note names ``u_point_path.transform.total[10]``
+  to ``total[12]`` and 19 more, and earlier whole runs on the same RTL and
+  synthesized netlist listed ``total[1]`` to ``total[22]``. The project's
+  equivalence check covers them at the ports and the SRAM pins. Rerun on
+  the released final netlist with four threads, it passed and proved the
+  76 output bits and the 2,310 SRAM input pins equal to the RTL's in every
+  cycle after reset, with ``scan_en`` at 0. Because it does not pair
+  registers, ``total`` is not shown equal as a register. The equiv group proved every
+  register of the final netlist equal to the synthesized one.
+* Crossings were not searched in ``shift``. The floorplan check covers the
+  chains on the placed design, since every chain holds flops of one clock and none
+  ends on a synchronizer's first stage.
+* Inputs that the constraints time against a clock count as synchronous.
+  That matches the interface specification, and how the top level drives
+  them is not covered.
+* The crossing check judges structure only, not Gray coding, pulse widths or
+  the stability of held data. This is partly covered by the bench's ring
+  runs and by the one-period bound on the held words' paths. The stability
+  of the held words rests on the design alone.
+
+Timing
+------
+
+* Paths through the SRAM macros are estimates from a typical view. Not
+  covered.
+* One set of RC rules serves the slow and the fast corner. Not covered.
+* Fanout has no limit in Liberty or the constraints and was not checked. Not
+  covered.
+* ``rst_n`` and ``ring_rst_n`` have a maximum delay and no port budget.
+  Covered by the crossings group, which found each reset entering only its
+  two-flop synchronizer, and by the bench's reset runs.
+* The design's list of constraints names ``constraints/shift.sdc``, which the
+  main mode does not read. Covered, since ``shift`` is timed as a mode of
+  its own with that file.
+
+Layout, power and decks
+-----------------------
+
+* Glitch power is left out of the power and the drop. Not covered.
+* SRAM power comes from the abstract views plus the specification's figure,
+  which makes the power and the drop estimates. Not covered.
+* The drop is static, from ideal supplies at the M9 pins. Not covered, and
+  the drop above those pins is the top level's share.
+* The 28 clock nets with the clock tree's double-spacing rule were checked
+  at the LEF's spacing only. Not covered.
+* The antenna group had nothing to judge, because the kit has no antenna
+  rules. Not covered.
+* DRC and LVS see the SRAM macros only as their LEF pins. Not covered.
+* LVS extracted no device, because ASAP7 has no LVS deck. Not covered.
+* DRC ran on 120 of the die's 600 windows. Not covered.
+* 85,654 DRC markers in 16 rules that stock blocks break too were not
+  judged. Not covered.
+
+Groups with nothing to judge
+----------------------------
+
+* The frozen group had nothing to judge, because no ECO was made. No cover
+  is needed.
+* The rebuilt group had nothing to judge, because no built view is
+  committed. The manifest, repeated byte for byte above, stands in.
+* The levels group had nothing to judge, because the block is flat. No
+  cover is needed.
+* No fault special to the design was planted (faults group). The
+  self-tests of the project's own checks passed, which covers those checks
+  only.
