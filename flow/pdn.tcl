@@ -27,35 +27,177 @@ set strap_spacing 1.0
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set column_offset [expr {[lindex $centres 0] - $pair_width / 2 - [$core xMin] / double($dbu)}]
 
-# Core grid
-# The rail stacks are four cuts wide, so each strap costs the signal layers under it about 0.4 um of tracks
-# rather than its full width
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-    -pitch [format %.3f $column_pitch] -offset [format %.3f $column_offset]
-# A pair halfway between each two
-# With one pair a column the M1 and M2 rails carried each cell's current up to half a column (11.7 um) to the
-# nearest stack, and rows beside the split macros, whose own pair stands over the macro, up to 16 um from one
-# side only: the static drop of the whole sign-off run on that grid was 20.8 mV on VDD and 17.9 mV on VSS
-# against 14 mV (2 %), worst beside the split macros and in the spine. With added pairs over the spine alone,
-# a clock buffer in the west middle band still dropped 15.5 mV. Over the surfel groups an added pair stands
-# on the channel between two macros, which has no rows, so it only feeds the middle bands.
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
-    -pitch [format %.3f $column_pitch] -offset [format %.3f [expr {$column_offset + $column_pitch / 2}]]
+# Core and SRAM grids, with the straps added at rail ends below, each a net, a centre and a width in um
+proc build_grid {added} {
+    global strap_width strap_spacing column_pitch column_offset core dbu
 
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch {0.114 0.114}
+    # Core grid
+    # The rail stacks are four cuts wide, so each strap costs the signal layers under it about 0.4 um of tracks
+    # rather than its full width
+    define_pdn_grid -name core -voltage_domains CORE -pins M9
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+    add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+        -pitch [format %.3f $column_pitch] -offset [format %.3f $column_offset]
+    # A pair halfway between each two
+    # With one pair a column the M1 and M2 rails carried each cell's current up to half a column (11.7 um) to the
+    # nearest stack, and rows beside the split macros, whose own pair stands over the macro, up to 16 um from one
+    # side only: the static drop of the whole sign-off run on that grid was 20.8 mV on VDD and 17.9 mV on VSS
+    # against 14 mV (2 %), worst beside the split macros and in the spine. With added pairs over the spine alone,
+    # a clock buffer in the west middle band still dropped 15.5 mV. Over the surfel groups an added pair stands
+    # on the channel between two macros, which has no rows, so it only feeds the middle bands.
+    add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+        -pitch [format %.3f $column_pitch] -offset [format %.3f [expr {$column_offset + $column_pitch / 2}]]
+    foreach {net centre width} $added {
+        add_pdn_stripe -grid core -layer M9 -width $width -nets $net -number_of_straps 1 -pitch 10.0 \
+            -starts_with [expr {$net eq "VDD" ? "POWER" : "GROUND"}] \
+            -offset [format %.3f [expr {$centre - [$core xMin] / double($dbu)}]]
+    }
 
-# SRAM grid, down from the M9 straps to the M4 stripes
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
-    -orient {R0 R180 MX MY} -halo {3.0 2.0 3.0 2.0} -grid_over_boundary
-# Four cuts across, as at the rails. Across the whole 1.6 um strap the stack's M7 pads were 1.5 um wide,
-# over the deck's 0.64 um limit on a horizontal M7 shape (M7.W.2).
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch {0.114 0.114}
 
-pdngen
+    # SRAM grid, down from the M9 straps to the M4 stripes
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
+        -orient {R0 R180 MX MY} -halo {3.0 2.0 3.0 2.0} -grid_over_boundary
+    # Four cuts across, as at the rails. Across the whole 1.6 um strap the stack's M7 pads were 1.5 um wide,
+    # over the deck's 0.64 um limit on a horizontal M7 shape (M7.W.2).
+    add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
+    pdngen
+}
+
+# M9 straps of one net as {xMin xMax} in um, left to right
+proc m9_straps {net} {
+    global block dbu
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+            }
+        }
+    }
+    return [lsort -real -index 0 -unique $straps]
+}
+
+# Centre and width of a strap within left and right, on the 2 nm grid that the generator takes for its edges
+proc strap_on_grid {left right} {
+    set first [expr {int(ceil($left / 0.002 - 1e-6))}]
+    set last [expr {int(floor($right / 0.002 + 1e-6))}]
+    if {($last - $first) % 2} {
+        incr last -1
+    }
+    return [list [expr {($first + $last) * 0.001}] [expr {($last - $first) * 0.002}]]
+}
+
+build_grid {}
+
+# Rail ends beside the split macros
+# A split macro's own strap pair stands over the macro, so the rows on each side of it end at its keep-out
+# with the nearest stack of one net up to 4.9 um away (6.5 um for VSS), and their rails are fed from the far
+# side only. In run 6 two clock leaf buffers at the row end east of the east macro read 12.35 mV on VDD, 10 mV
+# of it along 5 um of rail. Such a row end gets a narrow strap of its far net over its last sites, with stacks
+# down to the rails. The generator silently drops an added strap 0.5 um wide or more, or one closer than about
+# 1.05 um to a strap of the other net, so these are at most 0.48 um wide and 1.1 um from the next strap.
+set added_width 0.48
+set added_spacing 1.1
+set added {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x32"} {
+        continue
+    }
+    set macro [$inst getBBox]
+    set west_end {}
+    set east_end {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
+            continue
+        }
+        if {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < 4 * $dbu} {
+            lappend west_end [expr {[$box xMax] / double($dbu)}]
+        } elseif {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < 4 * $dbu} {
+            lappend east_end [expr {[$box xMin] / double($dbu)}]
+        }
+    }
+    if {[llength [lsort -unique $west_end]] != 1 || [llength [lsort -unique $east_end]] != 1} {
+        error "rows beside [$inst getName] do not end in one line on each side"
+    }
+    set west_end [lindex $west_end 0]
+    set east_end [lindex $east_end 0]
+    set all_straps [lsort -real -index 0 [concat [m9_straps VDD] [m9_straps VSS]]]
+    foreach net {VDD VSS} {
+        set west_gap 1e9
+        set east_gap 1e9
+        foreach strap [m9_straps $net] {
+            set centre [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
+            if {$centre <= $west_end} {
+                set west_gap [expr {min($west_gap, $west_end - $centre)}]
+            }
+            if {$centre >= $east_end} {
+                set east_gap [expr {min($east_gap, $centre - $east_end)}]
+            }
+        }
+        if {$west_gap > 4.0} {
+            set left 0
+            foreach strap $all_straps {
+                if {[lindex $strap 1] < $west_end} {
+                    set left [expr {[lindex $strap 1] + $added_spacing}]
+                }
+            }
+            set right [expr {min($left + $added_width, $west_end)}]
+            if {$west_end - $left < 0.30} {
+                error [format "no room for a %s strap at the row end %.3f um west of [$inst getName]" $net $west_end]
+            }
+            lappend added $net {*}[strap_on_grid $left $right]
+        }
+        if {$east_gap > 4.0} {
+            set right 1e9
+            foreach strap $all_straps {
+                if {[lindex $strap 0] > $east_end && [lindex $strap 0] - $added_spacing < $right} {
+                    set right [expr {[lindex $strap 0] - $added_spacing}]
+                }
+            }
+            set left [expr {max($right - $added_width, $east_end)}]
+            if {$right - $east_end < 0.30} {
+                error [format "no room for a %s strap at the row end %.3f um east of [$inst getName]" $net $east_end]
+            }
+            lappend added $net {*}[strap_on_grid $left $right]
+        }
+    }
+}
+pdngen -ripup
+pdngen -reset
+build_grid $added
+
+# Each added strap must stand where it was asked for, with stacks down to the rails
+foreach {net centre width} $added {
+    set found 0
+    foreach strap [m9_straps $net] {
+        if {abs(([lindex $strap 0] + [lindex $strap 1]) / 2 - $centre) < 0.01 && abs([lindex $strap 1] - [lindex $strap 0] - $width) < 0.01} {
+            set found 1
+        }
+    }
+    set stacks 0
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $centre) < $width / 2} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] eq "M2"} {
+                    incr stacks
+                }
+            }
+        }
+    }
+    if {!$found || $stacks < 20} {
+        error [format "the added %s strap at %.3f um has %s and %d stacks to the rails" $net $centre \
+            [expr {$found ? "its place" : "no shape"}] $stacks]
+    }
+    lappend rail_end_report [format "%s strap at %.3f um, %.3f um wide, %d stacks to the rails" $net $centre $width $stacks]
+}
 
 # M8 straps
 # An M8 strap must not lie over a rail of the other net, whose stacks up to M9 pass through M8, so each strap
@@ -147,6 +289,9 @@ set report [open $stage_dir/pdn.rpt w]
 puts $report [format "M9 strap pairs every %.3f um from %.3f um, straps %.1f um wide" \
     [expr {$column_pitch / 2}] $column_offset $strap_width]
 puts $report "M8 straps [expr {[llength $m8_straps] / 2}], 0.32 um wide"
+foreach line $rail_end_report {
+    puts $report "rail ends: $line"
+}
 foreach inst $macros {
     foreach net {VDD VSS} {
         set count 0
