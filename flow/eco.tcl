@@ -15,17 +15,19 @@ write_timing_report $stage_dir/eco_timing_before.rpt
 write_corner_summary $stage_dir/eco_before.rpt eco-before
 
 # Nothing to mend
-# The routed database goes on as it is when setup and hold are met at both corners. The script is run at
-# the top level, not in a procedure, so it ends with exit rather than return.
+# The routed database goes on as it is when hold is met at both corners and setup with the repair's margin.
+# The sign-off extraction can read a few picoseconds apart from this one, so setup is repaired to 10 ps.
+# The script is run at the top level, not in a procedure, so it ends with exit rather than return.
+set setup_margin 10
 set missed 0
 foreach corner {ss ff} {
-    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+    if {[sta::worst_slack -max -corner $corner] < $setup_margin || [sta::worst_slack -min -corner $corner] < 0} {
         set missed 1
     }
 }
 if {!$missed} {
     set report [open $stage_dir/eco.rpt w]
-    puts $report "no change: setup and hold met at both corners"
+    puts $report "no change: setup met with $setup_margin ps and hold met at both corners"
     close $report
     write_db $::env(STAGE_OUT)
     exit
@@ -38,11 +40,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Setup is repaired to 10 ps, since the sign-off extraction can read a few picoseconds apart from this one.
 # Hold is repaired only where setup repair broke it: the hold repair also pads every endpoint that meets
 # hold narrowly, which in the first ECO took 356 buffers where no endpoint missed.
 global_route -start_incremental
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $setup_margin
 foreach corner {ss ff} {
     if {[sta::worst_slack -min -corner $corner] < 0} {
         repair_timing -hold -hold_margin 0

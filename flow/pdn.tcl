@@ -63,7 +63,8 @@ proc build_grid {added} {
     # Four cuts across, as at the rails. Across the whole 1.6 um strap the stack's M7 pads were 1.5 um wide,
     # over the deck's 0.64 um limit on a horizontal M7 shape (M7.W.2).
     add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
-    pdngen
+    file delete -force $::stage_dir/pdn_failed_vias.rpt
+    pdngen -failed_via_report $::stage_dir/pdn_failed_vias.rpt
 }
 
 # M9 straps of one net as {xMin xMax} in um, left to right
@@ -101,7 +102,15 @@ build_grid {}
 # 1.05 um to a strap of the other net, so these are at most 0.48 um wide and 1.1 um from the next strap.
 set added_width 0.48
 set added_spacing 1.1
+# A stack flush with the rail's end is refused as obstructed, so the strap keeps 60 nm from it
+set rail_end_clearance 0.06
 set added {}
+
+# The generator runs each strap over the whole core. Only the rows cut by the macro's keep-out (2 um above
+# and below it) need it, and its stacks elsewhere took tracks in the logic for nothing, so strap and stacks
+# are cut back to that span and a rail more.
+set span_margin [expr {round(2.6 * $dbu)}]
+set spans {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_256x32"} {
         continue
@@ -145,11 +154,12 @@ foreach inst [$block getInsts] {
                     set left [expr {[lindex $strap 1] + $added_spacing}]
                 }
             }
-            set right [expr {min($left + $added_width, $west_end)}]
-            if {$west_end - $left < 0.30} {
+            set right [expr {min($left + $added_width, $west_end - $rail_end_clearance)}]
+            if {$right - $left < 0.25} {
                 error [format "no room for a %s strap at the row end %.3f um west of [$inst getName]" $net $west_end]
             }
             lappend added $net {*}[strap_on_grid $left $right]
+            lappend spans [expr {[$macro yMin] - $span_margin}] [expr {[$macro yMax] + $span_margin}]
         }
         if {$east_gap > 4.0} {
             set right 1e9
@@ -158,17 +168,48 @@ foreach inst [$block getInsts] {
                     set right [expr {[lindex $strap 0] - $added_spacing}]
                 }
             }
-            set left [expr {max($right - $added_width, $east_end)}]
-            if {$right - $east_end < 0.30} {
+            set left [expr {max($right - $added_width, $east_end + $rail_end_clearance)}]
+            if {$right - $left < 0.25} {
                 error [format "no room for a %s strap at the row end %.3f um east of [$inst getName]" $net $east_end]
             }
             lappend added $net {*}[strap_on_grid $left $right]
+            lappend spans [expr {[$macro yMin] - $span_margin}] [expr {[$macro yMax] + $span_margin}]
         }
     }
 }
 pdngen -ripup
 pdngen -reset
 build_grid $added
+
+foreach {net centre width} $added {ymin ymax} $spans {
+    set x1 [expr {round(($centre - $width / 2) * $dbu)}]
+    set x2 [expr {round(($centre + $width / 2) * $dbu)}]
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x < $x1 || $x > $x2} {
+                continue
+            }
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M1" && ($y < $ymin || $y > $ymax)} {
+                    odb::dbSBox_destroy $box
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M9"} {
+                set layer [$box getTechLayer]
+                set shape [$box getWireShapeType]
+                set left [$box xMin]
+                set right [$box xMax]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $layer $left $ymin $right $ymax $shape
+            }
+        }
+    }
+}
 
 # Each added strap must stand where it was asked for, with stacks down to the rails
 foreach {net centre width} $added {
