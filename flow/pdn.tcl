@@ -107,8 +107,8 @@ set rail_end_clearance 0.06
 set added {}
 
 # The generator runs each strap over the whole core. Only the rows cut by the macro's keep-out (2 um above
-# and below it) need it, and its stacks elsewhere took tracks in the logic for nothing, so strap and stacks
-# are cut back to that span and a rail more.
+# and below it) need it, and its stacks elsewhere took tracks in the logic for nothing, so strap, stacks and
+# pin are cut back to that span and a rail more.
 set span_margin [expr {round(2.6 * $dbu)}]
 set spans {}
 foreach inst [$block getInsts] {
@@ -206,6 +206,31 @@ foreach {net centre width} $added {ymin ymax} $spans {
                 set right [$box xMax]
                 odb::dbSBox_destroy $box
                 odb::dbSBox_create $swire $layer $left $ymin $right $ymax $shape
+            }
+        }
+    }
+    # The generator gives each net one pin with a box for every strap, so the pin is made again
+    foreach bterm [[$block findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set boxes {}
+            set trimmed 0
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {$x >= $x1 && $x <= $x2} {
+                    lappend boxes [$box getTechLayer] [$box xMin] $ymin [$box xMax] $ymax
+                    set trimmed 1
+                } else {
+                    lappend boxes [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+            if {$trimmed} {
+                set status [$bpin getPlacementStatus]
+                odb::dbBPin_destroy $bpin
+                set bpin [odb::dbBPin_create $bterm]
+                foreach {layer left bottom right top} $boxes {
+                    odb::dbBox_create $bpin $layer $left $bottom $right $top
+                }
+                $bpin setPlacementStatus $status
             }
         }
     }
