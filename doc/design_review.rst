@@ -9,8 +9,11 @@ specification, and A1 to A6, which change the architecture, while building
 and synthesizing the RTL. L1 to L6 are faults of the layout that the flow and
 the sign-off runs found. T1 and T2 come from a later reading of the model and
 the testbench against the plan. Every fix is part of ``plan.rst`` and
-``interface.rst``. The last column names the testbench run (``+test=``), the
-sign-off check or the run record that covers the finding.
+``interface.rst``. G1 to G9 come from a reading of the 1.5 GHz grade's
+budgets at 666 ps before its closure work, with the released layout of run 6
+timed at that period, and their fixes are asked of that closure. The last
+column names the testbench run (``+test=``), the sign-off check or the run
+record that covers the finding.
 
 At commit 36c32d7 all twelve testbench runs pass in the four-state
 simulator, and the workload run measures 37.32 lane cycles a query. The
@@ -354,6 +357,190 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        stream.
      - ``empty_scans`` (a scan at 75 % drops is taken one beat every three
        cycles, and its 300 drops are counted)
+   * - G1
+     - The SRAM views give 218 ps from clock to output at every slew and load
+       in their tables, 239.8 ps with the 10 % derate, and 50 ps of setup and
+       hold that the derate does not scale. In REQ a lane's ``request``,
+       ``issue_node`` and ``issue_lookup`` registers reach the address pins
+       through the arbiter's grant and the crossbar's address multiplexer,
+       which also takes the reorder buffer's re-reads and the map loader's
+       writes. After 21 ps of uncertainty, the setup and 21.3 ps of clock (the
+       launching register late against the macro early, less the common path)
+       573.7 ps remain, and the worst path (lane 2 to split bank 0) takes
+       541.7 ps, so +31.9 ps. In MEM the word passes the return multiplexer
+       into the lane's ``execute_data`` or the reorder buffer's ``rob_word``.
+       After the uncertainty, 25.5 ps of register setup, the access and
+       31.6 ps of clock, 348.1 ps remain for multiplexer and wire, and bank 0
+       to lane 0 takes 317.9 ps (+30.2 ps). Bank 9 to ``rob_word`` keeps
+       +26.4 ps. The taps sit 2.0 to 15.9 ps after the registers' mean in run
+       6's insertion report, the east groups latest. The other figures come
+       from the released layout of run 6, timed at 666 ps at SS with its
+       extracted wires.
+     - low
+     - None. Both sides meet 666 ps by at least 26 ps, and the read side is
+       the tighter one, so the closure keeps the SRAM taps at their targets
+       and delays none. The plan's MEM estimate of about 220 ps for the return
+       multiplexer and wire is low, since the placed paths take 311 to 318 ps.
+       The figures rest on the typical SRAM view and are estimates.
+     - sign-off slack group (``r08_grade_1g5.rst``),
+       ``make GRADE=1g5 worst-endpoints``
+   * - G2
+     - The level loop cannot take another cycle, and at 666 ps its EXE stage
+       misses on the released layout. The path from ``execute_operand`` to the
+       squarers' ``square_*_sum`` registers misses by 7.4 ps in lane 0 and
+       6.8 ps in lane 2 (five endpoints) and passes by 2.0 and 4.2 ps in lanes
+       1 and 3. The stages around it keep +29.6 ps (MEM into the execute
+       registers) and +31.2 ps (UPD into the context file's write port). In
+       REQ the grant of one lane's request reaches another lane's issue clock
+       gate with +13.9 ps.
+     - medium
+     - Useful skew of 10 to 15 ps on the square registers of the failing lanes
+       (about 300 flip-flops each), or sizing in the squarers' compressor,
+       with the write port kept at +15 ps or more. No RTL change is needed.
+       The square registers keep 11.5 ps of hold at FF, so a 15 ps delay needs
+       hold repair on them (G6).
+     - sign-off slack group (``r08_grade_1g5.rst``),
+       ``make GRADE=1g5 worst-endpoints``
+   * - G3
+     - The map budget leaves 255 ps inside at 666 ps. An input delay counts
+       from the late clock of the register nearest the mean, and the capturing
+       register's early clock gets no credit for the common part of the two
+       clock paths, so about 35 ps of derate comes off an input path at SS,
+       besides the register's place in the tree. ``map_tlast`` to
+       ``port_count[7]`` has 255 ps less 41.6 ps of clock (6 ps of it
+       ``port_count`` before the mean) and 30.4 ps of setup, 183.0 ps for a
+       path of 192.3 ps, so -9.2 ps (+33.8 ps at 709 ps), and ``map_tvalid``
+       misses by 4.2 ps. Five ``map_tdata`` bits miss ``beat_data`` by 0.6 to
+       7.1 ps. Four of them pass one or two hold buffers worth 31 to 72 ps at
+       SS, while their hold slack at FF is 36.7 to 39.6 ps. Of the 128 data
+       inputs 60 carry two hold buffers and 35 one. In all, 14 endpoints of
+       the map loader miss. Timed on the released layout of run 6 at SS and
+       FF.
+     - high
+     - Hold at the map inputs is repaired again on the grade's final tree, and
+       hold buffers are removed where the FF hold stays above the flow's 5 ps
+       margin (removing every hold buffer on the failing bits leaves about
+       10 ps or more). ``port_count`` and ``beat_data`` are placed under the
+       north pins, and their clocks may come up to 10 ps later, since the
+       stage after ``port_count`` keeps +34.6 ps and the one after
+       ``beat_data`` +190.9 ps. ``ready`` keeps its clock, because ``ready``
+       to ``map_tready`` keeps only +22.3 ps.
+     - sign-off slack and clocks groups (``r08_grade_1g5.rst``),
+       ``make GRADE=1g5 handoff-sdc-check``,
+       ``make GRADE=1g5 worst-endpoints``
+   * - G4
+     - The other port paths pass at 666 ps on the released layout, two of them
+       narrowly. ``sum_tready`` drives the snapshot clock gate's enable
+       through three cells, and the gate's clock pin sits high in the tree
+       (138.4 ps early at SS against the reference register's 271.4 ps late).
+       Of the 290 ps inside share, 133 ps go to that clock difference and
+       33.4 ps to the gate's setup, and the path keeps +8.5 ps (+51.5 ps at
+       709 ps). ``map_tready`` keeps +15.3 ps from the core reset's ``stage2``
+       through seven cells, ``sum_tdata`` +20.8 ps, and the point stream
+       +58.1 ps in and +33.0 ps out.
+     - medium
+     - No fix is needed now, but the closure must not lengthen these paths.
+       The snapshot gate's clock must arrive no earlier than in run 6, and
+       repair keeps the gate's enable within its three cells of the port
+       buffer. A skew step that moves the reference register moves every port
+       figure with it.
+     - sign-off slack group (``r08_grade_1g5.rst``),
+       ``make GRADE=1g5 handoff-sdc-check``
+   * - G5
+     - The context file's ports keep 43 ps less at 666 ps, timed with the
+       context file report on the released layout of run 6. Read is at
+       +28.1 ps, write at +31.2 ps and entry at +59.0 ps, but retire is at
+       -0.03 ps (``slot[9].word[123]`` to ``retire.last_choice[13]``, 15
+       cells). The report rounds a slack to 0.1 ps before it compares it with
+       0, so it prints -0.0 ps and passes this port.
+     - medium
+     - The retire path is repaired with the other misses (three retire
+       endpoints keep under 10 ps). The report compares the unrounded slack,
+       so that a port just below 0 fails.
+     - ``make GRADE=1g5 context-file``, sign-off slack group
+       (``r08_grade_1g5.rst``)
+   * - G6
+     - The released layout timed at 666 ps keeps +6.3 ps of hold at FF with
+       the flow's extraction, as at 709 ps (the sign-off read +6.2 ps), and
+       its ten worst hold paths are scan steps into ``SI`` pins. Repair for
+       666 ps can change this in two ways. The FF clock tree is 0.65 of the SS
+       one (186.1 against 287.2 ps), so a register delayed by 15 ps at SS
+       loses about 10 ps of hold at FF, more than the scan steps keep. A hold
+       buffer costs about 2.5 times its FF delay at SS (an
+       ``HB1xp67_ASAP7_75t_R`` on the map inputs gives 13 ps at FF and 30 to
+       40 ps at SS), so a hold fix on a data pin with less than about 35 ps of
+       setup slack can break setup. The SRAM inputs need 50 ps of hold, and
+       the worst of them keeps +19.0 ps at FF.
+     - medium
+     - Hold is repaired at SS and FF after the last change to the clock tree,
+       with the flow's margin of 5 ps at global route and none in the ECO,
+       which covers the 0.1 to 2.5 ps by which sign-off has read hold below
+       the flow. Buffers go on the ``SI`` pins of scan steps first, where they
+       cost no functional setup, and on a data pin only where its setup slack
+       at SS is at least three times the fix. Registers moved by useful skew
+       get their hold repaired in the same step.
+     - sign-off slack group, hold at SS and FF (``r08_grade_1g5.rst``),
+       ``make GRADE=1g5 worst-endpoints``
+   * - G7
+     - The latest sink of run 6 is surfel bank 10's clock pin at 287.2 ps at
+       SS, so 92.8 ps of late arrival remain under 380 ps, about 88 ps of
+       added buffer delay at the 5 % late derate. The stages around the
+       failing classes allow much less. The normal-equation products miss by
+       17.6 ps with +23.6 ps after them (product to sum) and +52.7 ps before
+       (``token`` to the operands). The transform misses by 9.2 ps (``point``
+       to ``rows``) and 10.5 ps (``rows`` to ``total``), with +77.3 ps before
+       ``point`` and +28.8 ps after ``total``. A later SRAM tap costs the read
+       side (+26.4 ps, G1). Delaying a capture register is bounded by the
+       stage after it, 23.6 to 34.6 ps for the failing classes, and even that
+       much would put the latest sink near 324 ps.
+     - medium
+     - The insertion limit is not the bound. Skew is spread over each chain
+       rather than put on the capture registers alone. For the products,
+       operands about 20 ps earlier and products 7 ps later leave +32.7, +9.4
+       and +16.6 ps on the three stages. Registers on port paths stay within
+       the sign-off's distance from the mean, and every skew step is followed
+       by hold repair (G6).
+     - ``make GRADE=1g5 clock-insertion``, sign-off slack and clocks groups
+       (``r08_grade_1g5.rst``)
+   * - G8
+     - The top level's clock tree is built for the released part's latency
+       (``clk`` 220.0 to 260.2 ps at SS in its Liberty view, and the
+       registers' mean at 272.7 ps late), and the grade takes the same place.
+       A grade whose mean arrival moves shifts the outside registers' clock
+       against its own by as much, which comes off the input budgets one way
+       and the output budgets the other. The sign-off cannot see this, since
+       its budgets follow the grade's own mean. Delaying the 1,500 registers
+       of the normal-equation products and sums by 20 ps moves the mean by
+       about 1.5 ps.
+     - low
+     - The grade's run record compares its clock latency at SS, TT and FF with
+       run 6, and the closure keeps the mean within a few picoseconds of it.
+       Any difference goes into the grade's integration notes, so that the top
+       level budgets it.
+     - ``make GRADE=1g5 clock-insertion``, the grade's Liberty views
+       (``r08_grade_1g5.rst``)
+   * - G9
+     - The drop analysis takes each SRAM at its view's power at the workload
+       plus the specification's figure. The view's power is almost all clock
+       pin energy (1.345 pJ an edge), so it grows with the clock, from 3.94 mW
+       to 4.17 mW, while the 1.2 and 0.4 mW stay. We solved the drop again on
+       the sign-off's export of the run 6 layout, with the run 6 instance
+       powers, internal and switching power scaled by 709/666 and leakage and
+       the specification's figures kept. This gives 127.2 mW (95.4 mW of it
+       the SRAMs', 5.37 mW a surfel macro and 4.57 mW a split macro), and a
+       drop of 13.15 mV (1.88 %) on VDD and 9.21 mV (1.32 %) on VSS. The same
+       solve at the run 6 powers repeats 12.35 and 8.79 mV. The worst VDD
+       point is still the clock leaf buffer beside the east split macro,
+       0.85 mV under the limit.
+     - medium
+     - The grade's placement and its skew buffers must not add current in the
+       row segments that end at the split macros' keep-outs, which are fed
+       from one side only, or the grid must feed them from both ends. On an
+       earlier grid of run 4 a placement change put a clock buffer at 2.21 %
+       where the layout before had read 1.15 %, so a margin of 6 % cannot be
+       taken for granted on a new placement. The figure is an estimate on the
+       typical SRAM view.
+     - sign-off ir and power groups (``r08_grade_1g5.rst``)
 
 Other departures of the RTL and its layout from the plan need no fix:
 
