@@ -54,7 +54,7 @@ proc worst {from to} {
     if {[llength $paths] == 0} {
         return ""
     }
-    return [format "%.1f" [expr {[[lindex $paths 0] slack] * 1e12}]]
+    return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 set storage_cells [get_cells u_search_core.contexts.*]
 set lanes [get_cells {u_search_core.lane_unit*}]
@@ -71,11 +71,12 @@ foreach {name from to} [list \
         set failed 1
         continue
     }
+    # Compared before rounding, so that a port a few femtoseconds short fails
     if {$slack < $floor} {
-        puts $report "FAIL $name port worst slack $slack ps, below $floor ps"
+        puts $report [format "FAIL %s port worst slack %.2f ps, below %s ps" $name $slack $floor]
         set failed 1
     } else {
-        puts $report "$name port worst slack $slack ps"
+        puts $report [format "%s port worst slack %.2f ps" $name $slack]
     }
 }
 close $report
