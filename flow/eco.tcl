@@ -39,10 +39,38 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Hold buffers on short setup paths
+# Hold was repaired at the clock tree and global route stages on estimated wires. On extracted wires some
+# inputs keep twice the hold they need behind two buffers (60 of the map inputs in the 1.5 GHz grade) while
+# their setup is under the margin. A hold buffer on such a path goes when its output's hold slack at both
+# corners exceeds its own early delay by the hold margin. The hold repair below puts back what is short.
+set hold_margin 5
+global_route -start_incremental
+set removed_hold_buffers 0
+set merged_nets {}
+set candidates {}
+foreach inst [get_cells hold*] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    if {[llength $output] == 1 && [llength $input] == 1 && [get_property $output slack_max] < $setup_margin} {
+        lappend candidates [list [get_property $output slack_max] [get_full_name $inst]]
+    }
+}
+foreach candidate [lsort -real -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set delay [expr {[get_property $output arrival_min] - [get_property $input arrival_min]}]
+    if {[get_property $output slack_max] < $setup_margin && [get_property $output slack_min] - $delay >= $hold_margin} {
+        lappend merged_nets [get_full_name [get_nets -of_objects $input]] [get_full_name [get_nets -of_objects $output]]
+        remove_buffers $name
+        incr removed_hold_buffers
+    }
+}
+
 # Repair
 # Hold is repaired only where setup repair broke it: the hold repair also pads every endpoint that meets
 # hold narrowly, which in the first ECO took 356 buffers where no endpoint missed.
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 foreach corner {ss ff} {
     if {[sta::worst_slack -min -corner $corner] < 0} {
@@ -85,6 +113,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The two nets of a removed buffer became one
+foreach name $merged_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -102,7 +137,7 @@ if {$antenna_nets > 0} {
 
 # The final stage times the result on extracted wires
 set report [open $stage_dir/eco.rpt w]
-puts $report "cells new, resized or moved $changed_cells, nets routed again [dict size $touched]"
+puts $report "hold buffers removed $removed_hold_buffers, cells new, resized or moved $changed_cells, nets routed again [dict size $touched]"
 close $report
 
 write_db $::env(STAGE_OUT)

@@ -17,6 +17,9 @@ if {![info exists ::clock_tree_built]} {
 }
 read_sdc $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+# Repair's OAI31xp67 left the router M2 end-of-line faults at its pins beside a scan flop in three of
+# seven layouts, with no other cell involved, and synthesis never picks it
+set_dont_use [get_lib_cells */OAI31xp67_*]
 
 # Scan inputs for hold repair
 # The functional constraints hold the scan inputs at 0, so their paths into the first flop of each chain,
