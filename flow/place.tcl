@@ -250,25 +250,27 @@ source [file dirname [info script]]/pins.tcl
 # Every port but the two clocks meets its logic through a buffer of its own at the pin, so that the load
 # and drive that the port budgets assume stay as they are whatever repair does inside. The buffers are
 # kept from repair, which otherwise folded 11 of them into the map loader's first gates, and since repair
-# cannot size them either they are x4 from the start: an x2 took 41 ps at SS to reach its logic.
+# cannot size them either they are x4 from the start: an x2 took 41 ps at SS to reach its logic. They are
+# SLVT, which gives back about 8 ps of each port budget: at 666 ps the RVT buffer took 33 ps of the 120 ps
+# that sum_tready has to a clock gate's enable. That is 0.2 % of the cells.
 set index 0
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$port getName] in {clk ring_clk} || [$net getSigType] ni {SIGNAL CLOCK}} {
         continue
     }
-    # A buffer already at the port, from synthesis or an earlier repair, is kept and sized to x4 like ours.
+    # A buffer already at the port, from synthesis or an earlier repair, is kept and made like ours.
     # Left free, a later repair once removed the one on sum_tready and hung a gate straight on the port.
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set buffer [[lindex $loads 0] getInst]
-        $buffer swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+        $buffer swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
         set_dont_touch [get_cells [$buffer getName]]
         set_dont_touch [get_nets [$net getName]]
         continue
     }
     set box [$port getBBox]
-    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] \
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [$net getName] \
         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
         -buffer_name port_buffer_$index -net_name port_net_$index]
     set_dont_touch [get_cells $buffer]
