@@ -6,26 +6,46 @@ source [file dirname [info script]]/corner_report.tcl
 source [file dirname [info script]]/routing_layers.tcl
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/route.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $stage_dir/route.spef
 }
 write_timing_report $stage_dir/eco_timing_before.rpt
 write_corner_summary $stage_dir/eco_before.rpt eco-before
 
+# Slack at each corner alone
+# With both corners loaded, the port budgets' reference register is the one nearest the mean at both, and
+# setup on the ports read up to 7 ps better at SS than with SS alone, as the sign-off times it. Whether to
+# mend, and which hold buffers can go, is therefore read from the views that eco_view.tcl writes.
+proc read_view {corner} {
+    global stage_dir
+    set channel [open $stage_dir/eco_view_$corner.rpt]
+    set view {}
+    foreach line [split [read $channel] \n] {
+        switch [lindex $line 0] {
+            worst { dict set view worst [lrange $line 1 2] }
+            buffer { dict set view buffers [lindex $line 1] [lrange $line 2 4] }
+            "" {}
+            default { error "unread line in eco_view_$corner.rpt: $line" }
+        }
+    }
+    close $channel
+    if {![dict exists $view worst]} {
+        error "eco_view_$corner.rpt has no worst slack"
+    }
+    return $view
+}
+set view_ss [read_view ss]
+set view_ff [read_view ff]
+
 # Nothing to mend
 # The routed database goes on as it is when hold is met at both corners and setup with the repair's margin.
 # The sign-off extraction can read a few picoseconds apart from this one, so setup is repaired to 10 ps.
 # The script is run at the top level, not in a procedure, so it ends with exit rather than return.
 set setup_margin 10
-set missed 0
-foreach corner {ss ff} {
-    if {[sta::worst_slack -max -corner $corner] < $setup_margin || [sta::worst_slack -min -corner $corner] < 0} {
-        set missed 1
-    }
-}
-if {!$missed} {
+set worst_ss [dict get $view_ss worst]
+set worst_ff [dict get $view_ff worst]
+if {[lindex $worst_ss 0] >= $setup_margin && [lindex $worst_ff 0] >= $setup_margin
+    && [lindex $worst_ss 1] >= 0 && [lindex $worst_ff 1] >= 0} {
     set report [open $stage_dir/eco.rpt w]
     puts $report "no change: setup met with $setup_margin ps and hold met at both corners"
     close $report
@@ -42,36 +62,43 @@ foreach inst [$block getInsts] {
 # Hold buffers on short setup paths
 # Hold was repaired at the clock tree and global route stages on estimated wires. On extracted wires some
 # inputs keep twice the hold they need behind two buffers (60 of the map inputs in the 1.5 GHz grade) while
-# their setup is under the margin. A hold buffer on such a path goes when its output's hold slack at both
-# corners exceeds its own early delay by the hold margin. The hold repair below puts back what is short.
+# their setup is under the margin. A hold buffer on such a path goes when its output's hold slack at each
+# corner exceeds its own early delay there by the hold margin. The hold repair below puts back what is short.
 set hold_margin 5
 global_route -start_incremental
 set removed_hold_buffers 0
 set merged_nets {}
 set candidates {}
-foreach inst [get_cells hold*] {
-    set output [get_pins -of_objects $inst -filter "direction == output"]
-    set input [get_pins -of_objects $inst -filter "direction == input"]
-    if {[llength $output] == 1 && [llength $input] == 1 && [get_property $output slack_max] < $setup_margin} {
-        lappend candidates [list [get_property $output slack_max] [get_full_name $inst]]
+dict for {name slacks} [dict get $view_ss buffers] {
+    if {[lindex $slacks 0] < $setup_margin && [dict exists $view_ff buffers $name]} {
+        lappend candidates [list [lindex $slacks 0] $name]
     }
 }
 foreach candidate [lsort -real -index 0 $candidates] {
     set name [lindex $candidate 1]
+    lassign [dict get $view_ss buffers $name] setup hold_ss delay_ss
+    lassign [dict get $view_ff buffers $name] - hold_ff delay_ff
+    if {$hold_ss - $delay_ss < $hold_margin || $hold_ff - $delay_ff < $hold_margin} {
+        continue
+    }
+    # A buffer behind one already removed on the same path would count the same hold twice
     set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    set delay [expr {[get_property $output arrival_min] - [get_property $input arrival_min]}]
-    if {[get_property $output slack_max] < $setup_margin && [get_property $output slack_min] - $delay >= $hold_margin} {
-        lappend merged_nets [get_full_name [get_nets -of_objects $input]] [get_full_name [get_nets -of_objects $output]]
-        remove_buffers $name
-        incr removed_hold_buffers
+    if {[get_property $output slack_min] - ([get_property $output arrival_min] - [get_property $input arrival_min]) \
+        < $hold_margin} {
+        continue
     }
+    lappend merged_nets [get_full_name [get_nets -of_objects $input]] [get_full_name [get_nets -of_objects $output]]
+    remove_buffers $name
+    incr removed_hold_buffers
 }
 
 # Repair
 # Hold is repaired only where setup repair broke it: the hold repair also pads every endpoint that meets
 # hold narrowly, which in the first ECO took 356 buffers where no endpoint missed.
-repair_timing -setup -setup_margin $setup_margin
+# The repair sees both corners, so its margin takes in how much better SS reads here than alone
+set corner_offset [expr {max(0.0, [sta::worst_slack -max -corner ss] - [lindex $worst_ss 0])}]
+repair_timing -setup -setup_margin [expr {$setup_margin + $corner_offset}]
 foreach corner {ss ff} {
     if {[sta::worst_slack -min -corner $corner] < 0} {
         repair_timing -hold -hold_margin 0
@@ -137,7 +164,8 @@ if {$antenna_nets > 0} {
 
 # The final stage times the result on extracted wires
 set report [open $stage_dir/eco.rpt w]
-puts $report "hold buffers removed $removed_hold_buffers, cells new, resized or moved $changed_cells, nets routed again [dict size $touched]"
+puts $report [format "SS alone %.1f ps, both corners %.1f ps more; hold buffers removed %d, cells new, resized or moved %d, nets routed again %d" \
+    [lindex $worst_ss 0] $corner_offset $removed_hold_buffers $changed_cells [dict size $touched]]
 close $report
 
 write_db $::env(STAGE_OUT)

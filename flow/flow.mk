@@ -178,10 +178,20 @@ $(ROUTE_ODB): $(ROUTE_DIR)/inputs.sha256
 
 # Timing ECO on the routed database, which passes it on unchanged when timing is met
 $(ECO_DIR)/inputs.sha256: $(ROUTE_ODB) FORCE
-	$(call content_stamp,$(ROUTE_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/eco.tcl flow/routing_layers.tcl \
+	$(call content_stamp,$(ROUTE_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/eco.tcl flow/eco_view.tcl flow/extract.tcl \
+		flow/routing_layers.tcl \
 		flow/timing_report.tcl flow/corner_report.tcl,$(LIB_FILES_FF))
 
+# Extraction, then the slack at each corner alone, then the ECO
+eco_view = CORNER_LIBS="$(2)" STAGE_IN=$(ROUTE_ODB) SPEF=$(ECO_DIR)/route.spef FUNC_SDC=$(FUNC_SDC) \
+	REPORT=$(ECO_DIR)/eco_view_$(1).rpt $(PNR_RUN) flow/eco_view.tcl > $(ECO_DIR)/eco_view_$(1).log 2>&1 \
+	|| { tail -20 $(ECO_DIR)/eco_view_$(1).log; exit 1; }
+
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
+	STAGE_IN=$(ROUTE_ODB) SPEF=$(ECO_DIR)/route.spef $(PNR_RUN) flow/extract.tcl > $(ECO_DIR)/extract.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/extract.log; exit 1; }
+	$(call eco_view,ss,$(LIB_FILES_SS))
+	$(call eco_view,ff,$(LIB_FILES_FF))
 	STAGE_IN=$(ROUTE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 
