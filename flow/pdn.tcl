@@ -199,6 +199,11 @@ foreach {net centre width} $added {ymin ymax} $spans {
                 if {[[$via getBottomLayer] getName] ne "M1" && ($y < $ymin || $y > $ymax)} {
                     odb::dbSBox_destroy $box
                 }
+            } elseif {[[$box getTechLayer] getName] ni {M1 M2 M9}} {
+                # The stacks' own metal between their vias
+                if {$y < $ymin || $y > $ymax} {
+                    odb::dbSBox_destroy $box
+                }
             } elseif {[[$box getTechLayer] getName] eq "M9"} {
                 set layer [$box getTechLayer]
                 set shape [$box getWireShapeType]
@@ -349,6 +354,13 @@ pdngen -reset
 define_pdn_grid -existing -name mesh
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
+
+# Both nets in one piece, since cutting stacks back can leave their metal behind
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "$net has shapes cut off from its grid"
+    }
+}
 
 # Every macro must keep both supplies, counted by the M4 vias of its stacks
 set report [open $stage_dir/pdn.rpt w]
