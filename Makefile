@@ -11,7 +11,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 # --record writes the recorded figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all cases model-check quick early floorplan-check clock-polarity clock-polarity-selftest flow-gate ci signoff \
+.PHONY: all cases model-check quick quick-grade grade-1g5 abstract-compare abstract-compare-selftest early floorplan-check clock-polarity clock-polarity-selftest flow-gate ci signoff \
 	handoff clean
 
 all: handoff
@@ -32,6 +32,36 @@ model-check:
 # Sign-off groups that need only the sources; coverage is held from the RTL freeze on
 quick:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick
+
+# The grade's locked limits and sources, which CI checks without building its layout
+quick-grade:
+	signoff run signoff/fomalhaut_icp_1g5.toml --only lock,design --out build/1g5/signoff/quick
+
+# The 1.5 GHz grade from a clean checkout to its sign-off and manifest, in build/1g5
+grade-1g5:
+	$(MAKE) GRADE=1g5 signoff
+
+# The grade keeps the 1.41 GHz part's outline, pins, macros and grid, so both LEF abstracts must be equal
+ABSTRACT_DIR := build/flow/handoff
+compare_abstract = if cmp $(1) $(2); then echo "LEF abstracts equal: $$(sha256sum $(1) | cut -c1-16)"; \
+	else diff $(1) $(2) | head -20; exit 1; fi
+
+abstract-compare:
+	$(MAKE) GRADE= build/handoff/fomalhaut_icp.lef
+	$(MAKE) GRADE=1g5 build/1g5/handoff/fomalhaut_icp.lef
+	@mkdir -p $(ABSTRACT_DIR)
+	@status=0; ( $(call compare_abstract,build/handoff/fomalhaut_icp.lef,build/1g5/handoff/fomalhaut_icp.lef) ) \
+		> $(ABSTRACT_DIR)/abstract_compare.txt 2>&1 || status=$$?; cat $(ABSTRACT_DIR)/abstract_compare.txt; exit $$status
+
+# The comparison must fail on a copy of the abstract with one pin moved by one M4 track
+abstract-compare-selftest: build/handoff/fomalhaut_icp.lef
+	@mkdir -p $(ABSTRACT_DIR)
+	awk '/^  PIN sum_tvalid$$/ { pin = 1 } pin && $$1 == "RECT" && !moved { \
+		$$0 = sprintf("        RECT  %s %.3f %s %.3f ;", $$2, $$3 + 0.048, $$4, $$5 + 0.048); moved = 1 } { print }' \
+		build/handoff/fomalhaut_icp.lef > $(ABSTRACT_DIR)/moved_pin.lef
+	@status=0; ( $(call compare_abstract,build/handoff/fomalhaut_icp.lef,$(ABSTRACT_DIR)/moved_pin.lef) ) \
+		> $(ABSTRACT_DIR)/moved_pin.cmp 2>&1 || status=$$?; cat $(ABSTRACT_DIR)/moved_pin.cmp; test $$status -eq 1
+	@test "$$(grep -c '^[<>] *RECT' $(ABSTRACT_DIR)/moved_pin.cmp)" = 2
 
 # Constraints and taps on the placed design
 early: $(PLACE_DEF)
@@ -65,6 +95,7 @@ clock-polarity-selftest: $(SYNTH_NETLIST)
 # through detailed routing to the final database.
 ci:
 	$(MAKE) quick
+	$(MAKE) quick-grade
 	$(MAKE) model-check
 	$(MAKE) final
 	$(MAKE) flow-gate
