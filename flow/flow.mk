@@ -113,7 +113,7 @@ $(UNITS_DIR)/units_summary.rpt: $(SYNTH_DIR)/inputs.sha256
 
 # Floorplan, power grid and scan flops
 $(FLOOR_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC_FILES) flow/load.tcl flow/floorplan.tcl flow/pins.tcl,$(DONT_USE_CELLS))
+	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC_FILES) flow/load.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_places.tcl,$(DONT_USE_CELLS))
 
 $(FLOOR_ODB): $(FLOOR_DIR)/floorplan.sha256
 	STAGE_IN=$(SYNTH_NETLIST) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
@@ -135,7 +135,7 @@ $(SCAN_ODB): $(FLOOR_DIR)/scan.sha256
 
 # Placement with scan stitching
 $(PLACE_DIR)/inputs.sha256: $(SCAN_ODB) FORCE
-	$(call content_stamp,$(SCAN_ODB) $(FUNC_SDC_FILES) flow/load.tcl flow/place.tcl flow/pins.tcl flow/timing_report.tcl,)
+	$(call content_stamp,$(SCAN_ODB) $(FUNC_SDC_FILES) flow/load.tcl flow/place.tcl flow/pins.tcl flow/pin_places.tcl flow/timing_report.tcl,)
 
 $(PLACE_DEF): $(PLACE_DIR)/inputs.sha256
 	STAGE_IN=$(SCAN_ODB) STAGE_OUT=$(PLACE_ODB) STAGE_DEF=$@ FUNC_SDC=$(FUNC_SDC) \
