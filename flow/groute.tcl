@@ -39,6 +39,33 @@ if {$first_markers ne "NULL"} {
     odb::dbMarkerCategory_destroy $first_markers
 }
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+# Double spacing off the clock nets of an edge that still overflows
+# The tree builder gives its leaf nets twice the spacing. In one route a leaf buffer with 19 clock gates
+# around it stood under a VDD strap, whose rail stacks leave four M3 tracks to a routing cell there, and its
+# net needed five. The nets named in what is left over route again at the normal spacing, and the whole
+# route is made again, since only that frees their tracks.
+set relieved {}
+if {[file exists $stage_dir/congestion.rpt]} {
+    set channel [open $stage_dir/congestion.rpt]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            lappend relieved $name
+        }
+    }
+    close $channel
+}
+if {[llength $relieved] > 0} {
+    puts "double spacing taken off [llength $relieved] clock nets: $relieved"
+    file delete -force $stage_dir/congestion.rpt
+    set markers [$block findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+}
 if {![file exists $stage_dir/congestion.rpt]} {
     close [open $stage_dir/congestion.rpt w]
 }
