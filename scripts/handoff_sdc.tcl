@@ -55,6 +55,25 @@ set file [open $source_sdc]
 set text [read $file]
 close $file
 
+# A grade's constraints set the core period and read the shared file, which takes it as core_period. Both
+# come into one text here, with the period written out, so that the file reads nothing else.
+set included {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$}
+foreach {line name} [regexp -all -inline -line $included $text] {
+    set file [open [file join [file dirname $source_sdc] $name]]
+    set shared [read $file]
+    close $file
+    set text [string map [list $line [string trimright $shared \n]] $text]
+}
+set period [expr {round([get_property [get_clocks clk] period])}]
+regsub {# Core clock period[^\n]*\n(#[^\n]*\n)*if \{!\[info exists core_period\]\} \{\n[^\n]*\n\}\n\n?} $text {} text
+regsub {\n\nunset core_period\n} $text "\n" text
+regsub -all -line {^\s*set core_period \d+\s*$\n?} $text {} text
+regsub -all -line {^\s*unset core_period\s*$\n?} $text {} text
+set text [string map [list {$core_period} $period] $text]
+if {[string first core_period $text] >= 0} {
+    fail "core_period is left in the constraints of $mode"
+}
+
 set clock_of {}
 set lines {}
 set note_written 0
