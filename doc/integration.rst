@@ -83,15 +83,40 @@ The abstract is a ``CLASS BLOCK`` macro of 299.376 x 199.584 µm. It
 obstructs M1 to M9 and the threshold-voltage implant layers over the whole
 outline, so the top level routes nothing over the block on any metal up to
 M9. The block's M8 straps are inside that obstruction and are not pins.
-The only supply pins are 25 ``VDD`` and 25 ``VSS`` straps on M9, 1.6 µm wide.
-Every ``VDD`` strap and 14 of the ``VSS`` straps run from y = 2.151 to
-197.649 µm. The 11 ``VSS`` straps over the spine (left edges from x = 88.757
-to 204.822 µm) run from y = 2.120 to 197.680 µm. Each rail repeats every
-11.6065 µm, which the 1 nm grid rounds to steps of 11.606 and 11.607 µm in
-turn. The first ``VDD`` strap has its left edge at x = 10.112 µm and the
-first ``VSS`` strap at x = 7.512 µm. Because the M9 obstruction surrounds
-them, the top level reaches them only from above, with V9 vias from its
-straps on the Pad layer.
+The only supply pins are 27 ``VDD`` and 27 ``VSS`` straps on M9. Of each
+net, 25 are 1.6 µm wide and run the height of the core. Every such ``VDD``
+strap and 14 of the ``VSS`` straps run from y = 2.151 to 197.649 µm. The 11
+``VSS`` straps over the spine (left edges from x = 88.757 to 204.822 µm) run
+from y = 2.120 to 197.680 µm. Each rail repeats every 11.6065 µm, which the
+1 nm grid rounds to steps of 11.606 and 11.607 µm in turn. The first
+``VDD`` strap has its left edge at x = 10.112 µm and the first ``VSS`` strap
+at x = 7.512 µm. The other two of each net are short and narrow. They feed
+the row ends beside the split macros and run from y = 76.312 to 123.512 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - Strap (x, µm)
+     - Row ends fed
+   * - ``VSS``
+     - 117.270 to 117.750
+     - West of split macro 0
+   * - ``VDD``
+     - 133.764 to 134.080
+     - East of split macro 0
+   * - ``VSS``
+     - 163.696 to 164.176
+     - West of split macro 1
+   * - ``VDD``
+     - 180.150 to 180.506
+     - East of split macro 1
+
+Because the M9 obstruction surrounds the straps, the top level reaches them
+only from above, with V9 vias from its straps on the Pad layer. The short
+straps need not be joined from above, since the block's M8 straps feed
+them, but the drop figures below count every strap as a supply point.
 
 .. list-table::
    :header-rows: 1

@@ -1065,6 +1065,10 @@ the band offers 23.5 µm, and the 134 pins on M4 at three tracks (0.144 µm)
 need 19.3 µm. The north and south pins are on M5 within the spine's width,
 where they have ample room.
 
+Since release 1.0 the pins stay where that release put them, because the
+top level's floorplan holds them there. ``flow/pin_places.tcl`` places every
+signal pin at release 1.0's place, and both speed grades use it.
+
 Routing over the macros
 -----------------------
 
@@ -1112,6 +1116,17 @@ against 14 mV. Halving the rail run over the spine cuts the rail's share of
 the drop to about a quarter. With added pairs over the spine alone, a clock
 buffer in the west middle band still read 15.5 mV, so the middle bands get
 them too.
+
+That left the row ends beside the split macros. Each split macro's own pair
+stands over the macro, so on each side of it the nearest stack of one net is
+4.9 µm (VDD) or 6.5 µm (VSS) from the rows' end, and those rails are fed
+from one side only. In release 1.0 two clock leaf buffers at such an end,
+east of the east split macro, read 12.35 mV (1.76 %), 10 mV of it along
+5 µm of rail. Each of the four row ends now gets a narrow strap of its far
+net over its last sites, with stacks down to the rails, over the rows that
+the keep-out cuts. These straps are at most 0.48 µm wide and 1.1 µm from
+the next strap, because the grid generator drops an added strap that is
+wider or closer.
 
 
 Clocking
