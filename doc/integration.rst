@@ -3,13 +3,19 @@ fomalhaut-icp integration notes
 =================================
 
 fomalhaut-icp is delivered as one flat hard macro for the ECU's top level.
-The layout of run 6 has a die of 299.376 x 199.584 µm (3:2) around a core of
+Release 1.1 holds two speed grades of it. The 1.41 GHz part (709 ps) is the
+layout of run 9, which replaces run 6 of release 1.0. The 1.5 GHz grade
+``fomalhaut_icp_1g5`` (666 ps) is the layout of run 8 and is described in
+a section below. Unless a figure names run 8, the notes describe the 1.41 GHz
+part.
+
+The layout of run 9 has a die of 299.376 x 199.584 µm (3:2) around a core of
 295.272 x 195.480 µm, which holds 724 rows and was sized for 62 % starting
-utilization. Pins sit on three edges: points and sums on the west, the map
-on the north, and clocks, resets, the ring and scan on the south. The east
-edge has none. The block routes signals on M1 to M7 and its supply on M8 and
-M9, so the top level cannot route over it. The ports, registers and their
-rules are specified in ``interface.rst``.
+utilization, as in run 6. Pins sit on three edges: points and sums on the
+west, the map on the north, and clocks, resets, the ring and scan on the
+south. The east edge has none. The block routes signals on M1 to M7 and its
+supply on M8 and M9, so the top level cannot route over it. The ports,
+registers and their rules are specified in ``interface.rst``.
 
 
 Hand-off views
@@ -113,10 +119,13 @@ the row ends beside the split macros and run from y = 76.312 to 123.512 µm.
      - 180.150 to 180.506
      - East of split macro 1
 
-Because the M9 obstruction surrounds the straps, the top level reaches them
-only from above, with V9 vias from its straps on the Pad layer. The short
-straps need not be joined from above, since the block's M8 straps feed
-them, but the drop figures below count every strap as a supply point.
+The short straps are new in release 1.1. Release 1.0's abstract has the 25
+long straps of each net only, at the same places. Because the M9
+obstruction surrounds the straps, the top level reaches them only from
+above, with V9 vias from its straps on the Pad layer. The short straps need
+not be joined from above, since the block's M8 straps feed them. Note that
+the sign-off's drop analysis feeds each rail from ideal supplies at its M9
+pins, which now include the short straps.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +153,35 @@ them, but the drop figures below count every strap as a supply point.
      - 0
      - 
 
+The top level's floorplan holds the pins where release 1.0 put them. From
+release 1.1 on, both grades place each signal pin at its release 1.0 place
+(``flow/pin_places.tcl``, generated from release 1.0's DEF). We compared the ``PIN`` sections of release 1.0's abstract with those of
+run 9 and run 8 pin by pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Comparison with release 1.0's abstract
+     - Run 9
+     - Run 8
+   * - Signal pins in both files
+     - 321 of 321
+     - 321 of 321
+   * - Same direction, use, layer and rectangle
+     - 321
+     - 321
+   * - Different
+     - 0
+     - 0
+   * - ``VDD`` and ``VSS`` straps (release 1.0)
+     - 27 and 27 (25 and 25)
+     - 27 and 27 (25 and 25)
+
+Apart from the four short straps, the abstracts of run 9 and release 1.0
+are the same line for line. The DEF of both grades also has all 321 signal
+pins at release 1.0's places, now marked ``FIXED`` in place of ``PLACED``.
+
 Liberty views
 -------------
 
@@ -152,7 +190,7 @@ parasitics, the functional constraints without the ports' driving cells, and
 the clocks propagated. Every arc therefore runs through the block's clock
 tree, and the clock pins carry the tree's latency as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables. For a sharp rising
-edge at the clock pin these read as follows on run 6.
+edge at the clock pin these read as follows on run 9.
 
 .. list-table::
    :header-rows: 1
@@ -164,28 +202,33 @@ edge at the clock pin these read as follows on run 6.
      - ``max_clock_tree_path``
    * - ``clk``
      - SS
-     - 220.0 ps
-     - 260.2 ps
+     - 219.8 ps
+     - 258.9 ps
    * - ``clk``
      - TT
-     - 170.5 ps
-     - 201.5 ps
+     - 174.4 ps
+     - 204.2 ps
    * - ``clk``
      - FF
-     - 143.7 ps
-     - 171.4 ps
+     - 149.1 ps
+     - 176.5 ps
    * - ``ring_clk``
      - SS
-     - 153.1 ps
-     - 171.8 ps
+     - 157.6 ps
+     - 180.1 ps
    * - ``ring_clk``
      - TT
-     - 121.8 ps
-     - 135.2 ps
+     - 124.4 ps
+     - 143.5 ps
    * - ``ring_clk``
      - FF
-     - 105.7 ps
-     - 117.2 ps
+     - 106.9 ps
+     - 125.0 ps
+
+These latencies changed from release 1.0. Against run 6, ``clk`` at SS
+moved by at most 1.3 ps, but ``clk`` at TT and FF rose by 2.7 to 5.4 ps and
+``ring_clk`` rose by 1.2 to 8.4 ps at all three corners. A top level that was
+balanced to release 1.0's views must therefore be timed again with these.
 
 The views state their corner in ``nom_process``, ``nom_voltage`` and
 ``nom_temperature``, which are those of the kit's cell libraries, and have no
@@ -235,18 +278,25 @@ case analysis, exceptions, drive and load, and write each port delay as a
 number. The number is the budget plus or minus the early or late arrival of
 the rising clock edge at the register nearest the mean, at that corner, and
 a comment in each file gives those arrivals. For example, ``pt_tdata`` gets
-an input delay of 320 ps plus 272.5 ps of late arrival at SS for ``-max``
-(592.538 ps in ``fomalhaut_icp_func_ss.sdc``).
+an input delay of 320 ps plus 272.7 ps of late arrival at SS for ``-max``
+(592.714 ps in run 9's ``fomalhaut_icp_func_ss.sdc``, against 592.538 ps in
+run 6's). Because the arrivals belong to one layout, the port delays change
+with every layout, and the files of one release must not be mixed with the
+views of another.
 
 ``make handoff-sdc-check`` times the final database once under the
 project's constraints and once under each hand-off file, and compares the
-worst setup and hold slack of the design and of each port group. On run 6
-every figure agreed within 0.001 ps with clock reconvergence pessimism
-removal off. With it on, the inputs agree and the outputs read lower under
-the hand-off files, by up to 22.6 ps (the hold check of ``pt_tready`` at
-SS, in both modes), because a fixed number gets no credit for the clock path
-that an output's register shares with the reference register. The hand-off
-files are the more pessimistic.
+worst setup and hold slack of the design and of each port group. On run 9
+all six comparisons passed, and every figure agreed within 0.001 ps with
+clock reconvergence pessimism removal off. With it on, the inputs agree
+within 0.001 ps and the outputs read lower under the hand-off files, by up
+to 14.6 ps (the setup checks of ``pt_tready`` and ``map_tready`` at SS, in
+both modes), because a fixed number gets no credit for the clock path that
+an output's register shares with the reference register. At TT and FF an
+output is then the design's worst setup path, so the design's figure in
+``func`` reads lower too (5.6 ps at TT and 6.0 ps at FF). The hand-off
+files are the more pessimistic. On run 6 the largest difference was
+22.6 ps (the hold check of ``pt_tready`` at SS).
 
 
 Clocks
@@ -258,7 +308,8 @@ run at 10 ns.
 
 Insertion delay inside the block is at most 380 ps at SS to every flip-flop
 and SRAM clock pin. The figures below are the latest arrivals with derates,
-each port driven by a ``BUFx4_ASAP7_75t_R``, on the layout of run 6.
+each port driven by a ``BUFx4_ASAP7_75t_R``, on the layout of run 9. They
+cover all sinks of the clock, flip-flops and SRAMs together.
 
 .. list-table::
    :header-rows: 1
@@ -272,28 +323,33 @@ each port driven by a ``BUFx4_ASAP7_75t_R``, on the layout of run 6.
      - Sinks
    * - ``clk``
      - SS
-     - 254.3 ps
-     - 272.7 ps
-     - 287.2 ps
+     - 255.5 ps
+     - 272.2 ps
+     - 284.5 ps
      - 20,557 flip-flops and 18 SRAMs
    * - ``clk``
      - FF
-     - 161.9 ps
-     - 177.9 ps
-     - 186.1 ps
+     - 168.7 ps
+     - 179.2 ps
+     - 190.9 ps
      - 
    * - ``ring_clk``
      - SS
-     - 191.0 ps
-     - 195.7 ps
-     - 201.2 ps
+     - 196.4 ps
+     - 202.6 ps
+     - 210.7 ps
      - 1,833 flip-flops
    * - ``ring_clk``
      - FF
-     - 125.2 ps
-     - 128.6 ps
-     - 131.6 ps
+     - 126.2 ps
+     - 131.9 ps
+     - 140.0 ps
      - 
+
+On run 6 the means were 272.7 ps and 177.9 ps for ``clk`` and 195.7 ps and
+128.6 ps for ``ring_clk``, at SS and FF. The ``clk`` mean at SS, which the
+port budgets count from, moved by 0.5 ps. The ``ring_clk`` mean rose by
+6.9 ps at SS.
 
 The port budgets assume that the registers outside, in the lidar
 preprocessor, the DMA, the CPU's sum consumer and the ring, see their clock
@@ -383,10 +439,14 @@ limit of 2 % per rail is the block's share only. In a hierarchy the drops of
 the levels add, so the top-level owner budgets the rest of the chip's
 allowance for the grid above the block's M9 pins.
 
-The sign-off's drop analysis of run 6 measured the block's own drop from its
-M9 pins at TT (0.70 V), at the power of the workload run: 120.8 mW in all,
-of which 91.0 mW is the SRAMs' as described below and 29.8 mW the standard
-cells'.
+The figures in this section are still release 1.0's. The sign-off's drop
+analysis of run 6 measured the block's own drop from its M9 pins at TT
+(0.70 V), at the power of the workload run: 120.8 mW in all, of which
+91.0 mW is the SRAMs' as described below and 29.8 mW the standard cells'.
+Run 6's layout had no row-end straps, and its worst ``VDD`` place below is
+one of the row ends that they now feed. The drop and the power of run 9
+were not measured for these notes, so no figure here belongs to the
+delivered layout yet.
 
 Note that the analysis gives each SRAM the power of its Liberty view at the
 workload's activity, about 3.94 mW for either size, and then adds the
@@ -424,13 +484,17 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
 with ``scan_en`` high in ``shift``. Chains 0 to 13 shift on ``clk`` and
 chains 14 and 15 on ``ring_clk``, both at 10 ns, and the tester drives and
-reads every port 4 ns from the clock. In the placement of run 6 the
-``clk`` chains hold 1,468 or 1,469 flip-flops and the ``ring_clk`` chains 916
-and 917, so a full load takes 1,469 shifts. The scan outputs are gated by
-``scan_en`` and stay low in functional use. The functional outputs toggle
-during a shift, so the top level must ignore them, and ``scan_en`` must be
-tied low or driven low in functional use. Both resets must be applied before
-functional operation after a shift.
+reads every port 4 ns from the clock. In the placement of run 9, as in
+run 6, the ``clk`` chains hold 1,468 or 1,469 flip-flops and the
+``ring_clk`` chains 916 and 917, so a full load takes 1,469 shifts. The
+order of the flip-flops along each chain follows the placement and differs
+between layouts (all 16 chains of run 9 end on other flip-flops than in
+run 6), so scan patterns must be generated from the netlist of the
+delivered layout. The scan outputs are gated by ``scan_en`` and stay low in
+functional use. The functional outputs toggle during a shift, so the top
+level must ignore them, and ``scan_en`` must be tied low or driven low in
+functional use. Both resets must be applied before functional operation
+after a shift.
 
 
 Traffic rules
@@ -534,6 +598,139 @@ updates are refused until the core has reported its status, which it starts
 64 cycles after ``rst_n`` is released.
 
 
+Speed grade fomalhaut_icp_1g5
+=============================
+
+The 1.5 GHz grade runs ``clk`` at 666 ps (1.5015 GHz) in ``func`` and is a
+drop-in replacement for the 1.41 GHz part. It is the same block under the
+same cell name, ``fomalhaut_icp``, with the same ports, pin places, outline,
+18 macro places and supply grid, and it is laid out from the same
+synthesized netlist (``fomalhaut_icp_synth.v`` of run 8 and run 9 are equal
+byte for byte). Its layout is run 8. The top level's floorplan, routing and
+supply connection therefore stay as they are for either grade.
+
+The LEF abstract of run 8 is byte for byte that of run 9. We compared the
+two files with ``cmp``, which found no difference, and both have this
+SHA-256::
+
+    ba60e89e52b305d68e950e2b056111901292e7a40bd869fa614ded859ab55adb  fomalhaut_icp.lef
+
+``make abstract-compare`` builds both grades' abstracts and fails unless
+they are equal. ``make grade-1g5`` builds the grade from the same scripts,
+runs the grade's sign-off and writes its hand-off into
+``build/1g5/handoff``, with the same file names as the 1.41 GHz part's and
+a separate ``MANIFEST``. Because the names and the cell are the same, a
+top-level build must take all its files from one grade's hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - In the grade
+   * - ``fomalhaut_icp.lef``, ``fomalhaut_icp_synth.v``
+     - The same files as the 1.41 GHz part's.
+   * - ``fomalhaut_icp.v``, ``.gds``, ``.def``, ``.spef``
+     - A different layout of the same netlist (run 8), with different
+       buffers, clock tree, scan order, routing and parasitics.
+   * - ``fomalhaut_icp_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Written the same way from run 8's database with ``clk`` at 666 ps.
+       The clock tree latency differs slightly (see below).
+   * - ``fomalhaut_icp_func_ss.sdc``, ``_tt``, ``_ff``
+     - ``clk`` at 666 ps, and the bounds on the clock crossings and on both
+       resets at 666 ps. The port delays are numbers from the grade's
+       mean clock arrival. Everything else is as in the 1.41 GHz part's files.
+   * - ``fomalhaut_icp_shift_ss.sdc``, ``_tt``, ``_ff``
+     - Both clocks at 10 ns and the 4 ns budgets, as released. Only the
+       port delays differ, because they come from the grade's arrivals.
+
+The clock tree latency in the grade's Liberty views reads as follows for a
+sharp rising edge, next to run 9's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 18 18 18
+
+   * - Clock pin
+     - Corner
+     - Run 9 minimum
+     - Run 9 maximum
+     - Run 8 minimum
+     - Run 8 maximum
+   * - ``clk``
+     - SS
+     - 219.8 ps
+     - 258.9 ps
+     - 222.3 ps
+     - 257.2 ps
+   * - ``clk``
+     - TT
+     - 174.4 ps
+     - 204.2 ps
+     - 175.3 ps
+     - 205.8 ps
+   * - ``clk``
+     - FF
+     - 149.1 ps
+     - 176.5 ps
+     - 150.3 ps
+     - 179.2 ps
+   * - ``ring_clk``
+     - SS
+     - 157.6 ps
+     - 180.1 ps
+     - 156.4 ps
+     - 174.7 ps
+   * - ``ring_clk``
+     - TT
+     - 124.4 ps
+     - 143.5 ps
+     - 123.6 ps
+     - 139.2 ps
+   * - ``ring_clk``
+     - FF
+     - 106.9 ps
+     - 125.0 ps
+     - 106.0 ps
+     - 121.3 ps
+
+The ``clk`` latency of run 8 lies within 2.7 ps of run 9's at every corner,
+and the ``ring_clk`` latency within 5.4 ps. In the clock insertion report of
+run 8 the latest ``clk`` arrival with derates is 286.2 ps at SS and
+195.0 ps at FF, and the registers' mean at SS is 272.5 ps, against 272.2 ps
+on run 9.
+
+The grade's constraints keep the outside budgets in picoseconds (320, 390
+and 355 ps, and 4 ns on the ring), so the logic outside the block has the
+same budgets as for the 1.41 GHz part. For example, ``pt_tdata`` gets an
+input delay of 320 ps plus 273.1 ps of late arrival at SS for ``-max``
+(593.148 ps in run 8's ``fomalhaut_icp_func_ss.sdc``, against 592.714 ps
+on run 9). On run 8 ``make GRADE=1g5 handoff-sdc-check`` passed all six
+comparisons, and all figures agreed within 0.001 ps with pessimism removal
+off. With it on, the inputs agree within 0.001 ps and the outputs read
+lower under the hand-off files, by up to 18.1 ps (the hold check of
+``map_tready`` at TT, in both modes). At TT an output is then the
+design's worst setup path, so the design's figure in ``func`` reads 4.3 ps
+lower too.
+
+The grade's power at the workload is higher than the 1.41 GHz part's,
+because the same work runs at a higher clock rate. Its figure and the
+grade's drop are not given in these notes yet.
+
+For the grade the top level must:
+
+* take the grade's GDS for the chip's GDS merge, with the same 18 SRAM cells
+  as above
+* time its ``clk`` domain at 666 ps with the grade's Liberty views, or flat
+  with the grade's netlist, SPEF and constraints
+* check the balance of its clock trees against the grade's latency, which
+  differs from run 9's by the few picoseconds above
+* simulate at gate level and generate scan patterns from the grade's
+  netlist
+
+Nothing else changes for the top level.
+
+
 Not checked
 ===========
 
@@ -552,8 +749,19 @@ Not checked
   ``-to`` points. These are the bounds on the block's own clock crossings,
   which run between registers inside the block and have no arc in the
   views, and the hold waivers on the same paths.
-* The hand-off constraints were compared with the project's own on the
-  flow's extraction, not on the sign-off's own.
+* The hand-off constraints of both grades were compared with the project's
+  own on the flow's extraction, not on the sign-off's own.
+* The figures of run 9 and run 8 in these notes come from the flow's
+  reports, the project's checks and the hand-off files, not from a sign-off
+  run.
+* The static drop and the power at the workload of run 9 and run 8 were not
+  measured for these notes, so the Power section still gives run 6's
+  figures, from the layout without the row-end straps.
+* The grade's Liberty views and LEF abstract were not read back into a
+  top-level flow either, and its views were not compared with flat timing
+  of run 8.
+* The two grades were compared at the pins in the LEF abstract and in the
+  DEF only. Their GDS files were not compared at the pins.
 * The CPU duties above are not checked by anything in the block. The map
   frame and the drop bound rest on the reference model and the bench's
   scenes.
