@@ -17,3 +17,21 @@ fomalhaut_icp,setup_slack_ns,0.02969
 fomalhaut_icp,synth_cells,73328
 fomalhaut_icp,timed_endpoints,94350
 fomalhaut_icp,wire_length_um,919824
+fomalhaut_icp_1g5,bench_cycles,26058
+fomalhaut_icp_1g5,bench_lane_cycles_per_query,36.07
+fomalhaut_icp_1g5,bench_mapA_lane_cycles_per_query,36.77
+fomalhaut_icp_1g5,bench_mapC_lane_cycles_per_query,35.37
+fomalhaut_icp_1g5,bench_queries,2890
+fomalhaut_icp_1g5,cell_area_um2,13815.4
+fomalhaut_icp_1g5,core_area_um2,57719.8
+fomalhaut_icp_1g5,die_area_um2,59750.7
+fomalhaut_icp_1g5,excepted_endpoints,3564
+fomalhaut_icp_1g5,exceptions,27
+fomalhaut_icp_1g5,hold_slack_ns,0.006474
+fomalhaut_icp_1g5,max_delays_ns,1.375
+fomalhaut_icp_1g5,period_ns,0.666
+fomalhaut_icp_1g5,power_mw,127.716
+fomalhaut_icp_1g5,setup_slack_ns,0.011789
+fomalhaut_icp_1g5,synth_cells,73328
+fomalhaut_icp_1g5,timed_endpoints,94350
+fomalhaut_icp_1g5,wire_length_um,939616
