@@ -95,8 +95,10 @@ the internal stages once the ports were mended.
 Results
 =======
 
-Flow of commit bde452b from a fresh clone, eight threads, which repeated the
-working build's layout byte for byte at the global route, route and ECO.
+Flow and sign-off of commit bde452b from a fresh clone, eight threads. The
+flow repeated the working build's layout byte for byte at the global route,
+route and ECO. Flow figures are timed with one corner loaded, as the
+sign-off does.
 Run 6 is the 1.41 GHz part at 709 ps.
 
 .. list-table::
@@ -111,10 +113,10 @@ Run 6 is the 1.41 GHz part at 709 ps.
      - the same (the same netlist), 62.0 %
    * - SS setup WNS, final
      - +25.4 ps (flow), +29.7 ps (sign-off)
-     - SETUP_FLOW (flow, SS alone), SETUP_SIGNOFF (sign-off)
+     - +13.0 ps (flow, SS alone), +11.8 ps (sign-off)
    * - FF hold WNS, final
      - +6.3 ps (flow), +6.2 ps (sign-off)
-     - +6.5 ps (flow, FF alone), HOLD_SIGNOFF (sign-off)
+     - +6.5 ps (flow, FF alone), +6.5 ps (sign-off)
    * - global-route overflow, router markers
      - 0, 0
      - 0, 0
@@ -135,10 +137,10 @@ Run 6 is the 1.41 GHz part at 709 ps.
      - +2.7 to +9.8 ps
    * - static drop VDD / VSS
      - 1.76 % / 1.26 %
-     - DROP
-   * - power at the workload
-     - 120.8 mW
-     - POWER
+     - 1.26 % / 1.32 %
+   * - power at the workload (SRAMs' share)
+     - 120.8 mW (91.0 mW)
+     - 127.7 mW (95.4 mW)
    * - context file area, box
      - 1,099.8 µm², 118.5 x 147.7 µm
      - 1,099.8 µm², 152.3 x 149.6 µm
@@ -240,12 +242,96 @@ earlier than the mean at SS and later at FF. Its window is the narrowest of
 the block, because the map loader's branch of the tree is mostly wire,
 which scales less between the corners than the cells of the other branches.
 
-DROP_MAP
+Drop map
+========
+
+Worst points of the whole sign-off run's drop analysis, at 127.7 mW, one a
+6 µm square.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 48 30
+
+   * - Net
+     - Drop
+     - Instance
+     - Place (µm)
+   * - VSS
+     - 9.21 mV
+     - surfel macros 4 and 15
+     - (10.41, 44.06), (288.96, 44.06)
+   * - VSS
+     - 8.86 mV
+     - surfel macros 0 and 11
+     - (10.41, 155.74), (288.96, 155.74)
+   * - VDD
+     - 8.80 mV
+     - surfel macro 3
+     - (78.72, 155.74)
+   * - VDD
+     - 8.78 mV
+     - ``port_point[49]`` and its port buffer, first row of the west band
+     - (2.84, 106.65)
+   * - VSS
+     - 8.54 mV
+     - surfel macro 5
+     - (33.18, 44.06)
+
+The clock leaf buffers beside the east split macro, 12.35 mV in run 6, are
+no longer among the worst, since the row ends there have stacks of both nets
+now. The worst VDD cells are the point stream's port registers at the west
+core edge, whose rows run 8 µm from the edge to the first VDD strap and are
+fed from one side. At 8.78 mV they are 1.25 %, 0.7 % under the limit, and we
+left them. The SRAMs, taken at their views' power plus the specification's,
+set both rails.
 
 Whole sign-off
 ==============
 
-WHOLE_RUN
+``make grade-1g5 SIGNOFF_ARGS=--record`` from a fresh clone of commit
+bde452b, with an empty ``HOME`` and eight threads, took 23 minutes and
+passed::
+
+    PASS  size         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  goals        3 of 3 items passed
+    figures: ... power_mw=127.72 period_ns=0.666 setup_slack_ns=0.011789 hold_slack_ns=0.006474
+    SIGNOFF PASS fomalhaut_icp_1g5: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote the grade's rows of ``runs/signoff.csv``. Every project check
+and self-test of ``make signoff`` passed after it: flow gate, insertion
+delay, context file, scan shift through the 16 chains, floorplan, clock
+polarity, four-state reset, the hand-off constraint comparison in all six
+files (within 0.1 ps without pessimism removal, none higher with it) and the
+ten worst endpoints. The manifest of ``build/1g5/handoff`` was written
+against this run (``r08_handoff_manifest.txt``, as the generator wrote it).
+Its LEF abstract is byte for byte the 1.41 GHz part's of run 9 (SHA-256
+``ba60e89e…``, ``make abstract-compare``), and its synthesized netlist is
+the one of runs 6 and 9.
 
 Review rows
 ===========
@@ -282,9 +368,71 @@ Review rows
    * - G8
      - The mean arrival at SS is 272.5 ps, against 272.7 ps in run 6.
    * - G9
-     - DROP_ROW
+     - VDD drops 8.80 mV (1.26 %) and VSS 9.21 mV (1.32 %) at 127.7 mW. The
+       row ends beside the split macros now have stacks of both nets, and the
+       SRAMs set both rails.
 
 Failed or not checked
 =====================
 
-NOT_CHECKED
+The run passed. Each item below is a note that the sign-off printed beside
+its groups, or a group that had nothing to judge, with what covers it. Most
+are those of runs 6 and 7 (``r06_outline.rst`` has each at length), since the
+RTL, the netlist, the bench and the checks are the same.
+
+* The lock group had nothing to compare, because the fresh clone did not
+  stand beside the lock's folder. Covered by ``make quick-grade`` in the
+  working copy, whose lock group passed with every locked file equal, and
+  by the whole run of run 10, which compared it.
+* The record group wrote the figures and compared none. Run 10 compared
+  them.
+* The structure group accepts the four listed unread inputs
+  (``pt_tdata[63:60]``), which every bench run fills.
+* Coverage leaves out 4 points in constant functions or switched-off code.
+  Not covered.
+* Mutants 21 and 25 survive as in run 5. The clock polarity check covers 21;
+  25 rests on run 5's argument and monitor.
+* The equiv and rtl groups compare only with ``scan_en`` at 0 and leave out
+  ``scan_out``. The scan shift simulation of the grade's final netlist
+  covers shift in part. Neither is proved.
+* The rtl group left 22 of 69,556 compare points to 20,000 random cycles
+  (the transform's ``total``). The project's equivalence check, run on the
+  grade's final netlist (``make GRADE=1g5 equiv``), proved its outputs and
+  SRAM pins equal to the RTL with ``scan_en`` at 0, which covers those bits
+  as far as the ports and SRAM pins show them, not register by register.
+* Crossings were searched in ``func`` only. The floorplan check covers the
+  chains.
+* Clock-timed inputs count as synchronous, as the interface specifies. How
+  the top level drives them is not covered.
+* The crossing check judges structure only. The bench's ring runs and the
+  one-period bounds cover the held data in part.
+* SRAM paths are estimates on a typical view. Not covered.
+* One set of RC rules serves both corners. Not covered.
+* Fanout has no limit. Not covered.
+* The resets have a maximum delay and no budget, which the crossings group
+  covers.
+* ``constraints/shift.sdc`` is not read by ``func``, which the ``shift``
+  mode covers.
+* Glitch power is left out of the power and the drop. Not covered.
+* The SRAM power is the views' plus the specification's, so power and drop
+  are estimates. Not covered.
+* The drop is static, from ideal supplies at the 27 M9 pins a net. Not
+  covered.
+* The clock nets with the tree builder's double spacing were checked at the
+  LEF's spacing only. Not covered.
+* The antenna group had nothing to judge (no antenna rules in the kit). Not
+  covered.
+* DRC and LVS see the SRAMs as their LEF pins, and LVS extracts no device.
+  Not covered.
+* DRC ran on 120 of 600 windows, and 91,040 markers in 16 rules that stock
+  blocks break were not judged. Not covered.
+* The frozen and levels groups had nothing to judge (no frozen netlist, a
+  flat block). No cover is needed.
+* The rebuilt group had nothing to judge. The manifest stands in, and run
+  10 rebuilt it byte for byte.
+* No fault special to the design was planted. The project's self-tests
+  cover its own checks only.
+* The hold window of the map inputs is the narrowest of the block (+6.5 ps
+  at FF), for the cause above.
+* The grade's Liberty views and LEF were not read back into a top-level
+  flow.
