@@ -439,40 +439,56 @@ limit of 2 % per rail is the block's share only. In a hierarchy the drops of
 the levels add, so the top-level owner budgets the rest of the chip's
 allowance for the grid above the block's M9 pins.
 
-The figures in this section are still release 1.0's. The sign-off's drop
-analysis of run 6 measured the block's own drop from its M9 pins at TT
-(0.70 V), at the power of the workload run: 120.8 mW in all, of which
-91.0 mW is the SRAMs' as described below and 29.8 mW the standard cells'.
-Run 6's layout had no row-end straps, and its worst ``VDD`` place below is
-one of the row ends that they now feed. The drop and the power of run 9
-were not measured for these notes, so no figure here belongs to the
-delivered layout yet.
+The sign-off's drop analysis measures the block's own drop from its M9
+pins at TT (0.70 V), at the power of the workload run. In run 9 that power
+is 122.4 mW, of which 91.0 mW is the SRAMs' as described below and 31.4 mW
+the standard cells'. The 1.5 GHz grade draws 127.7 mW (run 8), 95.4 mW of
+it the SRAMs', because their views' power is almost all clock-pin energy
+and grows with the clock.
 
 Note that the analysis gives each SRAM the power of its Liberty view at the
-workload's activity, about 3.94 mW for either size, and then adds the
-specification's figure. Each 256x128 SRAM is therefore taken at 5.14 mW and
-each 256x32 SRAM at 4.34 mW, not at the specification's 1.2 and 0.4 mW. The
-drops below and their shares of the 2 % are judged at that higher SRAM
+workload's activity, about 3.94 mW for either size at 709 ps, and then adds
+the specification's figure. Each 256x128 SRAM is therefore taken at 5.14 mW
+and each 256x32 SRAM at 4.34 mW, not at the specification's 1.2 and 0.4 mW.
+The drops below and their shares of the 2 % are judged at that higher SRAM
 power, and would be lower at the specification's figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 20 45
+   :widths: 15 15 20 15 35
 
    * - Rail
+     - Grade
      - Drop
      - Share of 2 %
      - Worst place
    * - ``VDD``
-     - 12.35 mV (1.76 %)
-     - 88 %
-     - Clock buffer ``clkbuf_leaf_2__024657_`` at (180.79, 116.37) µm,
-       beside the east split macro
+     - 1.41 GHz (run 9)
+     - 8.40 mV (1.20 %)
+     - 60 %
+     - Surfel bank 3, then the west band's first row at the core edge
+       (8.06 mV)
    * - ``VSS``
+     - 1.41 GHz (run 9)
      - 8.79 mV (1.26 %)
      - 63 %
      - Surfel banks 4 and 15, the outer macros of the south-west and
        south-east groups
+   * - ``VDD``
+     - 1.5 GHz (run 8)
+     - 8.80 mV (1.26 %)
+     - 63 %
+     - Surfel bank 3, then the west band's first row at the core edge
+       (8.78 mV)
+   * - ``VSS``
+     - 1.5 GHz (run 8)
+     - 9.21 mV (1.32 %)
+     - 66 %
+     - Surfel banks 4 and 15
+
+Release 1.0's worst ``VDD`` point, two clock leaf buffers at the row end east
+of the east split macro (12.35 mV, 1.76 %), is fed from both sides since
+the row-end straps were added.
 
 The SRAM part of that power rests on the kit's abstract SRAM views, so these
 drops are estimates.
@@ -714,8 +730,9 @@ design's worst setup path, so the design's figure in ``func`` reads 4.3 ps
 lower too.
 
 The grade's power at the workload is higher than the 1.41 GHz part's,
-because the same work runs at a higher clock rate. Its figure and the
-grade's drop are not given in these notes yet.
+because the same work runs at a higher clock rate: 127.7 mW against
+122.4 mW in the sign-off runs (run 8 and run 9). Its drop is 1.26 % on
+``VDD`` and 1.32 % on ``VSS`` (Power, above).
 
 For the grade the top level must:
 
@@ -752,11 +769,8 @@ Not checked
 * The hand-off constraints of both grades were compared with the project's
   own on the flow's extraction, not on the sign-off's own.
 * The figures of run 9 and run 8 in these notes come from the flow's
-  reports, the project's checks and the hand-off files, not from a sign-off
-  run.
-* The static drop and the power at the workload of run 9 and run 8 were not
-  measured for these notes, so the Power section still gives run 6's
-  figures, from the layout without the row-end straps.
+  reports, the project's checks and the hand-off files, except the power and
+  the drop, which come from the sign-off runs.
 * The grade's Liberty views and LEF abstract were not read back into a
   top-level flow either, and its views were not compared with flat timing
   of run 8.
