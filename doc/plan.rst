@@ -1409,6 +1409,10 @@ written twice. The released layout, timed at 666 ps, misses by 17.6 ps at
 SS with the flow's extraction (59 endpoints). The misses fall into the
 normal-equation unit's partial products, the transform's row sums,
 ``map_tlast`` to the map loader's port count, and two search lanes' square
-sums. Closure at 666 ps is the layout's work: repair aimed at the shorter
-period, port registers at their pins, and useful skew within the insertion
-limit.
+sums. Closure at 666 ps is the layout's work, with no change to the RTL or
+the constraints. The ports were the last to close: their buffers are SLVT,
+which gives back about 8 ps of each budget, and the timing ECO judges each
+corner alone, as the sign-off does, and removes hold buffers that a short
+setup path does not need. No useful skew was needed. The grade's whole
+sign-off passed with +11.8 ps of setup at SS and +6.5 ps of hold at FF
+(run 8).

@@ -92,3 +92,23 @@ fill. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 13,719.3
      - ``r07_release.rst``
+   * - 8
+     - 36c32d7
+     - 1.5 GHz grade at 666 ps, whole sign-off
+     - +11.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 13,815.4
+     - ``r08_grade_1g5.rst``
+   * - 9
+     - 36c32d7
+     - 1.41 GHz part with the shared flow, whole sign-off
+     - +17.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 13,977.0
+     - ``r09_part_1g41.rst``
