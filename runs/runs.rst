@@ -6,7 +6,9 @@ One row a run that decided something, newest last. Slack is at SS (0.63 V,
 100 C) with 5 % OCV and the specification's uncertainty; hold is at FF.
 Overflow is the global route's total; router markers come from the router's
 own check of the final layout. Area is standard-cell area without taps and
-fill. Every run is at ``LANES = 4`` and the full size.
+fill. Slack and hold are the flow's final figures. From run 8 on they are
+timed with one corner loaded, as the sign-off times, and the records give
+the sign-off's own. Every run is at ``LANES = 4`` and the full size.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +97,7 @@ fill. Every run is at ``LANES = 4`` and the full size.
    * - 8
      - 36c32d7
      - 1.5 GHz grade at 666 ps, whole sign-off
-     - +11.8
+     - +13.0
      - 0
      - +6.5
      - 0
@@ -105,9 +107,9 @@ fill. Every run is at ``LANES = 4`` and the full size.
    * - 9
      - 36c32d7
      - 1.41 GHz part with the shared flow, whole sign-off
-     - +17.5
+     - +14.8
      - 0
-     - +7.0
+     - +7.1
      - 0
      - 0
      - 13,977.0
