@@ -114,3 +114,13 @@ the sign-off's own. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 13,977.0
      - ``r09_part_1g41.rst``
+   * - 10
+     - 36c32d7
+     - release 1.1: both grades' whole sign-off from fresh clones
+     - +13.0 and +14.8
+     - 0
+     - +6.5 and +7.1
+     - 0
+     - 0
+     - 13,815.4 and 13,977.0
+     - ``r10_release.rst``
