@@ -1,5 +1,12 @@
 # fomalhaut_icp, scan shift mode (times in ps, loads in fF)
 
+# Core clock period of the functional mode in ps, which the crossing and reset bounds below follow: 709 for
+# the 1.41 GHz part. The 1.5 GHz grade's shift constraints set it first and then read this file, which
+# unsets it at its end.
+if {![info exists core_period]} {
+    set core_period 709
+}
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -54,10 +61,10 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 # Resets
 # rst_n is asynchronous and enters only the core's reset synchronizer, so it gets a bound of one core
 # period of the functional mode and no hold check
-set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n likewise enters only the ring's reset synchronizer, under the same bound
-set_max_delay 709 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock crossings, bounded as in the functional mode
@@ -66,13 +73,15 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # the core's elsewhere.
 set core_sync_first [get_pins {u_core_config.*_sync.stage1*/D u_status_sender.*_sync.stage1*/D}]
 set ring_sync_first [get_pins {u_config_ring.*_sync.stage1*/D}]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_sync_first
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_sync_first
 set_false_path -hold -from [get_clocks ring_clk] -to $core_sync_first
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to $ring_sync_first
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $ring_sync_first
 set_false_path -hold -from [get_clocks clk] -to $ring_sync_first
 # The shadow is held from request to acknowledge, and the core copies it two core edges after the request arrives
-set_max_delay 709 -ignore_clock_latency -from [get_cells {u_config_ring.shadow_*}] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_config_ring.shadow_*}] -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_config_ring.shadow_*}] -to [get_clocks clk]
 # The status word is held from request to acknowledge, and the ring copies it two ring edges after the request arrives
-set_max_delay 709 -ignore_clock_latency -from [get_cells {u_status_sender.status_word*}] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_status_sender.status_word*}] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_cells {u_status_sender.status_word*}] -to [get_clocks ring_clk]
+
+unset core_period

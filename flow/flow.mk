@@ -8,12 +8,13 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 # are synthesized under the 1.41 GHz part's, so that they share one netlist and the grade's 666 ps is closed in
 # layout
 FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
-SHIFT_SDC := constraints/shift.sdc
+SHIFT_SDC := constraints/shift$(if $(GRADE),_$(GRADE)).sdc
 SYNTH_SDC := constraints/func.sdc
 MODE_SDC_func := $(FUNC_SDC)
 # Every file that the functional constraints read, for the stages' content stamps
 FUNC_SDC_FILES := $(sort $(FUNC_SDC) $(SYNTH_SDC))
 MODE_SDC_shift := $(SHIFT_SDC)
+SHIFT_SDC_FILES := $(sort $(SHIFT_SDC) constraints/shift.sdc)
 
 # Platform views, used in place
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -49,6 +50,9 @@ SCAN_ODB := $(FLOOR_DIR)/3_scan.odb
 PLACE_DIR := $(FLOW_OUT)/place
 PLACE_ODB := $(PLACE_DIR)/place.odb
 PLACE_DEF := $(PLACE_DIR)/fomalhaut_icp.def
+SPARES_DIR := $(FLOW_OUT)/spares
+SPARES_ODB := $(SPARES_DIR)/spares.odb
+SPARES_DEF := $(SPARES_DIR)/fomalhaut_icp.def
 CTS_DIR := $(FLOW_OUT)/cts
 CTS_ODB := $(CTS_DIR)/cts.odb
 GROUTE_DIR := $(FLOW_OUT)/groute
@@ -73,7 +77,7 @@ PYTHON_EXE ?= python3
 # Pictures are drawn by OpenROAD from a DEF, with no display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: synth synth-units floorplan place cts groute route eco final worst-endpoints clock-insertion clock-insertion-selftest \
+.PHONY: synth synth-units floorplan place spares cts groute route eco final worst-endpoints clock-insertion clock-insertion-selftest \
 	slvt-check-selftest floorplan-check-selftest flow-clean FORCE \
 	handoff-sdc-check handoff-sdc-check-selftest handoff-manifest handoff-manifest-selftest
 .DELETE_ON_ERROR:
@@ -82,6 +86,7 @@ synth: $(SYNTH_NETLIST)
 synth-units: $(UNITS_DIR)/units_summary.rpt
 floorplan: $(SCAN_ODB)
 place: $(PLACE_DEF)
+spares: $(SPARES_DEF)
 cts: $(CTS_ODB)
 groute: $(GROUTE_ODB)
 route: $(ROUTE_ODB)
@@ -145,13 +150,25 @@ $(PLACE_DEF): $(PLACE_DIR)/inputs.sha256
 
 $(PLACE_ODB): $(PLACE_DEF)
 
+# Spare-cell islands, placed among the legalized cells
+$(SPARES_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
+	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC_FILES) flow/load.tcl flow/spares.tcl scripts/spare_map.py,)
+
+$(SPARES_DEF): $(SPARES_DIR)/inputs.sha256
+	STAGE_IN=$(PLACE_ODB) STAGE_OUT=$(SPARES_ODB) STAGE_DEF=$@ FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/spares.tcl > $(SPARES_DIR)/spares.log 2>&1 || { tail -20 $(SPARES_DIR)/spares.log; exit 1; }
+	python3 scripts/spare_map.py --def $@ $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --out $(SPARES_DIR)/spares.png \
+		> $(SPARES_DIR)/spare_map.log 2>&1 || { tail -5 $(SPARES_DIR)/spare_map.log; exit 1; }
+
+$(SPARES_ODB): $(SPARES_DEF)
+
 # Clock trees, with setup and hold repaired at SS and FF
-$(CTS_DIR)/inputs.sha256: $(PLACE_ODB) FORCE
-	$(call content_stamp,$(PLACE_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/cts.tcl flow/timing_report.tcl \
+$(CTS_DIR)/inputs.sha256: $(SPARES_ODB) FORCE
+	$(call content_stamp,$(SPARES_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/cts.tcl flow/timing_report.tcl \
 		flow/corner_report.tcl scripts/clock_insertion.tcl,$(LIB_FILES_FF) $(LIB_FILES_TT) $(CTS_ARGS))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha256
-	STAGE_IN=$(PLACE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) CTS_ARGS="$(CTS_ARGS)" \
+	STAGE_IN=$(SPARES_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) CTS_ARGS="$(CTS_ARGS)" \
 		$(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	DESIGN=$@ REPORT=$(CTS_DIR)/clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) scripts/clock_insertion.tcl > $(CTS_DIR)/clock_insertion.log 2>&1 || { tail -5 $(CTS_DIR)/clock_insertion.rpt; exit 1; }
@@ -307,7 +324,7 @@ $(HANDOFF_DIR)/fomalhaut_icp_%.lib: $(HANDOFF_WORK)/view.sdc flow/handoff.tcl
 $(HANDOFF_DIR)/fomalhaut_icp.lef: $(HANDOFF_DIR)/fomalhaut_icp_ss.lib
 
 # Constraints that need no file outside the hand-off
-$(HANDOFF_DIR)/fomalhaut_icp_%.sdc: $(FUNC_SDC_FILES) $(SHIFT_SDC) $(FINAL_GDS) scripts/handoff_sdc.tcl
+$(HANDOFF_DIR)/fomalhaut_icp_%.sdc: $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES) $(FINAL_GDS) scripts/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) CORNER_LIBS="$(call corner_libs,$(call corner_of,$*))" \
 		MODE_SDC=$(MODE_SDC_$(call mode_of,$*)) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \

@@ -12,8 +12,10 @@ CLOCK_GATE = re.compile(r"^ICG")
 RISING_FLOP = re.compile(r"^(SDFH|DFFH|ASYNC_DFFH)")
 FALLING_FLOP = re.compile(r"^(SDFL|DFFL)")
 MACRO = re.compile(r"^fakeram")
+TIE = re.compile(r"^TIE")
+SPARE = re.compile(r"^\\?spare_\d+_")
 
-OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out"}
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out", "H", "L"}
 CLOCK_PINS = {"CLK", "clk"}
 
 INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.S)
@@ -120,6 +122,9 @@ def trace(net, clocks, inputs, drivers, cache):
             inversions += 1
         elif CLOCK_GATE.match(cell):
             net = split_nets(pins["CLK"])[0]
+        elif TIE.match(cell):
+            result = (None, f"tie cell {name}")
+            break
         else:
             result = (None, f"{cell} {name}, which is not a buffer, inverter or clock gate")
             break
@@ -165,6 +170,8 @@ def main():
         port, found = trace(net, set(arguments.clock), inputs, drivers, cache)
         if wanted is None:
             failures.append(f"{name} ({cell}) has a clock pin of unknown polarity")
+        elif port is None and SPARE.match(name) and found.startswith("tie cell"):
+            counts[("tied", "spare flop")] = counts.get(("tied", "spare flop"), 0) + 1
         elif port is None:
             failures.append(f"{name}.{pin} ({cell}) is reached from {found}")
         elif found % 2 != wanted:
@@ -176,7 +183,10 @@ def main():
 
     print(f"{arguments.netlist}: {cells} cells, {len(sinks)} clock pins")
     for (port, kind), count in sorted(counts.items()):
-        print(f"  {port:<10} {kind:<9} {count:>6} with the port's polarity")
+        if port == "tied":
+            print(f"  {'none':<10} {'spare':<9} {count:>6} unused spare flops, clock pin tied low")
+        else:
+            print(f"  {port:<10} {kind:<9} {count:>6} with the port's polarity")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

@@ -64,7 +64,10 @@ foreach {line name} [regexp -all -inline -line $included $text] {
     close $file
     set text [string map [list $line [string trimright $shared \n]] $text]
 }
-set period [expr {round([get_property [get_clocks clk] period])}]
+# The first period set is the grade's, else the shared file's own default
+if {![regexp {set core_period (\d+)} $text -> period]} {
+    set period [expr {round([get_property [get_clocks clk] period])}]
+}
 regsub {# Core clock period[^\n]*\n(#[^\n]*\n)*if \{!\[info exists core_period\]\} \{\n[^\n]*\n\}\n\n?} $text {} text
 regsub {\n\nunset core_period\n} $text "\n" text
 regsub -all -line {^\s*set core_period \d+\s*$\n?} $text {} text

@@ -1,6 +1,7 @@
 # fomalhaut_icp_1g5 sign-off configuration: the 1.5 GHz grade of fomalhaut_icp, built by make GRADE=1g5 into
-# build/1g5 from the same RTL, netlist and scripts. Only the functional constraints differ (666 ps); the rest
-# of this file equals the 1.41 GHz part's.
+# build/1g5 from the same RTL, netlist and scripts. Only the constraints differ: the core clock of 666 ps in
+# func, and the crossing and reset bounds of one such period in shift. The rest of this file equals the
+# 1.41 GHz part's.
 
 include = "signoff/fomalhaut_icp_1g5.limits.toml"
 design = "designs/fomalhaut_icp_1g5.json"
@@ -17,7 +18,7 @@ sdc = ["constraints/func_1g5.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_1g5.sdc"]
 
 # Surfel and split memories, with the project's behavioural models
 [[macro]]
