@@ -95,7 +95,7 @@
     "config": "flow/flow.mk",
     "sdc": [
       "constraints/func_1g5.sdc",
-      "constraints/shift.sdc"
+      "constraints/shift_1g5.sdc"
     ]
   },
   "goal": {
