@@ -21,11 +21,13 @@ $(GROUTE_NETLIST): $(GROUTE_ODB) flow/netlist.tcl
 	STAGE_IN=$(GROUTE_ODB) STAGE_OUT=$@ \
 		$(PNR_RUN) flow/netlist.tcl > $(GROUTE_DIR)/netlist.log 2>&1 || { tail -20 $(GROUTE_DIR)/netlist.log; exit 1; }
 
-# Reference from the RTL, one flat module of word-level cells. The scan outputs are tied low in the
-# RTL and stitched to the chains in layout, so they leave both sides of the comparison.
+# Reference from the RTL, one flat module of word-level cells: the frozen design's, or with ECO set the
+# copy that its patch changed. The scan outputs are tied low in the RTL and stitched to the chains in
+# layout, so they leave both sides of the comparison.
+EQUIV_RTL_FILES = $(if $(ECO),$(sort $(wildcard $(ECO_SRC)/rtl/*.v)),$(RTL_FILES))
 equiv_reference = $(SYNTH_EXE) ref --top $(EQUIV_TOP) -G LANES=$(LANES) \
 	$(addprefix --lib ,$(LIB_FILES_SS) $(MACRO_LIBS)) --remove-port scan_out \
-	--findings $(EQUIV_INPUTS)/findings.txt -o $(EQUIV_INPUTS)/reference.v $(RTL_FILES)
+	--findings $(EQUIV_INPUTS)/findings.txt -o $(EQUIV_INPUTS)/reference.v $(EQUIV_RTL_FILES)
 
 comma := ,
 
@@ -58,7 +60,7 @@ export equiv_job
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the
 # resolved folder with every input one level below
-equiv: $(LAST_NETLIST)
+equiv: $(LAST_NETLIST) $(if $(ECO),$(ECO_STAMP))
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_INPUTS)
 	$(equiv_reference) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }

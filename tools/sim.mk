@@ -6,17 +6,21 @@ SIM_SEED ?= 1
 SIM_TIMEOUT ?= 600
 SIM_THREADS ?= 4
 
-SIM_RTL = $(wildcard rtl/*.v) $(wildcard tb/models/*.v)
-BENCH_FILES = tb/stream_source.sv tb/fomalhaut_icp_tb.sv
+# The sources are the frozen design's, or with ECO set the copy that its patch changed. A copy of the RTL
+# elsewhere (a mutant, say) runs with SIM_RTL_DIR set to its folder.
+SIM_SOURCE := $(if $(ECO),$(ECO_SRC),.)
+SIM_RTL_DIR ?= $(SIM_SOURCE)/rtl
+SIM_RTL = $(wildcard $(SIM_RTL_DIR)/*.v) $(wildcard tb/models/*.v)
+BENCH_FILES = $(SIM_SOURCE)/tb/stream_source.sv $(SIM_SOURCE)/tb/fomalhaut_icp_tb.sv
 BENCH_TESTS = workload stalls core_reset ring_reset saturate overflow reload empty_scans clamp conflicts ring_ops map_errors
 BENCH_PERIOD_NS ?= 0.709
 
-.PHONY: reset-x reset-x-selftest bench-4state
+.PHONY: reset-x reset-x-selftest bench-4state flag-unit
 
 # No control output may be X or Z once both resets have acted
-reset-x:
+reset-x: $(if $(ECO),$(ECO_STAMP))
 	@mkdir -p $(SIM_DIR)
-	@test -f rtl/fomalhaut_icp.v || { echo "reset-x: rtl/fomalhaut_icp.v is missing"; exit 1; }
+	@test -f $(SIM_RTL_DIR)/fomalhaut_icp.v || { echo "reset-x: $(SIM_RTL_DIR)/fomalhaut_icp.v is missing"; exit 1; }
 	@printf '%s\n' $(SIM_RTL) tb/reset_x_tb.sv > $(SIM_DIR)/reset_x.f
 	@status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(SIM_DIR)/reset_x.f --top reset_x_tb --seed $(SIM_SEED) \
 		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(SIM_DIR)/reset_x.log 2>&1 || status=$$?; \
@@ -25,20 +29,20 @@ reset-x:
 
 # The reset check must fail on a copy of the RTL in which the sum output's valid register loses its reset
 RESET_X_BAD := $(SIM_DIR)/reset_x_bad
-reset-x-selftest:
+reset-x-selftest: $(if $(ECO),$(ECO_STAMP))
 	@mkdir -p $(RESET_X_BAD)
-	@sed '0,/valid_register <= 1.b0;/s//valid_register <= valid_register;/' rtl/sum_output.v > $(RESET_X_BAD)/sum_output.v
-	@! cmp -s rtl/sum_output.v $(RESET_X_BAD)/sum_output.v || { echo "reset-x-selftest: the reset was not removed"; exit 1; }
-	@printf '%s\n' $(filter-out rtl/sum_output.v,$(SIM_RTL)) $(RESET_X_BAD)/sum_output.v tb/reset_x_tb.sv > $(RESET_X_BAD)/reset_x.f
+	@sed '0,/valid_register <= 1.b0;/s//valid_register <= valid_register;/' $(SIM_RTL_DIR)/sum_output.v > $(RESET_X_BAD)/sum_output.v
+	@! cmp -s $(SIM_RTL_DIR)/sum_output.v $(RESET_X_BAD)/sum_output.v || { echo "reset-x-selftest: the reset was not removed"; exit 1; }
+	@printf '%s\n' $(filter-out $(SIM_RTL_DIR)/sum_output.v,$(SIM_RTL)) $(RESET_X_BAD)/sum_output.v tb/reset_x_tb.sv > $(RESET_X_BAD)/reset_x.f
 	@status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(RESET_X_BAD)/reset_x.f --top reset_x_tb --seed $(SIM_SEED) \
 		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(RESET_X_BAD)/reset_x.log 2>&1 || status=$$?; \
 	tail -n 2 $(RESET_X_BAD)/reset_x.log; \
 	test $$status -eq 1 && grep -q 'sum_tvalid x' $(RESET_X_BAD)/reset_x.log
 
-# Every run of the top-level testbench in four states, one log each
+# Every run of the top-level testbench in four states, one log each (BENCH_TESTS picks some)
 bench-4state:
 	@mkdir -p $(SIM_DIR)
-	@test -f rtl/fomalhaut_icp.v || { echo "bench-4state: rtl/fomalhaut_icp.v is missing"; exit 1; }
+	@test -f $(SIM_RTL_DIR)/fomalhaut_icp.v || { echo "bench-4state: $(SIM_RTL_DIR)/fomalhaut_icp.v is missing"; exit 1; }
 	@printf '%s\n' $(SIM_RTL) $(BENCH_FILES) > $(SIM_DIR)/bench.f
 	@failed=0; for test in $(BENCH_TESTS); do \
 		status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(SIM_DIR)/bench.f --top fomalhaut_icp_tb --seed $(SIM_SEED) \
@@ -47,3 +51,16 @@ bench-4state:
 		echo "$$test: $$(grep -m 1 '^BENCH' $(SIM_DIR)/bench.$$test.log || echo "$$last")"; \
 		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
 	done; test $$failed -eq 0
+
+# Directed testbench of the clamp flag on the normal-equation unit and the sum output, in four states
+FLAG_UNIT_TB ?= $(SIM_SOURCE)/tb/flag_unit_tb.sv
+flag-unit: $(if $(ECO),$(ECO_STAMP))
+	@mkdir -p $(SIM_DIR)
+	@for file in $(SIM_RTL_DIR)/normal_equation_unit.v $(SIM_RTL_DIR)/sum_output.v $(FLAG_UNIT_TB); do \
+		test -f $$file || { echo "flag-unit: $$file is missing"; exit 1; }; done
+	@printf '%s\n' $(SIM_RTL) $(FLAG_UNIT_TB) > $(SIM_DIR)/flag_unit.f
+	@status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(SIM_DIR)/flag_unit.f --top flag_unit_tb --seed $(SIM_SEED) \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(SIM_DIR)/flag_unit.log 2>&1 || status=$$?; \
+	last=$$(grep -v '^\s*$$' $(SIM_DIR)/flag_unit.log | tail -n 1); \
+	echo "flag-unit: $$(grep -m 1 '^BENCH' $(SIM_DIR)/flag_unit.log || echo "$$last")"; \
+	test $$status -eq 0 && test "$$last" = "BENCH PASS"
