@@ -5,8 +5,13 @@ THREADS ?= 8
 # Speed grade: empty for the 1.41 GHz part, 1g5 for fomalhaut_icp_1g5 (666 ps), which builds from the same
 # scripts into build/1g5 and signs off under its own configuration
 GRADE ?=
+# Functional ECO: flag (release 1.3, status bit 56 made in metal on release 1.2's spares, eco/flag.*), or
+# empty for the frozen design of release 1.2 alone
+ECO ?= flag
 BUILD := build$(if $(GRADE),/$(GRADE))
-CONFIG := signoff/fomalhaut_icp$(if $(GRADE),_$(GRADE)).toml
+CONFIG := signoff/fomalhaut_icp$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).toml
+# The frozen release's hand-off manifest, which the layout under the patch must repeat
+BASE_MANIFEST := runs/r1$(if $(GRADE),2,1)_handoff_manifest.txt
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # --record writes the recorded figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -26,16 +31,17 @@ include tools/equiv.mk
 cases:
 	python3 model/make_cases.py
 
-model-check:
+model-check: $(if $(ECO),eco-source)
 	python3 model/check_model.py
+	$(if $(ECO),python3 $(ECO_SRC)/model/check_model.py)
 
 # Sign-off groups that need only the sources; coverage is held from the RTL freeze on
-quick:
+quick: $(if $(ECO),eco-source)
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick
 
 # The grade's locked limits and sources, which CI checks without building its layout
-quick-grade:
-	signoff run signoff/fomalhaut_icp_1g5.toml --only lock,design --out build/1g5/signoff/quick
+quick-grade: $(if $(ECO),eco-source)
+	signoff run signoff/fomalhaut_icp_1g5$(if $(ECO),_$(ECO)).toml --only lock,design --out build/1g5/signoff/quick
 
 # The 1.5 GHz grade from a clean checkout to its sign-off and manifest, in build/1g5
 grade-1g5:
@@ -72,8 +78,9 @@ flow-gate: $(FINAL_GDS)
 	python3 scripts/flow_gate.py --stage-report $(FINAL_DIR)/final.rpt --overflow-report $(GROUTE_DIR)/overflow.rpt \
 		--pending signoff/pending --require-routed
 
-floorplan-check: $(PLACE_DEF)
+floorplan-check: $(PLACE_DEF) $(FINAL_DEF)
 	$(FLOOR_CHECK) $(PLACE_DEF)
+	$(FLOOR_CHECK) $(FINAL_DEF)
 
 # Every register, clock gate and macro must see the rising edge of its clock port
 CLOCK_POLARITY := python3 scripts/check_clock_polarity.py --clock clk --clock ring_clk
@@ -102,6 +109,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) floorplan-check-selftest
+	$(MAKE) floorplan-check-spare-selftest
 	$(MAKE) clock-polarity
 	$(MAKE) clock-polarity-selftest
 	$(MAKE) slvt-check-selftest
@@ -128,11 +136,13 @@ signoff: handoff
 	$(MAKE) context-file-selftest
 	$(MAKE) scan-shift-selftest
 	$(MAKE) floorplan-check-selftest
+	$(MAKE) floorplan-check-spare-selftest
 	$(MAKE) clock-polarity-selftest
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x-selftest
 	$(MAKE) handoff-sdc-check-selftest
 	$(MAKE) handoff-manifest-selftest
+	$(if $(ECO),$(MAKE) eco-checks)
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

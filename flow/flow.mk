@@ -40,8 +40,8 @@ DONT_USE_CELLS := DFFHQx4_* DFFASRHQNx1_* DFFLQN* DFFLQx4_* DHLx* DLLx* SDF* ICG
 export PLATFORM_DIR LIB_FILES_SS LIB_FILES_FF LIB_FILES_TT MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS LANES
 
 # Checkpoints
-SYNTH_DIR := $(FLOW_OUT)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/fomalhaut_icp.v
+BASE_SYNTH_DIR := $(FLOW_OUT)/synth
+BASE_SYNTH_NETLIST := $(BASE_SYNTH_DIR)/fomalhaut_icp.v
 UNITS_DIR := $(FLOW_OUT)/synth_units
 FLOOR_DIR := $(FLOW_OUT)/floorplan
 FLOOR_ODB := $(FLOOR_DIR)/1_floorplan.odb
@@ -61,7 +61,22 @@ ROUTE_DIR := $(FLOW_OUT)/route
 ROUTE_ODB := $(ROUTE_DIR)/route.odb
 ECO_DIR := $(FLOW_OUT)/eco
 ECO_ODB := $(ECO_DIR)/eco.odb
-FINAL_DIR := $(FLOW_OUT)/final
+BASE_FINAL_DIR := $(FLOW_OUT)/final
+BASE_FINAL_ODB := $(BASE_FINAL_DIR)/fomalhaut_icp.odb
+BASE_FINAL_DEF := $(BASE_FINAL_DIR)/fomalhaut_icp.def
+BASE_FINAL_GDS := $(BASE_FINAL_DIR)/fomalhaut_icp.gds
+ECO_FINAL_DIR := $(FLOW_OUT)/eco_final
+ECO_FINAL_ODB := $(ECO_FINAL_DIR)/fomalhaut_icp.odb
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/fomalhaut_icp.def
+ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/fomalhaut_icp.v
+ECO_FINAL_SPEF := $(ECO_FINAL_DIR)/fomalhaut_icp.spef
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/fomalhaut_icp.gds
+
+# What the views, checks and sign-off read: the frozen design's netlist and layout, or with ECO set its
+# changed RTL's netlist and the patched layout
+SYNTH_DIR := $(if $(ECO),$(FLOW_OUT)/eco_synth,$(BASE_SYNTH_DIR))
+SYNTH_NETLIST := $(SYNTH_DIR)/fomalhaut_icp.v
+FINAL_DIR := $(if $(ECO),$(ECO_FINAL_DIR),$(BASE_FINAL_DIR))
 FINAL_ODB := $(FINAL_DIR)/fomalhaut_icp.odb
 FINAL_DEF := $(FINAL_DIR)/fomalhaut_icp.def
 FINAL_NETLIST := $(FINAL_DIR)/fomalhaut_icp.v
@@ -78,11 +93,11 @@ PYTHON_EXE ?= python3
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 .PHONY: synth synth-units floorplan place spares cts groute route eco final worst-endpoints clock-insertion clock-insertion-selftest \
-	slvt-check-selftest floorplan-check-selftest flow-clean FORCE \
+	slvt-check-selftest floorplan-check-selftest floorplan-check-spare-selftest flow-clean FORCE \
 	handoff-sdc-check handoff-sdc-check-selftest handoff-manifest handoff-manifest-selftest
 .DELETE_ON_ERROR:
 
-synth: $(SYNTH_NETLIST)
+synth: $(BASE_SYNTH_NETLIST)
 synth-units: $(UNITS_DIR)/units_summary.rpt
 floorplan: $(SCAN_ODB)
 place: $(PLACE_DEF)
@@ -102,26 +117,26 @@ define content_stamp
 endef
 
 # Synthesis
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(BASE_SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT),$(LANES) $(DONT_USE_CELLS) $(SYNTH_SETTINGS) $(LIB_FILES_SS) $(MACRO_LIBS))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+$(BASE_SYNTH_NETLIST): $(BASE_SYNTH_DIR)/inputs.sha256
 	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
-		$(call synth_run,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	python3 scripts/report_cells.py $(SYNTH_NETLIST) $(LIB_FILES_SS) $(MACRO_LIBS) > $(SYNTH_DIR)/cell_mix.rpt
+		$(call synth_run,$(BASE_SYNTH_DIR)) > $(BASE_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(BASE_SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/report_cells.py $(BASE_SYNTH_NETLIST) $(LIB_FILES_SS) $(MACRO_LIBS) > $(BASE_SYNTH_DIR)/cell_mix.rpt
 
 # Cells by unit, from a synthesis that keeps the hierarchy and whose netlist is not laid out
-$(UNITS_DIR)/units_summary.rpt: $(SYNTH_DIR)/inputs.sha256
+$(UNITS_DIR)/units_summary.rpt: $(BASE_SYNTH_DIR)/inputs.sha256
 	mkdir -p $(UNITS_DIR)
 	SYNTH_UNITS=1 RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff \
 		$(call synth_run,$(UNITS_DIR)) > $(UNITS_DIR)/synth.log 2>&1 || { tail -20 $(UNITS_DIR)/synth.log; exit 1; }
 
 # Floorplan, power grid and scan flops
-$(FLOOR_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC_FILES) flow/load.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_places.tcl,$(DONT_USE_CELLS))
+$(FLOOR_DIR)/floorplan.sha256: $(BASE_SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(BASE_SYNTH_NETLIST) $(FUNC_SDC_FILES) flow/load.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_places.tcl,$(DONT_USE_CELLS))
 
 $(FLOOR_ODB): $(FLOOR_DIR)/floorplan.sha256
-	STAGE_IN=$(SYNTH_NETLIST) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
+	STAGE_IN=$(BASE_SYNTH_NETLIST) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) flow/floorplan.tcl > $(FLOOR_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOOR_DIR)/floorplan.log; exit 1; }
 
 $(FLOOR_DIR)/pdn.sha256: $(FLOOR_ODB) FORCE
@@ -213,27 +228,31 @@ $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 		$(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 
 # Fill, final views and timing on extracted wires, then the GDS and a picture
-$(FINAL_DIR)/inputs.sha256: $(ECO_ODB) FORCE
+$(BASE_FINAL_DIR)/inputs.sha256: $(ECO_ODB) FORCE
 	$(call content_stamp,$(ECO_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/final.tcl flow/routing_layers.tcl \
 		flow/timing_report.tcl flow/corner_report.tcl flow/picture.tcl scripts/merge_gds.py scripts/clock_insertion.tcl,\
 		$(LIB_FILES_FF) $(LIB_FILES_TT) $(CELL_GDS))
 
-$(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
-	STAGE_IN=$(ECO_ODB) STAGE_OUT=$(FINAL_ODB) FUNC_SDC=$(FUNC_SDC) \
-		$(PNR_RUN) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+$(BASE_FINAL_DEF): $(BASE_FINAL_DIR)/inputs.sha256
+	STAGE_IN=$(ECO_ODB) STAGE_OUT=$(BASE_FINAL_ODB) FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/final.tcl > $(BASE_FINAL_DIR)/final.log 2>&1 || { tail -20 $(BASE_FINAL_DIR)/final.log; exit 1; }
 
-$(FINAL_ODB) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DEF)
+$(BASE_FINAL_ODB) $(BASE_FINAL_DIR)/fomalhaut_icp.v $(BASE_FINAL_DIR)/fomalhaut_icp.spef: $(BASE_FINAL_DEF)
 
 # The fakeram macros have no layout, so they stay empty cells in the GDS, with their pins in the DEF
-$(FINAL_GDS): $(FINAL_DEF)
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --top fomalhaut_icp \
+define final_views
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(1)/fomalhaut_icp.def --top fomalhaut_icp \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-		$(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $@ > $(FINAL_DIR)/merge_gds.log 2>&1 \
-		|| { tail -5 $(FINAL_DIR)/merge_gds.log; exit 1; }
-	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/final.png $(PICTURE_RUN) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-	DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) REPORT=$(FINAL_DIR)/clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
-		$(PNR_RUN) scripts/clock_insertion.tcl > $(FINAL_DIR)/clock_insertion.log 2>&1 || { tail -5 $(FINAL_DIR)/clock_insertion.rpt; exit 1; }
-	python3 scripts/report_cells.py $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS) > $(FINAL_DIR)/cell_mix.rpt
+		$(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $(1)/fomalhaut_icp.gds > $(1)/merge_gds.log 2>&1 \
+		|| { tail -5 $(1)/merge_gds.log; exit 1; }
+	DEF=$(1)/fomalhaut_icp.def IMAGE=$(1)/final.png $(PICTURE_RUN) flow/picture.tcl > $(1)/picture.log 2>&1
+	DESIGN=$(1)/fomalhaut_icp.odb SPEF=$(1)/fomalhaut_icp.spef REPORT=$(1)/clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) scripts/clock_insertion.tcl > $(1)/clock_insertion.log 2>&1 || { tail -5 $(1)/clock_insertion.rpt; exit 1; }
+	python3 scripts/report_cells.py $(1)/fomalhaut_icp.def $(LIB_FILES_SS) $(MACRO_LIBS) > $(1)/cell_mix.rpt
+endef
+
+$(BASE_FINAL_GDS): $(BASE_FINAL_DEF)
+	$(call final_views,$(BASE_FINAL_DIR))
 
 # Insertion delay and skew on the latest database with a tree: the final one with extracted wires once it
 # exists, else the clock tree stage's with estimated ones
@@ -270,6 +289,17 @@ floorplan-check-selftest: $(PLACE_DEF)
 	sed -E '0,/(fakeram_256x128 \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) [A-Z]+ ;/s//\1 FE ;/' $(PLACE_DEF) > $(PLACE_DIR)/turned.def
 	$(FLOOR_CHECK) $(PLACE_DIR)/turned.def > $(PLACE_DIR)/turned.check; test $$? -eq 1
 	grep -q 'FAIL .* is FE, not' $(PLACE_DIR)/turned.check
+
+# The same check must fail on the final DEF with one spare flop's scan data taken off its tie
+floorplan-check-spare-selftest: $(FINAL_DEF)
+	sed -E '0,/ \( spare_00_sdff_0 SI \)/s///' $(FINAL_DEF) > $(FINAL_DIR)/untied_spare.def
+	! cmp -s $(FINAL_DEF) $(FINAL_DIR)/untied_spare.def
+	$(FLOOR_CHECK) $(FINAL_DIR)/untied_spare.def > $(FINAL_DIR)/untied_spare.check; test $$? -eq 1
+	grep -q 'FAIL 1 scan flops are on no chain' $(FINAL_DIR)/untied_spare.check
+
+ifneq ($(ECO),)
+include flow/patch.mk
+endif
 
 flow-clean:
 	rm -rf $(FLOW_OUT)

@@ -353,8 +353,21 @@ def check_chains(design, fail):
             fail(f"{domain} has {len(counts)} chains, not {CHAINS[domain]}")
         if max(counts) - min(counts) > max(2, 0.02 * max(counts)):
             fail(f"{domain} chains are unbalanced: {min(counts)} to {max(counts)} flops")
-    if chained != flops:
-        fail(f"{len(flops - chained)} scan flops are on no chain")
+    # Spare flops stay out of the chains, with scan data and enable on their island's tie. A patch that uses
+    # one gives it a clock and data, and its scan coverage is the patch's to list.
+    def tied(flop, pin):
+        net = pin_net.get((flop, pin))
+        return net is not None and any(design.components.get(inst, ("",))[0].startswith("TIELO")
+                                       for inst, _ in design.nets[net] if inst != "PIN")
+
+    spares = {flop for flop in flops - chained
+              if re.match(r"spare_\d+_sdff_\d+$", flop) and tied(flop, "SI") and tied(flop, "SE")}
+    if spares:
+        used = sorted(flop for flop in spares if not tied(flop, "CLK"))
+        print(f"{len(spares)} spare flops outside the chains, {len(used)} of them clocked by a patch"
+              + (f": {', '.join(used)}" if used else ""))
+    if chained | spares != flops:
+        fail(f"{len(flops - chained - spares)} scan flops are on no chain")
 
 
 def main():
