@@ -25,6 +25,8 @@ $(GROUTE_NETLIST): $(GROUTE_ODB) flow/netlist.tcl
 # copy that its patch changed. The scan outputs are tied low in the RTL and stitched to the chains in
 # layout, so they leave both sides of the comparison.
 EQUIV_RTL_FILES = $(if $(ECO),$(sort $(wildcard $(ECO_SRC)/rtl/*.v)),$(RTL_FILES))
+# The hints are the stages of the synthesis whose netlist was laid out, which for an ECO is the frozen one
+EQUIV_HINTS := $(BASE_SYNTH_DIR)/stages
 equiv_reference = $(SYNTH_EXE) ref --top $(EQUIV_TOP) -G LANES=$(LANES) \
 	$(addprefix --lib ,$(LIB_FILES_SS) $(MACRO_LIBS)) --remove-port scan_out \
 	--findings $(EQUIV_INPUTS)/findings.txt -o $(EQUIV_INPUTS)/reference.v $(EQUIV_RTL_FILES)
@@ -64,8 +66,8 @@ equiv: $(LAST_NETLIST) $(if $(ECO),$(ECO_STAMP))
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_INPUTS)
 	$(equiv_reference) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	test -f $(SYNTH_DIR)/stages/hints.lec || { echo "equiv: synthesis left no stages in $(SYNTH_DIR)/stages"; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_INPUTS)/stages
+	test -f $(EQUIV_HINTS)/hints.lec || { echo "equiv: synthesis left no stages in $(EQUIV_HINTS)"; exit 1; }
+	cp -r $(EQUIV_HINTS) $(EQUIV_INPUTS)/stages
 	sed -E -e '/^module $(EQUIV_TOP) \(/,/\);$$/{/^ +scan_out,$$/d}' \
 		-e 's/^ output (\[[0-9]+:0\] )?scan_out;$$/ wire \1scan_out;/' $(LAST_NETLIST) > $(EQUIV_INPUTS)/netlist.v
 	grep -qE '^ wire (\[[0-9]+:0\] )?scan_out;$$' $(EQUIV_INPUTS)/netlist.v && ! grep -qE '^ +scan_out,$$' $(EQUIV_INPUTS)/netlist.v || \
