@@ -99,7 +99,9 @@ clock-polarity-selftest: $(SYNTH_NETLIST)
 	grep -q 'FAIL .*storage\[40\]\.gate\.u_icg\.CLK .* through 1 inversions' $(SYNTH_DIR)/inverted_gate.check
 
 # Continuous integration, in order and stopping at the first failure. The flow runs at full size
-# through detailed routing to the final database.
+# through detailed routing to the final database, and with ECO set through the patch. The equivalence run
+# proves the frozen layout under the patch against the frozen RTL; the patched netlist is proved by the
+# sign-off's equiv and rtl groups (signoff/pending).
 ci:
 	$(MAKE) quick
 	$(MAKE) quick-grade
@@ -115,7 +117,7 @@ ci:
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x
 	$(MAKE) reset-x-selftest
-	$(MAKE) equiv
+	$(MAKE) ECO= equiv
 
 # Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off, the hand-off's
 # manifest against it, and the project's own checks of what it does not measure

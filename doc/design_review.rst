@@ -11,7 +11,13 @@ the sign-off runs found. T1 and T2 come from a later reading of the model and
 the testbench against the plan. Every fix is part of ``plan.rst`` and
 ``interface.rst``. G1 to G9 come from a reading of the 1.5 GHz grade's
 budgets at 666 ps before its closure work, with the released layout of run 6
-timed at that period, and their fixes are asked of that closure. The last
+timed at that period, and their fixes are asked of that closure. P1 to P10
+(spare cells and the metal-only patch) and C1 to C9 (the clamp flag, status
+bit 56) come from a reading of the requirements, the plan's sections on spare
+cells and the clamp flag and the interface's bit 56, done apart from their
+design, with a directed testbench of the normal-equation unit and the sum
+output, a SAT proof of the patch's gates against the RTL's next state, and a
+trial patch routed and timed on each grade's release 1.2 layout. The last
 column names the testbench run (``+test=``), the sign-off check or the run
 record that covers the finding.
 
@@ -541,6 +547,161 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        taken for granted on a new placement. The figure is an estimate on the
        typical SRAM view.
      - sign-off ir and power groups (``r08_grade_1g5.rst``)
+
+   * - P1
+     - The first trial patch on the 1.5 GHz grade missed setup by 76.8 ps at
+       SS on ``sum_tdata[56]``, which had +151.0 ps before: an AO21x1 at an
+       island 64 µm from its flop, after the late sign term. With the AO21
+       beside the flop it still missed by 8.9 ps.
+     - high
+     - Bit 56 is an OAI21 on the complement of the old term, taken at the
+       input of the inverter that drives bits 56 to 63 west, with a spare
+       BUFx4f beside it driving the run, and a second spare buffer drives
+       ``final_beat_n`` from its small inverter. The dev trial then gave
+       +68.9 ps (grade) and +182.0 ps (1.41 GHz part) at that pin.
+     - patch timing reports of the release 1.3 runs, sign-off slack group
+   * - P2
+     - Taps on weak gates and gates far from their loads cost existing paths
+       up to 119 ps on the 1.41 GHz trial, and one of them (through the
+       lane 2 select's NOR4) missed by 20.8 ps when that layout was timed at
+       666 ps. The patch stage chose each spare by itself, without regard to
+       the tapped driver's strength.
+     - medium
+     - The flag's gates stand by ``-near`` at the lanes' selects, which are
+       AND2x2, OR2x2 and XNOR2x2 nets already long and loaded, and the
+       packet flag's gate and flop beside the beat clamp's XOR. The patch's
+       timing report gives the slack before and after for each tapped net and
+       for the other sinks of each clock leaf that a used flop joins.
+     - ``patch_ss_before.rpt``, ``patch_ss.rpt`` and their FF pair in each
+       release 1.3 run record
+   * - P3
+     - The plan gave the flag as two flops and eight gates of one island
+       pair. The trial used ten gates from five islands.
+     - low
+     - The plan gives the final count, two flops and eleven gates, most of
+       them from the island beside the lanes' selects.
+     - ``patch.rpt`` of each release 1.3 run
+   * - P4
+     - 438 logic cells (0.6 %) of the placed 1.41 GHz part lie up to 32.9 µm
+       from an island, beyond the 27 µm the plan and the spare stage's comment
+       gave, and 27 µm of M2 is 1.25 kΩ and 5.0 fF, not 0.9 kΩ and 4.7 fF.
+     - low
+     - The plan gives the measured reach and the platform's figures. The
+       spare stage's comment keeps the old figures, since the release 1.2
+       scripts are frozen under the ECO.
+     - reading of the spare stage's DEF
+   * - P5
+     - The sum output's island stands at the middle of all its registers,
+       the snapshot, 55 to 110 µm from the output register and the status
+       beat.
+     - low
+     - None in release 1.2, whose spares are frozen. The plan says where a
+       unit's island stands. The flag did not need that island.
+     - ``spares.rpt``
+   * - P6
+     - The floorplan and scan check failed on the spare stage's and the final
+       DEF, with 98 scan flops on no chain, and ran only on the placed DEF.
+     - medium
+     - Spare flops with scan data and enable on their island's tie are
+       counted apart, those clocked by a patch by name, and the check also
+       reads the final DEF. It fails on a spare flop taken off its tie
+       (``make floorplan-check-spare-selftest``).
+     - ``make floorplan-check`` in CI and in each sign-off target
+   * - P7
+     - Spare area against the 62 % start: 120.0 µm², 0.91 % of the standard
+       cells, utilization 63.09 to 63.30 % at placement, outline and
+       abstract unchanged.
+     - none
+     - None needed.
+     - ``spares.rpt``, ``make abstract-compare``
+   * - P8
+     - SLVT share with the spares: 18.4 % (1.41 GHz) and 19.3 % (grade)
+       against 28 %. Every spare is RVT.
+     - none
+     - None needed.
+     - ``report_cells.py`` in each sign-off target
+   * - P9
+     - Hold at FF on the rerouted nets and the joined clock leaves: the
+       leaves' other sinks moved by at most 2.8 ps and the design's hold
+       slack stayed at 7.8 ps on the 1.41 GHz trial.
+     - none
+     - None needed.
+     - ``patch_ff.rpt``, sign-off slack group
+   * - P10
+     - The two used spare flops are outside the scan chains, so about 90
+       stuck-at faults of the patch (about 0.01 % of the design) are reached
+       only by capture into ``sum_tdata[56]``, and the plan's promise to list
+       that cost was not kept.
+     - low
+     - The release 1.3 records and the README list the two flops and the
+       cost. A later fault run would take the unused spares' tied faults as
+       untestable.
+     - release 1.3 run records
+   * - C1
+     - A clamp in the last add before ``sum_tlast``, read by the sum output
+       alone (sum 0 and sum 26) or by a lane at token 27 of the TLAST
+       result: flag 1 in every case, 0 on a sum that lands on the rail.
+     - none
+     - None needed. The unit testbench now holds these cases.
+     - ``make flag-unit``
+   * - C2
+     - Back-to-back scans with a flagged packet held while the next scan runs,
+       in both orders: each packet carries its own scan's flag.
+     - none
+     - None needed. The unit testbench holds both orders.
+     - ``make flag-unit``
+   * - C3
+     - The flag's path from the lanes' reads through ``clamp_seen``, the
+       snapshot and ``packet_clamped`` to the status beat.
+     - none
+     - None needed.
+     - C1, C2 and ``+test=saturate``
+   * - C4
+     - Each reset alone during a scan after a clamp, with an access in the
+       first cycle after it: ``rst_n`` gives flag 0 in the next packet,
+       ``ring_rst_n`` cannot reach the flag.
+     - none
+     - None needed.
+     - ``make flag-unit``, ``+test=saturate``, ``+test=core_reset``
+   * - C5
+     - A scan whose points are all dropped, or that has no match: flag 0 and
+       all sums 0.
+     - none
+     - None needed.
+     - ``+test=saturate`` (scan 5), ``make flag-unit``
+   * - C6
+     - The patch's gates against the RTL's next state of ``clamp_seen``,
+       ``packet_clamped`` and ``sum_tdata[56]``, polarity included, proved by
+       a SAT miter that refuted three wrong versions.
+     - none
+     - None needed.
+     - sign-off equiv and rtl groups of release 1.3
+   * - C7
+     - A direct equivalence run of the patched netlist against the release
+       1.3 netlist, without hints or register names to pair, ended
+       inconclusive after 804 s.
+     - medium
+     - The sign-off's equiv group pairs the spare flops by behaviour and
+       passes. The team's checker stays undecided on the patched netlist
+       against the changed RTL, with either synthesis's stages as hints, and
+       that run is an open item. It proves the frozen layout under the patch.
+     - sign-off equiv group, ``make ECO= equiv`` in CI, ``signoff/pending``
+   * - C8
+     - No top-level scan within the testbench's budget clamps a lane 1 or
+       lane 2 sum alone, so the mutants that drop those lanes from
+       ``clamp_seen`` survived.
+     - medium
+     - A unit testbench of the normal-equation unit and the sum output sets
+       a sum near a rail before a scan. All 18 of the flag's mutants are
+       caught.
+     - ``make eco-mutants``, ``make flag-unit``
+   * - C9
+     - The plan's flag section still said the change had no slack recorded,
+       and its spare section's wording of the island box and keep-out did not
+       match the stage.
+     - low
+     - Corrected.
+     - reading of the plan
 
 Other departures of the RTL and its layout from the plan need no fix:
 

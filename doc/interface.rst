@@ -363,12 +363,68 @@ over 65,536.
      - Scan number modulo 256. The first scan after ``rst_n`` is 1.
    * - 55:52
      - Configuration tag in force for the scan.
-   * - 63:56
+   * - 56
+     - Clamp flag. At least one of the scan's sums was clamped, so a sum of the
+       packet may differ from the exact sum of its terms (below).
+   * - 63:57
      - 0
 
 A scan whose points were all dropped still gives a packet with all sums 0.
 ``sum_tdata`` and ``sum_tlast`` hold while ``sum_tvalid`` is high and
 ``sum_tready`` low, and ``sum_tlast`` is high only on beat 27.
+
+Clamp flag
+----------
+
+A clamped sum leaves as its rail value, which the solver cannot tell from a
+large exact sum, so the status word says whether the scan clamped any sum.
+
+Each of the 27 sums is stored with one bit more than the packet's 48. An add
+reads the stored value, saturates it to 48 bits, adds its term and stores the
+exact 49-bit result. A stored value outside -2\ :sup:`47` to
+2\ :sup:`47` - 1 is saturated when it is next read, by the next add to that
+sum or, after the scan's last add, on its way into the packet. Each such read
+is a clamp. Every stored value is read once more before the sums clear, so
+bit 56 is 1 exactly when some add of the scan, from the first result after
+the previous packet's snapshot (or after ``rst_n``) to the TLAST result, gave
+an exact sum outside the 48-bit range. A result that lands on a rail exactly
+is not a clamp.
+
+For example, with ``H11`` at 2\ :sup:`47` - 2\ :sup:`40` a term of
+2\ :sup:`41` gives the exact sum 2\ :sup:`47` + 2\ :sup:`40`, which the
+next read clamps to 2\ :sup:`47` - 1. If later terms take ``H11`` down to
+2\ :sup:`46`, the packet carries 2\ :sup:`46` and bit 56 still reads 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Bit 56 of the scan's packet
+   * - No add leaves the range, including sums that land on a rail exactly
+       or stay just inside it
+     - 0
+   * - A sum passes the top rail (a positive clamp) or the bottom rail (a
+       negative clamp)
+     - 1
+   * - A sum is clamped and later comes back in range, so that no sum of the
+       packet is on a rail
+     - 1
+   * - The scan's last add is its only clamp
+     - 1
+   * - Every point of the scan is dropped, or none matches
+     - 0
+   * - ``rst_n`` during a scan after a clamp
+     - The scan gives no packet. The next packet's flag covers its own scan
+       alone.
+   * - ``rst_n`` during a packet
+     - The packet is lost. The next packet's flag covers its own scan alone.
+   * - ``ring_rst_n`` during a scan after a clamp
+     - 1, as without the reset. The ring reset does not reach the sums.
+   * - Back-to-back scans
+     - The flag belongs to the scan of its packet. A clamp in the next scan,
+       while the packet waits or is being sent, shows only in the next
+       packet.
 
 
 Configuration ring

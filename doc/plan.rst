@@ -656,6 +656,182 @@ The sum packet, its beat order and the status word are specified in
 ``interface.rst``.
 
 
+Clamp flag
+==========
+
+A clamped sum leaves the block as its rail value, and the ECU's solver cannot
+tell it from a large exact sum. Status bit 56 therefore says that at least one
+of the scan's 27 sums was clamped. The flag came as a customer request after
+release 1.1 and will reach silicon as a metal-only change, so it adds two
+flip-flops and a handful of gates and leaves every other register and clock
+as it was.
+
+Where a clamp happens
+---------------------
+
+Each accumulator lane holds its nine sums in 49 bits. An add reads the
+stored sum (``stored`` in ``accumulator_lane``), saturates it to 48 bits into
+``selected``, adds the term and writes the 49-bit result back. A stored value
+outside the 48-bit range, with bit 48 unlike bit 47, is clamped when it is
+next read. That read is the lane's next add to the sum, or, after the scan's
+last add, the sum output's read of the snapshot (``beat_sum`` in
+``sum_output``). A clamp is exactly such a read. Every stored value is read
+once more before the sums clear, so the flag is 1 exactly when some add gave
+an exact sum outside the range, which is how the model computes it.
+
+Registers and path
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Register
+     - Unit
+     - Clock
+     - Next value
+   * - ``clamp_seen``
+     - normal-equation unit
+     - ``clk``, ungated
+     - ``~clear & (clamp_seen | lane0_clamp | lane1_clamp | lane2_clamp)``
+   * - ``packet_clamped``
+     - sum output
+     - ``output_clk``, the output register's gate (``snapshot_load |
+       advance``)
+     - ``beat_clamped | (snapshot_load ? snapshot_clamped :
+       packet_clamped)``
+
+Each lane brings out ``clamp = stored[48] ^ stored[47]``. ``stored`` is an
+AND-OR of the sums under ``read_step`` and reads 0 in a cycle without a read
+step, so ``clamp`` needs no qualifier. ``clamp_seen`` collects the three
+lanes over the scan and clears with the sums (``clear = rst |
+snapshot_load``). It leaves the unit as ``snapshot_clamped`` and passes
+``result_path`` to the sum output. There ``packet_clamped`` takes it as the
+snapshot loads, together with the clamp of sum 0 (``beat_clamped =
+beat_sum[48] ^ beat_sum[47]``), and adds the clamp of each later sum as it
+enters the output register. The status beat is ``{7'd0, packet_clamped,
+status}``. At the final beat the snapshot has shifted out its last sum and
+``beat_sum`` reads 0, so ``packet_clamped`` holds.
+
+We keep one register in each unit because the two sets of reads belong to
+different times. The lanes read before the snapshot, and the sum output reads
+after it, while the next scan's adds already run in the lanes. Clearing
+``clamp_seen`` at the snapshot and loading ``packet_clamped`` there hands the
+flag over with the sums, so each packet carries the flag of its own scan even
+when back-to-back scans overlap. A register per lane would only add flops for
+an OR that one register makes, and one register for both units would mix the
+scan being sent with the scan being added.
+
+Timing of the last add
+----------------------
+
+A correspondence's lanes read at tokens 19 to 27 and write at tokens 20 to
+28. The snapshot loads only when every token is clear, so at least one cycle
+after token 28, and ``clamp_seen`` has taken the last lane read (token 27)
+two edges before. The snapshot therefore always sees it.
+
+A clamp in the scan's last add, just before ``sum_tlast``, is read by no lane.
+The sum output reads it instead, with this sequence on the output register's
+gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Edge
+     - Output register takes
+     - ``packet_clamped`` after the edge
+   * - ``snapshot_load``
+     - sum 0
+     - ``snapshot_clamped`` or the clamp of sum 0
+   * - advance at beat ``k`` (1 to 26)
+     - sum ``k``
+     - its old value or the clamp of sum ``k``
+   * - advance at beat 27
+     - the status word, bit 56 from ``packet_clamped``
+     - unchanged
+
+Sum 26 (``g5``) is the last to enter, one advance before the status word, so
+the flag of the status word includes it. Scan 4 of the saturation run ends on
+such a clamp of ``H11``.
+
+The new paths are about as deep as the saturation paths beside them.
+``clamp`` is the XOR that already selects the saturation of ``selected``,
+followed by a three-input OR and an AND into ``clamp_seen``, and
+``beat_clamped`` is the XOR that selects ``saturated`` in the sum output,
+followed by a multiplexer and an OR. In layout the change is made on spare
+cells of release 1.2 (see Spare cells), and its paths' slack at SS and FF
+stands in the release 1.3 run records.
+
+Verification
+------------
+
+The saturation run carries the flag's cases in its scans 2 to 8, which the
+test cases' own notes describe: a clamp at the bottom rail that lane 0 reads
+and that comes back in range, sums above half the rail without a clamp, a
+clamp at the last add, a scan of dropped points, a core reset and a ring reset
+after a lane has read a clamp, and the scan after the core reset. The
+testbench checks bit 56 of every status word on its own and then every other
+bit, as before. The saturation run grew from 7 s of simulation to 8 to 10 s,
+and the twelve runs together take 17 to 21 s.
+
+With the flag in, the runs cover every line of the RTL (1,000 of 1,000) and
+430 of its 431 branches (99.8 %). The branch they miss is the saturation of
+the scan's drop count in the slot allocator, as before. The sign-off's own
+mutants (a random draw over all modules) caught 28 of 30, and 20 of 20 in
+control logic, with no mutant drawn on the flag's lines.
+
+No scan that the top-level testbench can afford clamps a sum of lane 1 or
+lane 2 alone. Such a sum is either an ``a``-``n`` sum, which is at most the
+geometric mean of an ``a``-``a`` sum and an ``n``-``n`` sum (whose terms are
+below 2\ :sup:`30`), or one of ``g3`` to ``g5``, whose terms are about
+2\ :sup:`33` at most. An ``a``-``n`` sum therefore passes a rail only after an
+``a``-``a`` sum of lane 0 has, and ``g4`` alone needs some 2\ :sup:`15` points
+without a lever arm, twice the saturation run's points.
+
+The unit testbench ``tb/flag_unit_tb.sv`` (``make flag-unit``) covers those
+cases. It drives the normal-equation unit and the sum output as
+``result_path`` wires them, sets one stored sum close to a rail before a scan,
+and checks every beat of each packet against terms worked out by hand from
+the unit's arithmetic. For example, the point (400, 300, 100) mm against a
+surfel 20 mm away along the normal (0, 0.5, 0.5), with every weight at
+32,768, adds 1,310,720 to ``g5``. ``g5`` set to 2\ :sup:`47` - 1 - 1,310,720
+before such a scan ends it exactly on the top rail with bit 56 at 0, and one
+more gives the rail with bit 56 at 1. The testbench runs 17 packets in about
+0.2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Bit 56
+   * - One correspondence
+     - 0
+   * - A clamp read only by lane 0, 1 or 2, at the TLAST result's token 27
+       (``g2``, ``g4``, ``g5``, and ``g4`` at the bottom rail), the sum back
+       in range
+     - 1
+   * - A clamp read only by the sum output, at sum 0 (``H00``), sum 26
+       (``g5``) and, at the bottom rail, sum 23 (``g2``)
+     - 1
+   * - ``g5`` on the top rail and ``g2`` on the bottom rail exactly
+     - 0
+   * - A scan without a match, after a flagged scan
+     - 0
+   * - Back-to-back scans behind a held packet, flagged then clean, and clean
+       then flagged
+     - 1, 0 and 0, 1
+   * - Core reset in mid-scan after a clamp, and during a flagged packet, each
+       followed by a result in the first cycle after the reset
+     - 0
+
+``tb/flag_mutants.py`` runs copies of the RTL, each with one change to the
+flag's lines, through the unit testbench and the saturation run. A mutant is
+caught when either fails. All 18 are caught, the two without ``lane1_clamp``
+or ``lane2_clamp`` in ``clamp_seen`` by the unit testbench alone.
+
+
 Throughput
 ==========
 
@@ -1277,6 +1453,170 @@ of 1,468 and 1,469 flip-flops and ring chains of 916 and 917, so a full load
 takes about 14.7 µs at 100 MHz. Each ``scan_out`` leaves through an AND gate
 with ``scan_en``, added at placement, so it stays low in ``func``. In the RTL
 ``scan_out`` is tied to 0.
+
+
+Spare cells
+===========
+
+From release 1.2 the block carries spare cells, so that a late change to
+control or status logic can be made on the metal and via masks alone. A
+spare is an ordinary library cell that is placed, powered and tied but does
+nothing. A metal-only patch moves its inputs from the tie onto existing nets,
+joins its output to the pins it must drive, and reroutes only those nets.
+
+Mix
+---
+
+The spares sit in islands of 24 cells, each enough for a change of the size
+we expect: a new status bit or flag with its set and clear terms, a counter
+bit, or a handshake term fixed. Release 1.3's clamp flag took two flops and
+eleven gates, nine of them from the island beside the lanes' saturation
+selects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Per island
+     - Purpose
+   * - ``SDFHx1``
+     - 2
+     - A new register, of the design's own style: mux-D scan flop with the
+       reset in the logic, as every other flop.
+   * - ``INVx2``
+     - 2
+     - Polarity, since every flop gives only ``QN``.
+   * - ``BUFx4f``
+     - 1
+     - Drive for a rerouted net that leaves its island.
+   * - ``BUFx2``
+     - 1
+     - Delay for a short path that misses hold at FF.
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - Enables, set and clear terms.
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - The same where the polarity must stay.
+   * - ``NAND3xp33``, ``NOR3xp33``
+     - 1 each
+     - A term of three conditions, such as a state decode.
+   * - ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5``, ``OAI22xp5``,
+       ``AO21x1``, ``OA21x2``
+     - 1 each
+     - A register's next state in one gate: hold-or-set with a clear, or a
+       two-way select, which the library has no multiplexer for.
+   * - ``XOR2xp5``, ``XNOR2xp5``
+     - 1 each
+     - Compares and parity.
+   * - ``TIELOx1``
+     - 2
+     - Every input of the island, one for the flops and one for the gates.
+
+All spares are RVT. An SLVT spare would leak for the life of the part and
+count against the SLVT share, and a patch that needs speed gets it from a
+spare buffer or from its routing.
+
+Amount
+------
+
+There are 49 islands, 1,176 cells and 120.0 µm² in all, 0.91 % of the
+standard-cell area at placement. The usual start is about 1 %. We stay at
+that because the block's logic is datapath for the most part (the lanes,
+the multipliers and the reorder storage), which a change in metal cannot
+touch anyway, and because 49 islands already put every unit within a short
+wire of two islands, 40 gates and four flops. Utilization at placement goes from 63.09 %
+to 63.30 %, against the 62 % that sized the core before the tree and repair.
+The outline, the pins and the LEF abstract stay as in release 1.1.
+
+Places
+------
+
+Thirty-nine islands stand on a grid of 27 µm over the rows, wherever a box
+of 5 x 1.2 µm round the island's point lies 1 µm inside the core and 2 µm
+clear of every macro. On the placed 1.41 GHz part, 99.4 % of the logic cells
+then have an island within 27 µm of Manhattan wire (5.0 fF and 1.25 kΩ on M2
+by the platform's figures) and all within 33 µm; the farthest sit in the band
+above the top grid row. Ten more islands stand at the
+middle of the registers of the units most likely to change: the sum output
+and status beat, the normal-equation unit's control, the status sender, the
+search core's scheduler and retire unit, the reorder buffer, the map loader,
+the point intake, the boundary control and the configuration ring. A unit's
+island stands at the middle of all its registers, so the sum output's lies
+at its snapshot rather than at the output register and the status beat. The
+narrow channels between the surfel macros hold no island. They carry only
+memory interface logic, whose change would need new macros anyway.
+
+The islands are placed by their own flow stage after global placement,
+repair and legalization, and before the clock tree. Every other cell is
+locked while the legalizer settles the spares into free sites, so the
+design's placement is that of release 1.1 with the spares added (at most
+about 6 µm from their island's point).
+
+Ties, names and repair
+----------------------
+
+Every input of a spare, the flop's clock, data, scan data and scan enable
+included, is tied low by one of its island's two tie cells, and every output
+is left open. Cells are named ``spare_NN_FUNCTION_K`` (island, function,
+number), and the ties ``spare_NN_tie_flop`` and ``spare_NN_tie_gate`` with
+nets ``spare_NN_low_flop`` and ``spare_NN_low_gate``. The gates, the ties and
+the tie nets are marked dont_touch, so that repair neither sizes, buffers
+nor removes them. The flops are not: a dont_touch flop stops the clock tree
+builder, and repair leaves them alone anyway, since with a tied clock they
+time nothing.
+
+Spare flops and the clock tree
+------------------------------
+
+A spare flop's clock pin is tied low. It adds no load to the tree and burns
+no clock power, and the project's clock polarity check lists it apart as an
+unused spare. A patch that uses the flop moves its clock pin onto a leaf net
+of the clock it needs, normally the net that clocks the registers it works
+with, so that it needs no new clock buffer. The used flop must then see its
+clock within 380 ps at SS, and the leaf's other sinks must keep their
+timing.
+
+The spare flops are not in the scan chains, which are stitched in placement
+before the spares exist. A used spare flop is therefore not scannable, and
+its faults are not covered by the scan patterns. A patch lists the flops it
+uses and the coverage this costs.
+
+Metal-only changes
+------------------
+
+A change after release is made as an ECO on the frozen design (``eco/``).
+Its RTL and test change is a patch that make applies to a copy of the
+sources, which synthesis reads for the netlist that the sign-off compares the
+layout against. The layout change is a short script in the patch language of
+``flow/patch.tcl``. It names the nets of the frozen layout to tap, by a pin of
+a gate that synthesis named (the layout keeps those names, and both grades
+have them), the clocks by a register they clock, and the spare function for
+each new gate and flop. The patch stage takes, for each gate, the free spare
+of its function nearest to its logic or to an instance that the script names,
+moves its inputs from the tie onto the tapped or new nets and moves the
+changed register inputs onto the new logic. A used flop's clock pin joins the
+leaf net that clocks the nearest register of its clock.
+
+Only the changed nets are routed. The router redraws neighbours and clock
+trunks when it is given a routed database, so the routing stage makes every
+other net a special net whose wires become special wires, routes the changed
+nets round them and splices their wiring alone into the patched layout. No
+cell is added, removed, moved or resized, the fill stays, and the sign-off's
+frozen table checks the base layers, the pins and the outline against the
+frozen layout, which make rebuilds and checks file for file against the
+frozen release's manifest.
+
+The patch's timing is judged before and after, at SS and FF with one corner
+loaded: the worst path into each register input that it drives, through each
+tapped net, and into and out of the other sinks of each clock leaf that a
+used flop joins. Release 1.3 showed what limits a patch. A tap on a weak gate
+or a gate far from its load costs slack, so the script puts the flag's gates
+at the lanes' selects, which are strong and already long, puts the bit 56
+gate and a spare buffer where the old sign term's inverter stands, and drives
+the one long tap from a small inverter through a spare buffer. On the first
+trial without those placements the grade missed by 77 ps on ``sum_tdata[56]``.
 
 
 Timing budget
