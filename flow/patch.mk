@@ -100,7 +100,7 @@ patch-paths: $(ECO_FINAL_GDS)
 # The layout under the patch must be the frozen release's, file for file: its synthesized netlist and its
 # routed DEF against the committed manifest of that release
 base_compare = for pair in fomalhaut_icp_synth.v:$(BASE_SYNTH_NETLIST) fomalhaut_icp.def:$(BASE_FINAL_DEF); do \
-		name=$${pair%%:*}; built=$${pair#*:}; \
+		name=$$(echo $$pair | cut -d: -f1); built=$$(echo $$pair | cut -d: -f2); \
 		want=$$(awk -v name=$$name '$$1 == "file" && $$2 == name {print $$4}' $(1)); \
 		have=$$(sha256sum $$built | cut -d' ' -f1); \
 		if [ -z "$$want" ]; then echo "FAIL $(1) lists no $$name"; status=1; \
