@@ -554,11 +554,14 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        island 64 µm from its flop, after the late sign term. With the AO21
        beside the flop it still missed by 8.9 ps.
      - high
-     - Bit 56 is an OAI21 on the complement of the old term, taken at the
-       input of the inverter that drives bits 56 to 63 west, with a spare
-       BUFx4f beside it driving the run, and a second spare buffer drives
-       ``final_beat_n`` from its small inverter. The dev trial then gave
-       +68.9 ps (grade) and +182.0 ps (1.41 GHz part) at that pin.
+     - Bit 56 is a NAND2 of the complement of the old term, taken at the
+       input of the inverter that drives bits 56 to 63 west, and an OR2 of
+       ``final_beat_n`` and ``packet_clamped_n``, with a spare BUFx4f beside
+       them driving the run, and a second spare buffer drives
+       ``final_beat_n`` from its small inverter. The trial then gave
+       +82.9 ps (grade) and +172.3 ps (1.41 GHz part) at that pin. An OAI21
+       in place of the NAND2 and OR2 left three end-of-line faults between
+       its adjacent pins on the 1.41 GHz part.
      - patch timing reports of the release 1.3 runs, sign-off slack group
    * - P2
      - Taps on weak gates and gates far from their loads cost existing paths
@@ -578,7 +581,7 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
      - The plan gave the flag as two flops and eight gates of one island
        pair. The trial used ten gates from five islands.
      - low
-     - The plan gives the final count, two flops and eleven gates, most of
+     - The plan gives the final count, two flops and twelve gates, most of
        them from the island beside the lanes' selects.
      - ``patch.rpt`` of each release 1.3 run
    * - P4

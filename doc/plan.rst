@@ -1470,8 +1470,8 @@ Mix
 The spares sit in islands of 24 cells, each enough for a change of the size
 we expect: a new status bit or flag with its set and clear terms, a counter
 bit, or a handshake term fixed. Release 1.3's clamp flag took two flops and
-eleven gates, nine of them from the island beside the lanes' saturation
-selects.
+twelve gates, eight or nine of them (by grade) from the island beside the
+lanes' saturation selects.
 
 .. list-table::
    :header-rows: 1

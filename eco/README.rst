@@ -29,4 +29,4 @@ and routes it and signs it off. ``ECO=`` builds the frozen design alone.
    * - ``flag``
      - 1.3, on 1.2
      - Status bit 56 flags a scan whose sums were clamped by saturation (``doc/interface.rst``, status
-       word). Two spare flops and eleven spare gates.
+       word). Two spare flops and twelve spare gates.

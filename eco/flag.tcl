@@ -46,12 +46,14 @@ cell packet_next or2 {A beat_clamped B held_flag Y packet_next} -near _118192_
 cell packet_clamped sdff {D packet_next CLK output_clock QN packet_clamped_n} -near _118192_
 
 # Bit 56 of the output register: the old sign term, or the flag on the status beat, as
-# ~(~sign & (~final_beat | ~packet_clamped)). The gate and a buffer stand at the old term's inverter, whose
+# ~(~sign & (~final_beat | ~packet_clamped)). The gates and a buffer stand at the old term's inverter, whose
 # input arrives late along a long net, and the buffer drives the rest of the run to the output register at
-# the west edge.
+# the west edge. An OAI21 in their place left end-of-line faults between its adjacent pins on the 1.41 GHz
+# part.
 # final_beat_n leaves a small inverter near the sum output's control for that run too, so a buffer beside
 # the inverter drives it.
 cell final_drive buf {A final_beat_n Y final_beat_far_n} -near _094018_
-cell bit56_next oai21 {A1 final_beat_far_n A2 packet_clamped_n B sign_n Y bit56_next} -near _124280_
+cell flag_term_n or2 {A final_beat_far_n B packet_clamped_n Y flag_term_n} -near _124280_
+cell bit56_next nand2 {A flag_term_n B sign_n Y bit56_next} -near _124280_
 cell bit56_drive buf {A bit56_next Y bit56_driven} -near _124280_
 move {u_result_path.output_stage.sum_tdata[56]$_DFF_P_/D} bit56_driven

@@ -56,4 +56,47 @@ puts "held [expr {$held}] nets as $shapes special shapes, routing [dict size $ch
 
 global_route -verbose
 detailed_route -output_drc $::env(DRC_REPORT) -verbose 1
+
+# The router's own count missed end-of-line faults at adjacent pins of one spare, which the full check
+# finds. The new net of the patch in such a fault, and from the second round every changed net in it,
+# loses its wires and is routed again round the rest, up to three times.
+for {set round 1} {1} {incr round} {
+    drt::check_drc -output_file $::env(DRC_REPORT)
+    set file [open $::env(DRC_REPORT)]
+    set faults [regexp -all -inline -line {^\s*srcs:.*$} [read $file]]
+    close $file
+    puts "routing round $round: [llength $faults] faults"
+    if {![llength $faults]} {
+        break
+    }
+    if {$round > 3} {
+        error "the changed nets still have [llength $faults] routing faults, see $::env(DRC_REPORT)"
+    }
+    set again {}
+    foreach fault $faults {
+        set nets [regexp -all -inline {net:(\S+)} $fault]
+        set names [lmap {- name} $nets {set name}]
+        set chosen [expr {$round == 1 ? [lsearch -all -inline -glob $names patch_*] : $names}]
+        if {![llength $chosen]} {
+            set chosen $names
+        }
+        foreach name $chosen {
+            if {[dict exists $changed $name]} {
+                dict set again $name 1
+            }
+        }
+    }
+    if {![dict size $again]} {
+        error "routing faults that involve no changed net, see $::env(DRC_REPORT)"
+    }
+    foreach name [dict keys $again] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "routed again: $name"
+    }
+    global_route -verbose
+    detailed_route -verbose 1
+}
 write_def $::env(STAGE_DEF_OUT)
