@@ -2,12 +2,13 @@
 fomalhaut-icp integration notes
 =================================
 
-fomalhaut-icp is delivered as one flat hard macro for the ECU's top level.
-Release 1.1 holds two speed grades of it. The 1.41 GHz part (709 ps) is the
-layout of run 9, which replaces run 6 of release 1.0. The 1.5 GHz grade
-``fomalhaut_icp_1g5`` (666 ps) is the layout of run 8 and is described in
-a section below. Unless a figure names run 8, the notes describe the 1.41 GHz
-part.
+fomalhaut-icp is delivered as one flat hard macro for the ECU's top level,
+in two speed grades: the 1.41 GHz part (709 ps) and the 1.5 GHz grade
+``fomalhaut_icp_1g5`` (666 ps), which a section below describes. The figures
+of these notes come from release 1.1 (run 9, and run 8 for the grade) unless
+they name another run. Release 1.2 added spare cells, and release 1.3 added
+status bit 56 on them in metal alone. The section Releases 1.2 and 1.3 says
+what each changes for the top level.
 
 The layout of run 9 has a die of 299.376 x 199.584 µm (3:2) around a core of
 295.272 x 195.480 µm, which holds 724 rows and was sized for 62 % starting
@@ -614,6 +615,54 @@ updates are refused until the core has reported its status, which it starts
 64 cycles after ``rst_n`` is released.
 
 
+Releases 1.2 and 1.3
+====================
+
+Release 1.2 (runs 11 and 12) adds 49 islands of spare cells, 1,176 cells and
+120 µm\ :sup:`2`, to each grade. Its RTL, synthesized netlist, ports, pins,
+outline, macro places and supply grid are release 1.1's, and its LEF abstract
+is release 1.1's byte for byte in both grades (SHA-256 ba60e89e…). The rest
+of its layout was built again, so its GDS, DEF, layout netlist, SPEF, Liberty
+views and constraints replace release 1.1's as a set.
+
+Release 1.3 is release 1.2's layout changed on the metal and via masks only.
+Every cell and every filler stays in its place, and only the nets of the
+change were routed again. A top level built on release 1.2 takes release 1.3
+by replacing the block's GDS, DEF, netlists, SPEF, Liberty views and
+constraints, all from one grade's hand-off of one release. The LEF abstract
+is the same file, so the top level's floorplan, routing and supply stay as
+they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - What changes for the top level in release 1.3
+   * - status bit 56
+     - 1 when at least one of the scan's 27 sums was clamped by saturation,
+       so that the packet's sums may differ from the exact sums of their terms
+       (``interface.rst``, status word). The CPU must read it before the
+       solve and must not take a flagged packet's sums as exact. Bits 63:57
+       stay 0.
+   * - Liberty views
+     - Built again from the patched layout. The arcs of ``sum_tdata[56]``
+       start at the same flop as before, and every other arc comes from the
+       same cells with the changed nets' new wires.
+   * - synthesized netlist
+     - The synthesis of the changed RTL, which the sign-off proves the layout
+       equal to. It differs from the layout netlist in structure, since the
+       layout keeps release 1.2's gates and adds the change on spares.
+   * - layout netlist and DEF
+     - The used spares keep their names (``spare_NN_FUNCTION_K``). The flag's
+       two flops are ``spare_10_sdff_1`` (``clamp_seen``) and
+       ``spare_10_sdff_0`` (``packet_clamped``). They sit outside the scan
+       chains, so the scan patterns do not load or observe them.
+   * - the other spares
+     - 96 flops and 968 gates of the islands stay unused, with their inputs
+       tied low, for a later metal change.
+
+
 Speed grade fomalhaut_icp_1g5
 =============================
 
@@ -776,6 +825,8 @@ Not checked
   of run 8.
 * The two grades were compared at the pins in the LEF abstract and in the
   DEF only. Their GDS files were not compared at the pins.
+* Release 1.3's Liberty views, like release 1.1's, were not read back into a
+  top-level flow.
 * The CPU duties above are not checked by anything in the block. The map
   frame and the drop bound rest on the reference model and the bench's
   scenes.

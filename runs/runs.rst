@@ -124,3 +124,23 @@ the sign-off's own. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 13,815.4 and 13,977.0
      - ``r10_release.rst``
+   * - 11
+     - 36c32d7
+     - release 1.2, 1.41 GHz part with spare cells, whole sign-off
+     - +16.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 14,099.9
+     - ``r11_spares.rst``
+   * - 12
+     - 36c32d7
+     - release 1.2, 1.5 GHz grade with spare cells, whole sign-off
+     - +4.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 13,930.0
+     - ``r11_spares.rst``
