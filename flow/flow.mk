@@ -392,7 +392,13 @@ handoff-sdc-check-selftest: $(HANDOFF_DIR)/fomalhaut_icp_func_ss.sdc scripts/por
 # Manifest of the hand-off folder against the sign-off run's report
 write_manifest = python3 scripts/handoff_manifest.py --handoff $(1) --report $(SIGNOFF_OUT)/report.json \
 	--config $(CONFIG) --signed-off gds=fomalhaut_icp.gds --signed-off def=fomalhaut_icp.def \
-	--signed-off synth=fomalhaut_icp_synth.v --stamps $(FLOW_OUT) --out $(1)/MANIFEST $(notdir $(HANDOFF_FILES))
+	--signed-off synth=fomalhaut_icp_synth.v --stamps $(FLOW_OUT) --out $(1)/MANIFEST $(MANIFEST_MADE) \
+	$(notdir $(HANDOFF_FILES))
+# Under an ECO the sign-off also reads the copy of the sources that the patch changed, and the frozen layout
+# that the frozen table compares with, which make base-check holds to the frozen release's manifest
+MANIFEST_MADE = $(if $(ECO),--stamps $(ECO_SRC) \
+	--made "$(ECO_SRC)/=the frozen sources with eco/$(ECO).patch applied (make eco-source)" \
+	--made "$(BASE_FINAL_DEF)=the frozen layout under the patch, rebuilt and held to $(BASE_MANIFEST) (make base-check)")
 
 handoff-manifest: $(HANDOFF_FILES)
 	$(call write_manifest,$(HANDOFF_DIR))

@@ -49,7 +49,11 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration, whose [files] the run read")
     parser.add_argument("--signed-off", action="append", default=[], metavar="KIND=FILE",
                         help="a [files] entry of the configuration and the delivered file that must equal it")
-    parser.add_argument("--stamps", required=True, help="folder of the flow's input stamps (*.sha256)")
+    parser.add_argument("--stamps", required=True, action="append",
+                        help="folder of input stamps (*.sha256) of the flow or of the ECO's copy, once for each")
+    parser.add_argument("--made", action="append", default=[], metavar="PREFIX=TEXT",
+                        help="built files that the sign-off may read without delivering them, such as an ECO's copy "
+                             "of the sources, with what they are")
     parser.add_argument("--out", required=True)
     parser.add_argument("files", nargs="+", help="delivered files, by name")
     args = parser.parse_args()
@@ -100,15 +104,22 @@ def main():
             failures.append(f"{name} differs from the signed-off {source}: {delivered[name][1]} against {inputs[source]}")
         else:
             signed_off[name] = (kind, source)
+    made_prefixes = [entry.partition("=") for entry in args.made]
+    made = {}
     for source in inputs:
         if source.startswith("build/") and source not in claimed:
-            failures.append(f"the sign-off read {source}, which no delivered file stands for")
+            prefix = [text for start, _, text in made_prefixes if source.startswith(start)]
+            if prefix:
+                made[source] = (inputs[source], prefix[0])
+            else:
+                failures.append(f"the sign-off read {source}, which no delivered file stands for")
 
     # Sources: the sign-off's, and every stage's of the flow, must be those in the tree
     pathspec = ["--", "."] + NOT_BUILD_INPUTS
     tracked = set(git("ls-files").splitlines())
     checked = [(source, digest, args.report) for source, digest in inputs.items() if not source.startswith("build/")]
-    for stamp in sorted(pathlib.Path(args.stamps).rglob("*.sha256")):
+    stamps = sorted(stamp for folder in args.stamps for stamp in pathlib.Path(folder).rglob("*.sha256"))
+    for stamp in stamps:
         for line in stamp.read_text().splitlines():
             digest, _, source = line.partition("  ")
             if len(digest) == 64 and source in tracked:
@@ -137,6 +148,8 @@ def main():
             out.write(f"not_run {' '.join(report['not_run'])}\n")
         for name, (kind, source) in sorted(signed_off.items()):
             out.write(f"signed_off {name} is the {kind} file that the sign-off read ({source})\n")
+        for source, (digest, text) in sorted(made.items()):
+            out.write(f"made {source} {digest} read by the sign-off, not delivered: {text}\n")
         out.write("# Delivered files by name, bytes, SHA-256 and contents. To check them:\n")
         out.write("#   awk '$1 == \"file\" {print $4 \"  \" $2}' MANIFEST | sha256sum -c\n")
         for name, (size, digest, text) in sorted(delivered.items()):
