@@ -395,10 +395,11 @@ write_manifest = python3 scripts/handoff_manifest.py --handoff $(1) --report $(S
 	--signed-off synth=fomalhaut_icp_synth.v --stamps $(FLOW_OUT) --out $(1)/MANIFEST $(MANIFEST_MADE) \
 	$(notdir $(HANDOFF_FILES))
 # Under an ECO the sign-off also reads the copy of the sources that the patch changed, and the frozen layout
-# that the frozen table compares with, which make base-check holds to the frozen release's manifest
+# that the frozen table compares with, which make base-check holds to the frozen release's manifest. The
+# texts hold no comma, which would end the condition's branch.
 MANIFEST_MADE = $(if $(ECO),--stamps $(ECO_SRC) \
 	--made "$(ECO_SRC)/=the frozen sources with eco/$(ECO).patch applied (make eco-source)" \
-	--made "$(BASE_FINAL_DEF)=the frozen layout under the patch, rebuilt and held to $(BASE_MANIFEST) (make base-check)")
+	--made "$(BASE_FINAL_DEF)=the frozen layout under the patch as make rebuilt it and held it to $(BASE_MANIFEST) (make base-check)")
 
 handoff-manifest: $(HANDOFF_FILES)
 	$(call write_manifest,$(HANDOFF_DIR))
