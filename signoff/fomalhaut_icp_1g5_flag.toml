@@ -18,21 +18,26 @@ start = "build/1g5/flow/final/fomalhaut_icp.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "release 1.3 makes status bit 56 on release 1.2's spare cells by a metal-only ECO"
 
-# No cell added, removed, moved or resized
+# No cell added, removed, moved or resized. Each goal copies the frozen group's figure under a name of its
+# own, which a recording run writes into runs/signoff.csv with the main figures.
 [[goal]]
-figure = "cells_added"
+figure = "frozen_cells_added"
+value = "cells_added"
 max = 0
 
 [[goal]]
-figure = "cells_removed"
+figure = "frozen_cells_removed"
+value = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
+figure = "frozen_cells_moved"
+value = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_resized"
+figure = "frozen_cells_resized"
+value = "cells_resized"
 max = 0
 
 [[mode]]
