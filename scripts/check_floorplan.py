@@ -18,7 +18,8 @@ STRAP_LAYERS = {"M8", "M9"}
 RAIL_LAYERS = {"M1", "M2"}
 CHAINS = {"clk": 14, "ring_clk": 2}
 CHAIN_PORTS = {"clk": range(0, 14), "ring_clk": range(14, 16)}
-PASS_THROUGH = ("BUF", "HB", "INV", "AND2")   # repair buffers and inverters, and the scan_en gate at each scan output
+# Repair's buffers and inverters, its clock inverters among them, and the scan_en gate at each scan output
+PASS_THROUGH = ("BUF", "HB", "INV", "CKINV", "AND2")
 
 
 class Design:
