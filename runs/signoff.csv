@@ -17,6 +17,28 @@ fomalhaut_icp,setup_slack_ns,0.02396
 fomalhaut_icp,synth_cells,73328
 fomalhaut_icp,timed_endpoints,94350
 fomalhaut_icp,wire_length_um,928764
+fomalhaut_icp-flag,bench_cycles,26058
+fomalhaut_icp-flag,bench_lane_cycles_per_query,36.07
+fomalhaut_icp-flag,bench_mapA_lane_cycles_per_query,36.77
+fomalhaut_icp-flag,bench_mapC_lane_cycles_per_query,35.37
+fomalhaut_icp-flag,bench_queries,2890
+fomalhaut_icp-flag,cell_area_um2,14099.9
+fomalhaut_icp-flag,core_area_um2,57719.8
+fomalhaut_icp-flag,die_area_um2,59750.7
+fomalhaut_icp-flag,excepted_endpoints,3564
+fomalhaut_icp-flag,exceptions,27
+fomalhaut_icp-flag,frozen_cells_added,0
+fomalhaut_icp-flag,frozen_cells_moved,0
+fomalhaut_icp-flag,frozen_cells_removed,0
+fomalhaut_icp-flag,frozen_cells_resized,0
+fomalhaut_icp-flag,hold_slack_ns,0.007753
+fomalhaut_icp-flag,max_delays_ns,0.709
+fomalhaut_icp-flag,period_ns,0.709
+fomalhaut_icp-flag,power_mw,122.315
+fomalhaut_icp-flag,setup_slack_ns,0.023701
+fomalhaut_icp-flag,synth_cells,73479
+fomalhaut_icp-flag,timed_endpoints,94354
+fomalhaut_icp-flag,wire_length_um,929059
 fomalhaut_icp_1g5,bench_cycles,26058
 fomalhaut_icp_1g5,bench_lane_cycles_per_query,36.07
 fomalhaut_icp_1g5,bench_mapA_lane_cycles_per_query,36.77
@@ -35,3 +57,25 @@ fomalhaut_icp_1g5,setup_slack_ns,0.010338
 fomalhaut_icp_1g5,synth_cells,73328
 fomalhaut_icp_1g5,timed_endpoints,94350
 fomalhaut_icp_1g5,wire_length_um,937774
+fomalhaut_icp_1g5-flag,bench_cycles,26058
+fomalhaut_icp_1g5-flag,bench_lane_cycles_per_query,36.07
+fomalhaut_icp_1g5-flag,bench_mapA_lane_cycles_per_query,36.77
+fomalhaut_icp_1g5-flag,bench_mapC_lane_cycles_per_query,35.37
+fomalhaut_icp_1g5-flag,bench_queries,2890
+fomalhaut_icp_1g5-flag,cell_area_um2,13930
+fomalhaut_icp_1g5-flag,core_area_um2,57719.8
+fomalhaut_icp_1g5-flag,die_area_um2,59750.7
+fomalhaut_icp_1g5-flag,excepted_endpoints,3564
+fomalhaut_icp_1g5-flag,exceptions,27
+fomalhaut_icp_1g5-flag,frozen_cells_added,0
+fomalhaut_icp_1g5-flag,frozen_cells_moved,0
+fomalhaut_icp_1g5-flag,frozen_cells_removed,0
+fomalhaut_icp_1g5-flag,frozen_cells_resized,0
+fomalhaut_icp_1g5-flag,hold_slack_ns,0.006374
+fomalhaut_icp_1g5-flag,max_delays_ns,0.666
+fomalhaut_icp_1g5-flag,period_ns,0.666
+fomalhaut_icp_1g5-flag,power_mw,127.665
+fomalhaut_icp_1g5-flag,setup_slack_ns,0.011188
+fomalhaut_icp_1g5-flag,synth_cells,73479
+fomalhaut_icp_1g5-flag,timed_endpoints,94354
+fomalhaut_icp_1g5-flag,wire_length_um,938148
