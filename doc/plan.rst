@@ -1535,7 +1535,8 @@ Places
 
 Thirty-nine islands stand on a grid of 27 µm over the rows, wherever a box
 of 5 x 1.2 µm round the island's point lies 1 µm inside the core and 2 µm
-clear of every macro. On the placed 1.41 GHz part, 99.4 % of the logic cells
+clear of every macro. On the placed 1.41 GHz part of release 1.2 (design
+review P4), 99.4 % of the logic cells
 then have an island within 27 µm of Manhattan wire (5.0 fF and 1.25 kΩ on M2
 by the platform's figures) and all within 33 µm; the farthest sit in the band
 above the top grid row. Ten more islands stand at the
@@ -1616,7 +1617,9 @@ or a gate far from its load costs slack, so the script puts the flag's gates
 at the lanes' selects, which are strong and already long, puts the bit 56
 gate and a spare buffer where the old sign term's inverter stands, and drives
 the one long tap from a small inverter through a spare buffer. On the first
-trial without those placements the grade missed by 77 ps on ``sum_tdata[56]``.
+trial without those placements the grade missed by 77 ps on ``sum_tdata[56]``
+(design review P1). The release 1.3 record gives the patch's slack in both
+grades.
 
 
 Timing budget

@@ -144,3 +144,23 @@ the sign-off's own. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 13,930.0
      - ``r11_spares.rst``
+   * - 13
+     - 36c32d7 with ``eco/flag.patch``
+     - release 1.3, 1.41 GHz part patched in metal, whole sign-off
+     - +16.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 14,099.9
+     - ``r13_flag.rst``
+   * - 14
+     - 36c32d7 with ``eco/flag.patch``
+     - release 1.3, 1.5 GHz grade patched in metal, whole sign-off
+     - +4.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 13,930.0
+     - ``r13_flag.rst``
