@@ -31,7 +31,7 @@ after 529 flops at an inverter that repair had sized to ``CKINVDCx20``, a
 cell name its list of repair cells lacked, while the scan shift simulation
 passed through all 16 chains. Commit e740715 adds the clock inverters to that
 list. The manifests were written again from the two runs' builds at that
-source commit.
+source commit, and run 15 below builds both grades again from it.
 
 The patch
 =========
@@ -296,3 +296,17 @@ Failed or not checked
 * The DRC deck ran on 120 of the die's 600 windows in each run, as before.
 * The 1.41 GHz part's VDD drop of 1.72 %, as in release 1.2, was not traced.
 * The Liberty views of release 1.3 were not read back into a top-level flow.
+
+Run 15: the release
+===================
+
+Run 15 is ``make signoff`` and then ``make grade-1g5``, each with
+``SIGNOFF_ARGS=--record``, in one fresh clone of commit 8025b44 (source
+commit e740715), with an empty HOME and eight threads, 33 and 32 minutes.
+Each rebuilt release 1.2's layout, found it equal to release 1.2's manifest,
+patched it and ended in SIGNOFF PASS with 29 groups passed, the frozen group
+among them. The recorded figures, ``frozen_cells_*`` included, came out equal
+to runs 13 and 14's, so ``runs/signoff.csv`` did not change. Both manifests
+equal the committed ones byte for byte (``cmp``), and every project check and
+self-test passed in both grades, the floorplan check on the final DEF among
+them.

@@ -164,3 +164,13 @@ the sign-off's own. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 13,930.0
      - ``r13_flag.rst``
+   * - 15
+     - 36c32d7 with ``eco/flag.patch``
+     - release 1.3: both grades' whole sign-off from a fresh clone
+     - +16.8 and +4.5
+     - 0
+     - +7.8 and +6.4
+     - 0
+     - 0
+     - 14,099.9 and 13,930.0
+     - ``r13_flag.rst``
