@@ -5,19 +5,18 @@ THREADS ?= 8
 # Speed grade: empty for the 1.41 GHz part, 1g5 for fomalhaut_icp_1g5 (666 ps), which builds from the same
 # scripts into build/1g5 and signs off under its own configuration
 GRADE ?=
-# Functional ECO: flag (release 1.3, status bit 56 made in metal on release 1.2's spares, eco/flag.*), or
-# empty for the frozen design of release 1.2 alone
-ECO ?= flag
+# Functional ECO in metal on the released layout (eco/README.rst), or empty for the design as released
+ECO ?=
 BUILD := build$(if $(GRADE),/$(GRADE))
 CONFIG := signoff/fomalhaut_icp$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).toml
 # The frozen release's hand-off manifest, which the layout under the patch must repeat
-BASE_MANIFEST := runs/r1$(if $(GRADE),2,1)_handoff_manifest.txt
+BASE_MANIFEST ?= runs/r1$(if $(GRADE),7,6)_handoff_manifest.txt
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # --record writes the recorded figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
 .PHONY: all cases model-check quick quick-grade grade-1g5 abstract-compare abstract-compare-selftest early floorplan-check clock-polarity clock-polarity-selftest flow-gate ci signoff \
-	handoff clean
+	handoff flag-mutants clean
 
 all: handoff
 
@@ -99,9 +98,7 @@ clock-polarity-selftest: $(SYNTH_NETLIST)
 	grep -q 'FAIL .*storage\[40\]\.gate\.u_icg\.CLK .* through 1 inversions' $(SYNTH_DIR)/inverted_gate.check
 
 # Continuous integration, in order and stopping at the first failure. The flow runs at full size
-# through detailed routing to the final database, and with ECO set through the patch. The equivalence run
-# proves the frozen layout under the patch against the frozen RTL; the patched netlist is proved by the
-# sign-off's equiv and rtl groups (signoff/pending).
+# through detailed routing to the final database, and the equivalence run proves its netlist against the RTL.
 ci:
 	$(MAKE) quick
 	$(MAKE) quick-grade
@@ -117,7 +114,7 @@ ci:
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x
 	$(MAKE) reset-x-selftest
-	$(MAKE) ECO= equiv
+	$(MAKE) equiv
 
 # Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off, the hand-off's
 # manifest against it, and the project's own checks of what it does not measure
@@ -144,7 +141,26 @@ signoff: handoff
 	$(MAKE) reset-x-selftest
 	$(MAKE) handoff-sdc-check-selftest
 	$(MAKE) handoff-manifest-selftest
+	$(MAKE) flag-unit
+	$(MAKE) flag-mutants
 	$(if $(ECO),$(MAKE) eco-checks)
+
+# Mutants of the clamp flag's RTL lines, each through the flag's unit testbench and the saturation run.
+# A survivor must stand in signoff/pending under flag-mutants, named as the script prints it.
+FLAG_MUTANT_LOG := build/flag_mutants.log
+
+flag-mutants:
+	@mkdir -p build
+	@status=0; python3 tb/flag_mutants.py > $(FLAG_MUTANT_LOG) 2>&1 || status=$$?; cat $(FLAG_MUTANT_LOG); \
+	grep -q '^[0-9]* passed, [0-9]* failed$$' $(FLAG_MUTANT_LOG) || { echo "flag-mutants: no summary line"; exit 1; }; \
+	if grep -q '^ERROR\|^no mutant selected' $(FLAG_MUTANT_LOG); then echo "flag-mutants: a mutant or the clean run could not run"; exit 1; fi; \
+	listed=$$(awk '$$1 == "flag-mutants" {$$1 = ""; print}' signoff/pending); \
+	sed -n 's/^SURVIVED  //p' $(FLAG_MUTANT_LOG) > $(FLAG_MUTANT_LOG).survivors; \
+	unlisted=0; while read -r survivor; do \
+		case "$$listed" in *"$$survivor"*) echo "listed miss: $$survivor";; \
+		*) echo "FAIL survivor not in signoff/pending: $$survivor"; unlisted=1;; esac; \
+	done < $(FLAG_MUTANT_LOG).survivors; \
+	test $$unlisted -eq 0 && { test $$status -eq 0 || grep -q '^SURVIVED' $(FLAG_MUTANT_LOG); }
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -19,14 +19,8 @@ For an ECO named ``NAME``:
 ``make ECO=NAME signoff`` builds the frozen layout, checks it against the frozen release's manifest, patches
 and routes it and signs it off. ``ECO=`` builds the frozen design alone.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 20 68
-
-   * - ECO
-     - Release
-     - Change
-   * - ``flag``
-     - 1.3, on 1.2
-     - Status bit 56 flags a scan whose sums were clamped by saturation (``doc/interface.rst``, status
-       word). Two spare flops and twelve spare gates.
+Release 1.3 was the first such ECO (``flag``): status bit 56 made on release 1.2's spare cells with two
+spare flops and twelve spare gates. Release 1.4 has the flag in its RTL, so its patch, patch script and
+sign-off configurations are no longer here; they are at the commit of release 1.3, from which that release
+builds (README). The next ECO patches release 1.4's layout, and ``BASE_MANIFEST`` in the Makefile names the
+manifests of release 1.4 that its frozen layout must repeat.

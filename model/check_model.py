@@ -83,6 +83,19 @@ def check_arithmetic(check, extra_transforms):
     check.expect("hit the top rail", sums.accumulate(0, SUM_MAX - 3, 1 << 44), SUM_MAX)
     check.expect("hit the bottom rail", sums.accumulate(0, SUM_MIN + 3, -(1 << 44)), SUM_MIN)
 
+    # Clamp flag: an add that lands on a rail is exact, one past it is clamped, and the flag stays
+    sums = Sums()
+    sums.accumulate(0, SUM_MAX - 3, 3)
+    sums.accumulate(0, SUM_MIN + 3, -3)
+    check.expect("no clamp on the rails", sums.clamped, False)
+    sums.accumulate(0, SUM_MAX - 3, 4)
+    check.expect("clamp one past the top", sums.clamped, True)
+    sums.accumulate(0, SUM_MAX, -5)
+    check.expect("clamp kept after leaving the rail", sums.clamped, True)
+    sums = Sums()
+    sums.accumulate(0, SUM_MIN + 3, -4)
+    check.expect("clamp one past the bottom", sums.clamped, True)
+
     # One correspondence, 10 mm in front of a level surfel
     table = [0] * 32
     table[10] = 32768
@@ -110,6 +123,8 @@ def check_arithmetic(check, extra_transforms):
 
     # Status word with every count saturated
     check.expect("status word", status_word(70000, 3, 5000, 257, 0xA), 0x00A01FFF0003FFFF)
+    check.expect("status word of a clamped scan", status_word(1, 2, 3, 4, 0xB, True),
+                 0x01B0400300020001)
 
 
 def check_packing(check):

@@ -237,8 +237,12 @@ class Sums:
     # Sums that reached a rail during the scan, and sums that left one, as (beat, sign of the rail)
     rail_hits: set = field(default_factory=set)
     rail_exits: set = field(default_factory=set)
+    # An add whose exact result lies outside 48 bits, which the engine clamps when it next reads the sum
+    clamped: bool = False
 
     def accumulate(self, beat, value, term):
+        if not SUM_MIN <= value + term <= SUM_MAX:
+            self.clamped = True
         total = saturate_sum(value + term)
         if total in (SUM_MAX, SUM_MIN) and total != value:
             self.rail_hits.add((beat, 1 if total > 0 else -1))
@@ -264,17 +268,19 @@ class Sums:
 
 # Sum packet
 
-def status_word(matches, drops, overflows, scan_number, tag):
+def status_word(matches, drops, overflows, scan_number, tag, clamped=False):
     return (min(matches, 0xFFFF)
             | min(drops, 0xFFFF) << 16
             | min(overflows, 0xFFF) << 32
             | (scan_number & 0xFF) << 44
-            | (tag & 0xF) << 52)
+            | (tag & 0xF) << 52
+            | int(clamped) << 56)
 
 
 def packet(sums, scan_number, tag):
     beats = [value & ((1 << 64) - 1) for value in sums.values()]
-    beats.append(status_word(sums.matches, sums.drops, sums.overflows, scan_number, tag))
+    beats.append(status_word(sums.matches, sums.drops, sums.overflows, scan_number, tag,
+                             sums.clamped))
     return beats
 
 

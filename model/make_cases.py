@@ -75,6 +75,10 @@ CONFIG_CLAMP = replace(CONFIG_A, gate=DISTANCE_MAX, box_min=(COORD_MIN,) * 3,
 CONFIG_SATURATE = replace(CONFIG_A, rotation=(ONE, 0, 0, 0, ONE, 0, 0, 0, ONE),
                           translation=(6000, -6000, 0), gate=DISTANCE_MAX, weight_shift=18,
                           box_min=(COORD_MIN,) * 3, box_max=(COORD_MAX,) * 3)
+# The saturation run's clamp flag scans use the same pose and weights under their own tag, with
+# a box that drops the top of z, so that one scan can have all its points dropped.
+FLAG_BOX_TOP = 400000
+CONFIG_FLAG = replace(CONFIG_SATURATE, tag=0xB, box_max=(COORD_MAX, COORD_MAX, FLAG_BOX_TOP))
 
 
 # Placing points
@@ -139,7 +143,7 @@ SCAN_PLAN = {
     "stalls": [("cfgA", "mapA")] * 3,
     "core_reset": [("cfgA", "mapA")] * 3 + [("cfgB", "mapA")],
     "ring_reset": [("cfgA", "mapA")] + [("cfgB", "mapA")] * 2,
-    "saturate": [("cfgA", "mapA")] * 2,
+    "saturate": [("cfgA", "mapA")] * 2 + [("cfgB", "mapA")] * 7,
     "overflow": [("cfgA", "mapA")] * 2,
     "reload": [("cfgA", "mapA")] * 2 + [("cfgB", "mapB")],
     "empty_scans": [("cfgA", "mapA")] * 6,
@@ -1124,14 +1128,14 @@ def saturation_scene(config):
              far_target(config, (1, 0, 1), (-1, -1, 1)),
              far_target(config, (-1, 0, -1), (-1, 1, 1))]
     scene = scene_a()
-    scene.targets = list(corners.values()) + edges
+    scene.targets = list(corners.values()) + edges + [LEVER_TARGET]
     return scene, corners, edges
 
 
 def saturate(maps):
     """Every sum that a few thousand terms can fill goes to both of its rails and back.
 
-    Scan 0 drives rows x and z of the a-n block and scan 1 rows y and z: points
+    Scans 0 and 1 use configuration A. Scan 0 drives rows x and z of the a-n block and scan 1 rows y and z: points
     in front of one corner target take those six sums to one rail, the opposite
     corner takes them to the other, and points behind the first target, where the
     residual changes sign, first take g0 to g2 the other way. Short runs at the
@@ -1144,7 +1148,7 @@ def saturate(maps):
     config = CONFIG_SATURATE
     scene, corners, edges = saturation_scene(config)
     tree = build_tree(scene.surfels())
-    case = Case("saturate", {"cfgA": config}, {"mapA": tree})
+    case = Case("saturate", {"cfgA": config, "cfgB": CONFIG_FLAG}, {"mapA": tree})
 
     for first, second in (("xz", "-xz"), ("yz", "-yz")):
         scan = SaturationScan(rng, config, tree)
@@ -1157,10 +1161,12 @@ def saturate(maps):
             scan.aim(corners[first], -1)
         case.scans.append(Scan(scan.points, "cfgA", "mapA"))
 
+    flag_scans(case, rng, tree, corners, edges)
+
     case.expect = [
         ("the a-a block reaches every rail its terms allow, in each scan",
          lambda figure: all(both_rails(hits, A_BLOCK, DIAGONAL)
-                            for hits in figure["scan_rails"])),
+                            for hits in figure["scan_rails"][:2])),
         ("rows x and z of the a-n block reach both rails in scan 0",
          lambda figure: both_rails(figure["scan_rails"][0], AN_ROWS[0] + AN_ROWS[2])),
         ("rows y and z of the a-n block reach both rails in scan 1",
@@ -1169,12 +1175,203 @@ def saturate(maps):
          lambda figure: both_rails(set().union(*figure["scan_rails"]), GA_BLOCK)),
         ("in each scan a sum of each block leaves each rail",
          lambda figure: all({sign for beat, sign in exits if beat in block} == {1, -1}
-                            for exits in figure["scan_exits"]
+                            for exits in figure["scan_exits"][:2]
                             for block in (A_BLOCK, AN_BLOCK, GA_BLOCK))),
         ("the transform saturates at both ends",
          lambda figure: figure["transform_saturations"] == {1, -1}),
     ]
+    case.expect += flag_checks()
     return case
+
+
+# Clamp flag scans of the saturation run
+#
+# A clamp is an add whose exact result leaves 48 bits. The engine finds it when it reads that sum
+# again: the lane does at the next correspondence, and the sum output at the snapshot if the add
+# was the scan's last. Lane 0 holds the a-a block and g0 to g2, lanes 1 and 2 the rest.
+
+LANE0_BEATS = A_BLOCK + GA_BLOCK
+HALF_RAIL = 1 << 46
+
+# A point at the map's origin has no lever arm, so it adds 0 to the a-a and a-n blocks and to g0
+# to g2. As the last point of a scan it brings every sum that a lever arm took past a rail back
+# onto it, and the packet then shows no sum outside 48 bits.
+ORIGIN = (0, 0, 0)
+
+# Points of the two scans cut by a reset: the reset comes after this many points, with the
+# scan's first clamp read at least CUT_MARGIN points earlier.
+CORE_CUT_POINTS = 48
+RING_CUT_POINTS = 48
+CUT_MARGIN = 8
+
+# Scans of the run, after the two saturation scans under A
+FLAG_SCANS = ["negative", "near_rails", "last_add", "dropped", "core_cut", "after_core_reset",
+              "ring_cut"]
+FLAG_FIRST = 2
+
+# Lever target: full-scale normal codes along the diagonal, and a place where the lever arm is
+# (204,000, -68,000, -136,000), about nine tenths of the largest residual. Points behind it take
+# g0 past the bottom rail while H00 stays under the top one, which would take some 2^17 points
+# for any sum of lanes 1 and 2.
+LEVER_TARGET = Target((150000, 218000, 116000), (32767, 32767, 32767))
+
+
+@dataclass
+class TracedSums(Sums):
+    """Sums that log every clamp by add and beat, and the values after each add."""
+    adds: int = 0
+    clamps: list = field(default_factory=list)
+    after: list = field(default_factory=list)
+
+    def accumulate(self, beat, value, term):
+        if not SUM_MIN <= value + term <= SUM_MAX:
+            self.clamps.append((self.adds, beat, 1 if value + term > 0 else -1))
+        return super().accumulate(beat, value, term)
+
+    def add(self, config, point, surfel):
+        super().add(config, point, surfel)
+        self.after.append(self.values())
+        self.adds += 1
+
+
+class FlagScan(SaturationScan):
+    """A scan of the flag's cases, built point by point against the traced sums."""
+
+    def __init__(self, rng, config, tree):
+        super().__init__(rng, config, tree)
+        self.sums = TracedSums()
+
+    def at(self, spot):
+        point = to_sensor(self.config, spot)
+        self.points.append(point)
+        add_point(self.sums, self.config, self.tree, point)
+
+    def until(self, target, side, done):
+        while not done(self.sums):
+            self.aim(target, side)
+            assert len(self.points) < 5000, "the flag scan does not get there"
+
+
+def lane_clamps(sums):
+    """Clamps that a lane reads, because another add follows in the scan."""
+    return [clamp for clamp in sums.clamps if clamp[0] < sums.adds - 1]
+
+
+def flag_scans(case, rng, tree, corners, edges):
+    config = CONFIG_FLAG
+
+    # g0 past the bottom rail, read there by lane 0, then back in range
+    scan = FlagScan(rng, config, tree)
+    scan.until(LEVER_TARGET, -1, lambda sums: sums.clamps)
+    for _ in range(8):
+        scan.aim(LEVER_TARGET, -1)
+    for _ in range(16):
+        scan.aim(LEVER_TARGET, 1)
+    case.scans.append(Scan(scan.points, "cfgB", "mapA"))
+
+    # H11 above half the rail, read there and left there, without a clamp
+    scan = FlagScan(rng, config, tree)
+    scan.until(edges[0], 1, lambda sums: sums.values()[6] >= HALF_RAIL * 5 // 4)
+    case.scans.append(Scan(scan.points, "cfgB", "mapA"))
+
+    # H11 past the top rail at the scan's last add only
+    scan = FlagScan(rng, config, tree)
+    scan.until(edges[0], 1, lambda sums: sums.clamps)
+    case.scans.append(Scan(scan.points, "cfgB", "mapA"))
+
+    # Every point above the box
+    scan = FlagScan(rng, config, tree)
+    for _ in range(20):
+        scan.aim(corners["xz"], 1)
+    case.scans.append(Scan(scan.points, "cfgB", "mapA"))
+
+    # H11 past the rail and read there before a core reset, and the scan's rest that is never sent
+    scan = FlagScan(rng, config, tree)
+    for _ in range(CORE_CUT_POINTS):
+        scan.aim(edges[2], 1)
+    for _ in range(12):
+        scan.aim(edges[2], -1)
+    case.scans.append(Scan(scan.points, "cfgB", "mapA"))
+
+    # The first scan after the core reset, without a clamp
+    scan = FlagScan(rng, config, tree)
+    for _ in range(6):
+        scan.aim(LEVER_TARGET, -1)
+        scan.aim(LEVER_TARGET, 1)
+    case.scans.append(Scan(scan.points, "cfgB", "mapA"))
+
+    # H11 past the rail and read there before a ring reset, then points at the origin through the
+    # reset, which add nothing to H11
+    scan = FlagScan(rng, config, tree)
+    for _ in range(RING_CUT_POINTS):
+        scan.aim(edges[0], 1)
+    for _ in range(40):
+        scan.at(ORIGIN)
+    case.scans.append(Scan(scan.points, "cfgB", "mapA"))
+
+
+def flag_figures(case):
+    """The traced sums of each flag scan, with the adds made by the end of each point."""
+    traces = {}
+    for name, scan in zip(FLAG_SCANS, case.scans[FLAG_FIRST:]):
+        config = case.configs[scan.config]
+        sums = TracedSums()
+        adds = []
+        for point in scan.points:
+            add_point(sums, config, case.maps[scan.map], point)
+            adds.append(sums.adds)
+        traces[name] = (sums, adds)
+    return {"flag": traces}
+
+
+def first_read(sums, adds):
+    """The point whose add first reads a clamped sum, counted from 1."""
+    read = min(clamp[0] for clamp in lane_clamps(sums)) + 1
+    return next(index for index, count in enumerate(adds, 1) if count > read)
+
+
+def flag_checks():
+    def check(name, test):
+        return lambda figure: test(figure["flag"][name][0])
+
+    def final_in_range(sums):
+        return not any(clamp[0] == sums.adds - 1 for clamp in sums.clamps)
+
+    def off_rails(sums):
+        return all(SUM_MIN < value < SUM_MAX for value in sums.values())
+
+    def read_above_half(sums):
+        return any(abs(value) > HALF_RAIL for values in sums.after[:-1] for value in values)
+
+    def lane0_only(sums):
+        return all(beat in LANE0_BEATS for _, beat, _ in sums.clamps)
+
+    return [
+        ("negative: clamps at the bottom rail only, all in lane 0",
+         check("negative", lambda sums: sums.clamps and lane0_only(sums)
+               and {sign for _, _, sign in sums.clamps} == {-1})),
+        ("negative: every clamp read by a lane, and every sum back off the rails at the end",
+         check("negative", lambda sums: lane_clamps(sums) == sums.clamps and off_rails(sums))),
+        ("near_rails: no clamp, a sum above half the rail read by a lane and in the packet",
+         check("near_rails", lambda sums: not sums.clamps and read_above_half(sums)
+               and max(map(abs, sums.values())) > HALF_RAIL)),
+        ("last_add: clamps at the top rail, at the last add only",
+         check("last_add", lambda sums: sums.clamps and not lane_clamps(sums)
+               and {sign for _, _, sign in sums.clamps} == {1})),
+        ("dropped: every point dropped",
+         lambda figure: figure["scan_drops"][FLAG_FIRST + FLAG_SCANS.index("dropped")]
+         == figure["scan_points"][FLAG_FIRST + FLAG_SCANS.index("dropped")]),
+        ("core_cut: a lane reads a clamp well before the cut",
+         lambda figure: lane_clamps(figure["flag"]["core_cut"][0]) and first_read(
+             *figure["flag"]["core_cut"]) <= CORE_CUT_POINTS - CUT_MARGIN),
+        ("after_core_reset: no clamp", check("after_core_reset", lambda sums: not sums.clamps)),
+        ("ring_cut: a lane reads a clamp well before the cut, and no add after it clamps",
+         lambda figure: lane_clamps(figure["flag"]["ring_cut"][0]) and first_read(
+             *figure["flag"]["ring_cut"]) <= RING_CUT_POINTS - CUT_MARGIN
+         and max(clamp[0] for clamp in figure["flag"]["ring_cut"][0].clamps)
+         < figure["flag"]["ring_cut"][1][RING_CUT_POINTS - 1]),
+        ("ring_cut: no sum outside 48 bits at the end", check("ring_cut", final_in_range)),
+    ]
 
 
 def both_rails(hits, beats, positive_only=()):
@@ -1310,6 +1507,9 @@ def figures(case, results):
         figure["late_copy_changes"] = sum(values != results[0].sums.values()
                                           for values in late_copy_sums(case, late))
 
+    if case.name == "saturate":
+        figure.update(flag_figures(case))
+
     # Clamp figures need the trace of every query
     if case.name == "clamp":
         figure.update(clamp_figures(case))
@@ -1422,6 +1622,10 @@ def report(case, figure):
         extras.append(f"ties kept first {figure['ties']}")
     if case.name == "overflow":
         extras.append(f"overflowed among scan 0's last ten {figure['tail_overflows']}")
+    if "flag" in figure:
+        extras.append("clamp flag scans: " + "; ".join(
+            f"{name} {len(adds)} points, {len(sums.clamps)} clamps, flag {int(sums.clamped)}"
+            for name, (sums, adds) in figure["flag"].items()))
     if case.name == "conflicts":
         extras.append(f"first buckets of the fast queries {figure['first_buckets']}")
     if case.name == "clamp":

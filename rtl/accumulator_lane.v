@@ -15,7 +15,8 @@ module accumulator_lane #(
     input [8:0] write_step,
     input clear,
 
-    output [440:0] sums
+    output [440:0] sums,
+    output clamp
 );
 
     // operand registers, the multiplier already recoded
@@ -72,6 +73,8 @@ module accumulator_lane #(
             stored = stored | ({49{read_step[step]}} & sums[49*step +: 49]);
         end
     end
+
+    assign clamp = stored[48] ^ stored[47];
 
     always @(posedge clk) begin
         selected <= (stored[48] ^ stored[47]) ? {stored[48], {47{~stored[48]}}} : stored[47:0];

@@ -27,6 +27,7 @@ module normal_equation_unit (
     output snapshot_load,
     output [1322:0] snapshot_sums,
     output [55:0] snapshot_status,
+    output snapshot_clamped,
 
     output reg [7:0] scan_number,
     output neu_empty
@@ -402,6 +403,9 @@ module normal_equation_unit (
     wire [440:0] lane0_sums;
     wire [440:0] lane1_sums;
     wire [440:0] lane2_sums;
+    wire lane0_clamp;
+    wire lane1_clamp;
+    wire lane2_clamp;
 
     accumulator_lane #(.B_WIDTH(22)) lane0 (
         .clk(clk),
@@ -411,7 +415,8 @@ module normal_equation_unit (
         .read_step(read_step),
         .write_step(write_step),
         .clear(clear),
-        .sums(lane0_sums)
+        .sums(lane0_sums),
+        .clamp(lane0_clamp)
     );
 
     accumulator_lane #(.B_WIDTH(16)) lane1 (
@@ -422,7 +427,8 @@ module normal_equation_unit (
         .read_step(read_step),
         .write_step(write_step),
         .clear(clear),
-        .sums(lane1_sums)
+        .sums(lane1_sums),
+        .clamp(lane1_clamp)
     );
 
     accumulator_lane #(.B_WIDTH(16)) lane2 (
@@ -433,8 +439,19 @@ module normal_equation_unit (
         .read_step(read_step),
         .write_step(write_step),
         .clear(clear),
-        .sums(lane2_sums)
+        .sums(lane2_sums),
+        .clamp(lane2_clamp)
     );
+
+    // clamps of the scan
+    // A lane's last read comes at token 27, before the snapshot can load, so the flag is complete by then.
+    reg clamp_seen;
+
+    always @(posedge clk) begin
+        clamp_seen <= ~clear & (clamp_seen | lane0_clamp | lane1_clamp | lane2_clamp);
+    end
+
+    assign snapshot_clamped = clamp_seen;
 
     // packet order: H00 to H05, H11 to H15, H22 to H25, H33 to H35, H44, H45, H55, g0 to g5
     // Each sum is one bit wider than the packet's 48, and the sum output saturates it.

@@ -54,6 +54,7 @@ module result_path (
     wire snapshot_load;
     wire [1322:0] snapshot_sums;
     wire [55:0] snapshot_status;
+    wire snapshot_clamped;
 
     reorder_buffer reorder (
         .clk(clk),
@@ -106,6 +107,7 @@ module result_path (
         .snapshot_load(snapshot_load),
         .snapshot_sums(snapshot_sums),
         .snapshot_status(snapshot_status),
+        .snapshot_clamped(snapshot_clamped),
         .scan_number(scan_number),
         .neu_empty(neu_empty)
     );
@@ -118,6 +120,7 @@ module result_path (
         .snapshot_load(snapshot_load),
         .snapshot_sums(snapshot_sums),
         .snapshot_status(snapshot_status),
+        .snapshot_clamped(snapshot_clamped),
         .snapshot_free(snapshot_free),
         .sum_tdata(sum_tdata),
         .sum_tvalid(sum_tvalid),

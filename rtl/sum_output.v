@@ -12,6 +12,7 @@ module sum_output (
     input snapshot_load,
     input [1322:0] snapshot_sums,
     input [55:0] snapshot_status,
+    input snapshot_clamped,
     output snapshot_free,
 
     output reg [63:0] sum_tdata,
@@ -96,6 +97,12 @@ module sum_output (
         end
     end
 
+    // clamp flag of the packet
+    // Status bit 56 lets the solver tell a clamped sum from an exact one. It takes the lanes' clamps
+    // from the snapshot and adds the clamps of the sums read here, which the lanes never read again.
+    wire beat_clamped = beat_sum[48] ^ beat_sum[47];
+    reg packet_clamped;
+
     wire output_clk;
 
     clock_gate output_gate (
@@ -106,7 +113,8 @@ module sum_output (
     );
 
     always @(posedge output_clk) begin
-        sum_tdata <= final_beat ? {8'd0, status} : {{16{saturated[47]}}, saturated};
+        packet_clamped <= beat_clamped | (snapshot_load ? snapshot_clamped : packet_clamped);
+        sum_tdata <= final_beat ? {7'd0, packet_clamped, status} : {{16{saturated[47]}}, saturated};
     end
 
 endmodule

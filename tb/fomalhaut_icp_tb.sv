@@ -6,13 +6,14 @@ module fomalhaut_icp_tb #(
     parameter int LANES = 4
 );
 
-    localparam int MAX_POINTS = 16384;
+    localparam int MAX_POINTS = 20480;
     localparam int MAX_BEATS = 4608;
     localparam int MAX_SUM_WORDS = 2048;
     localparam int MAX_SCANS = 256;
     localparam int MAX_EXPECTED = 64;
     localparam int PACKET_BEATS = 28;
     localparam int STATUS_BEAT = 27;
+    localparam int CLAMP_FLAG_BIT = 56;
     localparam int MAP_LAST_BEAT = 4223;
     localparam int SEGMENT_BYTES = 117;
     localparam int STALL_CYCLES = 30000;
@@ -518,6 +519,8 @@ module fomalhaut_icp_tb #(
     int sink_beat = 0;
     int scan_number = 0;
     int sum_ready_percent = 100;
+    int flags_set = 0;
+    int flags_clear = 0;
     bit sum_hold = 1'b0;
     int cut_packet = -1;
     int cut_beat = -1;
@@ -555,11 +558,19 @@ module fomalhaut_icp_tb #(
                 if (sink_beat == STATUS_BEAT) begin
                     wanted[51:44] = 8'(scan_number + 1);
                 end
-                if (sum_tdata !== wanted) begin
+                if (sink_beat == STATUS_BEAT && sum_tdata[CLAMP_FLAG_BIT] !== wanted[CLAMP_FLAG_BIT]) begin
+                    $display("scan %0d status: got %h, expected %h", packet, sum_tdata, wanted);
+                    fail($sformatf("clamp flag %b in scan %0d, expected %b", sum_tdata[CLAMP_FLAG_BIT], packet,
+                                   wanted[CLAMP_FLAG_BIT]));
+                end else if (sum_tdata !== wanted) begin
                     $display("scan %0d beat %0d: got %h, expected %h", packet, sink_beat, sum_tdata, wanted);
                     fail($sformatf("sum mismatch in scan %0d beat %0d", packet, sink_beat));
                 end else if (sum_tlast !== (sink_beat == STATUS_BEAT)) begin
                     fail($sformatf("sum_tlast %b on beat %0d of scan %0d", sum_tlast, sink_beat, packet));
+                end
+                if (sink_beat == STATUS_BEAT) begin
+                    flags_set = flags_set + int'(sum_tdata[CLAMP_FLAG_BIT] === 1'b1);
+                    flags_clear = flags_clear + int'(sum_tdata[CLAMP_FLAG_BIT] === 1'b0);
                 end
                 last_sum_cycle = cycle;
                 last_progress = cycle;
@@ -821,6 +832,7 @@ module fomalhaut_icp_tb #(
             fail($sformatf("%0d ring resets but only %0d accesses in the first cycle after one",
                            ring_resets_applied, ring_first_accesses));
         end else if (!failed) begin
+            $display("status words with the clamp flag set %0d, clear %0d", flags_set, flags_clear);
             $display("BENCH PASS");
             $finish;
         end
@@ -1229,6 +1241,86 @@ module fomalhaut_icp_tb #(
         finish_run();
     endtask
 
+    // Saturation run and the clamp flag
+    // Scans 0 and 1 take sums to both rails under A. The flag's scans follow under B, which has its own tag
+    // and a box without the top of z: a clamp at the bottom rail that a lane reads and that comes back in
+    // range, sums above half the rail without a clamp, a clamp at the scan's last add, a scan of dropped
+    // points, a scan cut by a core reset after a lane has read a clamp, the scan after that reset, and a
+    // scan with a ring reset after such a read. The points before each cut have long been added when the
+    // reset comes, and the points after the ring reset's cut flow while the ring is held in reset.
+    localparam int FLAG_FIRST_SCAN = 2;
+    localparam int CORE_CUT_SCAN = 6;
+    localparam int RING_CUT_SCAN = 8;
+    localparam int CUT_POINTS = 48;
+    localparam int CUT_WAIT_CYCLES = 400;
+    localparam int RING_CUT_EDGES = 8;
+
+    task automatic run_saturate();
+        int cut;
+        need_scans(RING_CUT_SCAN + 1);
+        if (scan_count != RING_CUT_SCAN + 1) begin
+            fail($sformatf("the saturation run has %0d scans, not %0d", scan_count, RING_CUT_SCAN + 1));
+        end
+        load_config("cfgB", 1'b1);
+        power_on("mapA");
+        need_good_map();
+
+        // Saturation scans under A
+        expect_packet(0);
+        expect_packet(1);
+        restart_points(0, scan_first[FLAG_FIRST_SCAN]);
+        wait_packets(FLAG_FIRST_SCAN, "the packets of the saturation scans");
+
+        // B is copied at the drained boundary, before the first flag scan
+        wait_ring("the configuration load");
+        ring_shift_config(1'b1);
+        ring_pulse_update();
+        wait_status(116, 8'hff, config_byte(1'b1, 0) & 8'h0f, "the tag of B in force");
+
+        // The ring tasks end on ring_clk's phase. A restart must come just after a clk edge, or the
+        // source sees it at two edges and offers its first point twice.
+        step();
+
+        // Flag scans back to back, with the consumer taking half the beats
+        sum_ready_percent = 50;
+        for (int packet = FLAG_FIRST_SCAN; packet < CORE_CUT_SCAN; packet++) begin
+            expect_packet(packet);
+        end
+        restart_points(scan_first[FLAG_FIRST_SCAN], scan_first[CORE_CUT_SCAN]);
+        wait_packets(CORE_CUT_SCAN, "the packets of the flag scans");
+
+        // Core reset in a scan after a clamp
+        cut = scan_first[CORE_CUT_SCAN] + CUT_POINTS;
+        restart_points(scan_first[CORE_CUT_SCAN], cut);
+        wait_points(cut, "the points before the core reset");
+        steps(CUT_WAIT_CYCLES);
+        begin_core_reset();
+        steps(3);
+        restart_map(0);
+        restart_points(scan_first[CORE_CUT_SCAN + 1], scan_first[RING_CUT_SCAN]);
+        steps(5);
+        end_core_reset();
+        step();
+        expect_packet(CORE_CUT_SCAN + 1);
+        wait_packets(1, "the packet of the scan after the core reset");
+
+        // Ring reset in a scan after a clamp
+        cut = scan_first[RING_CUT_SCAN] + CUT_POINTS;
+        expect_packet(RING_CUT_SCAN);
+        restart_points(scan_first[RING_CUT_SCAN], cut);
+        wait_points(cut, "the points before the ring reset");
+        steps(CUT_WAIT_CYCLES);
+        ring_edges(1);
+        point_end = point_count;
+        ring_reset_points = 0;
+        ring_reset_and_read(RING_CUT_EDGES, 1'b1, "ring reset in the middle of a clamped scan");
+        if (ring_reset_points == 0) begin
+            fail("no point was taken while the ring was in reset");
+        end
+        wait_packets(2, "the packet of the scan cut by the ring reset");
+        finish_run();
+    endtask
+
     // Conflicts run: points held behind busy contexts, and latency
     // Copies of a slow query hold every context for hundreds of cycles, so the points taken until the
     // intake stops are what the block can hold: one a context, one in the entry register, one each in the
@@ -1396,7 +1488,8 @@ module fomalhaut_icp_tb #(
             "ring_reset":  run_ring_reset();
             "empty_scans": run_empty_scans();
             "conflicts":   run_conflicts();
-            "saturate", "overflow", "clamp": begin
+            "saturate":    run_saturate();
+            "overflow", "clamp": begin
                 run_streams(0, 0, 100);
                 finish_run();
             end
