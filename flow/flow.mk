@@ -61,6 +61,8 @@ ROUTE_DIR := $(FLOW_OUT)/route
 ROUTE_ODB := $(ROUTE_DIR)/route.odb
 ECO_DIR := $(FLOW_OUT)/eco
 ECO_ODB := $(ECO_DIR)/eco.odb
+RECOVER_DIR := $(FLOW_OUT)/recover
+RECOVER_ODB := $(RECOVER_DIR)/recover.odb
 BASE_FINAL_DIR := $(FLOW_OUT)/final
 BASE_FINAL_ODB := $(BASE_FINAL_DIR)/fomalhaut_icp.odb
 BASE_FINAL_DEF := $(BASE_FINAL_DIR)/fomalhaut_icp.def
@@ -92,7 +94,7 @@ PYTHON_EXE ?= python3
 # Pictures are drawn by OpenROAD from a DEF, with no display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-.PHONY: synth synth-units floorplan place spares cts groute route eco final worst-endpoints clock-insertion clock-insertion-selftest \
+.PHONY: synth synth-units floorplan place spares cts groute route eco recover final worst-endpoints clock-insertion clock-insertion-selftest \
 	slvt-check-selftest floorplan-check-selftest floorplan-check-spare-selftest flow-clean FORCE \
 	handoff-sdc-check handoff-sdc-check-selftest handoff-manifest handoff-manifest-selftest
 .DELETE_ON_ERROR:
@@ -106,6 +108,7 @@ cts: $(CTS_ODB)
 groute: $(GROUTE_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
+recover: $(RECOVER_ODB)
 final: $(FINAL_GDS)
 
 # A stamp is rewritten only when the content of its files or settings changes, so a stage
@@ -227,14 +230,24 @@ $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 	STAGE_IN=$(ROUTE_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 
+# Leakage recovery by threshold voltage on extracted wires of the ECO's result
+$(RECOVER_DIR)/inputs.sha256: $(ECO_ODB) FORCE
+	$(call content_stamp,$(ECO_ODB) $(FUNC_SDC_FILES) flow/extract.tcl flow/recover.tcl,)
+
+$(RECOVER_ODB): $(RECOVER_DIR)/inputs.sha256
+	STAGE_IN=$(ECO_ODB) SPEF=$(RECOVER_DIR)/eco.spef $(PNR_RUN) flow/extract.tcl > $(RECOVER_DIR)/extract.log 2>&1 \
+		|| { tail -20 $(RECOVER_DIR)/extract.log; exit 1; }
+	STAGE_IN=$(ECO_ODB) STAGE_OUT=$@ SPEF=$(RECOVER_DIR)/eco.spef FUNC_SDC=$(FUNC_SDC) \
+		$(PNR_RUN) flow/recover.tcl > $(RECOVER_DIR)/recover.log 2>&1 || { tail -20 $(RECOVER_DIR)/recover.log; exit 1; }
+
 # Fill, final views and timing on extracted wires, then the GDS and a picture
-$(BASE_FINAL_DIR)/inputs.sha256: $(ECO_ODB) FORCE
-	$(call content_stamp,$(ECO_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/final.tcl flow/routing_layers.tcl \
+$(BASE_FINAL_DIR)/inputs.sha256: $(RECOVER_ODB) FORCE
+	$(call content_stamp,$(RECOVER_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/final.tcl flow/routing_layers.tcl \
 		flow/timing_report.tcl flow/corner_report.tcl flow/picture.tcl scripts/merge_gds.py scripts/clock_insertion.tcl,\
 		$(LIB_FILES_FF) $(LIB_FILES_TT) $(CELL_GDS))
 
 $(BASE_FINAL_DEF): $(BASE_FINAL_DIR)/inputs.sha256
-	STAGE_IN=$(ECO_ODB) STAGE_OUT=$(BASE_FINAL_ODB) FUNC_SDC=$(FUNC_SDC) \
+	STAGE_IN=$(RECOVER_ODB) STAGE_OUT=$(BASE_FINAL_ODB) FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) flow/final.tcl > $(BASE_FINAL_DIR)/final.log 2>&1 || { tail -20 $(BASE_FINAL_DIR)/final.log; exit 1; }
 
 $(BASE_FINAL_ODB) $(BASE_FINAL_DIR)/fomalhaut_icp.v $(BASE_FINAL_DIR)/fomalhaut_icp.spef: $(BASE_FINAL_DEF)

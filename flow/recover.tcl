@@ -1,0 +1,170 @@
+# Leakage recovery on the routed database
+# Data-path cells move to a higher threshold voltage where the setup slack through them stays above the
+# margin at SS. The flavours share footprint and pins, so no cell moves and no wire changes.
+
+foreach lib [concat $::env(LIB_FILES_SS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+set stage_dir [file dirname $::env(STAGE_OUT)]
+set block [ord::get_db_block]
+
+# Margins
+# The sign-off extraction reads a few picoseconds apart from this one, so every path through a swapped cell
+# keeps 12 ps at SS, and its output slew keeps 40 ps under the 320 ps limit.
+set setup_margin 12.0
+set slew_limit 280.0
+
+# Clock network
+# Buffers, inverters and gates reached from the clock ports keep their flavour. The tree was balanced with
+# them, and the insertion cap needs its SLVT buffers.
+set clock_cells {}
+set visited {}
+set queue {}
+foreach port {clk ring_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $visited [$net getName]]} {
+        continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ASYNC|DHL|DLL)} $master]} {
+            continue
+        }
+        dict set clock_cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+}
+
+# Worst setup slack and output slew of a cell, in ps
+proc output_pins {cell} {
+    return [get_pins -of_objects $cell -filter "direction == output"]
+}
+
+proc cell_slack {cell} {
+    set worst 1e9
+    foreach pin [output_pins $cell] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc cell_slew {cell} {
+    set worst 0.0
+    foreach pin [output_pins $cell] {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Candidates
+# SLVT and LVT cells off the clock network, spares and other dont_touch cells aside, from the most slack down
+set wns_before [sta::worst_slack -max]
+set candidates {}
+set skipped_clock 0
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {[dict exists $clock_cells [$inst getName]]} {
+        incr skipped_clock
+        continue
+    }
+    if {[$inst isDoNotTouch] || [regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $master]} {
+        continue
+    }
+    lappend candidates [list [cell_slack $cell] $cell $stem $flavour]
+}
+
+# Swaps
+# RVT is tried first, then LVT for an SLVT cell. A swap stands only if the cell's own paths keep the margin
+# and its output slew stays under the limit; else the cell goes back.
+set swaps [dict create SL-R 0 SL-L 0 L-R 0]
+set swapped {}
+set kept 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack cell stem flavour
+    if {$slack < $setup_margin} {
+        incr kept
+        continue
+    }
+    set targets [expr {$flavour eq "SL" ? {R L} : {R}}]
+    set done 0
+    foreach target $targets {
+        replace_cell $cell [lindex [get_lib_cells */${stem}$target] 0]
+        if {[cell_slack $cell] >= $setup_margin && [cell_slew $cell] <= $slew_limit} {
+            dict incr swaps $flavour-$target
+            dict set swapped [get_full_name $cell] $flavour
+            set done 1
+            break
+        }
+    }
+    if {!$done} {
+        replace_cell $cell [lindex [get_lib_cells */${stem}$flavour] 0]
+        incr kept
+    }
+}
+
+# Side paths
+# A swap can slow a neighbour's path through the driver's load. Where the worst slack fell under the margin
+# and under its value before, the swapped cells on the failing paths go back, worst first.
+set floor [expr {min($setup_margin, $wns_before)}]
+set restored 0
+for {set round 0} {$round < 20 && [sta::worst_slack -max] < $floor} {incr round} {
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $floor] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $swapped $name]
+                && [regexp {^(.+_ASAP7_75t_)(R|L)$} [get_property $cell ref_name] -> stem flavour]
+                && $flavour ne [dict get $swapped $name]} {
+                replace_cell $cell [lindex [get_lib_cells */${stem}[dict get $swapped $name]] 0]
+                dict unset swapped $name
+                incr restored
+            }
+        }
+    }
+}
+set wns_after [sta::worst_slack -max]
+if {$wns_after < $floor} {
+    error [format "worst setup slack %.1f ps after recovery, under %.1f ps" $wns_after $floor]
+}
+
+set report [open $stage_dir/recover.rpt w]
+puts $report [format "worst setup slack at SS %.1f ps before, %.1f ps after, margin %.1f ps" $wns_before $wns_after $setup_margin]
+puts $report [format "candidates %d, SLVT to RVT %d, SLVT to LVT %d, LVT to RVT %d, kept %d, restored %d, clock network cells left alone %d" \
+    [llength $candidates] [dict get $swaps SL-R] [dict get $swaps SL-L] [dict get $swaps L-R] $kept $restored $skipped_clock]
+close $report
+
+write_db $::env(STAGE_OUT)
