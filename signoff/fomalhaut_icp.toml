@@ -9,6 +9,33 @@ synth = "build/flow/synth/fomalhaut_icp.v"
 def = "build/flow/final/fomalhaut_icp.def"
 gds = "build/flow/final/fomalhaut_icp.gds"
 
+# Power recovery of release 1.4, against release 1.3's sign-off on the workload (122.3 mW in all, 91.0 mW in the SRAMs, leakage 2.549 mW)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.18
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.529
+
+# The SRAM views leak 128.9 uW each whatever the design does, 2.3202 mW for the 18 macros
+[[goal]]
+figure = "standard_cell_leakage_mw"
+value = "leakage_power_mw - 2.3202"
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
