@@ -246,22 +246,40 @@ module search_lane (
             issue_valid <= issue_load | (issue_valid & ~issue_release);
     end
 
-    wire memory_clk;
+    // The fields of a step stay the same over the eight reads of a burst, so each
+    // stage loads them only for a level step or the first read of a burst, while
+    // the surfel data and the slot load at every read. MEM takes a step's fields
+    // while it waits in REQ, which keeps the grant off this gate's enable. A lost
+    // grant only loads the same values again.
+    wire step_start = issue_valid & (burst_slot == 3'd0);
+    wire memory_step_clk;
 
-    clock_gate memory_gate (
+    clock_gate memory_step_gate (
         .clk(clk),
-        .enable(advance),
+        .enable(step_start),
         .test_enable(scan_en),
-        .gated_clk(memory_clk)
+        .gated_clk(memory_step_clk)
+    );
+
+    // y and z of the point are read only by the squares of a burst
+    wire memory_upper_clk;
+
+    clock_gate memory_upper_gate (
+        .clk(clk),
+        .enable(step_start & issue_burst),
+        .test_enable(scan_en),
+        .gated_clk(memory_upper_clk)
     );
 
     reg        memory_valid;
+    reg        memory_start;
     reg [5:0]  memory_context;
     reg        memory_burst;
     reg        memory_pop;
     reg [2:0]  memory_slot;
     reg [19:0] memory_top_value;
-    reg [59:0] memory_operand;
+    reg [19:0] memory_operand;
+    reg [39:0] memory_operand_upper;
     reg [9:0]  memory_node;
     reg [3:0]  memory_depth;
     reg        memory_done;
@@ -273,13 +291,12 @@ module search_lane (
     reg        memory_matched;
     reg        memory_overflow;
 
-    always @(posedge memory_clk) begin
+    always @(posedge memory_step_clk) begin
         memory_context <= issue_context;
         memory_burst <= issue_burst;
         memory_pop <= issue_pop;
-        memory_slot <= burst_slot;
         memory_top_value <= top_value;
-        memory_operand <= {issue_point[59:20], first_operand};
+        memory_operand <= first_operand;
         memory_node <= issue_node;
         memory_depth <= issue_pop ? bit_position(stack_top) : 4'd8;
         memory_done <= stack_next == 9'd0;
@@ -292,11 +309,23 @@ module search_lane (
         memory_overflow <= issue_overflow;
     end
 
+    always @(posedge memory_upper_clk) begin
+        memory_operand_upper <= issue_point[59:20];
+    end
+
+    // The slot is read only with memory_valid, so it may load in every cycle
     always @(posedge clk) begin
-        if (rst)
+        memory_slot <= burst_slot;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
             memory_valid <= 1'b0;
-        else
+            memory_start <= 1'b0;
+        end else begin
             memory_valid <= advance;
+            memory_start <= advance & (burst_slot == 3'd0);
+        end
     end
 
     // MEM: the word arrives, and the next node after a pop is formed beside it
@@ -314,13 +343,44 @@ module search_lane (
         .gated_clk(execute_clk)
     );
 
+    wire execute_step_clk;
+
+    clock_gate execute_step_gate (
+        .clk(clk),
+        .enable(memory_start),
+        .test_enable(scan_en),
+        .gated_clk(execute_step_clk)
+    );
+
+    // y and z stay still through level steps, so their squarers do not toggle there
+    wire execute_upper_clk;
+
+    clock_gate execute_upper_gate (
+        .clk(clk),
+        .enable(memory_valid & memory_burst),
+        .test_enable(scan_en),
+        .gated_clk(execute_upper_clk)
+    );
+
+    wire execute_operand_clk;
+
+    clock_gate execute_operand_gate (
+        .clk(clk),
+        .enable(memory_start & memory_burst),
+        .test_enable(scan_en),
+        .gated_clk(execute_operand_clk)
+    );
+
     reg        execute_valid;
+    reg        execute_start;
     reg [5:0]  execute_context;
     reg        execute_burst;
     reg        execute_pop;
     reg [2:0]  execute_slot;
-    reg [59:0] execute_data;
-    reg [59:0] execute_operand;
+    reg [19:0] execute_data;
+    reg [39:0] execute_data_upper;
+    reg [19:0] execute_operand;
+    reg [39:0] execute_operand_upper;
     reg [9:0]  execute_node;
     reg [9:0]  execute_next_node;
     reg        execute_done;
@@ -333,11 +393,22 @@ module search_lane (
     reg        execute_matched;
 
     always @(posedge execute_clk) begin
+        execute_slot <= memory_slot;
+        execute_data <= memory_word[19:0];
+    end
+
+    always @(posedge execute_upper_clk) begin
+        execute_data_upper <= memory_word[59:20];
+    end
+
+    always @(posedge execute_operand_clk) begin
+        execute_operand_upper <= memory_operand_upper;
+    end
+
+    always @(posedge execute_step_clk) begin
         execute_context <= memory_context;
         execute_burst <= memory_burst;
         execute_pop <= memory_pop;
-        execute_slot <= memory_slot;
-        execute_data <= memory_word;
         execute_operand <= memory_operand;
         execute_node <= memory_node;
         execute_next_node <= next_node;
@@ -352,10 +423,13 @@ module search_lane (
     end
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             execute_valid <= 1'b0;
-        else
+            execute_start <= 1'b0;
+        end else begin
             execute_valid <= memory_valid;
+            execute_start <= memory_start;
+        end
     end
 
     // EXE: differences, the 4096 mm clamp and 12-bit squares
@@ -373,13 +447,15 @@ module search_lane (
     wire [2:0]  far;
     wire [2:0]  right;
     wire [25:0] best_row = execute_burst ? 26'd0 : ~{2'b00, execute_best_distance};
+    wire [59:0] execute_points = {execute_operand_upper, execute_operand};
+    wire [59:0] execute_values = {execute_data_upper, execute_data};
 
     genvar axis;
 
     generate
         for (axis = 0; axis < 3; axis = axis + 1) begin : axis_square
-            wire [19:0] point = execute_operand[20*axis +: 20];
-            wire [19:0] value = execute_data[20*axis +: 20];
+            wire [19:0] point = execute_points[20*axis +: 20];
+            wire [19:0] value = execute_values[20*axis +: 20];
             (* keep *) wire [4:0] low = {1'b0, point[3:0]} - {1'b0, value[3:0]};
             (* keep *) wire [4:0] middle = {1'b0, point[7:4]} - {1'b0, value[7:4]};
             (* keep *) wire [4:0] middle_borrowed = {1'b0, point[7:4]} - {1'b0, value[7:4]} - 5'd1;
@@ -426,6 +502,24 @@ module search_lane (
         .gated_clk(square_clk)
     );
 
+    wire square_step_clk;
+
+    clock_gate square_step_gate (
+        .clk(clk),
+        .enable(execute_start),
+        .test_enable(scan_en),
+        .gated_clk(square_step_clk)
+    );
+
+    wire square_upper_clk;
+
+    clock_gate square_upper_gate (
+        .clk(clk),
+        .enable(execute_valid & execute_burst),
+        .test_enable(scan_en),
+        .gated_clk(square_upper_clk)
+    );
+
     reg        square_valid;
     reg [5:0]  square_context;
     reg        square_burst;
@@ -455,22 +549,28 @@ module search_lane (
     reg        square_matched;
 
     always @(posedge square_clk) begin
-        square_context <= execute_context;
-        square_burst <= execute_burst;
-        square_pop <= execute_pop;
         square_slot <= execute_slot;
         square_x_sum <= square_sum[25:0];
         square_x_carry <= square_carry[23:3];
         square_x_third <= square_third[25:2];
+        square_far_x <= far[0];
+        square_right <= right[0];
+    end
+
+    always @(posedge square_upper_clk) begin
         square_y_sum <= square_sum[51:26];
         square_y_carry <= square_carry[49:29];
         square_y_third <= square_third[50:39];
         square_z_sum <= square_sum[77:52];
         square_z_carry <= square_carry[75:55];
         square_z_third <= square_third[76:65];
-        square_far_x <= far[0];
         square_far_any <= |far;
-        square_right <= right[0];
+    end
+
+    always @(posedge square_step_clk) begin
+        square_context <= execute_context;
+        square_burst <= execute_burst;
+        square_pop <= execute_pop;
         square_node <= execute_node;
         square_next_node <= execute_next_node;
         square_done <= execute_done;
@@ -549,6 +649,7 @@ module search_lane (
     wire [25:0] distance_carry = ((sum_3 & carry_3) | (sum_3 & carry_2b) | (carry_3 & carry_2b)) << 1;
 
     wire sum_load = square_valid & square_burst;
+    wire sum_step_load = sum_load & (square_slot == 3'd0);
     wire sum_clk;
 
     clock_gate sum_gate (
@@ -558,9 +659,18 @@ module search_lane (
         .gated_clk(sum_clk)
     );
 
+    wire sum_step_clk;
+
+    clock_gate sum_step_gate (
+        .clk(clk),
+        .enable(sum_step_load),
+        .test_enable(scan_en),
+        .gated_clk(sum_step_clk)
+    );
+
     reg        sum_valid;
+    reg        sum_start;
     reg [5:0]  sum_context;
-    reg        sum_first;
     reg        sum_last;
     reg [25:0] sum_row;
     reg [25:1] sum_carry;
@@ -572,13 +682,15 @@ module search_lane (
     reg        sum_overflow;
 
     always @(posedge sum_clk) begin
-        sum_context <= square_context;
-        sum_first <= square_slot == 3'd0;
         sum_last <= square_slot == 3'd7;
         sum_row <= distance_sum;
         sum_carry <= distance_carry[25:1];
         sum_far <= square_far_any;
         sum_index <= {square_node[8:0], square_slot};
+    end
+
+    always @(posedge sum_step_clk) begin
+        sum_context <= square_context;
         sum_next_node <= square_next_node;
         sum_done <= square_done;
         sum_stack <= square_stack_next;
@@ -590,6 +702,13 @@ module search_lane (
             sum_valid <= 1'b0;
         else
             sum_valid <= sum_load;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            sum_start <= 1'b0;
+        else
+            sum_start <= sum_step_load;
     end
 
     // ADD: the distance as one word
@@ -606,9 +725,18 @@ module search_lane (
         .gated_clk(total_clk)
     );
 
+    wire total_step_clk;
+
+    clock_gate total_step_gate (
+        .clk(clk),
+        .enable(sum_start),
+        .test_enable(scan_en),
+        .gated_clk(total_step_clk)
+    );
+
     reg        total_valid;
     reg [5:0]  total_context;
-    reg        total_last;
+    reg        total_end;
     reg [23:0] total_distance;
     reg        total_far;
     reg [11:0] total_index;
@@ -618,11 +746,13 @@ module search_lane (
     reg        total_overflow;
 
     always @(posedge total_clk) begin
-        total_context <= sum_context;
-        total_last <= sum_last;
         total_distance <= distance[23:0];
         total_far <= sum_far | (|distance[25:24]);
         total_index <= sum_index;
+    end
+
+    always @(posedge total_step_clk) begin
+        total_context <= sum_context;
         total_next_node <= sum_next_node;
         total_done <= sum_done;
         total_stack <= sum_stack;
@@ -634,6 +764,14 @@ module search_lane (
             total_valid <= 1'b0;
         else
             total_valid <= sum_valid;
+    end
+
+    // The last read of a burst in CMP, which loads the held result
+    always @(posedge clk) begin
+        if (rst)
+            total_end <= 1'b0;
+        else
+            total_end <= sum_valid & sum_last;
     end
 
     // CMP: running best of the burst, strictly closer only
@@ -696,9 +834,19 @@ module search_lane (
     // The first surfel of a burst loads the context's best while it is in ADD.
     // The square registers still hold that best then, because a burst keeps REQ
     // until its last read, so no other step can follow it into EXE before that.
-    wire burst_start = sum_valid & sum_first;
+    wire burst_start = sum_start;
 
-    always @(posedge clk) begin
+    // The running best changes only while a burst passes ADD and CMP
+    wire compare_clk;
+
+    clock_gate compare_gate (
+        .clk(clk),
+        .enable(burst_start | total_valid),
+        .test_enable(scan_en),
+        .gated_clk(compare_clk)
+    );
+
+    always @(posedge compare_clk) begin
         if (burst_start) begin
             kept_distance <= square_best_distance;
             kept_index <= square_best_index;
@@ -710,7 +858,7 @@ module search_lane (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge compare_clk) begin
         if (total_valid) begin
             candidate_distance <= total_distance;
             candidate_index <= total_index;
@@ -725,7 +873,7 @@ module search_lane (
     end
 
     // Burst result, held until the write port is free
-    wire        burst_end = total_valid & total_last;
+    wire        burst_end = total_end;
     reg         pending_valid;
     reg  [5:0]  pending_context;
     reg  [1:0]  pending_state;
@@ -738,8 +886,16 @@ module search_lane (
     reg  [23:0] pending_candidate_distance;
     reg  [11:0] pending_candidate_index;
     reg         pending_taken;
+    wire        pending_clk;
 
-    always @(posedge clk) begin
+    clock_gate pending_gate (
+        .clk(clk),
+        .enable(burst_end),
+        .test_enable(scan_en),
+        .gated_clk(pending_clk)
+    );
+
+    always @(posedge pending_clk) begin
         if (burst_end) begin
             pending_context <= total_context;
             pending_state <= total_done ? STATE_DONE : STATE_POP;
