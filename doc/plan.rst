@@ -521,6 +521,71 @@ occupies REQ, and so eight lane slots, for the eight reads only. A lost grant
 stalls the burst rather than letting a later slot go first, because the
 compares must run in slot order for ties to keep the first surfel.
 
+Each stage register after CTX sits behind clock gates, and we split it by how
+often its bits change. A step's own fields (context, node, stack, best and
+the point) stay the same over the eight reads of a burst, so they load only
+for a level step or a burst's first read. The read's fields (surfel word,
+slot, square rows) load at every read. The y and z halves of the operands,
+the data and the square rows load only for bursts, so their squarers stand
+still through level steps, whose result uses x alone. The running best loads
+only while a burst is in ADD or CMP, and the held result only at the burst's
+last read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Enable
+     - Registers
+     - Duty on the workload run
+   * - ``issue_load``
+     - operand registers after CTX
+     - 30 %
+   * - ``step_start`` (``issue_valid`` at slot 0)
+     - step fields after REQ
+     - 34 %
+   * - ``step_start & issue_burst``
+     - y and z of the point after REQ
+     - 4 %
+   * - ``memory_valid``
+     - x word and slot after MEM
+     - 59 %
+   * - ``memory_start``
+     - step fields after MEM
+     - 30 %
+   * - ``memory_valid & memory_burst``
+     - y and z of the word after MEM
+     - 33 %
+   * - ``memory_start & memory_burst``
+     - y and z of the point after MEM
+     - 4 %
+   * - ``execute_valid``
+     - x rows, far and side flags and slot after EXE
+     - 59 %
+   * - ``execute_start``
+     - step fields after EXE
+     - 30 %
+   * - ``execute_valid & execute_burst``
+     - y and z rows after EXE
+     - 33 %
+   * - ``sum_load``, ``sum_valid``
+     - read fields after SUM and ADD
+     - 33 %
+   * - ``sum_step_load``, ``sum_start``
+     - step fields after SUM and ADD
+     - 4 %
+   * - ``burst_start | total_valid``
+     - running best and last candidate
+     - 37 %
+   * - ``total_end``
+     - held burst result
+     - 4 %
+
+The step fields after REQ load while the step waits for its grant, so the
+grant stays off that gate's enable, and a lost grant only loads the same
+values again. The slot after REQ loads in every cycle, because three flops do
+not pay for a gate.
+
 
 Number formats and arithmetic
 =============================
@@ -1338,8 +1403,7 @@ ring clock's tree is short because its logic sits near its pin.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en``
 on the test enable, and each sits beside its loads. There are
-``12 x LANES + 117`` of them, 165 at four lanes, as synthesis of commit
-36c32d7 counts.
+``22 x LANES + 117`` of them, 205 at four lanes, as synthesis counts them.
 
 .. list-table::
    :header-rows: 1
@@ -1352,9 +1416,11 @@ on the test enable, and each sits beside its loads. There are
      - 6 a lane
      - One an entry.
    * - search lane
-     - 6 a lane
-     - The operand registers after CTX, REQ, MEM and EXE, and the bucket
-       scan's SUM and ADD registers.
+     - 16 a lane
+     - The operand registers after CTX, and after REQ, MEM, EXE, SUM and
+       ADD split into a step's fields and a read's fields, the burst-only
+       y and z registers, the running best and the held burst result (see
+       Search lane).
    * - reorder buffer
      - 66
      - One a slot, the head register and the result register.
