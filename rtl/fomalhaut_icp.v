@@ -178,6 +178,7 @@ module fomalhaut_icp #(
         .clk        (clk),
         .rst        (rst),
         .port_reset (port_reset),
+        .scan_en    (scan_en),
         .map_tdata  (map_tdata),
         .map_tvalid (map_tvalid),
         .map_tlast  (map_tlast),

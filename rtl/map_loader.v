@@ -10,6 +10,7 @@ module map_loader (
     input  wire         clk,
     input  wire         rst,
     input  wire         port_reset,
+    input  wire         scan_en,
 
     input  wire [127:0] map_tdata,
     input  wire         map_tvalid,
@@ -101,7 +102,16 @@ module map_loader (
 
     // The data stays put while ready is low, which holds a split beat for
     // its four write cycles.
-    always @(posedge clk) begin
+    wire beat_clk;
+
+    clock_gate beat_gate (
+        .clk(clk),
+        .enable(ready),
+        .test_enable(scan_en),
+        .gated_clk(beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
         if (ready) begin
             beat_data <= map_tdata;
             beat_last <= map_tlast;
@@ -197,7 +207,18 @@ module map_loader (
         end
     end
 
-    always @(posedge clk) begin
+    // Both write kinds need a beat taken now or a split phase running, so
+    // the gate is opened by that shorter term.
+    wire write_clk;
+
+    clock_gate write_gate (
+        .clk(clk),
+        .enable(take_beat | (split_phase != 2'd0)),
+        .test_enable(scan_en),
+        .gated_clk(write_clk)
+    );
+
+    always @(posedge write_clk) begin
         if (split_write) begin
             ml_bank <= {4'b1000, write_phase[0]};
             ml_addr <= {beat_index[6:0], write_phase[1]};
@@ -210,8 +231,20 @@ module map_loader (
     end
 
     // Top-level split registers, nodes 0 to 30 from beats 0 to 7
-    always @(posedge clk) begin
-        if (take_beat && (beat_index < 13'd8)) begin
+    wire top_load;
+    wire top_clk;
+
+    assign top_load = take_beat & (beat_index < 13'd8);
+
+    clock_gate top_gate (
+        .clk(clk),
+        .enable(top_load),
+        .test_enable(scan_en),
+        .gated_clk(top_clk)
+    );
+
+    always @(posedge top_clk) begin
+        if (top_load) begin
             case (beat_index[2:0])
                 3'd0: top_splits[79:0] <= beat_splits;
                 3'd1: top_splits[159:80] <= beat_splits;
