@@ -11,6 +11,7 @@ module accumulator_lane #(
 
     input [37:0] operand_a,
     input [B_WIDTH-1:0] operand_b,
+    input [8:0] lane_step,
     input [8:0] read_step,
     input [8:0] write_step,
     input clear,
@@ -33,7 +34,26 @@ module accumulator_lane #(
         .digits(digits_next)
     );
 
-    always @(posedge clk) begin
+    // Operands are presented under lane_step and their rows and sum read follow a cycle later
+    // under read_step, so both stages hold between correspondences.
+    wire operand_clk;
+    wire product_clk;
+
+    clock_gate operand_gate (
+        .clk(clk),
+        .enable(|lane_step),
+        .test_enable(scan_en),
+        .gated_clk(operand_clk)
+    );
+
+    clock_gate product_gate (
+        .clk(clk),
+        .enable(|read_step),
+        .test_enable(scan_en),
+        .gated_clk(product_clk)
+    );
+
+    always @(posedge operand_clk) begin
         a_value <= operand_a;
         b_digits <= digits_next;
     end
@@ -57,7 +77,7 @@ module accumulator_lane #(
         .carry_row(carry_row)
     );
 
-    always @(posedge clk) begin
+    always @(posedge product_clk) begin
         product_sum <= sum_row;
         product_carry <= carry_row;
     end
@@ -76,7 +96,7 @@ module accumulator_lane #(
 
     assign clamp = stored[48] ^ stored[47];
 
-    always @(posedge clk) begin
+    always @(posedge product_clk) begin
         selected <= (stored[48] ^ stored[47]) ? {stored[48], {47{~stored[48]}}} : stored[47:0];
     end
 

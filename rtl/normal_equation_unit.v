@@ -153,11 +153,45 @@ module normal_equation_unit (
         .carry_row(first_carry_row)
     );
 
-    always @(posedge clk) begin
+    // first multiplier stages
+    // Operands enter at tokens 1 to 9 and each stage is clocked only while one of them passes, so
+    // the array is still between correspondences.
+    wire first_operand_clk;
+    wire first_rows_clk;
+    wire first_product_clk;
+
+    clock_gate first_operand_gate (
+        .clk(clk),
+        .enable(|token[9:1]),
+        .test_enable(scan_en),
+        .gated_clk(first_operand_clk)
+    );
+
+    clock_gate first_rows_gate (
+        .clk(clk),
+        .enable(|token[10:2]),
+        .test_enable(scan_en),
+        .gated_clk(first_rows_clk)
+    );
+
+    clock_gate first_product_gate (
+        .clk(clk),
+        .enable(|token[11:3]),
+        .test_enable(scan_en),
+        .gated_clk(first_product_clk)
+    );
+
+    always @(posedge first_operand_clk) begin
         first_a_value <= first_a;
         first_b_digits <= first_digits_next;
+    end
+
+    always @(posedge first_rows_clk) begin
         first_sum <= first_sum_row;
         first_carry <= first_carry_row;
+    end
+
+    always @(posedge first_product_clk) begin
         first_product <= first_sum + {first_carry, 1'b0};
     end
 
@@ -300,10 +334,42 @@ module normal_equation_unit (
         .carry_row(second_carry_row)
     );
 
-    always @(posedge clk) begin
+    // second multiplier stages, operands at tokens 9 to 15
+    wire second_operand_clk;
+    wire second_rows_clk;
+    wire second_product_clk;
+
+    clock_gate second_operand_gate (
+        .clk(clk),
+        .enable(|token[15:9]),
+        .test_enable(scan_en),
+        .gated_clk(second_operand_clk)
+    );
+
+    clock_gate second_rows_gate (
+        .clk(clk),
+        .enable(|token[16:10]),
+        .test_enable(scan_en),
+        .gated_clk(second_rows_clk)
+    );
+
+    clock_gate second_product_gate (
+        .clk(clk),
+        .enable(|token[17:11]),
+        .test_enable(scan_en),
+        .gated_clk(second_product_clk)
+    );
+
+    always @(posedge second_operand_clk) begin
         second_a_value <= second_a;
+    end
+
+    always @(posedge second_rows_clk) begin
         second_sum <= second_sum_row;
         second_carry <= second_carry_row;
+    end
+
+    always @(posedge second_product_clk) begin
         second_product <= second_sum[37:0] + {second_carry[37:1], 1'b0};
     end
 
@@ -412,6 +478,7 @@ module normal_equation_unit (
         .scan_en(scan_en),
         .operand_a(lane0_a),
         .operand_b(lane0_b),
+        .lane_step(lane_step),
         .read_step(read_step),
         .write_step(write_step),
         .clear(clear),
@@ -424,6 +491,7 @@ module normal_equation_unit (
         .scan_en(scan_en),
         .operand_a(lane1_a),
         .operand_b(lane1_b),
+        .lane_step(lane_step),
         .read_step(read_step),
         .write_step(write_step),
         .clear(clear),
@@ -436,6 +504,7 @@ module normal_equation_unit (
         .scan_en(scan_en),
         .operand_a(lane2_a),
         .operand_b(lane2_b),
+        .lane_step(lane_step),
         .read_step(read_step),
         .write_step(write_step),
         .clear(clear),
