@@ -240,6 +240,7 @@ module fomalhaut_icp #(
         .clk            (clk),
         .rst            (rst),
         .port_reset     (port_reset),
+        .scan_en        (scan_en),
         .pt_tdata       (pt_tdata),
         .pt_tvalid      (pt_tvalid),
         .pt_tlast       (pt_tlast),

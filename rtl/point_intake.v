@@ -6,6 +6,7 @@ module point_intake (
     input clk,
     input rst,
     input port_reset,
+    input scan_en,
 
     input [63:0] pt_tdata,
     input pt_tvalid,
@@ -45,25 +46,48 @@ module point_intake (
 
     wire beat = port_valid & ready_delayed;
 
-    // beat buffer
-    reg [59:0] buffer_point [0:1];
-    reg [1:0] buffer_last;
+    // beat buffer, one clock gate an entry
     reg write_pointer;
     reg read_pointer;
     reg [1:0] count;
+    wire [119:0] buffer_points;
+    wire [1:0] buffer_lasts;
+
+    genvar index;
+
+    generate
+        for (index = 0; index < 2; index = index + 1) begin : buffer
+            wire load;
+            wire gated_clk;
+            reg [59:0] point;
+            reg last;
+
+            assign load = beat & (write_pointer == index);
+
+            clock_gate gate (
+                .clk(clk),
+                .enable(load),
+                .test_enable(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                if (load) begin
+                    point <= port_point;
+                    last <= port_last;
+                end
+            end
+
+            assign buffer_points[60*index +: 60] = point;
+            assign buffer_lasts[index] = last;
+        end
+    endgenerate
 
     assign out_valid = count != 2'd0;
-    assign out_point = buffer_point[read_pointer];
-    assign out_last = buffer_last[read_pointer];
+    assign out_point = buffer_points[60*read_pointer +: 60];
+    assign out_last = buffer_lasts[read_pointer];
 
     wire pop = out_valid & out_ready;
-
-    always @(posedge clk) begin
-        if (beat) begin
-            buffer_point[write_pointer] <= port_point;
-            buffer_last[write_pointer] <= port_last;
-        end
-    end
 
     always @(posedge clk) begin
         if (rst) begin

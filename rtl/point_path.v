@@ -3,6 +3,7 @@ module point_path (
     input clk,
     input rst,
     input port_reset,
+    input scan_en,
 
     input [63:0] pt_tdata,
     input pt_tvalid,
@@ -53,6 +54,7 @@ module point_path (
     point_intake intake (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .port_reset(port_reset),
         .pt_tdata(pt_tdata),
         .pt_tvalid(pt_tvalid),
@@ -70,6 +72,7 @@ module point_path (
     pose_transform transform (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .rotation(rotation),
         .translation(translation),
         .box_min(box_min),
@@ -89,6 +92,7 @@ module point_path (
     slot_allocator allocator (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .in_valid(transformed_valid),
         .in_point(transformed_point),
         .in_keep(transformed_keep),

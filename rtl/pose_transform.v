@@ -7,6 +7,7 @@
 module pose_transform (
     input clk,
     input rst,
+    input scan_en,
 
     input [143:0] rotation,
     input [59:0] translation,
@@ -19,7 +20,7 @@ module pose_transform (
     output in_ready,
 
     output reg out_valid,
-    output reg [59:0] out_point,
+    output [59:0] out_point,
     output reg out_keep,
     output reg out_last,
     input out_ready,
@@ -54,7 +55,17 @@ module pose_transform (
         end
     end
 
-    always @(posedge clk) begin
+    // The gate leaves out the stall term of take, which comes late from the allocator.
+    wire point_clk;
+
+    clock_gate point_gate (
+        .clk(clk),
+        .enable(in_valid & row_done),
+        .test_enable(scan_en),
+        .gated_clk(point_clk)
+    );
+
+    always @(posedge point_clk) begin
         if (take) begin
             point <= in_point;
             point_last <= in_last;
@@ -90,7 +101,18 @@ module pose_transform (
         end
     endgenerate
 
-    always @(posedge clk) begin
+    // The digits are read only in a cycle with a valid point, which was either here or waiting
+    // at the input a cycle before.
+    wire digits_clk;
+
+    clock_gate digits_gate (
+        .clk(clk),
+        .enable(point_valid | in_valid),
+        .test_enable(scan_en),
+        .gated_clk(digits_clk)
+    );
+
+    always @(posedge digits_clk) begin
         digits <= digits_next;
     end
 
@@ -127,8 +149,22 @@ module pose_transform (
         if (advance) begin
             products_last <= point_last;
             products_row <= row;
-            rows <= rows_next;
         end
+    end
+
+    // Rows behind an empty operand stage are never added, so they hold instead.
+    wire rows_clk;
+
+    clock_gate rows_gate (
+        .clk(clk),
+        .enable(point_valid),
+        .test_enable(scan_en),
+        .gated_clk(rows_clk)
+    );
+
+    always @(posedge rows_clk) begin
+        if (advance)
+            rows <= rows_next;
     end
 
     // total with translation and rounding, kept from bit 14 up
@@ -143,7 +179,16 @@ module pose_transform (
     wire [36:0] offset_term = {{3{offset[19]}}, offset, 14'h2000};
     wire [36:0] total_next = rows[0 +: 37] + {rows[37 +: 36], 1'b0} + rows[73 +: 37] + {rows[110 +: 36], 1'b0} + rows[146 +: 37] + {rows[183 +: 36], 1'b0} + offset_term;
 
-    always @(posedge clk) begin
+    wire offset_clk;
+
+    clock_gate offset_gate (
+        .clk(clk),
+        .enable(point_valid | products_valid),
+        .test_enable(scan_en),
+        .gated_clk(offset_clk)
+    );
+
+    always @(posedge offset_clk) begin
         case (offset_row)
             2'd1: offset <= translation[39:20];
             2'd2: offset <= translation[59:40];
@@ -174,7 +219,16 @@ module pose_transform (
     wire total_fits = total[22:19] == {4{total[19]}};
     wire signed [19:0] coordinate = total_fits ? total[19:0] : {total[22], {19{~total[22]}}};
 
-    always @(posedge clk) begin
+    wire bounds_clk;
+
+    clock_gate bounds_gate (
+        .clk(clk),
+        .enable(products_valid | total_valid),
+        .test_enable(scan_en),
+        .gated_clk(bounds_clk)
+    );
+
+    always @(posedge bounds_clk) begin
         case (bounds_row)
             2'd1: begin
                 bound_low <= box_min[39:20];
@@ -204,21 +258,58 @@ module pose_transform (
             out_valid <= total_valid & (total_row == 2'd2);
     end
 
-    always @(posedge clk) begin
+    // one gate a coordinate, opened without the stall term of write_coordinate
+    reg [19:0] out_x;
+    reg [19:0] out_y;
+    reg [19:0] out_z;
+    wire x_clk;
+    wire y_clk;
+    wire z_clk;
+
+    clock_gate x_gate (
+        .clk(clk),
+        .enable(total_valid & (total_row == 2'd0)),
+        .test_enable(scan_en),
+        .gated_clk(x_clk)
+    );
+
+    clock_gate y_gate (
+        .clk(clk),
+        .enable(total_valid & (total_row == 2'd1)),
+        .test_enable(scan_en),
+        .gated_clk(y_clk)
+    );
+
+    clock_gate z_gate (
+        .clk(clk),
+        .enable(total_valid & (total_row == 2'd2)),
+        .test_enable(scan_en),
+        .gated_clk(z_clk)
+    );
+
+    always @(posedge x_clk) begin
         if (write_coordinate & (total_row == 2'd0)) begin
-            out_point[19:0] <= coordinate;
+            out_x <= coordinate;
             inside_x <= in_bounds;
         end
+    end
+
+    always @(posedge y_clk) begin
         if (write_coordinate & (total_row == 2'd1)) begin
-            out_point[39:20] <= coordinate;
+            out_y <= coordinate;
             inside_y <= in_bounds;
         end
+    end
+
+    always @(posedge z_clk) begin
         if (write_coordinate & (total_row == 2'd2)) begin
-            out_point[59:40] <= coordinate;
+            out_z <= coordinate;
             out_keep <= inside_x & inside_y & in_bounds;
             out_last <= total_last;
         end
     end
+
+    assign out_point = {out_z, out_y, out_x};
 
     assign empty = ~point_valid & ~products_valid & ~total_valid & ~out_valid;
 

@@ -5,6 +5,7 @@
 module slot_allocator (
     input clk,
     input rst,
+    input scan_en,
 
     input in_valid,
     input [59:0] in_point,
@@ -89,7 +90,18 @@ module slot_allocator (
                         (fifo_read == 2'd2) ? fifo_count_2 :
                                               fifo_count_3;
 
-    always @(posedge clk) begin
+    // The FIFO loads once a scan. Its gate and the entry register's leave out in_ready, which
+    // comes late from the scheduler and the reorder buffer.
+    wire fifo_clk;
+
+    clock_gate fifo_gate (
+        .clk(clk),
+        .enable(in_valid & in_last),
+        .test_enable(scan_en),
+        .gated_clk(fifo_clk)
+    );
+
+    always @(posedge fifo_clk) begin
         if (push & (fifo_write == 2'd0))
             fifo_count_0 <= drops_with_point;
         if (push & (fifo_write == 2'd1))
@@ -124,7 +136,16 @@ module slot_allocator (
             entry_valid <= 1'b0;
     end
 
-    always @(posedge clk) begin
+    wire entry_clk;
+
+    clock_gate entry_gate (
+        .clk(clk),
+        .enable(in_valid & in_keep),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
         if (load_entry) begin
             entry_x <= in_point[19:0];
             entry_y <= in_point[39:20];
