@@ -5,6 +5,7 @@ module retire_unit #(
 ) (
     input                    clk,
     input                    rst,
+    input                    scan_en,
 
     input  [12*LANES-1:0]    state,
     output [6*LANES-1:0]     retire_select,
@@ -69,7 +70,16 @@ module retire_unit #(
             ret_valid <= |choice;
     end
 
-    always @(posedge clk) begin
+    wire result_clk;
+
+    clock_gate result_gate (
+        .clk(clk),
+        .enable(|choice),
+        .test_enable(scan_en),
+        .gated_clk(result_clk)
+    );
+
+    always @(posedge result_clk) begin
         if (|choice) begin
             ret_x <= retire_data[19:0];
             ret_y <= retire_data[39:20];

@@ -170,6 +170,7 @@ module search_core #(
     ) retire (
         .clk(clk),
         .rst(rst),
+        .scan_en(scan_en),
         .state(state),
         .retire_select(retire_select),
         .retire_data(retire_data),
