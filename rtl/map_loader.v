@@ -36,6 +36,7 @@ module map_loader (
 
     // Port side
     reg  ready;
+    reg  beat_open;
     wire accept;
     reg  loading;
     reg  load_done;
@@ -67,12 +68,14 @@ module map_loader (
     always @(posedge clk) begin
         if (rst) begin
             ready <= 1'b0;
+            beat_open <= 1'b0;
             split_wait <= 2'd0;
             load_done <= 1'b0;
             loading <= 1'b0;
             port_count <= 13'd0;
         end else begin
             ready <= load_grant & ~load_done_next & (split_wait_next == 2'd0);
+            beat_open <= load_grant & ~load_done_next & (split_wait_next == 2'd0);
             split_wait <= split_wait_next;
             load_done <= load_done_next;
             if (accept) begin
@@ -102,11 +105,13 @@ module map_loader (
 
     // The data stays put while ready is low, which holds a split beat for
     // its four write cycles.
+    // A copy of ready opens the gate, because ready drives map_tready late in the cycle and must
+    // not carry the gate's pin as well.
     wire beat_clk;
 
     clock_gate beat_gate (
         .clk(clk),
-        .enable(ready),
+        .enable(beat_open),
         .test_enable(scan_en),
         .gated_clk(beat_clk)
     );
