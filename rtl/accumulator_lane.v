@@ -11,7 +11,8 @@ module accumulator_lane #(
 
     input [37:0] operand_a,
     input [B_WIDTH-1:0] operand_b,
-    input [8:0] lane_step,
+    input operand_busy,
+    input product_busy,
     input [8:0] read_step,
     input [8:0] write_step,
     input clear,
@@ -34,21 +35,21 @@ module accumulator_lane #(
         .digits(digits_next)
     );
 
-    // Operands are presented under lane_step and their rows and sum read follow a cycle later
-    // under read_step, so both stages hold between correspondences.
+    // Both stages hold between correspondences. The rows and the sum read follow the operands
+    // by a cycle.
     wire operand_clk;
     wire product_clk;
 
     clock_gate operand_gate (
         .clk(clk),
-        .enable(|lane_step),
+        .enable(operand_busy),
         .test_enable(scan_en),
         .gated_clk(operand_clk)
     );
 
     clock_gate product_gate (
         .clk(clk),
-        .enable(|read_step),
+        .enable(product_busy),
         .test_enable(scan_en),
         .gated_clk(product_clk)
     );

@@ -53,6 +53,34 @@ module normal_equation_unit (
             token <= {token[27:1], start};
     end
 
+    // stage enables of the multipliers and lanes
+    // Only the operand stages decode the tokens, and each later stage is busy one cycle after the
+    // stage before it, which keeps the token flops' fanout low and the later gates on flip-flops.
+    wire first_operand_busy = |token[9:1];
+    wire second_operand_busy = |token[15:9];
+    wire lane_operand_busy = |token[26:18];
+    reg first_rows_busy;
+    reg first_product_busy;
+    reg second_rows_busy;
+    reg second_product_busy;
+    reg lane_product_busy;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            first_rows_busy <= 1'b0;
+            first_product_busy <= 1'b0;
+            second_rows_busy <= 1'b0;
+            second_product_busy <= 1'b0;
+            lane_product_busy <= 1'b0;
+        end else begin
+            first_rows_busy <= first_operand_busy;
+            first_product_busy <= first_rows_busy;
+            second_rows_busy <= second_operand_busy;
+            second_product_busy <= second_rows_busy;
+            lane_product_busy <= lane_operand_busy;
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             close_pending <= 1'b0;
@@ -162,21 +190,21 @@ module normal_equation_unit (
 
     clock_gate first_operand_gate (
         .clk(clk),
-        .enable(|token[9:1]),
+        .enable(first_operand_busy),
         .test_enable(scan_en),
         .gated_clk(first_operand_clk)
     );
 
     clock_gate first_rows_gate (
         .clk(clk),
-        .enable(|token[10:2]),
+        .enable(first_rows_busy),
         .test_enable(scan_en),
         .gated_clk(first_rows_clk)
     );
 
     clock_gate first_product_gate (
         .clk(clk),
-        .enable(|token[11:3]),
+        .enable(first_product_busy),
         .test_enable(scan_en),
         .gated_clk(first_product_clk)
     );
@@ -341,21 +369,21 @@ module normal_equation_unit (
 
     clock_gate second_operand_gate (
         .clk(clk),
-        .enable(|token[15:9]),
+        .enable(second_operand_busy),
         .test_enable(scan_en),
         .gated_clk(second_operand_clk)
     );
 
     clock_gate second_rows_gate (
         .clk(clk),
-        .enable(|token[16:10]),
+        .enable(second_rows_busy),
         .test_enable(scan_en),
         .gated_clk(second_rows_clk)
     );
 
     clock_gate second_product_gate (
         .clk(clk),
-        .enable(|token[17:11]),
+        .enable(second_product_busy),
         .test_enable(scan_en),
         .gated_clk(second_product_clk)
     );
@@ -478,7 +506,8 @@ module normal_equation_unit (
         .scan_en(scan_en),
         .operand_a(lane0_a),
         .operand_b(lane0_b),
-        .lane_step(lane_step),
+        .operand_busy(lane_operand_busy),
+        .product_busy(lane_product_busy),
         .read_step(read_step),
         .write_step(write_step),
         .clear(clear),
@@ -491,7 +520,8 @@ module normal_equation_unit (
         .scan_en(scan_en),
         .operand_a(lane1_a),
         .operand_b(lane1_b),
-        .lane_step(lane_step),
+        .operand_busy(lane_operand_busy),
+        .product_busy(lane_product_busy),
         .read_step(read_step),
         .write_step(write_step),
         .clear(clear),
@@ -504,7 +534,8 @@ module normal_equation_unit (
         .scan_en(scan_en),
         .operand_a(lane2_a),
         .operand_b(lane2_b),
-        .lane_step(lane_step),
+        .operand_busy(lane_operand_busy),
+        .product_busy(lane_product_busy),
         .read_step(read_step),
         .write_step(write_step),
         .clear(clear),
