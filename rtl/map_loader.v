@@ -212,18 +212,7 @@ module map_loader (
         end
     end
 
-    // Both write kinds need a beat taken now or a split phase running, so
-    // the gate is opened by that shorter term.
-    wire write_clk;
-
-    clock_gate write_gate (
-        .clk(clk),
-        .enable(take_beat | (split_phase != 2'd0)),
-        .test_enable(scan_en),
-        .gated_clk(write_clk)
-    );
-
-    always @(posedge write_clk) begin
+    always @(posedge clk) begin
         if (split_write) begin
             ml_bank <= {4'b1000, write_phase[0]};
             ml_addr <= {beat_index[6:0], write_phase[1]};
