@@ -70,11 +70,21 @@ module retire_unit #(
             ret_valid <= |choice;
     end
 
+    // The choice flops fan out to every context's retire mux, so a flop of their OR opens the gate.
+    reg chosen;
+
+    always @(posedge clk) begin
+        if (rst)
+            chosen <= 1'b0;
+        else
+            chosen <= |pick;
+    end
+
     wire result_clk;
 
     clock_gate result_gate (
         .clk(clk),
-        .enable(|choice),
+        .enable(chosen),
         .test_enable(scan_en),
         .gated_clk(result_clk)
     );
