@@ -11,6 +11,8 @@ module accumulator_lane #(
 
     input [37:0] operand_a,
     input [B_WIDTH-1:0] operand_b,
+    input operand_busy,
+    input product_busy,
     input [8:0] read_step,
     input [8:0] write_step,
     input clear,
@@ -33,7 +35,26 @@ module accumulator_lane #(
         .digits(digits_next)
     );
 
-    always @(posedge clk) begin
+    // Both stages hold between correspondences. The rows and the sum read follow the operands
+    // by a cycle.
+    wire operand_clk;
+    wire product_clk;
+
+    clock_gate operand_gate (
+        .clk(clk),
+        .enable(operand_busy),
+        .test_enable(scan_en),
+        .gated_clk(operand_clk)
+    );
+
+    clock_gate product_gate (
+        .clk(clk),
+        .enable(product_busy),
+        .test_enable(scan_en),
+        .gated_clk(product_clk)
+    );
+
+    always @(posedge operand_clk) begin
         a_value <= operand_a;
         b_digits <= digits_next;
     end
@@ -57,7 +78,7 @@ module accumulator_lane #(
         .carry_row(carry_row)
     );
 
-    always @(posedge clk) begin
+    always @(posedge product_clk) begin
         product_sum <= sum_row;
         product_carry <= carry_row;
     end
@@ -76,7 +97,7 @@ module accumulator_lane #(
 
     assign clamp = stored[48] ^ stored[47];
 
-    always @(posedge clk) begin
+    always @(posedge product_clk) begin
         selected <= (stored[48] ^ stored[47]) ? {stored[48], {47{~stored[48]}}} : stored[47:0];
     end
 

@@ -10,6 +10,7 @@ module map_loader (
     input  wire         clk,
     input  wire         rst,
     input  wire         port_reset,
+    input  wire         scan_en,
 
     input  wire [127:0] map_tdata,
     input  wire         map_tvalid,
@@ -35,6 +36,7 @@ module map_loader (
 
     // Port side
     reg  ready;
+    reg  beat_open;
     wire accept;
     reg  loading;
     reg  load_done;
@@ -66,12 +68,14 @@ module map_loader (
     always @(posedge clk) begin
         if (rst) begin
             ready <= 1'b0;
+            beat_open <= 1'b0;
             split_wait <= 2'd0;
             load_done <= 1'b0;
             loading <= 1'b0;
             port_count <= 13'd0;
         end else begin
             ready <= load_grant & ~load_done_next & (split_wait_next == 2'd0);
+            beat_open <= load_grant & ~load_done_next & (split_wait_next == 2'd0);
             split_wait <= split_wait_next;
             load_done <= load_done_next;
             if (accept) begin
@@ -101,7 +105,18 @@ module map_loader (
 
     // The data stays put while ready is low, which holds a split beat for
     // its four write cycles.
-    always @(posedge clk) begin
+    // A copy of ready opens the gate, because ready drives map_tready late in the cycle and must
+    // not carry the gate's pin as well.
+    wire beat_clk;
+
+    clock_gate beat_gate (
+        .clk(clk),
+        .enable(beat_open),
+        .test_enable(scan_en),
+        .gated_clk(beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
         if (ready) begin
             beat_data <= map_tdata;
             beat_last <= map_tlast;
@@ -210,8 +225,20 @@ module map_loader (
     end
 
     // Top-level split registers, nodes 0 to 30 from beats 0 to 7
-    always @(posedge clk) begin
-        if (take_beat && (beat_index < 13'd8)) begin
+    wire top_load;
+    wire top_clk;
+
+    assign top_load = take_beat & (beat_index < 13'd8);
+
+    clock_gate top_gate (
+        .clk(clk),
+        .enable(top_load),
+        .test_enable(scan_en),
+        .gated_clk(top_clk)
+    );
+
+    always @(posedge top_clk) begin
+        if (top_load) begin
             case (beat_index[2:0])
                 3'd0: top_splits[79:0] <= beat_splits;
                 3'd1: top_splits[159:80] <= beat_splits;

@@ -5,6 +5,7 @@ module retire_unit #(
 ) (
     input                    clk,
     input                    rst,
+    input                    scan_en,
 
     input  [12*LANES-1:0]    state,
     output [6*LANES-1:0]     retire_select,
@@ -69,7 +70,26 @@ module retire_unit #(
             ret_valid <= |choice;
     end
 
+    // The choice flops fan out to every context's retire mux, so a flop of their OR opens the gate.
+    reg chosen;
+
     always @(posedge clk) begin
+        if (rst)
+            chosen <= 1'b0;
+        else
+            chosen <= |pick;
+    end
+
+    wire result_clk;
+
+    clock_gate result_gate (
+        .clk(clk),
+        .enable(chosen),
+        .test_enable(scan_en),
+        .gated_clk(result_clk)
+    );
+
+    always @(posedge result_clk) begin
         if (|choice) begin
             ret_x <= retire_data[19:0];
             ret_y <= retire_data[39:20];
