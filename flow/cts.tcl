@@ -46,6 +46,41 @@ foreach size {4f 6f 8 12f 16f 24} {
 set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL {*}$tree_args
 set_propagated_clock [all_clocks]
+
+# Tree buffers off the rail ends
+# The rows at the core's west and east edges are fed from one side only, over the 7 to 9 um between the edge
+# and the nearest full-height VDD stack. In release 1.2 the tree put two buffers on one such rail at the west
+# edge, which read 12.1 mV there. Every tree buffer in that reach moves 1 um past the stack, and the
+# legalization after the SRAM taps settles it.
+set core [$block getCoreArea]
+set full_height [expr {([$core yMax] - [$core yMin]) / 2}]
+set stacks {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[[$box getTechLayer] getName] eq "M9" && [$box yMax] - [$box yMin] > $full_height} {
+            lappend stacks [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+set west_stack [tcl::mathfunc::min {*}$stacks]
+set east_stack [tcl::mathfunc::max {*}$stacks]
+set clearance [expr {1 * $dbu}]
+set moved_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    if {[$box xMin] < $west_stack} {
+        $inst setLocation [expr {$west_stack + $clearance}] [$box yMin]
+        incr moved_buffers
+    } elseif {[$box xMax] > $east_stack} {
+        $inst setLocation [expr {$east_stack - $clearance - $width}] [$box yMin]
+        incr moved_buffers
+    }
+}
+puts "tree buffers moved off the rail ends: $moved_buffers"
 estimate_parasitics -placement
 
 # Middle of the early and late arrival of the rising clock edge at a pin at SS, which is the arrival
