@@ -15,9 +15,11 @@ set stage_dir [file dirname $::env(STAGE_OUT)]
 set block [ord::get_db_block]
 
 # Margins
-# The sign-off extraction reads a few picoseconds apart from this one, so every path through a swapped cell
-# keeps 12 ps at SS, and its output slew keeps 40 ps under the 320 ps limit.
-set setup_margin 12.0
+# The sign-off extraction reads more delay than this one on long data paths: with a 12 ps margin, a path from a
+# surfel macro's read data into the crossbar read +14.5 ps here and +0.7 ps at sign-off, against the +5 ps
+# that release 1.4 keeps. Every path through a swapped cell therefore keeps 25 ps at SS, and its output slew
+# keeps 40 ps under the 320 ps limit.
+set setup_margin 25.0
 set slew_limit 280.0
 
 # Clock network
