@@ -1688,6 +1688,139 @@ trial without those placements the grade missed by 77 ps on ``sum_tdata[56]``
 grades.
 
 
+Power
+=====
+
+Where it goes
+-------------
+
+Sign-off runs the testbench's sustained workload (``+test=workload``, 35,700
+cycles at 709 ps) on the final netlist and reports the power of every
+instance. In release 1.3 (run 15) the part drew 122.3 mW, of which the 18
+SRAM views took 91.0 mW and the standard cells 31.3 mW. The grade drew
+127.7 mW at 666 ps, 95.4 mW in the SRAMs and 32.2 mW in the standard cells.
+
+.. list-table:: Standard cells in release 1.3, 1.41 GHz part (run 15)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Class
+     - mW
+     - What it is
+   * - registers
+     - 14.3
+     - 22,500 flip-flops. 12.6 mW of it in the 10,700 that their clock reaches
+       in every cycle, at 1.1 to 2.6 µW each. A flop behind a closed gate
+       costs 0.02 to 0.18 µW.
+   * - clock tree
+     - 9.3
+     - 2,561 SLVT buffers and 165 gates.
+   * - logic
+     - 7.7
+     - Combinational cells, most of it behind the ungated pipeline registers.
+   * - leakage (in the above)
+     - 0.23
+     - 0.21 mW of it in SLVT cells, 0.09 mW in the clock tree. The SRAM
+       views leak another 2.32 mW (128.9 µW each), whatever the design does.
+
+By unit the lanes take 8.8 mW (6.0 mW in registers), the normal-equation
+unit 6.5 mW (3.4 mW), the map loader 1.7 mW and the pose transform 1.4 mW.
+The run record of release 1.3's power gives the full tables for both grades.
+
+Three things waste most of it. Registers with a load enable are built as a
+flop with a hold multiplexer, so they take the clock in every cycle while
+they load seldom: the 620 flops of the top split values load once a map
+(1.0 mW), and the map loader's beat register only while the map streams in.
+Pipeline stages load in every cycle whether their stage is valid or not, so
+their flops take the clock and the multipliers and squarers behind them
+compute a result that nobody reads. And 13,800 SLVT and 11,000 LVT logic
+cells sit on paths that have slack to spare.
+
+Measures
+--------
+
+Expected savings are computed before layout, from release 1.3's power per
+instance and the duty of each enable counted on the workload run, as
+``flops x (power per flop - 0.15 µW) x (1 - duty)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Measure
+     - Reason (release 1.3, part)
+     - Expected saving
+   * - Clock gates on the search lanes' stages, split by how often their
+       fields change (Search lane)
+     - 4,096 lane flops at 5.0 mW behind gates that opened on 59 % of cycles
+       or not at all
+     - 2.2 mW after the 40 new gates' own power
+   * - Clock gates on the top split values, the map beat register, the
+       normal-equation unit's multiplier stages and lane operands, the
+       transform stages, the intake buffer, the allocator and the retire
+       register
+     - 2,631 flops at 5.2 mW, with duties from 0.04 % (top splits) to 71 %
+       (the normal-equation unit, which takes a correspondence every nine
+       cycles)
+     - 2.6 mW
+   * - Operand isolation
+     - The lanes' y and z squarers and the multipliers compute on every cycle
+     - Comes with the gates above, since a held stage register holds the
+       logic behind it still; not counted in the figures above
+   * - Leakage recovery after routing (``flow/recover.tcl``)
+     - 24,400 SLVT and LVT data cells, 0.11 mW of leakage in logic
+     - 0.07 mW of leakage and a little internal power; on release 1.3's
+       routed part it moved 20,300 cells and took the logic's leakage from
+       103 to 29 µW at TT
+   * - Spare flops unclocked
+     - 98 spare flops
+     - Already so since release 1.2 (Spare cells)
+
+That is about 4.9 mW, or 15 % of the part's 31.3 mW, against the 10 % that
+release 1.4 must reach. The grade's figures scale with its clock.
+
+Three measures were weighed and not taken. The SRAM views charge 1.345 pJ
+on every clock edge whatever ``ce_in`` says, so an enable on idle cycles
+saves nothing that the views count, and gating the macros' clocks would put a
+gate into the clock path of all 18 macros, whose insertion and hold budgets
+are the tightest in the block. The clock tree keeps its SLVT buffers,
+because RVT buffers took the latest register to 420 ps against the 380 ps
+cap. Gates for the reorder buffer's flags, the crossbar's arbiters and the
+map write register were left out, because their enables come from the grant
+and ready paths, which are the critical ones.
+
+Leakage of the whole block cannot fall by 40 %. The SRAM views' 2.32 mW is
+91 % of release 1.3's 2.55 mW, so even standard cells that leaked nothing
+would leave 2.32 mW, 9 % under release 1.3. The standard cells' own leakage
+is recorded apart (``standard_cell_leakage_mw``).
+
+Each gate goes through the ``clock_gate`` wrapper with ``scan_en`` on its test
+enable, so scan shift clocks every flop, and a gate whose registers have a
+synchronous reset has the reset in its enable. Registers keep their own load
+condition behind the gate, so a gate that opens early loads nothing wrong.
+Enables come from flops or from two or three levels of logic, because a gate
+sees the clock up to four tree levels before its flops.
+
+Supply drop at the core's edges
+-------------------------------
+
+The rows at the west and east core edges are fed from one side only, over
+the 8.9 µm between the edge and the first VDD stack. In release 1.1 no two
+large clock buffers shared such a rail, and the worst VDD drop was 1.20 % at
+a surfel macro. The spare islands of release 1.2 changed the clock tree, and
+it put a BUFx12f and a BUFx8 (58 µA together) on the rail at y = 99.63 µm,
+next to the point stream's port registers. That rail end read 12.06 mV
+(1.72 %), 9 mV of it from those two buffers. Placement before the spares
+was identical in both releases, so the spares changed the tree and the tree
+set the drop.
+
+A strap at the edge would add a supply pin to the abstract, which must stay
+release 1.1's. The clock tree stage therefore moves every tree buffer that
+lands between a side edge and the nearest full-height VDD stack to 1 µm past
+the stack before legalization. The register loads of such a buffer lie
+within its cluster, so its wires grow by a few µm at most.
+
+
 Timing budget
 =============
 
