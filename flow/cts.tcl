@@ -57,6 +57,9 @@ set full_height [expr {([$core yMax] - [$core yMin]) / 2}]
 set stacks {}
 foreach swire [[$block findNet VDD] getSWires] {
     foreach box [$swire getWires] {
+        if {[$box isVia]} {
+            continue
+        }
         if {[[$box getTechLayer] getName] eq "M9" && [$box yMax] - [$box yMin] > $full_height} {
             lappend stacks [expr {([$box xMin] + [$box xMax]) / 2}]
         }
