@@ -1403,7 +1403,7 @@ ring clock's tree is short because its logic sits near its pin.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en``
 on the test enable, and each sits beside its loads. There are
-``22 x LANES + 117`` of them, 205 at four lanes, as synthesis counts them.
+``22 x LANES + 144`` of them, 232 at four lanes, as synthesis counts them.
 
 .. list-table::
    :header-rows: 1
@@ -1796,8 +1796,17 @@ is recorded apart (``standard_cell_leakage_mw``).
 
 Each gate goes through the ``clock_gate`` wrapper with ``scan_en`` on its test
 enable, so scan shift clocks every flop, and a gate whose registers have a
-synchronous reset has the reset in its enable. Registers keep their own load
-condition behind the gate, so a gate that opens early loads nothing wrong.
+synchronous reset has the reset in its enable. A register whose gate opens on
+a wider condition than its load (the transform's x coordinate, which the gate
+takes without the stall term, or a lane's candidate registers) keeps its own load
+condition behind the gate, so the early edge loads nothing wrong. A register
+whose gate opens exactly when it loads takes every edge that the gate passes.
+There the load condition would be a second copy of the enable, whose hold arm
+no input can reach: the gate's enable is the same wire (the top split values,
+the intake buffer, a lane's burst result), a flop with the same input and reset
+(the map beat register's copy of ``ready``, the retire register's flop of the
+choice), or equal on every cycle that the gate passes (the transform's y and z
+coordinates, since only row 0 can meet a stall).
 Enables come from flops or from two or three levels of logic, because a gate
 sees the clock up to four tree levels before its flops.
 

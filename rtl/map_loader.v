@@ -117,11 +117,9 @@ module map_loader (
     );
 
     always @(posedge beat_clk) begin
-        if (ready) begin
-            beat_data <= map_tdata;
-            beat_last <= map_tlast;
-            beat_index <= port_count;
-        end
+        beat_data <= map_tdata;
+        beat_last <= map_tlast;
+        beat_index <= port_count;
     end
 
     // Split values sit in bits 32m+19:32m of a beat
@@ -238,18 +236,16 @@ module map_loader (
     );
 
     always @(posedge top_clk) begin
-        if (top_load) begin
-            case (beat_index[2:0])
-                3'd0: top_splits[79:0] <= beat_splits;
-                3'd1: top_splits[159:80] <= beat_splits;
-                3'd2: top_splits[239:160] <= beat_splits;
-                3'd3: top_splits[319:240] <= beat_splits;
-                3'd4: top_splits[399:320] <= beat_splits;
-                3'd5: top_splits[479:400] <= beat_splits;
-                3'd6: top_splits[559:480] <= beat_splits;
-                default: top_splits[619:560] <= beat_splits[59:0];
-            endcase
-        end
+        case (beat_index[2:0])
+            3'd0: top_splits[79:0] <= beat_splits;
+            3'd1: top_splits[159:80] <= beat_splits;
+            3'd2: top_splits[239:160] <= beat_splits;
+            3'd3: top_splits[319:240] <= beat_splits;
+            3'd4: top_splits[399:320] <= beat_splits;
+            3'd5: top_splits[479:400] <= beat_splits;
+            3'd6: top_splits[559:480] <= beat_splits;
+            default: top_splits[619:560] <= beat_splits[59:0];
+        endcase
     end
 
     assign map_busy = loading | beat_valid | (split_phase != 2'd0) | ml_req;

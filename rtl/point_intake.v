@@ -72,10 +72,8 @@ module point_intake (
             );
 
             always @(posedge gated_clk) begin
-                if (load) begin
-                    point <= port_point;
-                    last <= port_last;
-                end
+                point <= port_point;
+                last <= port_last;
             end
 
             assign buffer_points[60*index +: 60] = point;

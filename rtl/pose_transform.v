@@ -258,7 +258,9 @@ module pose_transform (
             out_valid <= total_valid & (total_row == 2'd2);
     end
 
-    // one gate a coordinate, opened without the stall term of write_coordinate
+    // One gate a coordinate, opened without the stall term of write_coordinate. Only row 0 can meet a
+    // stall, because out_valid rises with row 2 and has cleared before the next row 1, so y and z load on
+    // every edge that their gates pass.
     reg [19:0] out_x;
     reg [19:0] out_y;
     reg [19:0] out_z;
@@ -295,18 +297,14 @@ module pose_transform (
     end
 
     always @(posedge y_clk) begin
-        if (write_coordinate & (total_row == 2'd1)) begin
-            out_y <= coordinate;
-            inside_y <= in_bounds;
-        end
+        out_y <= coordinate;
+        inside_y <= in_bounds;
     end
 
     always @(posedge z_clk) begin
-        if (write_coordinate & (total_row == 2'd2)) begin
-            out_z <= coordinate;
-            out_keep <= inside_x & inside_y & in_bounds;
-            out_last <= total_last;
-        end
+        out_z <= coordinate;
+        out_keep <= inside_x & inside_y & in_bounds;
+        out_last <= total_last;
     end
 
     assign out_point = {out_z, out_y, out_x};

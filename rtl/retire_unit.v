@@ -90,15 +90,13 @@ module retire_unit #(
     );
 
     always @(posedge result_clk) begin
-        if (|choice) begin
-            ret_x <= retire_data[19:0];
-            ret_y <= retire_data[39:20];
-            ret_z <= retire_data[59:40];
-            ret_slot <= retire_data[65:60];
-            ret_best <= retire_data[87:76];
-            ret_overflow <= retire_data[121];
-            ret_match <= retire_data[122];
-        end
+        ret_x <= retire_data[19:0];
+        ret_y <= retire_data[39:20];
+        ret_z <= retire_data[59:40];
+        ret_slot <= retire_data[65:60];
+        ret_best <= retire_data[87:76];
+        ret_overflow <= retire_data[121];
+        ret_match <= retire_data[122];
     end
 
     assign busy = (|choice) | ret_valid;

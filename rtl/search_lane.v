@@ -851,7 +851,7 @@ module search_lane (
             kept_distance <= square_best_distance;
             kept_index <= square_best_index;
             kept_matched <= square_matched;
-        end else if (total_valid) begin
+        end else begin
             kept_distance <= running_distance;
             kept_index <= running_index;
             kept_matched <= running_matched;
@@ -896,19 +896,17 @@ module search_lane (
     );
 
     always @(posedge pending_clk) begin
-        if (burst_end) begin
-            pending_context <= total_context;
-            pending_state <= total_done ? STATE_DONE : STATE_POP;
-            pending_overflow <= total_overflow;
-            pending_stack <= total_stack;
-            pending_node <= total_next_node;
-            pending_kept_distance <= running_distance;
-            pending_kept_index <= running_index;
-            pending_kept_matched <= running_matched;
-            pending_candidate_distance <= total_distance;
-            pending_candidate_index <= total_index;
-            pending_taken <= better;
-        end
+        pending_context <= total_context;
+        pending_state <= total_done ? STATE_DONE : STATE_POP;
+        pending_overflow <= total_overflow;
+        pending_stack <= total_stack;
+        pending_node <= total_next_node;
+        pending_kept_distance <= running_distance;
+        pending_kept_index <= running_index;
+        pending_kept_matched <= running_matched;
+        pending_candidate_distance <= total_distance;
+        pending_candidate_index <= total_index;
+        pending_taken <= better;
     end
 
     always @(posedge clk) begin
