@@ -64,3 +64,51 @@ flag-unit: $(if $(ECO),$(ECO_STAMP))
 	last=$$(grep -v '^\s*$$' $(SIM_DIR)/flag_unit.log | tail -n 1); \
 	echo "flag-unit: $$(grep -m 1 '^BENCH' $(SIM_DIR)/flag_unit.log || echo "$$last")"; \
 	test $$status -eq 0 && test "$$last" = "BENCH PASS"
+
+# Gated units of release 1.4 against their release 1.3 copies (REVIEW_REFERENCE), in four states
+REVIEW_DIR ?= $(SIM_DIR)/review
+REVIEW_REFERENCE ?= adc0010
+REVIEW_TB = tb/review/gating_review_tb.sv
+REVIEW_UNITS = normal_equation_unit accumulator_lane pose_transform
+
+$(REVIEW_DIR)/release13.v:
+	@mkdir -p $(REVIEW_DIR)
+	@for unit in $(REVIEW_UNITS); do git show $(REVIEW_REFERENCE):rtl/$$unit.v; done \
+		| sed -E 's/\b(normal_equation_unit|accumulator_lane|pose_transform)\b/release13_\1/g' > $@
+
+# $(call review_run,NAME,RTL FILES) leaves NAME.log and NAME.status in REVIEW_DIR
+define review_run
+	printf '%s\n' $(2) $(REVIEW_DIR)/release13.v $(REVIEW_TB) > $(REVIEW_DIR)/$(1).f; \
+	status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(REVIEW_DIR)/$(1).f --top gating_review_tb --seed $(SIM_SEED) \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(REVIEW_DIR)/$(1).log 2>&1 || status=$$?; \
+	echo $$status > $(REVIEW_DIR)/$(1).status
+endef
+
+.PHONY: gating-review gating-review-selftest
+
+gating-review: $(REVIEW_DIR)/release13.v
+	@$(call review_run,gating,$(SIM_RTL))
+	@grep -E '^(correspondences|core resets|transformed|mismatch|REVIEW)' $(REVIEW_DIR)/gating.log
+	@test "$$(cat $(REVIEW_DIR)/gating.status)" = 0 && test "$$(grep -v '^\s*$$' $(REVIEW_DIR)/gating.log | tail -n 1)" = "REVIEW PASS"
+
+# Each broken copy must fail on a mismatch: a multiplier product stage opened a cycle early, the core reset
+# taken out of the sums' gate enable, the lanes' operand stage closed for its first step, and the transform's
+# product rows opened a cycle late
+REVIEW_BREAKS = \
+	'early_product:normal_equation_unit:s/first_product_busy <= first_rows_busy;/first_product_busy <= first_operand_busy;/' \
+	'sum_reset:accumulator_lane:s/.enable(write_step\[index\] | clear)/.enable(write_step[index])/' \
+	'stale_operand:normal_equation_unit:s/lane_operand_busy = |token\[26:18\]/lane_operand_busy = |token[26:19]/' \
+	'late_rows:pose_transform:s/.enable(point_valid),/.enable(products_valid),/'
+
+gating-review-selftest: $(REVIEW_DIR)/release13.v
+	@failed=0; for entry in $(REVIEW_BREAKS); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; unit=$${rest%%:*}; edit=$${rest#*:}; \
+		mkdir -p $(REVIEW_DIR)/$$name; \
+		sed "$$edit" $(SIM_RTL_DIR)/$$unit.v > $(REVIEW_DIR)/$$name/$$unit.v; \
+		if cmp -s $(SIM_RTL_DIR)/$$unit.v $(REVIEW_DIR)/$$name/$$unit.v; then echo "$$name: the edit changed nothing"; failed=1; continue; fi; \
+		files="$$(printf '%s\n' $(SIM_RTL) | grep -v "/$$unit.v$$") $(REVIEW_DIR)/$$name/$$unit.v"; \
+		$(call review_run,$$name,$$files); \
+		if [ "$$(cat $(REVIEW_DIR)/$$name.status)" != 0 ] && grep -q '^mismatch' $(REVIEW_DIR)/$$name.log; then \
+			echo "$$name: caught, $$(grep -m 1 '^mismatch' $(REVIEW_DIR)/$$name.log)"; \
+		else echo "$$name: not caught"; failed=1; fi; \
+	done; test $$failed -eq 0
