@@ -19,7 +19,11 @@ design, with a directed testbench of the normal-equation unit and the sum
 output, a SAT proof of the patch's gates against the RTL's next state, and a
 trial patch routed and timed on each grade's release 1.2 layout. The last
 column names the testbench run (``+test=``), the sign-off check or the run
-record that covers the finding.
+record that covers the finding. W1 to W7 come from a reading of the
+requirements, the plan's power section and the interface, done apart from the
+design of release 1.4's power changes, with directed testbenches that compare
+the gated units with their release 1.3 copies and a reading of the clock tree
+and leakage recovery stages on the layout run of that release.
 
 At commit 36c32d7 all twelve testbench runs pass in the four-state
 simulator, and the workload run measures 37.32 lane cycles a query. The
@@ -705,6 +709,107 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
      - low
      - Corrected.
      - reading of the plan
+
+   * - W1
+     - A gated register read in the cycle after its gate opened. The gate's
+       latch passes an enable asserted in cycle N to the edge that ends
+       cycle N, so every group must have its enable high in the cycle of its
+       load. In the normal-equation unit the product stages follow the
+       operand stages by flops (tokens 2 to 10 and 3 to 11, 19 to 27 for the
+       lanes), and the transform's rows, offset, bounds and coordinates open
+       on the valid of the stage before. No group loads late or early. The
+       beat register's ``beat_open`` has the same next state and reset as
+       ``ready``, the retire register's ``chosen`` equals ``|choice``, and the
+       other groups (top splits, intake buffer, allocator, lane groups) open
+       on their load condition or a superset of it.
+     - none
+     - None needed. Over 40,000 cycles (3,856 correspondences, 2,536
+       unmatched results, 74 packets, 11,324 transformed points) the units
+       equal release 1.3 in every cycle. A product stage opened a cycle early
+       and the transform's rows opened a cycle late are both caught.
+     - ``make gating-review``, ``make gating-review-selftest``
+       (``early_product``, ``late_rows``), the twelve ``make bench-4state``
+       runs
+   * - W2
+     - Each reset alone while a gate is closed. No gate of release 1.4 holds
+       a register with a synchronous reset, and the two older groups that do
+       (the context entries' state and the 27 sums) have the reset in their
+       enable. The shadow has no reset by design, so ``ring_rst_n`` needs no
+       gate to open.
+     - none
+     - None needed. Core resets with the unit idle (29) and in mid-correspondence
+       (5) clear the sums as in release 1.3, and a copy whose sum gates lose
+       ``clear`` is caught.
+     - ``make gating-review``, ``make gating-review-selftest``
+       (``sum_reset``), ``+test=core_reset``, ``+test=ring_reset``,
+       ``make reset-x``
+   * - W3
+     - Scan shift through gated flops. All 61 ``clock_gate`` instances in the
+       RTL take ``scan_en`` on their test enable, and the gate passes
+       ``ENA | SE``.
+     - none found
+     - Found by reading only. A simulation that forces ``scan_en`` and counts
+       the gated clocks of each instance was not written, and the laid-out
+       chain shift (``make scan-shift``) was not run here, so this row is open.
+     - open
+   * - W4
+     - An unmatched result (no surfel, outside the gate or box) while the
+       operand stages hold the last correspondence, and a held operand added
+       for a later one. Unmatched results start no token, so no lane step
+       reads the held operands, and every new correspondence loads them
+       again before its first read.
+     - none
+     - None needed. With dropped points between matches and two clamped
+       packets the sums equal release 1.3. A copy whose lane operand stage
+       misses its first step adds the stale operand and is caught.
+     - ``make gating-review``, ``make gating-review-selftest``
+       (``stale_operand``), ``+test=saturate``, ``+test=empty_scans``
+   * - W5
+     - Hold at FF after leakage recovery. A swap slows its own cell at every
+       corner, but a higher-Vt cell also has a smaller input capacitance (an
+       RVT ``BUFx2`` input is 0.577 fF at FF against 0.616 fF in SLVT), so its
+       driver speeds up and so do the other paths through that driver. The
+       stage reads only the SS views and checks setup alone, so such a side
+       path can lose hold unseen. The clock network is traced from both clock
+       ports through the gates and left alone. In the layout run of release
+       1.4 the worst hold at FF read 7.5 ps before recovery (``eco-before``)
+       and 7.5 ps after it (final stage), with 6,979 SLVT to RVT, 2,307 SLVT
+       to LVT and 9,516 LVT to RVT swaps.
+     - low
+     - The final stage's hold check catches a loss, and this layout lost
+       none. The stage should still time FF and restore a swap whose driver's
+       other paths fall under the hold margin. Open.
+     - ``recover.rpt`` and ``final.rpt`` of the layout run
+   * - W6
+     - The clock tree stage's move off the rail ends. On the release 1.4
+       layout run it moved 39 buffers. Legalization then put
+       ``clkbuf_0__024746_`` (a BUFx24, root of an intake buffer gate's net)
+       at x = 10.58 µm, west of the VDD stack's centre at 10.91 µm, so it is
+       back in the reach by the stage's own test, and nothing checks after
+       legalization. The two intake buffer gates (``buffer[0]`` and
+       ``buffer[1]``, ICGx1) stay at x = 3.9 to 5.0 µm, y = 99.1 and 99.9 µm,
+       because only ``clkbuf_*`` cells are moved. The moved cells, three
+       BUFx24 among them, now stand in one column at x = 10.6 to 14.5 µm and
+       y = 89 to 110 µm. In this worktree's copy the stage failed on the
+       supply's via boxes, which have no layer, before it moved anything.
+     - medium
+     - Move every cell that drives a clock net, gates included, spread the
+       moved cells along the row, and after legalization fail the stage if a
+       clock cell stands in the reach. The via fault is fixed on the
+       integration branch. Open. The drop at these cells waits for the
+       sign-off run's figures.
+     - ``cts.log`` of the worktree's layout, ``cts.odb`` of the release 1.4
+       layout run
+   * - W7
+     - Enables from long paths, lost load conditions and X after reset. The
+       new enables come from flops or two to three levels of logic. The one
+       long enable is the lane's older issue gate, which takes the arbiter's
+       grant (row G2). Every register keeps its own load condition behind a
+       gate that opens on a superset, and every new enable is a reset flop or
+       ANDed with one.
+     - none
+     - None needed.
+     - ``make reset-x``, ``make gating-review``
 
 Other departures of the RTL and its layout from the plan need no fix:
 
