@@ -9,8 +9,8 @@ GRADE ?=
 ECO ?=
 BUILD := build$(if $(GRADE),/$(GRADE))
 CONFIG := signoff/fomalhaut_icp$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).toml
-# The frozen release's hand-off manifest, which the layout under the patch must repeat
-BASE_MANIFEST ?= runs/r1$(if $(GRADE),7,6)_handoff_manifest.txt
+# The frozen release's hand-off manifest, which the layout under the patch must repeat (release 1.4's)
+BASE_MANIFEST ?= runs/r1$(if $(GRADE),8,7)_handoff_manifest.txt
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # --record writes the recorded figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -114,6 +114,8 @@ ci:
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x
 	$(MAKE) reset-x-selftest
+	$(MAKE) gating-review
+	$(MAKE) gating-review-selftest
 	$(MAKE) equiv
 
 # Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off, the hand-off's
@@ -143,6 +145,8 @@ signoff: handoff
 	$(MAKE) handoff-manifest-selftest
 	$(MAKE) flag-unit
 	$(MAKE) flag-mutants
+	$(MAKE) gating-review
+	$(MAKE) gating-review-selftest
 	$(if $(ECO),$(MAKE) eco-checks)
 
 # Mutants of the clamp flag's RTL lines, each through the flag's unit testbench and the saturation run.
