@@ -47,11 +47,12 @@ set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL {*}$tree_args
 set_propagated_clock [all_clocks]
 
-# Tree buffers off the rail ends
+# Clock cells off the rail ends
 # The rows at the core's west and east edges are fed from one side only, over the 7 to 9 um between the edge
 # and the nearest full-height VDD stack. In release 1.2 the tree put two buffers on one such rail at the west
-# edge, which read 12.1 mV there. Every tree buffer in that reach moves 1 um past the stack, and the
-# legalization after the SRAM taps settles it.
+# edge, which read 12.1 mV there. Every tree buffer and clock gate in that reach moves past the stack. The
+# legalizer once pushed a moved BUFx24 back over the stack, so the move is repeated after the last
+# legalization with more clearance, and the stage stops if a clock cell is still in the reach.
 set core [$block getCoreArea]
 set full_height [expr {([$core yMax] - [$core yMin]) / 2}]
 set stacks {}
@@ -67,23 +68,29 @@ foreach swire [[$block findNet VDD] getSWires] {
 }
 set west_stack [tcl::mathfunc::min {*}$stacks]
 set east_stack [tcl::mathfunc::max {*}$stacks]
-set clearance [expr {1 * $dbu}]
-set moved_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-        continue
+
+proc move_clock_cells {clearance_um} {
+    global block dbu west_stack east_stack
+    set clearance [expr {round($clearance_um * $dbu)}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        if {[$box xMin] < $west_stack} {
+            $inst setLocation [expr {$west_stack + $clearance}] [$box yMin]
+            incr moved
+        } elseif {[$box xMax] > $east_stack} {
+            $inst setLocation [expr {$east_stack - $clearance - $width}] [$box yMin]
+            incr moved
+        }
     }
-    set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    if {[$box xMin] < $west_stack} {
-        $inst setLocation [expr {$west_stack + $clearance}] [$box yMin]
-        incr moved_buffers
-    } elseif {[$box xMax] > $east_stack} {
-        $inst setLocation [expr {$east_stack - $clearance - $width}] [$box yMin]
-        incr moved_buffers
-    }
+    return $moved
 }
-puts "tree buffers moved off the rail ends: $moved_buffers"
+
+puts "clock cells moved off the rail ends: [move_clock_cells 1]"
 estimate_parasitics -placement
 
 # Middle of the early and late arrival of the rising clock edge at a pin at SS, which is the arrival
@@ -410,6 +417,17 @@ write_corner_summary $stage_dir/cts_unrepaired.rpt cts-unrepaired
 repair_timing -setup
 repair_timing -hold
 detailed_placement
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved [move_clock_cells [expr {1 + $pass}]]
+    puts "clock cells back in the rail ends after legalization, pass $pass: $moved"
+    if {$moved == 0} {
+        break
+    }
+    if {$pass == 4} {
+        error "$moved clock cells still stand between a side edge and its VDD stack"
+    }
+    detailed_placement
+}
 check_placement
 
 # Reports

@@ -135,8 +135,21 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
 }
 
 # Side paths
-# A swap can slow a neighbour's path through the driver's load. Where the worst slack fell under the margin
-# and under its value before, the swapped cells on the failing paths go back, worst first.
+# A swap changes its input pins' capacitance, and so the delay of every path through its drivers. Where the
+# worst slack fell under the margin and under its value before, the swapped cells on the failing paths and
+# the swapped loads of those paths' nets go back, worst first.
+proc restore_swap {cell} {
+    global swapped restored
+    set name [get_full_name $cell]
+    if {[dict exists $swapped $name]
+        && [regexp {^(.+_ASAP7_75t_)(R|L)$} [get_property $cell ref_name] -> stem flavour]
+        && $flavour ne [dict get $swapped $name]} {
+        replace_cell $cell [lindex [get_lib_cells */${stem}[dict get $swapped $name]] 0]
+        dict unset swapped $name
+        incr restored
+    }
+}
+
 set floor [expr {min($setup_margin, $wns_before)}]
 set restored 0
 for {set round 0} {$round < 20 && [sta::worst_slack -max] < $floor} {incr round} {
@@ -146,14 +159,12 @@ for {set round 0} {$round < 20 && [sta::worst_slack -max] < $floor} {incr round}
             if {[get_property $pin direction] ne "output"} {
                 continue
             }
-            set cell [get_cells -of_objects $pin]
-            set name [get_full_name $cell]
-            if {[dict exists $swapped $name]
-                && [regexp {^(.+_ASAP7_75t_)(R|L)$} [get_property $cell ref_name] -> stem flavour]
-                && $flavour ne [dict get $swapped $name]} {
-                replace_cell $cell [lindex [get_lib_cells */${stem}[dict get $swapped $name]] 0]
-                dict unset swapped $name
-                incr restored
+            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                continue
+            }
+            restore_swap $cell
+            foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                restore_swap [get_cells -of_objects $load]
             }
         }
     }
