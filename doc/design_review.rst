@@ -6,7 +6,7 @@ The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Findings R1 to R12 come from that review and S1 to
 S5 from a second reading of the plan. F1 to F4 were found while writing the
 specification, and A1 to A6, which change the architecture, while building
-and synthesizing the RTL. L1 to L6 are faults of the layout that the flow and
+and synthesizing the RTL. L1 to L9 are faults of the layout that the flow and
 the sign-off runs found. T1 and T2 come from a later reading of the model and
 the testbench against the plan. Every fix is part of ``plan.rst`` and
 ``interface.rst``. G1 to G9 come from a reading of the 1.5 GHz grade's
@@ -778,7 +778,8 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
      - low
      - The final stage's hold check catches a loss, and this layout lost
        none. The stage should still time FF and restore a swap whose driver's
-       other paths fall under the hold margin. Open.
+       other paths fall under the hold margin. Open. In the sign-off's slack
+       group of run 17 hold reads +7.4 ps (part) and +6.4 ps (grade).
      - ``recover.rpt`` and ``final.rpt`` of the layout run
    * - W6
      - The clock tree stage's move off the rail ends. On the release 1.4
@@ -793,11 +794,12 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        y = 89 to 110 µm. In this worktree's copy the stage failed on the
        supply's via boxes, which have no layer, before it moved anything.
      - medium
-     - Move every cell that drives a clock net, gates included, spread the
-       moved cells along the row, and after legalization fail the stage if a
-       clock cell stands in the reach. The via fault is fixed on the
-       integration branch. Open. The drop at these cells waits for the
-       sign-off run's figures.
+     - Commit c2db878 moves the clock gates with the buffers, repeats the
+       move after the last legalization with more clearance, and stops the
+       stage if a clock cell stays in the reach. The moved cells are not
+       spread along the row. In run 17, before that commit, the worst VDD
+       node west of the stack read 6.5 mV (0.93 %). Open until a sign-off of
+       the layout after the fix.
      - ``cts.log`` of the worktree's layout, ``cts.odb`` of the release 1.4
        layout run
    * - W7
@@ -810,6 +812,34 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
      - none
      - None needed.
      - ``make reset-x``, ``make gating-review``
+   * - L7
+     - The floorplan sized the core from the synthesized cell area at 62 %.
+       The gated RTL has less area, so the core came out six sites narrower,
+       the die shrank from 299.376 to 299.052 µm, and the north pins at
+       release 1.0's places stood outside it (global route stopped on
+       ``map_tdata[0]``).
+     - high
+     - The core keeps release 1.1's 5,468 sites and 724 rows, and the
+       floorplan stops if the cells need another row count (commit 48db942).
+     - ``floorplan.rpt`` of the builds after it: die 299.376 x 199.584 µm
+   * - L8
+     - The leakage recovery stage stopped in a fresh-clone build of the
+       1.41 GHz part with 12.2 ps against its floor of 12.6 ps, on paths it
+       had not swapped. Restoring the swapped loads of the failing paths'
+       nets did not bring it back.
+     - medium
+     - The floor allows 1 ps under the worst slack before recovery. The
+       cause of the 0.4 ps was not found.
+     - the part's build after the fix, which reached the final stage
+   * - L9
+     - In two fresh-clone builds of the 1.5 GHz grade the global route left
+       one gcell edge one track over its adjusted capacity, at different
+       places (under the VDD stack at x = 22.5 µm, then at x = 173.3 µm,
+       y = 75.8 µm), with signal nets only, so the flow did not start
+       detailed routing.
+     - medium
+     - Open.
+     - the grade's ``congestion.rpt`` of both builds
 
 Other departures of the RTL and its layout from the plan need no fix:
 

@@ -8,7 +8,8 @@ in two speed grades: the 1.41 GHz part (709 ps) and the 1.5 GHz grade
 of these notes come from release 1.1 (run 9, and run 8 for the grade) unless
 they name another run. Release 1.2 added spare cells, and release 1.3 added
 status bit 56 on them in metal alone. The section Releases 1.2 and 1.3 says
-what each changes for the top level.
+what each changes for the top level, and the section Release 1.4 what the
+revision under way will change.
 
 The layout of run 9 has a die of 299.376 x 199.584 µm (3:2) around a core of
 295.272 x 195.480 µm, which holds 724 rows and was sized for 62 % starting
@@ -661,6 +662,21 @@ they are.
    * - the other spares
      - 96 flops and 968 gates of the islands stay unused, with their inputs
        tied low, for a later metal change.
+
+
+Release 1.4
+===========
+
+Release 1.4 is an all-layer revision that is not yet signed off
+(``runs/r16_power.rst``). It is to keep the block's function, ports, pin
+places, outline and LEF abstract, so the top level's floorplan, routing and
+supply connection stay as they are. Every other view changes with the new
+layout, as a set: the GDS, DEF, netlists, SPEF, constraints, and the Liberty
+views, whose arcs and clock latencies come from the new clock tree with 232
+clock gates. The block's power at the workload falls by about 7 mW in the
+1.41 GHz part and 6 mW in the grade (candidate layouts of run 17), all of it
+in the standard cells.
+Its figures will be given here once it is signed off.
 
 
 Speed grade fomalhaut_icp_1g5

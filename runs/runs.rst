@@ -174,3 +174,23 @@ the sign-off's own. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 14,099.9 and 13,930.0
      - ``r13_flag.rst``
+   * - 16
+     - 36c32d7 with the flag's patch
+     - release 1.3 rebuilt, power group alone, both grades
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 14,099.9 and 13,930.0
+     - ``r16_power.rst``
+   * - 17
+     - 969a605
+     - release 1.4 candidate, slack, power and ir groups, both grades
+     - +13.7 and +13.2
+     - 0
+     - +7.4 and +6.4
+     - 0
+     - 0
+     - 14,158.2 and 14,197.5
+     - ``r16_power.rst``
