@@ -194,3 +194,13 @@ the sign-off's own. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 14,158.2 and 14,197.5
      - ``r16_power.rst``
+   * - 18
+     - e9e3a28
+     - release 1.4 candidate, 1.41 GHz part, whole sign-off in a working build
+     - +14.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 14,090
+     - ``r16_power.rst``
