@@ -291,9 +291,10 @@ clock-insertion-selftest: $(CTS_ODB)
 		$(PNR_RUN) scripts/clock_insertion.tcl > $(CTS_DIR)/clock_insertion_low.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL' $(CTS_DIR)/clock_insertion_low.rpt
 
-# The cell report must fail the final layout's SLVT share against a limit of 10 %
+# The cell report must fail the final layout's SLVT share against a limit of 1 %, which release 1.4's
+# leakage recovery took the share close to (7.7 % in the 1.41 GHz part)
 slvt-check-selftest: $(FINAL_GDS)
-	python3 scripts/report_cells.py --slvt-limit 10 $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS) > $(FINAL_DIR)/cell_mix_low.rpt 2>&1; \
+	python3 scripts/report_cells.py --slvt-limit 1 $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS) > $(FINAL_DIR)/cell_mix_low.rpt 2>&1; \
 		test $$? -eq 1
 	grep -q 'is over the limit' $(FINAL_DIR)/cell_mix_low.rpt
 
