@@ -112,3 +112,46 @@ gating-review-selftest: $(REVIEW_DIR)/release13.v
 			echo "$$name: caught, $$(grep -m 1 '^mismatch' $(REVIEW_DIR)/$$name.log)"; \
 		else echo "$$name: not caught"; failed=1; fi; \
 	done; test $$failed -eq 0
+
+# Every clock gate of the top passes its clock in scan shift with the design idle, in four states
+SCAN_GATES_DIR ?= $(BUILD)/review_scan
+SCAN_GATES_TB = tb/review/scan_gates_tb.sv
+
+# $(call scan_gates_run,NAME,RTL FILES) leaves NAME.log and NAME.status in SCAN_GATES_DIR
+define scan_gates_run
+	printf '%s\n' $(2) $(SCAN_GATES_TB) > $(SCAN_GATES_DIR)/$(1).f; \
+	status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(SCAN_GATES_DIR)/$(1).f --top scan_gates_tb --seed $(SIM_SEED) \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(SCAN_GATES_DIR)/$(1).log 2>&1 || status=$$?; \
+	echo $$status > $(SCAN_GATES_DIR)/$(1).status
+endef
+
+.PHONY: scan-gates scan-gates-selftest
+
+scan-gates:
+	@mkdir -p $(SCAN_GATES_DIR)
+	@$(call scan_gates_run,scan_gates,$(SIM_RTL))
+	@grep -E '^(clock gates|shift|idle|clock miss|instance count|REVIEW)' $(SCAN_GATES_DIR)/scan_gates.log \
+		|| tail -n 5 $(SCAN_GATES_DIR)/scan_gates.log
+	@test "$$(cat $(SCAN_GATES_DIR)/scan_gates.status)" = 0 \
+		&& test "$$(grep -v '^\s*$$' $(SCAN_GATES_DIR)/scan_gates.log | tail -n 1)" = "REVIEW PASS"
+
+# Each broken copy must fail with its own message: the cell's test enable tied low in the gate wrapper, and
+# the sum output's status registers moved off their gate onto the free-running clock
+SCAN_GATES_BREAKS = \
+	"no_test_enable:clock_gate:clock miss:s/\.SE   (test_enable)/.SE   (1'b0)/" \
+	"lost_gate:sum_output:instance count:/clock_gate status_gate (/,/);/d;s/@(posedge status_clk)/@(posedge clk) if (snapshot_load)/"
+
+scan-gates-selftest:
+	@failed=0; for entry in $(SCAN_GATES_BREAKS); do \
+		name=$${entry%%:*}; rest=$${entry#*:}; unit=$${rest%%:*}; rest=$${rest#*:}; message=$${rest%%:*}; edit=$${rest#*:}; \
+		mkdir -p $(SCAN_GATES_DIR)/$$name; \
+		sed "$$edit" $(SIM_RTL_DIR)/$$unit.v > $(SCAN_GATES_DIR)/$$name/$$unit.v; \
+		if cmp -s $(SIM_RTL_DIR)/$$unit.v $(SCAN_GATES_DIR)/$$name/$$unit.v; then echo "$$name: the edit changed nothing"; failed=1; continue; fi; \
+		files="$$(printf '%s\n' $(SIM_RTL) | grep -v "/$$unit.v$$") $(SCAN_GATES_DIR)/$$name/$$unit.v"; \
+		$(call scan_gates_run,$$name,$$files); \
+		last=$$(grep -v '^\s*$$' $(SCAN_GATES_DIR)/$$name.log | tail -n 1); \
+		if [ "$$(cat $(SCAN_GATES_DIR)/$$name.status)" != 0 ] && [ "$$last" = "REVIEW FAIL" ] \
+				&& grep -q "^$$message" $(SCAN_GATES_DIR)/$$name.log; then \
+			echo "$$name: caught, $$(grep -m 1 "^$$message" $(SCAN_GATES_DIR)/$$name.log)"; \
+		else echo "$$name: not caught"; failed=1; fi; \
+	done; test $$failed -eq 0
