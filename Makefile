@@ -116,6 +116,8 @@ ci:
 	$(MAKE) reset-x-selftest
 	$(MAKE) gating-review
 	$(MAKE) gating-review-selftest
+	$(MAKE) scan-gates
+	$(MAKE) scan-gates-selftest
 	$(MAKE) equiv
 
 # Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off, the hand-off's
@@ -147,6 +149,8 @@ signoff: handoff
 	$(MAKE) flag-mutants
 	$(MAKE) gating-review
 	$(MAKE) gating-review-selftest
+	$(MAKE) scan-gates
+	$(MAKE) scan-gates-selftest
 	$(if $(ECO),$(MAKE) eco-checks)
 
 # Mutants of the clamp flag's RTL lines, each through the flag's unit testbench and the saturation run.
