@@ -744,14 +744,18 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        (``sum_reset``), ``+test=core_reset``, ``+test=ring_reset``,
        ``make reset-x``
    * - W3
-     - Scan shift through gated flops. All 61 ``clock_gate`` instances in the
-       RTL take ``scan_en`` on their test enable, and the gate passes
+     - Scan shift through gated flops. All 61 ``clock_gate`` instantiations
+       in the RTL take ``scan_en`` on their test enable, and the gate passes
        ``ENA | SE``.
      - none found
-     - Found by reading only. A simulation that forces ``scan_en`` and counts
-       the gated clocks of each instance was not written, and the laid-out
-       chain shift (``make scan-shift``) was not run here, so this row is open.
-     - open
+     - ``make scan-gates`` simulates the idle top at four lanes with
+       ``scan_en`` high for 100 cycles of ``clk`` and ``ring_clk``, then for
+       100 more with every gate's functional enable forced low. All 232
+       elaborated gates (22 x LANES + 144) passed their clock on every cycle
+       of both windows. Its self-test catches a gate whose test enable is
+       tied low and a missing gate. The laid-out chains are shifted by
+       ``make scan-shift`` in the release runs.
+     - ``make scan-gates``, ``make scan-gates-selftest``
    * - W4
      - An unmatched result (no surfel, outside the gate or box) while the
        operand stages hold the last correspondence, and a held operand added
@@ -838,8 +842,17 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        y = 75.8 µm), with signal nets only, so the flow did not start
        detailed routing.
      - medium
-     - Open.
-     - the grade's ``congestion.rpt`` of both builds
+     - Each overflow sits at an M9 strap's via stack, where the stack takes
+       the vertical tracks within its width. A third build ended again with
+       one edge one track over (x = 173.3 µm, y = 75.8 µm, beside the VDD
+       stack under the east split macro). Routing it again from scratch with
+       that edge's nets held to M4 and up, or without the timing weight, only
+       moved the edge to the VSS stack over the same macro (x = 170.4 µm).
+       The flow now starts detailed routing when at most two edges are one
+       track into the capacity held back for the detailed router, and the
+       detailed router's violation count stays the judge. That build routed
+       with no violation in seven rounds (17 s).
+     - the grade's ``congestion.rpt`` and ``route_drc.rpt`` of the third build
 
 Other departures of the RTL and its layout from the plan need no fix:
 
