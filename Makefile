@@ -10,7 +10,7 @@ ECO ?=
 BUILD := build$(if $(GRADE),/$(GRADE))
 CONFIG := signoff/fomalhaut_icp$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).toml
 # The frozen release's hand-off manifest, which the layout under the patch must repeat (release 1.4's)
-BASE_MANIFEST ?= runs/r1$(if $(GRADE),8,7)_handoff_manifest.txt
+BASE_MANIFEST ?= runs/r$(if $(GRADE),20,19)_handoff_manifest.txt
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # --record writes the recorded figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
