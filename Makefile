@@ -25,6 +25,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/equiv.mk
+include scripts/mutant_proof.mk
 
 # Reference model and test cases
 cases:
@@ -118,6 +119,8 @@ ci:
 	$(MAKE) gating-review-selftest
 	$(MAKE) scan-gates
 	$(MAKE) scan-gates-selftest
+	$(MAKE) mutant-proof
+	$(MAKE) mutant-proof-selftest
 	$(MAKE) equiv
 
 # Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off, the hand-off's
@@ -151,6 +154,8 @@ signoff: handoff
 	$(MAKE) gating-review-selftest
 	$(MAKE) scan-gates
 	$(MAKE) scan-gates-selftest
+	$(MAKE) mutant-proof
+	$(MAKE) mutant-proof-selftest
 	$(if $(ECO),$(MAKE) eco-checks)
 
 # Mutants of the clamp flag's RTL lines, each through the flag's unit testbench and the saturation run.
