@@ -204,3 +204,23 @@ the sign-off's own. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 14,090
      - ``r16_power.rst``
+   * - 19
+     - 8435fd0
+     - release 1.4, 1.41 GHz part, whole sign-off from a fresh clone, SIGNOFF OPEN on the leakage goal
+     - +11.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 14,090.3
+     - ``r19_release.rst``
+   * - 20
+     - 8435fd0
+     - release 1.4, 1.5 GHz grade, whole sign-off from a fresh clone, SIGNOFF OPEN on the leakage goal
+     - +9.9
+     - 0
+     - +6.8
+     - 1 (listed)
+     - 0
+     - 14,043.5
+     - ``r19_release.rst``
