@@ -782,9 +782,10 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
      - low
      - The final stage's hold check catches a loss, and this layout lost
        none. The stage should still time FF and restore a swap whose driver's
-       other paths fall under the hold margin. Open. In the sign-off's slack
-       group of run 17 hold reads +7.4 ps (part) and +6.4 ps (grade).
-     - ``recover.rpt`` and ``final.rpt`` of the layout run
+       other paths fall under the hold margin. Open. In the release runs 19
+       and 20 hold at FF reads +7.5 ps (part) and +6.4 ps (grade) in the
+       sign-off, and the final stage read +7.6 and +6.8 ps.
+     - ``recover.rpt`` and ``final.rpt`` of the layout run, runs 19 and 20
    * - W6
      - The clock tree stage's move off the rail ends. On the release 1.4
        layout run it moved 39 buffers. Legalization then put
@@ -802,10 +803,12 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        move after the last legalization with more clearance, and stops the
        stage if a clock cell stays in the reach. The moved cells are not
        spread along the row. In run 17, before that commit, the worst VDD
-       node west of the stack read 6.5 mV (0.93 %). Open until a sign-off of
-       the layout after the fix.
+       node west of the stack read 6.5 mV (0.93 %). In release run 19 no
+       clock buffer or clock gate stands west of the stack, the worst
+       standard cell there (a port buffer) drops 2.16 mV, and the part's
+       worst VDD drop is 1.20 %. Closed.
      - ``cts.log`` of the worktree's layout, ``cts.odb`` of the release 1.4
-       layout run
+       layout run, the sign-off's ``ir`` group of run 19
    * - W7
      - Enables from long paths, lost load conditions and X after reset. The
        new enables come from flops or two to three levels of logic. The one
@@ -833,8 +836,11 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        nets did not bring it back.
      - medium
      - The floor allows 1 ps under the worst slack before recovery. The
-       cause of the 0.4 ps was not found.
-     - the part's build after the fix, which reached the final stage
+       cause of the 0.4 ps was not found. Every build since has passed the
+       floor: release run 19 went from 12.6 to 12.2 ps and run 20 from 8.1 to
+       7.7 ps.
+     - the part's build after the fix, which reached the final stage, and
+       ``recover.rpt`` of runs 19 and 20
    * - L9
      - In two fresh-clone builds of the 1.5 GHz grade the global route left
        one gcell edge one track over its adjusted capacity, at different

@@ -9,7 +9,7 @@ of these notes come from release 1.1 (run 9, and run 8 for the grade) unless
 they name another run. Release 1.2 added spare cells, and release 1.3 added
 status bit 56 on them in metal alone. The section Releases 1.2 and 1.3 says
 what each changes for the top level, and the section Release 1.4 what the
-revision under way will change.
+all-layer revision changes.
 
 The layout of run 9 has a die of 299.376 x 199.584 µm (3:2) around a core of
 295.272 x 195.480 µm, which holds 724 rows and was sized for 62 % starting
@@ -667,17 +667,84 @@ they are.
 Release 1.4
 ===========
 
-Release 1.4 is an all-layer revision that is not yet signed off
-(``runs/r16_power.rst``). It is to keep the block's function, ports, pin
-places, outline and LEF abstract, so the top level's floorplan, routing and
+Release 1.4 is an all-layer revision of both grades, built from commit
+c3de7fe (runs 19 and 20, ``runs/r19_release.rst``). It is not signed off,
+because its leakage goal is out of reach, and every other sign-off group
+passes. It keeps the block's function (status bit 56 now comes from the RTL),
+ports, pin places, outline and LEF abstract: both grades' abstracts are
+release 1.1's byte for byte, so the top level's floorplan, routing and
 supply connection stay as they are. Every other view changes with the new
-layout, as a set: the GDS, DEF, netlists, SPEF, constraints, and the Liberty
-views, whose arcs and clock latencies come from the new clock tree with 232
-clock gates. The block's power at the workload falls by about 7 mW in the
-1.41 GHz part and 6 mW in the grade (candidate layouts of run 17), all of it
-in the standard cells.
-Its figures will be given here once it is signed off.
+layout, as a set: the GDS, DEF, netlists, SPEF, constraints and the Liberty
+views.
 
+Nothing changes at the pins. What the top level must take in is timing and
+power:
+
+* The clock tree now has 232 clock gates, and the clock pins' latencies
+  change. The table gives ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` for a sharp rising edge, as above for run 9. A top
+  level that was balanced to release 1.3's views must be timed again with
+  these.
+* The port delays of the hand-off constraints come from the new mean clock
+  arrivals, and the arcs of the Liberty views from the new layout.
+* The block's power at the workload falls to 115.0 mW in the 1.41 GHz part
+  and 121.8 mW in the grade, against 122.3 and 127.7 mW in release 1.3. All
+  of the saving is in the standard cells (23.97 and 26.38 mW against 31.32
+  and 32.23 mW). The SRAMs take 91.0 and 95.4 mW as before, and the block's
+  leakage at TT is 2.48 and 2.50 mW, 2.32 mW of it the SRAM views'.
+* The worst static drop inside the block is 1.20 % on VDD and 1.26 % on VSS
+  in the part, and 1.26 % and 1.32 % in the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock pin
+     - Corner
+     - Part, min
+     - Part, max
+     - Grade, min
+     - Grade, max
+   * - ``clk``
+     - SS
+     - 220.1 ps
+     - 273.1 ps
+     - 232.4 ps
+     - 270.4 ps
+   * - ``clk``
+     - TT
+     - 175.1 ps
+     - 215.3 ps
+     - 182.6 ps
+     - 210.1 ps
+   * - ``clk``
+     - FF
+     - 148.4 ps
+     - 185.2 ps
+     - 155.4 ps
+     - 177.8 ps
+   * - ``ring_clk``
+     - SS
+     - 159.7 ps
+     - 178.8 ps
+     - 160.8 ps
+     - 178.9 ps
+   * - ``ring_clk``
+     - TT
+     - 126.6 ps
+     - 142.1 ps
+     - 127.9 ps
+     - 141.6 ps
+   * - ``ring_clk``
+     - FF
+     - 109.0 ps
+     - 123.2 ps
+     - 110.6 ps
+     - 122.1 ps
+
+Each view is written in a session of its own with one corner loaded, and
+the file names are those of release 1.3. The manifests of runs 19 and 20
+give each file's SHA-256.
 
 Speed grade fomalhaut_icp_1g5
 =============================
