@@ -36,16 +36,81 @@ foreach inst [$block getInsts] {
 # Trees
 # clk and ring_clk enter at the south edge under the spine. The builder runs the root of clk up the spine's
 # centre line to the middle band and branches there toward the lanes, the bands and the macro groups. With
-# the RVT buffers that it picks by itself the latest register was 420 ps behind the pin at SS, so the tree
-# is built from SLVT buffers, which brought it to 320 ps.
+# the RVT buffers that it picks by itself the latest register was 420 ps behind the pin at SS, and with SLVT
+# buffers 300 ps, but in SLVT the tree's 2,700 buffers leaked 110 uW at TT, two thirds of the standard
+# cells' leakage. An LVT buffer leaks a tenth of its SLVT twin. The tree is therefore built from
+# CLOCK_TREE_FLAVOUR's buffers, and the buffers of the first CLOCK_TRUNK_LEVELS levels below each clock port,
+# which every branch shares, then take CLOCK_TRUNK_FLAVOUR's. The clock gates stay SLVT (above), and so do
+# the SRAM clock taps below.
+set tree_flavour [expr {[info exists ::env(CLOCK_TREE_FLAVOUR)] ? $::env(CLOCK_TREE_FLAVOUR) : "SL"}]
+set trunk_flavour [expr {[info exists ::env(CLOCK_TRUNK_FLAVOUR)] ? $::env(CLOCK_TRUNK_FLAVOUR) : $tree_flavour}]
+set trunk_levels [expr {[info exists ::env(CLOCK_TRUNK_LEVELS)] ? $::env(CLOCK_TRUNK_LEVELS) : 0}]
 set tree_buffers {}
 foreach size {4f 6f 8 12f 16f 24} {
-    lappend tree_buffers BUFx${size}_ASAP7_75t_SL
+    lappend tree_buffers BUFx${size}_ASAP7_75t_${tree_flavour}
 }
 # CTS_ARGS adds the options of the router's own tree builder
 set tree_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_SL {*}$tree_args
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_${tree_flavour} {*}$tree_args
 set_propagated_clock [all_clocks]
+
+# Levels of the clock network: each buffer, inverter and clock gate counts one level below the cell or port
+# that drives its clock input. Registers and macros end a branch.
+proc clock_levels {} {
+    global block
+    set levels {}
+    set pending {}
+    foreach port {clk ring_clk} {
+        lappend pending [list [[$block findBTerm $port] getNet] 0]
+    }
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net level
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock] || [dict exists $levels [$inst getName]]} {
+                continue
+            }
+            set name [$master getName]
+            if {[string match ICG* $name]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} {
+                    continue
+                }
+            } elseif {![regexp {^(BUF|INV|HB)} $name]} {
+                continue
+            }
+            dict set levels [$inst getName] [expr {$level + 1}]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$level + 1}]]
+                }
+            }
+        }
+    }
+    return $levels
+}
+
+set clock_levels [clock_levels]
+set trunk_swaps 0
+set flavour_count [dict create]
+dict for {name level} $clock_levels {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {$level <= $trunk_levels && [regexp {^(BUF.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]
+        && $flavour ne $trunk_flavour} {
+        $inst swapMaster [[ord::get_db] findMaster ${stem}${trunk_flavour}]
+        incr trunk_swaps
+    }
+    regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour
+    dict incr flavour_count "level [format %2d $level] [regsub {x.*} [[$inst getMaster] getName] {}] $flavour"
+}
+set report [open $stage_dir/clock_flavours.rpt w]
+puts $report "tree buffers $tree_flavour, levels 1 to $trunk_levels in $trunk_flavour ($trunk_swaps swapped)"
+foreach key [lsort [dict keys $flavour_count]] {
+    puts $report [format "%-24s %6d" $key [dict get $flavour_count $key]]
+}
+close $report
 
 # Clock cells off the rail ends
 # The rows at the core's west and east edges are fed from one side only, over the 7 to 9 um between the edge

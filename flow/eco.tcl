@@ -38,16 +38,18 @@ set view_ss [read_view ss]
 set view_ff [read_view ff]
 
 # Nothing to mend
-# The routed database goes on as it is when hold is met at both corners and setup with the repair's margin.
-# The sign-off extraction can read a few picoseconds apart from this one, so setup is repaired to 10 ps.
-# The script is run at the top level, not in a procedure, so it ends with exit rather than return.
+# The routed database goes on as it is when setup and hold meet the repair's margins at both corners. The
+# sign-off extraction can read a few picoseconds apart from this one, so setup is repaired to 10 ps, and
+# hold to 6 ps, 1 ps over the sign-off goal. The script is run at the top level, not in a procedure, so it
+# ends with exit rather than return.
 set setup_margin 10
+set hold_target 6.0
 set worst_ss [dict get $view_ss worst]
 set worst_ff [dict get $view_ff worst]
 if {[lindex $worst_ss 0] >= $setup_margin && [lindex $worst_ff 0] >= $setup_margin
-    && [lindex $worst_ss 1] >= 0 && [lindex $worst_ff 1] >= 0} {
+    && [lindex $worst_ss 1] >= $hold_target && [lindex $worst_ff 1] >= $hold_target} {
     set report [open $stage_dir/eco.rpt w]
-    puts $report "no change: setup met with $setup_margin ps and hold met at both corners"
+    puts $report "no change: setup met with $setup_margin ps and hold with $hold_target ps at both corners"
     close $report
     write_db $::env(STAGE_OUT)
     exit
@@ -94,14 +96,17 @@ foreach candidate [lsort -real -index 0 $candidates] {
 }
 
 # Repair
-# Hold is repaired only where setup repair broke it: the hold repair also pads every endpoint that meets
-# hold narrowly, which in the first ECO took 356 buffers where no endpoint missed.
-# The repair sees both corners, so its margin takes in how much better SS reads here than alone
+# Hold is repaired only where it falls under the target after setup repair: the hold repair pads every
+# endpoint under its margin, which with a wider one took 356 buffers in the first ECO where no endpoint
+# missed. The repair sees both corners, so its margins take in how much better each corner reads here than
+# alone.
 set corner_offset [expr {max(0.0, [sta::worst_slack -max -corner ss] - [lindex $worst_ss 0])}]
+set hold_offset [expr {max(0.0, [sta::worst_slack -min -corner ff] - [lindex $worst_ff 1],
+    [sta::worst_slack -min -corner ss] - [lindex $worst_ss 1])}]
 repair_timing -setup -setup_margin [expr {$setup_margin + $corner_offset}]
 foreach corner {ss ff} {
-    if {[sta::worst_slack -min -corner $corner] < 0} {
-        repair_timing -hold -hold_margin 0
+    if {[sta::worst_slack -min -corner $corner] < $hold_target + $hold_offset} {
+        repair_timing -hold -hold_margin [expr {$hold_target + $hold_offset}]
         break
     }
 }
@@ -164,8 +169,8 @@ if {$antenna_nets > 0} {
 
 # The final stage times the result on extracted wires
 set report [open $stage_dir/eco.rpt w]
-puts $report [format "SS alone %.1f ps, both corners %.1f ps more; hold buffers removed %d, cells new, resized or moved %d, nets routed again %d" \
-    [lindex $worst_ss 0] $corner_offset $removed_hold_buffers $changed_cells [dict size $touched]]
+puts $report [format "SS alone %.1f ps, both corners %.1f ps more, hold %.1f ps more; hold buffers removed %d, cells new, resized or moved %d, nets routed again %d" \
+    [lindex $worst_ss 0] $corner_offset $hold_offset $removed_hold_buffers $changed_cells [dict size $touched]]
 close $report
 
 write_db $::env(STAGE_OUT)

@@ -180,13 +180,20 @@ $(SPARES_DEF): $(SPARES_DIR)/inputs.sha256
 
 $(SPARES_ODB): $(SPARES_DEF)
 
-# Clock trees, with setup and hold repaired at SS and FF
+# Clock trees, with setup and hold repaired at SS and FF. The tree's buffers are of CLOCK_TREE_FLAVOUR, and
+# those of its first CLOCK_TRUNK_LEVELS levels of CLOCK_TRUNK_FLAVOUR (flow/cts.tcl).
+CLOCK_TREE_FLAVOUR ?= L
+CLOCK_TRUNK_FLAVOUR ?= SL
+CLOCK_TRUNK_LEVELS ?= 4
+CLOCK_FLAVOURS := CLOCK_TREE_FLAVOUR=$(CLOCK_TREE_FLAVOUR) CLOCK_TRUNK_FLAVOUR=$(CLOCK_TRUNK_FLAVOUR) \
+	CLOCK_TRUNK_LEVELS=$(CLOCK_TRUNK_LEVELS)
+
 $(CTS_DIR)/inputs.sha256: $(SPARES_ODB) FORCE
 	$(call content_stamp,$(SPARES_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/cts.tcl flow/timing_report.tcl \
-		flow/corner_report.tcl scripts/clock_insertion.tcl,$(LIB_FILES_FF) $(LIB_FILES_TT) $(CTS_ARGS))
+		flow/corner_report.tcl scripts/clock_insertion.tcl,$(LIB_FILES_FF) $(LIB_FILES_TT) $(CTS_ARGS) $(CLOCK_FLAVOURS))
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha256
-	STAGE_IN=$(SPARES_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) CTS_ARGS="$(CTS_ARGS)" \
+	STAGE_IN=$(SPARES_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) CTS_ARGS="$(CTS_ARGS)" $(CLOCK_FLAVOURS) \
 		$(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	DESIGN=$@ REPORT=$(CTS_DIR)/clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) scripts/clock_insertion.tcl > $(CTS_DIR)/clock_insertion.log 2>&1 || { tail -5 $(CTS_DIR)/clock_insertion.rpt; exit 1; }
@@ -237,7 +244,7 @@ $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 
 # Leakage recovery by threshold voltage on extracted wires of the ECO's result
 $(RECOVER_DIR)/inputs.sha256: $(ECO_ODB) FORCE
-	$(call content_stamp,$(ECO_ODB) $(FUNC_SDC_FILES) flow/extract.tcl flow/recover.tcl,)
+	$(call content_stamp,$(ECO_ODB) $(FUNC_SDC_FILES) flow/extract.tcl flow/recover.tcl,$(LIB_FILES_FF))
 
 $(RECOVER_ODB): $(RECOVER_DIR)/inputs.sha256
 	STAGE_IN=$(ECO_ODB) SPEF=$(RECOVER_DIR)/eco.spef $(PNR_RUN) flow/extract.tcl > $(RECOVER_DIR)/extract.log 2>&1 \
@@ -248,7 +255,8 @@ $(RECOVER_ODB): $(RECOVER_DIR)/inputs.sha256
 # Fill, final views and timing on extracted wires, then the GDS and a picture
 $(BASE_FINAL_DIR)/inputs.sha256: $(RECOVER_ODB) FORCE
 	$(call content_stamp,$(RECOVER_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/final.tcl flow/routing_layers.tcl \
-		flow/timing_report.tcl flow/corner_report.tcl flow/picture.tcl scripts/merge_gds.py scripts/clock_insertion.tcl,\
+		flow/timing_report.tcl flow/corner_report.tcl flow/picture.tcl scripts/merge_gds.py scripts/clock_insertion.tcl \
+		scripts/clock_vt_plan.py,\
 		$(LIB_FILES_FF) $(LIB_FILES_TT) $(CELL_GDS))
 
 $(BASE_FINAL_DEF): $(BASE_FINAL_DIR)/inputs.sha256
@@ -267,6 +275,9 @@ define final_views
 	DESIGN=$(1)/fomalhaut_icp.odb SPEF=$(1)/fomalhaut_icp.spef REPORT=$(1)/clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) scripts/clock_insertion.tcl > $(1)/clock_insertion.log 2>&1 || { tail -5 $(1)/clock_insertion.rpt; exit 1; }
 	python3 scripts/report_cells.py $(1)/fomalhaut_icp.def $(LIB_FILES_SS) $(MACRO_LIBS) > $(1)/cell_mix.rpt
+	python3 scripts/clock_vt_plan.py --def $(1)/fomalhaut_icp.def $(foreach lib,$(LIB_FILES_TT),--lib $(lib)) \
+		--picture $(1)/clock_tree.png $(foreach lef,$(MACRO_LEFS),--lef $(lef)) > $(1)/clock_network.rpt \
+		|| { tail -5 $(1)/clock_network.rpt; exit 1; }
 endef
 
 $(BASE_FINAL_GDS): $(BASE_FINAL_DEF)

@@ -2,14 +2,20 @@
 # Data-path cells move to a higher threshold voltage where the setup slack through them stays above the
 # margin at SS. The flavours share footprint and pins, so no cell moves and no wire changes.
 
+# Setup is judged at SS and hold at FF. The design has no generated clock, whose latency would mix the corners.
+define_corners ss ff
 foreach lib [concat $::env(LIB_FILES_SS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+    read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(LIB_FILES_FF) $::env(MACRO_LIBS)] {
+    read_liberty -corner ff $lib
 }
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
 
 set stage_dir [file dirname $::env(STAGE_OUT)]
 set block [ord::get_db_block]
@@ -23,8 +29,8 @@ set setup_margin 25.0
 set slew_limit 280.0
 
 # Clock network
-# Buffers, inverters and gates reached from the clock ports keep their flavour. The tree was balanced with
-# them, and the insertion cap needs its SLVT buffers.
+# Buffers, inverters and gates reached from the clock ports keep the flavours that the clock tree stage gave
+# them, with which the tree was balanced.
 set clock_cells {}
 set visited {}
 set queue {}
@@ -72,6 +78,16 @@ proc cell_slack {cell} {
     return $worst
 }
 
+proc load_cells {cell} {
+    set loads {}
+    foreach pin [output_pins $cell] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+            lappend loads [get_cells -of_objects $load]
+        }
+    }
+    return [lsort -unique $loads]
+}
+
 proc cell_slew {cell} {
     set worst 0.0
     foreach pin [output_pins $cell] {
@@ -86,6 +102,7 @@ proc cell_slew {cell} {
 # Candidates
 # SLVT and LVT cells off the clock network, spares and other dont_touch cells aside, from the most slack down
 set wns_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
 set candidates {}
 set skipped_clock 0
 foreach cell [get_cells *] {
@@ -106,8 +123,10 @@ foreach cell [get_cells *] {
 }
 
 # Swaps
-# RVT is tried first, then LVT for an SLVT cell. A swap stands only if the cell's own paths keep the margin
-# and its output slew stays under the limit; else the cell goes back.
+# RVT is tried first, then LVT for an SLVT cell. A swap stands only if the cell's own paths keep the margin,
+# its output slew stays under the limit and no cell that it drives loses slack under the margin; else the
+# cell goes back. A load's output slew is the worst over all its input arcs, so a slower cell on one input
+# slows every path through the load's other inputs too, which the cell's own slack never sees.
 set swaps [dict create SL-R 0 SL-L 0 L-R 0]
 set swapped {}
 set kept 0
@@ -118,10 +137,21 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
         continue
     }
     set targets [expr {$flavour eq "SL" ? {R L} : {R}}]
+    set guards {}
+    foreach load [load_cells $cell] {
+        lappend guards $load [expr {min($setup_margin, [cell_slack $load])}]
+    }
     set done 0
     foreach target $targets {
         replace_cell $cell [lindex [get_lib_cells */${stem}$target] 0]
-        if {[cell_slack $cell] >= $setup_margin && [cell_slew $cell] <= $slew_limit} {
+        set loads_kept 1
+        foreach {load guard} $guards {
+            if {[cell_slack $load] < $guard} {
+                set loads_kept 0
+                break
+            }
+        }
+        if {$loads_kept && [cell_slack $cell] >= $setup_margin && [cell_slew $cell] <= $slew_limit} {
             dict incr swaps $flavour-$target
             dict set swapped [get_full_name $cell] $flavour
             set done 1
@@ -135,9 +165,10 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
 }
 
 # Side paths
-# A swap changes its input pins' capacitance, and so the delay of every path through its drivers. Where the
-# worst slack fell under the margin and under its value before, the swapped cells on the failing paths and
-# the swapped loads of those paths' nets go back, worst first.
+# A swap changes its input pins' capacitance, and so the delay of every path through its drivers, and its
+# output slew, and so the slew of every path through its loads. Where the worst slack fell under the margin
+# and under its value before, the swapped cells on the failing paths, the swapped loads of those paths' nets
+# and the swapped drivers of the path cells' other inputs go back, worst first.
 proc restore_swap {cell} {
     global swapped restored
     set name [get_full_name $cell]
@@ -150,9 +181,8 @@ proc restore_swap {cell} {
     }
 }
 
-# Paths under the margin that the stage never swapped still moved by 0.4 ps in two runs of the 1.41 GHz
-# part, and restoring the swapped cells on and beside them did not bring it back, so 1 ps is allowed for that.
-set floor [expr {min($setup_margin, $wns_before - 1.0)}]
+# A slew that passes two cells on before it reaches a path is not traced, so 0.2 ps is allowed for it.
+set floor [expr {min($setup_margin, $wns_before - 0.2)}]
 set restored 0
 for {set round 0} {$round < 20 && [sta::worst_slack -max] < $floor} {incr round} {
     foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max $floor] {
@@ -168,8 +198,51 @@ for {set round 0} {$round < 20 && [sta::worst_slack -max] < $floor} {incr round}
             foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
                 restore_swap [get_cells -of_objects $load]
             }
+            foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] \
+                    -filter "direction == output"] {
+                    restore_swap [get_cells -of_objects $driver]
+                }
+            }
         }
     }
+}
+
+# Hold at FF
+# A higher-Vt load has a smaller input capacitance, so its driver speeds up, and with it every path through
+# that driver. Hold may fall to 6 ps, or by 0.2 ps where it was under 6 ps before. Under that, the swapped
+# loads beside the failing paths go back. The swapped cells on a path stay, since they only slow it.
+set hold_floor [expr {min(6.0, $hold_before - 0.2)}]
+set hold_restored 0
+for {set round 0} {$round < 20 && [sta::worst_slack -min] < $hold_floor} {incr round} {
+    set before $restored
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $hold_floor] {
+        set on_path {}
+        set drivers {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                continue
+            }
+            dict set on_path [get_full_name $cell] 1
+            if {[get_property $pin direction] eq "output"} {
+                lappend drivers $pin
+            }
+        }
+        foreach pin $drivers {
+            foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                if {![dict exists $on_path [get_full_name $cell]]} {
+                    restore_swap $cell
+                }
+            }
+        }
+    }
+    incr hold_restored [expr {$restored - $before}]
+}
+set hold_after [sta::worst_slack -min]
+if {$hold_after < $hold_floor} {
+    error [format "worst hold slack %.1f ps after recovery, under %.1f ps" $hold_after $hold_floor]
 }
 set wns_after [sta::worst_slack -max]
 if {$wns_after < $floor} {
@@ -178,6 +251,8 @@ if {$wns_after < $floor} {
 
 set report [open $stage_dir/recover.rpt w]
 puts $report [format "worst setup slack at SS %.1f ps before, %.1f ps after, margin %.1f ps" $wns_before $wns_after $setup_margin]
+puts $report [format "worst hold slack at SS and FF %.1f ps before, %.1f ps after, floor %.1f ps, restored for hold %d" \
+    $hold_before $hold_after $hold_floor $hold_restored]
 puts $report [format "candidates %d, SLVT to RVT %d, SLVT to LVT %d, LVT to RVT %d, kept %d, restored %d, clock network cells left alone %d" \
     [llength $candidates] [dict get $swaps SL-R] [dict get $swaps SL-L] [dict get $swaps L-R] $kept $restored $skipped_clock]
 close $report

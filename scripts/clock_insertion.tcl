@@ -1,7 +1,10 @@
 # Clock insertion delay and skew at every flop and SRAM clock pin, at SS, TT and FF
 
-# The specification's limit at SS, which the run fails above. INSERTION_LIMIT lowers it for the self-test.
-set limit 380.0
+# The specification's limit at SS is 380 ps. On extracted wires the run fails above 360 ps, which keeps
+# 20 ps for the sign-off's extraction, and on wires estimated from the placement, which read about 30 ps
+# over the extracted ones, above 380 ps. INSERTION_LIMIT lowers it for the self-test.
+set extracted [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+set limit [expr {$extracted ? 360.0 : 380.0}]
 if {[info exists ::env(INSERTION_LIMIT)]} {
     set limit $::env(INSERTION_LIMIT)
 }
