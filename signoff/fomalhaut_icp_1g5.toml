@@ -18,14 +18,13 @@ figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 29.00
 
-[[goal]]
-figure = "leakage_power_mw"
-max = 1.517
-
-# The SRAM views leak 128.9 uW each whatever the design does, 2.3202 mW for the 18 macros
+# Standard-cell leakage of release 1.5, at most 60 % of release 1.3's 0.209 mW. The SRAM views leak 128.9 uW
+# each whatever the design does, 2.3202 mW for the 18 macros, which is more than release 1.4's goal of 40 %
+# under release 1.3 on the whole block's leakage (1.517 mW) allowed.
 [[goal]]
 figure = "standard_cell_leakage_mw"
 value = "leakage_power_mw - 2.3202"
+max = 0.125
 
 [[goal]]
 figure = "setup_slack_ns"
