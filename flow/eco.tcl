@@ -6,9 +6,13 @@ source [file dirname [info script]]/corner_report.tcl
 source [file dirname [info script]]/routing_layers.tcl
 
 # Timing on extracted wires
+# The constraints are read again once the parasitics are in, since the port budgets' reference register is
+# chosen when they are read
 foreach corner {ss ff} {
     read_spef -corner $corner $stage_dir/route.spef
 }
+read_sdc $::env(FUNC_SDC)
+free_scan_inputs
 write_timing_report $stage_dir/eco_timing_before.rpt
 write_corner_summary $stage_dir/eco_before.rpt eco-before
 
@@ -95,6 +99,40 @@ foreach candidate [lsort -real -index 0 $candidates] {
     incr removed_hold_buffers
 }
 
+# Later clocks for early input registers
+# The input budgets count from the register nearest the mean clock arrival. On routed wires the 1.5 GHz
+# grade's ungated map loader registers came about 30 ps ahead of the mean, which the estimates of the clock
+# tree stage did not show, and map_tvalid to port_count read +3.4 ps. The LVT leaf buffer that clocks an
+# input register under the setup margin goes to its RVT twin, which has the same footprint and pins, so no
+# wire changes, and it stays only if the worst setup slack at SS improves.
+set slowed_leaves 0
+set input_ports [lsearch -all -inline -not -exact [lmap port [get_ports -quiet {pt_* map_* sum_*}] {
+    expr {[get_property $port direction] eq "input" ? $port : ""}}] ""]
+set leaves {}
+foreach path [find_timing_paths -from $input_ports -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max [expr {$setup_margin + 10}]] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {^(BUF.*_ASAP7_75t_)L$} [[$driver getMaster] getName] -> stem]} {
+            dict set leaves [$driver getName] $stem
+        }
+    }
+}
+dict for {name stem} $leaves {
+    set before_swap [sta::worst_slack -max -corner ss]
+    set cell [get_cells $name]
+    replace_cell $cell [lindex [get_lib_cells */${stem}R] 0]
+    if {[sta::worst_slack -max -corner ss] > $before_swap} {
+        incr slowed_leaves
+    } else {
+        replace_cell $cell [lindex [get_lib_cells */${stem}L] 0]
+    }
+}
+
 # Repair
 # Hold is repaired only where it falls under the target after setup repair: the hold repair pads every
 # endpoint under its margin, which with a wider one took 356 buffers in the first ECO where no endpoint
@@ -106,7 +144,8 @@ set hold_offset [expr {max(0.0, [sta::worst_slack -min -corner ff] - [lindex $wo
 repair_timing -setup -setup_margin [expr {$setup_margin + $corner_offset}]
 foreach corner {ss ff} {
     if {[sta::worst_slack -min -corner $corner] < $hold_target + $hold_offset} {
-        repair_timing -hold -hold_margin [expr {$hold_target + $hold_offset}]
+        repair_timing -hold -hold_margin [expr {$hold_target + $hold_offset}] \
+            -setup_margin [expr {$setup_margin + $corner_offset}]
         break
     }
 }
@@ -169,6 +208,7 @@ if {$antenna_nets > 0} {
 
 # The final stage times the result on extracted wires
 set report [open $stage_dir/eco.rpt w]
+puts $report [format "leaf buffers of early input registers slowed %d" $slowed_leaves]
 puts $report [format "SS alone %.1f ps, both corners %.1f ps more, hold %.1f ps more; hold buffers removed %d, cells new, resized or moved %d, nets routed again %d" \
     [lindex $worst_ss 0] $corner_offset $hold_offset $removed_hold_buffers $changed_cells [dict size $touched]]
 close $report

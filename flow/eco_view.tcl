@@ -4,10 +4,12 @@ foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 read_db $::env(STAGE_IN)
+# The parasitics go in before the constraints, whose port budgets take the register nearest the mean clock
+# arrival: chosen on wires without parasitics, it stood 7 ps earlier in the 1.5 GHz grade than the sign-off's
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 # Worst setup and hold, then each hold buffer's setup and hold slack at its output and its own early delay
 set out [open $::env(REPORT) w]

@@ -41,6 +41,8 @@ write_spef $stage_dir/fomalhaut_icp.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $stage_dir/fomalhaut_icp.spef
 }
+read_sdc $::env(FUNC_SDC)
+free_scan_inputs
 write_timing_report $stage_dir/final_timing.rpt
 write_corner_summary $stage_dir/final.rpt final
 # Signal nets with two or more pins and no wire

@@ -11,11 +11,13 @@ foreach lib [concat $::env(LIB_FILES_FF) $::env(MACRO_LIBS)] {
     read_liberty -corner ff $lib
 }
 read_db $::env(STAGE_IN)
+# The parasitics go in before the constraints, whose port budgets take the register nearest the mean clock
+# arrival: chosen on wires without parasitics, it stood 7 ps earlier in the 1.5 GHz grade than the sign-off's
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner ss $::env(SPEF)
-read_spef -corner ff $::env(SPEF)
 
 set stage_dir [file dirname $::env(STAGE_OUT)]
 set block [ord::get_db_block]

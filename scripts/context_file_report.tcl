@@ -4,10 +4,12 @@ foreach lib [concat $::env(LIB_FILES_SS) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 read_db $::env(DESIGN)
+# The parasitics go in before the constraints, whose port budgets take the register nearest the mean clock
+# arrival: chosen on wires without parasitics, it stood 7 ps earlier in the 1.5 GHz grade than the sign-off's
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 # A port fails below this slack. SLACK_FLOOR raises it for the self-test.
 set floor 0.0

@@ -8,10 +8,12 @@ foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $::env(MACRO_LIBS
     read_liberty $lib
 }
 read_db $::env(DESIGN)
+# The parasitics go in before the constraints, whose port budgets take the register nearest the mean clock
+# arrival: chosen on wires without parasitics, it stood 7 ps earlier in the 1.5 GHz grade than the sign-off's
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 set paths [find_timing_paths -path_delay $check -group_path_count 10 -endpoint_path_count 1]
 if {[llength $paths] == 0} {
