@@ -6,7 +6,7 @@ The plan was reviewed from the requirements and the plan alone, by working
 concrete cases through it. Findings R1 to R12 come from that review and S1 to
 S5 from a second reading of the plan. F1 to F4 were found while writing the
 specification, and A1 to A6, which change the architecture, while building
-and synthesizing the RTL. L1 to L9 are faults of the layout that the flow and
+and synthesizing the RTL. L1 to L10 are faults of the layout that the flow and
 the sign-off runs found. T1 and T2 come from a later reading of the model and
 the testbench against the plan. Every fix is part of ``plan.rst`` and
 ``interface.rst``. G1 to G9 come from a reading of the 1.5 GHz grade's
@@ -23,7 +23,11 @@ record that covers the finding. W1 to W7 come from a reading of the
 requirements, the plan's power section and the interface, done apart from the
 design of release 1.4's power changes, with directed testbenches that compare
 the gated units with their release 1.3 copies and a reading of the clock tree
-and leakage recovery stages on the layout run of that release.
+and leakage recovery stages on the layout run of that release. V1 to V9 come
+from a reading of the requirements and the plan's clocking and power sections,
+done apart from the design of release 1.5's clock tree, with static timing
+runs at one corner each on the routed layouts of release 1.4 (both grades) and
+of the first release 1.5 builds, E1 for the part and G1 for the grade.
 
 At commit 36c32d7 all twelve testbench runs pass in the four-state
 simulator, and the workload run measures 37.32 lane cycles a query. The
@@ -780,12 +784,16 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        and 7.5 ps after it (final stage), with 6,979 SLVT to RVT, 2,307 SLVT
        to LVT and 9,516 LVT to RVT swaps.
      - low
-     - The final stage's hold check catches a loss, and this layout lost
-       none. The stage should still time FF and restore a swap whose driver's
-       other paths fall under the hold margin. Open. In the release runs 19
-       and 20 hold at FF reads +7.5 ps (part) and +6.4 ps (grade) in the
-       sign-off, and the final stage read +7.6 and +6.8 ps.
-     - ``recover.rpt`` and ``final.rpt`` of the layout run, runs 19 and 20
+     - Closed in release 1.5. The stage loads the SS and FF views, each
+       with the extracted parasitics, and after its swaps restores the
+       swapped loads beside every hold path under 6 ps (or 0.2 ps under the
+       worst hold before recovery, where that was lower), then stops if hold
+       is still under that floor. The swapped cells on a hold path stay,
+       since they only slow it. In the release 1.4 ECO result rebuilt with
+       the LVT tree (build E3) hold read +7.8 ps before recovery and +7.6 ps
+       after it, with nothing to restore. The release runs' ``recover.rpt``
+       give the figures of the signed-off layouts.
+     - ``recover.rpt`` of builds E3 and G2 and of the release 1.5 runs
    * - W6
      - The clock tree stage's move off the rail ends. On the release 1.4
        layout run it moved 39 buffers. Legalization then put
@@ -835,12 +843,24 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        had not swapped. Restoring the swapped loads of the failing paths'
        nets did not bring it back.
      - medium
-     - The floor allows 1 ps under the worst slack before recovery. The
-       cause of the 0.4 ps was not found. Every build since has passed the
-       floor: release run 19 went from 12.6 to 12.2 ps and run 20 from 8.1 to
-       7.7 ps.
-     - the part's build after the fix, which reached the final stage, and
-       ``recover.rpt`` of runs 19 and 20
+     - Cause found and fixed in release 1.5. The timer keeps one slew at a
+       cell's output, the worst over all its input arcs. On the release 1.4
+       part the worst endpoint (``transform.total[6]``) runs through a full
+       adder from CI to CON, and the stage swapped the inverter on the
+       adder's B input from LVT to RVT. Its own slack stayed at 114.7 ps, but
+       its slower output slew became the CON slew of the path, whose CI to
+       CON delay did not change, and the next arc grew by 0.44 ps. Swapping
+       that one inverter alone took the endpoint from 12.64 to 12.20 ps, and
+       back again restored it exactly. The stage now refuses a swap that
+       takes any of the cell's loads under the margin, and its restore takes
+       back the swapped drivers of the path cells' other inputs too. On the
+       release 1.4 part the worst slack then rose from 12.6 to 13.5 ps with
+       no restore needed. The allowance under the slack before recovery is
+       now 0.2 ps, for a slew that passes two cells on before it reaches a
+       path.
+     - timing runs of the release 1.4 part's ECO result before and after
+       recovery, swapping the inverter alone, and ``recover.rpt`` of builds
+       E1, E3, G2 and the release 1.5 runs
    * - L9
      - In two fresh-clone builds of the 1.5 GHz grade the global route left
        one gcell edge one track over its adjusted capacity, at different
@@ -859,6 +879,165 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        detailed router's violation count stays the judge. That build routed
        with no violation in seven rounds (17 s).
      - the grade's ``congestion.rpt`` and ``route_drc.rpt`` of the third build
+   * - L10
+     - The grade's trial build G2 read +9.4 ps of setup at SS on its worst
+       port path in the flow (``map_tdata[72]`` to ``beat_data[72]``) and
+       -0.1 ps at sign-off. The port budgets count from the register nearest
+       the mean clock arrival, which the constraints choose when they are
+       read. The flow's stages on the routed layout read the constraints
+       before the parasitics, so they chose on wires without parasitics a
+       register 6.7 ps earlier than the one the sign-off chose (the
+       sign-off reads the parasitics first). With the parasitics read first
+       the flow read +2.7 ps, and the rest is the sign-off's extraction.
+     - high
+     - Every stage and report on the routed layout (ECO, its views, leakage
+       recovery, final stage, worst endpoints, context file) reads the
+       parasitics before the constraints, or reads the constraints again
+       once the parasitics are in.
+     - the sign-off's slack group on build G2 and the release 1.5 runs
+   * - V1
+     - The latest SRAM clock pin at SS against the 380 ps cap. On E1's
+       routed layout (flow's extraction) the latest macro pin reads 313.0 ps
+       (``gen_split_bank[0]``) and the latest flop 324.7 ps
+       (``u_map_loader.ml_wdata[102]``), against 299.5 ps in release 1.4. G1
+       reads 310.5 ps (``gen_surfel_bank[15]``). The plan keeps 20 ps of the
+       cap for the sign-off's slower extraction, so the flow's check must
+       read 360 ps or less. ``scripts/clock_insertion.tcl`` fails only above
+       380 ps, and only its self-test sets ``INSERTION_LIMIT``, so a tree at 361 to 380 ps would pass the flow and
+       ``make signoff`` unseen.
+     - low
+     - Fixed. On extracted wires the check now fails above 360 ps, and on
+       wires estimated from the placement, which read about 30 ps late,
+       above the specification's 380 ps. E1 has 35 ps to spare on the 360 ps
+       mark.
+     - ``clock_insertion.rpt`` of E1's and G1's final stage, timing run of
+       E1 at SS
+   * - V2
+     - Hold at FF between a fast and a slow branch. On E1 (func, FF) the
+       worst hold is +7.65 ps on a scan path inside one leaf
+       (``lane_unit[2]`` ``execute_operand[0]`` to ``[2]``, 26.2 ps of
+       reconvergence credit), not on a path between branches. Data pins read
+       +14.8 ps at worst, register to SRAM paths +16.2 ps and the ring
+       +17.4 ps. The SRAM taps sit on the register mean (176.3 against
+       176.7 ps at FF, 281.4 against 280.3 ps at SS). Release 1.4's part read
+       +7.5 ps at sign-off (run 19).
+     - none
+     - None needed. The hold repair at the clock tree and global route
+       stages sees the LVT delays, and E1's final stage reads +7.6 ps.
+     - ``final.rpt`` of E1, timing run of E1 at FF
+   * - V3
+     - Scan shift on the slower tree. The chains are stitched leaf by leaf on
+       the LVT tree (159 to 400 leaves a core chain, 36 and 40 for the ring
+       chains, against 166 to 414 and 46 to 49). SI checks are timed in
+       ``func`` as well, so the flow's hold repair already covers every hop
+       between leaves. With ``constraints/shift.sdc`` at FF, E1 reads the same
+       worst hold as ``func`` (+7.65 ps on core SI pins, +17.4 ps on ring SI
+       pins), and the scan ports read +23.1 ps (``scan_in``) and +31.6 ps
+       (``scan_out``) on the final layout. The hold buffers grow
+       from 4,792 to 4,883 over the clock tree, global route and ECO stages.
+     - none
+     - None needed.
+     - timing runs of E1 and G1 at FF in ``shift``, ``scan_chains.rpt``, the
+       stages' logs
+   * - V4
+     - The ring clock's tree. ``ring_clk`` reaches its 1,833 flops by 238.7 ps
+       at SS on E1 (213.1 ps in release 1.4), with 12.3 ps of skew. The
+       shadow gate stands at level 3 (SLVT), its clock pin at 58.0 ps, and
+       its enable comes from ring registers at 10 ns. Ring hold at FF reads
+       +17.4 ps (SI) and +21.5 ps (D). The crossings are bounded without
+       clock latency, so the slower leaves do not enter them. The three SLVT
+       trunk buffers of ``ring_clk`` (0.36 µW at TT) buy nothing at 10 ns.
+     - none
+     - None needed.
+     - ``clock_insertion.rpt`` of E1's final stage, timing runs of E1 at SS
+       and FF
+   * - V5
+     - A gate's enable at the end of a slower branch. Enables that registers
+       launch were repaired. E1's worst gate enable reads +37.0 ps at SS
+       against the plan's swap estimate of -5.5 ps. An enable that a port
+       launches is not covered by the plan's reasoning. Its input delay is
+       taken from the register mean, which the LVT leaves moved later,
+       while the gate's clock stays near the trunk. In the grade the output
+       stage's snapshot gate clocks 124.1 ps ahead of the register mean
+       (114.1 ps in release 1.4's grade), the mean moved from 258.0 to
+       269.1 ps, and ``sum_tready`` to the gate's ENA fell from +15.1 to
+       +3.6 ps at SS (flow's extraction, both grades' final layouts).
+     - medium
+     - The trunk's fourth level went to SLVT as well (the plan's Clock tree
+       threshold voltage), which in build G2 took the grade's port paths to
+       +9.4 ps in the flow. The release run of the grade gives the sign-off's
+       figure.
+     - timing runs at SS of G1's and of release 1.4's grade final layouts,
+       and of E1
+   * - V6
+     - The grade's candidate against the release's slack goals. G1's final
+       stage reads +3.5 ps of setup at SS and +2.0 ps of hold at FF, where
+       the sign-off's goals ask +5 ps of each. In release 1.4 the grade's
+       sign-off read 3.1 ps less setup than its flow (9.9 to 6.8 ps, run 20),
+       so G1 would land near +0.4 ps. Hold is under 5 ps on 38 endpoints, all
+       of them ``map_tdata`` to ``beat_data`` (worst +1.54 ps on bit 60,
+       +20.2 ps in release 1.4's grade). G1's ECO took 56 hold buffers off
+       these inputs, whose setup was -3.5 ps with them and is now +79 to
+       +85 ps, and then repaired hold only where a corner failed. Setup is
+       under 5 ps on three endpoints, all from ports: ``map_tvalid`` to
+       ``port_count[3]`` and ``[5]`` (+3.4 ps, +7.7 ps in release 1.4's
+       grade) and V5's gate. ``map_tlast`` reads +6.0 ps (+14.9 ps). The
+       slower tree accounts for about 1.7 ps of the ``map_tvalid`` loss,
+       since port paths get no reconvergence credit and the latency at SS
+       grew by 11 ps, and for 10 ps of the gate's.
+     - high
+     - The grade must not go to its release run until its final stage reads
+       at least +6 ps of hold at FF and +9 ps of setup at SS, the goals plus
+       what run 20's sign-off read under its flow. The ECO in the
+       working tree, changed after G1's ECO ran, now repairs hold to 6 ps,
+       and with an SLVT trunk of four levels G2 read +9.4 ps of setup and
+       +8.0 ps of hold at one corner each. The sign-off then read -0.1 ps on
+       a ``map_tdata`` input, which L10 explains and fixes. The grade's
+       release run gives the sign-off's figures.
+     - ``final.rpt``, ``eco_before.rpt``, ``eco.rpt`` and ``recover.rpt`` of
+       G1, timing runs at SS and FF of G1's and release 1.4's grade final
+       layouts
+   * - V7
+     - Supply drop under the tree. On E1's layout no clock cell stands
+       between a side edge and its VDD stack. 54 clock cells stand within
+       6 µm past the side stacks, against 44 in release 1.4, among them a
+       ``BUFx24`` at x = 13.9 µm, y = 97.5 µm where release 1.4 had a
+       ``BUFx12f`` at x = 12.3 µm. The tree has 102 more cells (2,827). In
+       release 1.4 the worst drops were at surfel macros (8.4 mV on VDD,
+       8.8 mV on VSS) and the worst clock cell read 7.7 mV (VSS,
+       ``clkbuf_leaf_12_clk``). The drop was not computed for E1, and the
+       LVT buffers' current was not compared with the SLVT ones.
+     - none found
+     - None needed on this evidence. The sign-off's ``ir`` group of release
+       1.5's runs must confirm it.
+     - a placement check of E1's database against the side stacks, the
+       sign-off's ``ir`` group of run 19
+   * - V8
+     - The SRAM clock taps of the grade. The clock tree stage aims each tap at
+       the register mean within 10 ps. In G1, 17 of 18 macros ended more
+       than 10 ps late, up to 27.7 ps (``sram_clock_taps.rpt``), after the
+       second search over eight nets within 150 µm found no better feed, and
+       the stage went on. At the final stage the macros' mean is 12.7 ps
+       after the flops' at SS. The SRAM read paths still have +24.8 ps and
+       the register to SRAM hold +13.6 ps, so no path fails. In E1 only
+       ``gen_split_bank[0]`` missed (+17.0 ps), as it did in release 1.4
+       (+23.5 ps).
+     - low
+     - The stage should fail, or try another tap size, when a macro ends
+       more than 10 ps off. Open.
+     - ``sram_clock_taps.rpt`` and ``clock_insertion.rpt`` of G1, timing runs
+       of G1 at SS and FF
+   * - V9
+     - The plan's estimate for the chosen flavours. The row "LVT, gates and
+       levels 1 to 3 SLVT" (20.5 µW, 335.6 ps) was timed with the 18 SRAM
+       taps swapped to LVT, while the plan and ``flow/cts.tcl`` keep them
+       SLVT. E1's clock network leaks 22.8 µW (Liberty, TT), and its
+       latest pin reads 324.7 ps.
+     - low
+     - Fixed. The plan says that the row swaps the taps and quotes the
+       built trees' figures.
+     - the row's swap list, ``scripts/clock_vt_plan.py`` on E1's global
+       route DEF
 
 Other departures of the RTL and its layout from the plan need no fix:
 

@@ -1779,20 +1779,27 @@ instance and the duty of each enable counted on the workload run, as
 That is about 4.9 mW, or 15 % of the part's 31.3 mW, against the 10 % that
 release 1.4 must reach. The grade's figures scale with its clock.
 
-Three measures were weighed and not taken. The SRAM views charge 1.345 pJ
-on every clock edge whatever ``ce_in`` says, so an enable on idle cycles
-saves nothing that the views count, and gating the macros' clocks would put a
-gate into the clock path of all 18 macros, whose insertion and hold budgets
-are the tightest in the block. The clock tree keeps its SLVT buffers,
-because RVT buffers took the latest register to 420 ps against the 380 ps
-cap. Gates for the reorder buffer's flags, the crossbar's arbiters and the
-map write register were left out, because their enables come from the grant
-and ready paths, which are the critical ones.
+Three measures were weighed and not taken in release 1.4. The SRAM views
+charge 1.345 pJ on every clock edge whatever ``ce_in`` says, so an enable on
+idle cycles saves nothing that the views count, and gating the macros' clocks
+would put a gate into the clock path of all 18 macros, whose insertion and
+hold budgets are the tightest in the block. The clock tree kept its SLVT
+buffers, because RVT buffers took the latest register to 420 ps against the
+380 ps cap. Release 1.5 takes the tree to LVT (Clock tree threshold voltage).
+Gates for the reorder buffer's flags, the crossbar's arbiters and the map
+write register were left out, because their enables come from the grant and
+ready paths, which are the critical ones.
 
-Leakage of the whole block cannot fall by 40 %. The SRAM views' 2.32 mW is
-91 % of release 1.3's 2.55 mW, so even standard cells that leaked nothing
-would leave 2.32 mW, 9 % under release 1.3. The standard cells' own leakage
-is recorded apart (``standard_cell_leakage_mw``).
+Release 1.4's goal asked for the whole block's leakage at 40 % under release
+1.3's (1.529 mW for the part, 1.517 mW for the grade). That cannot be met.
+The SRAM views' 2.32 mW is 91 % of release 1.3's 2.55 mW, so even standard
+cells that leaked nothing would leave 2.32 mW, 9 % under release 1.3. What
+the goal meant was the standard cells' leakage, and from release 1.5 on it
+is stated on them: ``standard_cell_leakage_mw``, the sign-off's leakage less
+the SRAM views' 2.3202 mW, at most 60 % of release 1.3's, which is 0.137 mW
+for the part (from 0.229 mW) and 0.125 mW for the grade (from 0.209 mW).
+Release 1.4 was signed off against the old goal and its record stays as it
+was run.
 
 Each gate goes through the ``clock_gate`` wrapper with ``scan_en`` on its test
 enable, so scan shift clocks every flop, and a gate whose registers have a
@@ -1809,6 +1816,214 @@ choice), or equal on every cycle that the gate passes (the transform's y and z
 coordinates, since only row 0 can meet a stall).
 Enables come from flops or from two or three levels of logic, because a gate
 sees the clock up to four tree levels before its flops.
+
+Clock tree threshold voltage
+----------------------------
+
+Release 1.4 left 0.160 mW of standard-cell leakage in the part and
+0.183 mW in the grade, against goals of 0.137 mW and 0.125 mW. Two thirds of
+it is the clock tree. Its 2,493 buffers and 232 gates were all SLVT, and an
+SLVT buffer leaks about ten times its LVT twin at TT (a ``BUFx12f`` 71 nW
+against 7.2 nW), while the logic had already gone to RVT and LVT wherever its
+slack allowed.
+
+The figures below come from the release 1.4 part as rebuilt from commit
+c3de7fe, whose layout equals release run 19's (89,281 cells). Leakage is the
+Liberty views' at TT, the sign-off's power corner, for each instance of the
+clock network, traced from the two clock ports through buffers and gates by
+``scripts/clock_vt_plan.py``. The sign-off's own reading of the same cells
+was 109.7 µW, 13 % under the Liberty sum, because it weighs the states by
+their probabilities.
+
+.. list-table:: Clock network of release 1.4, part, by level (TT leakage)
+   :header-rows: 1
+   :widths: 12 24 16 16 16 16
+
+   * - Level
+     - Cells (clk, SLVT)
+     - Leakage µW
+     - Gates
+     - ``ring_clk``
+     - Leakage µW
+   * - 1 to 3
+     - 7 buffers
+     - 0.85
+     -
+     - 7 buffers, 1 gate
+     - 0.84
+   * - 4 to 6
+     - 85 buffers
+     - 8.75
+     - 191
+     - 80 buffers
+     - 5.00
+   * - 7
+     - 278 buffers
+     - 27.70
+     - 37
+     - 30 buffers
+     - 1.43
+   * - 8
+     - 1,176 buffers
+     - 46.78
+     - 3
+     -
+     -
+   * - 9 and 10
+     - 830 buffers
+     - 27.00
+     -
+     -
+     -
+
+The gates leak 7.3 µW in all, and the leaves and the two levels above them
+carry 80 % of the tree's leakage.
+
+Each choice of flavours was timed on that routed and extracted layout by
+swapping the cells in place (``scripts/clock_vt_budget.tcl``, one corner a
+session). The builder sizes a tree of another flavour again, so these are
+estimates of the swap alone, before any repair.
+
+.. list-table:: Choices for the clock network, on release 1.4's part layout
+   :header-rows: 1
+   :widths: 34 14 14 14 12 12
+
+   * - Choice
+     - Leakage µW (TT)
+     - Latest pin at SS
+     - Spread at SS
+     - Setup at a gate's enable
+     - Hold at FF
+   * - SLVT (release 1.4)
+     - 125.6
+     - 299.5 ps
+     - 43.5 ps
+     - +25.1 ps
+     - +7.6 ps
+   * - All LVT
+     - 12.4
+     - 353.8 ps
+     - 52.0 ps
+     - -18.2 ps
+     - +7.4 ps
+   * - LVT, gates SLVT
+     - 19.0
+     - 354.4 ps
+     - 59.8 ps
+     - -7.3 ps
+     - +7.4 ps
+   * - LVT, gates and levels 1 to 3 SLVT
+     - 20.5
+     - 335.6 ps
+     - 59.8 ps
+     - -5.5 ps
+     - +7.4 ps
+   * - All RVT
+     - 1.3
+     - 453.3 ps
+     - 67.2 ps
+     - -103.6 ps
+     -
+   * - LVT in the buffers that drive registers
+     - 66.7
+     -
+     -
+     -
+     -
+
+The 380 ps cap holds at SS to every flop and SRAM clock pin. The sign-off's
+extraction read a surfel read path 13.8 ps (2 %) slower than the flow's, and
+the tree's wires lie on the same layers, so we keep 20 ps of the cap for it.
+The flow's own insertion check fails above the specification's 380 ps, and
+a tree that reads more than 360 ps there is not taken. An LVT tree fits
+that with 6 ps to spare even as a plain swap, and the builder, balancing
+with the LVT delays, does better. LVT in only the buffers that drive
+registers would save too little, and RVT misses the cap by 73 ps.
+
+The clock gates stay SLVT. A gate sits three to five levels above its
+registers, so the registers that launch its enable take the slower leaves
+while the gate itself does not, and every level of LVT below the gate comes
+off the enable's budget. The worst gate (the reorder buffer's read word in
+the crossbar, 138 ps into the tree) fell from +25.1 to -7.3 ps in the plain
+swap, and with LVT gates as well to -18.2 ps. The trunk's first levels
+stay SLVT too, since they are common to most branches, so their speed costs
+little skew, and they take about 20 ps off every pin for about 1 µW. The
+SRAM clock taps stay SLVT (1.9 µW), as the tap's delay sets each macro's
+arrival. The swap estimates above swap the taps with the rest of the
+network, so the row with SLVT in levels 1 to 3 reads a little late and a
+little low in leakage against the tree as built.
+
+Release 1.5 therefore builds the tree from LVT buffers (``BUFx4f`` to
+``BUFx24``), then swaps the first four levels to SLVT, with the gates and
+the taps in SLVT. Repair after the tree then sees the real delays. We expect
+the network to fall from 125.6 to about 24 µW at TT, and by about 90 µW at
+the sign-off's reading, which takes the part to about 0.07 mW and the grade
+to about 0.09 mW of standard-cell leakage.
+
+Trial builds from the release 1.4 placements chose the trunk's depth. With
+three SLVT levels the part (build E1) closed easily, but the grade (build G1)
+ended at +3.4 ps of setup on ``map_tvalid`` to the map loader's beat counter
+and +3.6 ps on ``sum_tready`` to the output stage's snapshot gate. Both are
+port paths, whose budgets count from the register nearest the mean clock
+arrival, and with LVT below the gates the mean moved later against the map
+loader's ungated registers and against the snapshot gate. With four SLVT
+levels (builds E3 and G2) the part's final stage read +24.9 ps and the
+grade's port paths +9.4 ps at SS.
+
+The grade's trial also showed two faults of the flow. Its ECO repaired hold
+only where a corner failed, and left ``map_tdata`` inputs at +1.5 ps of hold
+at FF, so the ECO now repairs hold to 6 ps. And the flow read the
+constraints before the parasitics, so the port budgets' reference register
+was chosen on wires without parasitics. In G2 it stood 6.7 ps earlier than
+the one that the sign-off chose, and the grade's worst port path read
++9.4 ps in the flow against -0.1 ps at sign-off. Every stage on the routed
+layout now reads the parasitics first.
+
+The first build of the part from the release 1.4 placement (build E1) gave:
+
+.. list-table:: Clock tree stage and global route, part
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - LVT tree, SLVT trunk
+   * - Tree cells (buffers and gates)
+     - 2,725
+     - 2,827
+   * - Tree depth
+     - 10 levels
+     - 11 levels
+   * - Latest pin at SS, estimated wires
+     - 332.1 ps
+     - 358.2 ps
+   * - Skew at SS, estimated wires
+     - 33.5 ps
+     - 31.7 ps
+   * - Setup at SS after global route
+     - +10.9 ps
+     - +17.8 ps
+   * - Hold at FF after global route
+     - +6.4 ps
+     - +7.2 ps
+   * - Clock network leakage (TT, Liberty)
+     - 125.6 µW
+     - 22.8 µW
+
+The estimate from placed wires runs about 30 ps over the extracted figure,
+which was 299.5 ps for release 1.4.
+
+Clock power should hardly change with the flavour. The tree's power is the
+charge of its wires and of the register clock pins, and an LVT buffer's
+internal energy is within a few percent of its SLVT twin's. On the workload,
+the sign-off's power report of the same release 1.4 layout gives the tree
+7.38 mW: 0.24 mW in levels 1 to 3, 1.71 mW in levels 4 to 6, 1.46 mW in
+level 7, 2.91 mW in level 8, 0.98 mW in levels 9 and 10, and 0.09 mW in the
+ring clock's tree. The same report reads the tree's leakage as 107.3 µW.
+
+The data cells are not needed for the goal, so the leakage recovery keeps its
+25 ps guard and the flow's extraction was not correlated again with the
+sign-off's on the surfel read path.
 
 Supply drop at the core's edges
 -------------------------------
