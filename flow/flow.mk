@@ -181,10 +181,13 @@ $(SPARES_DEF): $(SPARES_DIR)/inputs.sha256
 $(SPARES_ODB): $(SPARES_DEF)
 
 # Clock trees, with setup and hold repaired at SS and FF. The tree's buffers are of CLOCK_TREE_FLAVOUR, and
-# those of its first CLOCK_TRUNK_LEVELS levels of CLOCK_TRUNK_FLAVOUR (flow/cts.tcl).
+# those of its first CLOCK_TRUNK_LEVELS levels of CLOCK_TRUNK_FLAVOUR (flow/cts.tcl). The 1.5 GHz grade keeps
+# a fifth level in SLVT, which brings the mean clock arrival, from which the port budgets count, closer to the
+# output stage's snapshot gate and the map loader's ungated registers: its worst port path went from +3.4 to
+# +12.0 ps at SS.
 CLOCK_TREE_FLAVOUR ?= L
 CLOCK_TRUNK_FLAVOUR ?= SL
-CLOCK_TRUNK_LEVELS ?= 4
+CLOCK_TRUNK_LEVELS ?= $(if $(GRADE),5,4)
 CLOCK_FLAVOURS := CLOCK_TREE_FLAVOUR=$(CLOCK_TREE_FLAVOUR) CLOCK_TRUNK_FLAVOUR=$(CLOCK_TRUNK_FLAVOUR) \
 	CLOCK_TRUNK_LEVELS=$(CLOCK_TRUNK_LEVELS)
 
