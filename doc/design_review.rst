@@ -963,10 +963,12 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        269.1 ps, and ``sum_tready`` to the gate's ENA fell from +15.1 to
        +3.6 ps at SS (flow's extraction, both grades' final layouts).
      - medium
-     - The trunk's fourth level went to SLVT as well (the plan's Clock tree
-       threshold voltage), which in build G2 took the grade's port paths to
-       +9.4 ps in the flow. The release run of the grade gives the sign-off's
-       figure.
+     - The grade keeps five trunk levels in SLVT and the part four (the
+       plan's Clock tree threshold voltage), which brings the mean clock
+       arrival closer to the gate. With the flow's order of parasitics and
+       constraints fixed (L10), four levels left the gate at +6.1 ps at SS in
+       the grade (build G7), and five at over +12 ps (build G8). The release
+       run of the grade gives the sign-off's figure.
      - timing runs at SS of G1's and of release 1.4's grade final layouts,
        and of E1
    * - V6
@@ -992,8 +994,11 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        working tree, changed after G1's ECO ran, now repairs hold to 6 ps,
        and with an SLVT trunk of four levels G2 read +9.4 ps of setup and
        +8.0 ps of hold at one corner each. The sign-off then read -0.1 ps on
-       a ``map_tdata`` input, which L10 explains and fixes. The grade's
-       release run gives the sign-off's figures.
+       a ``map_tdata`` input, which L10 explains and fixes. The ECO now also
+       slows the LVT leaf of an early input register to RVT where that helps
+       setup, and the grade keeps a fifth SLVT trunk level. Build G8 read
+       +12.0 ps of setup at SS and +8.3 ps of hold at FF, one corner each.
+       The grade's release run gives the sign-off's figures.
      - ``final.rpt``, ``eco_before.rpt``, ``eco.rpt`` and ``recover.rpt`` of
        G1, timing runs at SS and FF of G1's and release 1.4's grade final
        layouts

@@ -1954,30 +1954,45 @@ network, so the row with SLVT in levels 1 to 3 reads a little late and a
 little low in leakage against the tree as built.
 
 Release 1.5 therefore builds the tree from LVT buffers (``BUFx4f`` to
-``BUFx24``), then swaps the first four levels to SLVT, with the gates and
-the taps in SLVT. Repair after the tree then sees the real delays. We expect
+``BUFx24``), then swaps the first four levels to SLVT in the part and the
+first five in the grade, with the gates and the taps in SLVT. Repair after the tree then sees the real delays. We expect
 the network to fall from 125.6 to about 24 µW at TT, and by about 90 µW at
 the sign-off's reading, which takes the part to about 0.07 mW and the grade
 to about 0.09 mW of standard-cell leakage.
 
 Trial builds from the release 1.4 placements chose the trunk's depth. With
-three SLVT levels the part (build E1) closed easily, but the grade (build G1)
-ended at +3.4 ps of setup on ``map_tvalid`` to the map loader's beat counter
-and +3.6 ps on ``sum_tready`` to the output stage's snapshot gate. Both are
-port paths, whose budgets count from the register nearest the mean clock
-arrival, and with LVT below the gates the mean moved later against the map
-loader's ungated registers and against the snapshot gate. With four SLVT
-levels (builds E3 and G2) the part's final stage read +24.9 ps and the
-grade's port paths +9.4 ps at SS.
+three SLVT levels the part (build E1) closed easily, with +17.4 ps of setup
+and +7.2 ps of hold at sign-off, but the grade (build G1) ended at +3.4 ps of
+setup on ``map_tvalid`` to the map loader's beat counter and +3.6 ps on
+``sum_tready`` to the output stage's snapshot gate. Both are port paths,
+whose budgets count from the register nearest the mean clock arrival. With
+LVT below the gates the mean moved later, while the snapshot gate's clock
+stays at the trunk and the map loader's ungated registers sit on a short
+branch. Every SLVT level below the trunk brings the mean earlier against
+them.
 
-The grade's trial also showed two faults of the flow. Its ECO repaired hold
-only where a corner failed, and left ``map_tdata`` inputs at +1.5 ps of hold
-at FF, so the ECO now repairs hold to 6 ps. And the flow read the
-constraints before the parasitics, so the port budgets' reference register
-was chosen on wires without parasitics. In G2 it stood 6.7 ps earlier than
-the one that the sign-off chose, and the grade's worst port path read
-+9.4 ps in the flow against -0.1 ps at sign-off. Every stage on the routed
-layout now reads the parasitics first.
+The grade's trials also showed three faults of the flow:
+
+* Its ECO repaired hold only where a corner failed, and left ``map_tdata``
+  inputs at +1.5 ps of hold at FF. The ECO now repairs hold to 6 ps, within
+  the setup margin.
+* The flow read the constraints before the parasitics, so the port budgets'
+  reference register was chosen on wires without parasitics. In build G2
+  (four SLVT levels) it stood 6.7 ps earlier than the one that the sign-off
+  chose, and a ``map_tdata`` input read +9.4 ps in the flow against -0.1 ps
+  at sign-off. Every stage on the routed layout now reads the parasitics
+  first, and G2's layout then read +3.4 ps.
+* On routed wires the map loader's ungated registers came about 30 ps ahead
+  of the mean, which the clock tree stage's estimates did not show. The ECO
+  now swaps the LVT leaf buffer of an input register under the setup margin
+  to its RVT twin, which has the same footprint, and keeps the swap only if
+  the worst setup improves.
+
+With these, four SLVT levels gave the part +24.9 ps of setup and +7.6 ps of
+hold in its final stage (build E5) and the grade +6.1 ps at SS alone (build
+G7), on the snapshot gate. Five levels in the grade (build G8, 35 more SLVT
+buffers) gave +12.0 ps of setup at SS and +8.3 ps of hold at FF, each timed
+with one corner loaded.
 
 The first build of the part from the release 1.4 placement (build E1) gave:
 
