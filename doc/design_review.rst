@@ -1013,8 +1013,9 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        ``clkbuf_leaf_12_clk``). The drop was not computed for E1, and the
        LVT buffers' current was not compared with the SLVT ones.
      - none found
-     - None needed on this evidence. The sign-off's ``ir`` group of release
-       1.5's runs must confirm it.
+     - None needed. The sign-off's ``ir`` group of run 21 reads 1.20 % on
+       VDD and 1.26 % on VSS for the part, at surfel macros as in release
+       1.4, and 1.26 % and 1.32 % for the grade (run 22).
      - a placement check of E1's database against the side stacks, the
        sign-off's ``ir`` group of run 19
    * - V8

@@ -8,8 +8,8 @@ in two speed grades: the 1.41 GHz part (709 ps) and the 1.5 GHz grade
 of these notes come from release 1.1 (run 9, and run 8 for the grade) unless
 they name another run. Release 1.2 added spare cells, and release 1.3 added
 status bit 56 on them in metal alone. The section Releases 1.2 and 1.3 says
-what each changes for the top level, and the section Release 1.4 what the
-all-layer revision changes.
+what each changes for the top level, and the sections Release 1.4 and
+Release 1.5 what the all-layer revisions change.
 
 The layout of run 9 has a die of 299.376 x 199.584 µm (3:2) around a core of
 295.272 x 195.480 µm, which holds 724 rows and was sized for 62 % starting
@@ -744,6 +744,86 @@ power:
 
 Each view is written in a session of its own with one corner loaded, and
 the file names are those of release 1.3. The manifests of runs 19 and 20
+give each file's SHA-256.
+
+Release 1.5
+===========
+
+Release 1.5 is an all-layer revision of both grades with release 1.4's RTL
+(runs 21 and 22, ``runs/r21_release.rst``). Its clock tree is built from LVT
+buffers with an SLVT trunk, and both grades are signed off. The ports,
+pin places, outline and LEF abstract stay release 1.1's (both abstracts are
+that file byte for byte), so the top level's floorplan, routing and supply
+connection stay as they are. The other views change with the new layout, as
+a set.
+
+Nothing changes at the pins. What the top level must take in is timing and
+power:
+
+* The clock pins' latencies change with the new tree: at SS the part's
+  ``clk`` grows by 15 to 27 ps and its ``ring_clk`` by 30 to 33 ps, while the
+  grade's, with its deeper SLVT trunk, move by 7.1 ps at most. The table
+  gives ``min_clock_tree_path`` and ``max_clock_tree_path`` for a sharp
+  rising edge, as for release 1.4. A top
+  level balanced to release 1.4's views must be timed again with these.
+* The port delays of the hand-off constraints come from the new mean clock
+  arrivals, and the Liberty views' arcs from the new layout.
+* The block's power at the workload is 115.6 mW in the part and 121.3 mW in
+  the grade, against 115.0 and 121.8 mW in release 1.4. The standard cells
+  take 24.57 and 25.90 mW, and the block's leakage at TT falls to 2.39 and
+  2.40 mW, 2.32 mW of it the SRAM views'.
+* The worst static drop inside the block is 1.20 % on VDD and 1.26 % on VSS
+  in the part, and 1.26 % and 1.32 % in the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock pin
+     - Corner
+     - Part, min
+     - Part, max
+     - Grade, min
+     - Grade, max
+   * - ``clk``
+     - SS
+     - 246.6 ps
+     - 288.3 ps
+     - 227.3 ps
+     - 273.9 ps
+   * - ``clk``
+     - TT
+     - 189.0 ps
+     - 220.4 ps
+     - 178.7 ps
+     - 214.0 ps
+   * - ``clk``
+     - FF
+     - 156.8 ps
+     - 183.3 ps
+     - 151.4 ps
+     - 182.2 ps
+   * - ``ring_clk``
+     - SS
+     - 189.3 ps
+     - 211.6 ps
+     - 167.4 ps
+     - 186.0 ps
+   * - ``ring_clk``
+     - TT
+     - 149.5 ps
+     - 165.9 ps
+     - 131.1 ps
+     - 147.3 ps
+   * - ``ring_clk``
+     - FF
+     - 125.5 ps
+     - 140.8 ps
+     - 111.3 ps
+     - 126.9 ps
+
+Each view is written in a session of its own with one corner loaded, and
+the file names are those of release 1.4. The manifests of runs 21 and 22
 give each file's SHA-256.
 
 Speed grade fomalhaut_icp_1g5

@@ -224,3 +224,23 @@ the sign-off's own. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 14,043.5
      - ``r19_release.rst``
+   * - 21
+     - 8435fd0
+     - release 1.5, 1.41 GHz part, LVT clock tree, whole sign-off from a fresh clone of 0230d47, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 14,161.7
+     - ``r21_release.rst``
+   * - 22
+     - 8435fd0
+     - release 1.5, 1.5 GHz grade, LVT clock tree, whole sign-off from a fresh clone of 89adf7a, SIGNOFF PASS
+     - +12.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 14,172.0
+     - ``r21_release.rst``

@@ -4,21 +4,21 @@ fomalhaut_icp,bench_lane_cycles_per_query,36.07
 fomalhaut_icp,bench_mapA_lane_cycles_per_query,36.77
 fomalhaut_icp,bench_mapC_lane_cycles_per_query,35.37
 fomalhaut_icp,bench_queries,2890
-fomalhaut_icp,cell_area_um2,14090.3
+fomalhaut_icp,cell_area_um2,14161.7
 fomalhaut_icp,core_area_um2,57719.8
 fomalhaut_icp,die_area_um2,59750.7
 fomalhaut_icp,excepted_endpoints,3564
 fomalhaut_icp,exceptions,27
-fomalhaut_icp,hold_slack_ns,0.007461
+fomalhaut_icp,hold_slack_ns,0.007157
 fomalhaut_icp,max_delays_ns,0.709
 fomalhaut_icp,period_ns,0.709
-fomalhaut_icp,power_mw,114.98
-fomalhaut_icp,setup_slack_ns,0.014116
-fomalhaut_icp,standard_cell_leakage_mw,0.159846
-fomalhaut_icp,standard_cell_power_mw,23.9719
+fomalhaut_icp,power_mw,115.566
+fomalhaut_icp,setup_slack_ns,0.012913
+fomalhaut_icp,standard_cell_leakage_mw,0.0746034
+fomalhaut_icp,standard_cell_power_mw,24.5716
 fomalhaut_icp,synth_cells,72816
 fomalhaut_icp,timed_endpoints,94544
-fomalhaut_icp,wire_length_um,959460
+fomalhaut_icp,wire_length_um,964491
 fomalhaut_icp-flag,bench_cycles,26058
 fomalhaut_icp-flag,bench_lane_cycles_per_query,36.07
 fomalhaut_icp-flag,bench_mapA_lane_cycles_per_query,36.77
@@ -46,21 +46,21 @@ fomalhaut_icp_1g5,bench_lane_cycles_per_query,36.07
 fomalhaut_icp_1g5,bench_mapA_lane_cycles_per_query,36.77
 fomalhaut_icp_1g5,bench_mapC_lane_cycles_per_query,35.37
 fomalhaut_icp_1g5,bench_queries,2890
-fomalhaut_icp_1g5,cell_area_um2,14043.5
+fomalhaut_icp_1g5,cell_area_um2,14172
 fomalhaut_icp_1g5,core_area_um2,57719.8
 fomalhaut_icp_1g5,die_area_um2,59750.7
 fomalhaut_icp_1g5,excepted_endpoints,3564
 fomalhaut_icp_1g5,exceptions,27
-fomalhaut_icp_1g5,hold_slack_ns,0.006356
+fomalhaut_icp_1g5,hold_slack_ns,0.008015
 fomalhaut_icp_1g5,max_delays_ns,0.666
 fomalhaut_icp_1g5,period_ns,0.666
-fomalhaut_icp_1g5,power_mw,121.824
-fomalhaut_icp_1g5,setup_slack_ns,0.00675
-fomalhaut_icp_1g5,standard_cell_leakage_mw,0.182846
-fomalhaut_icp_1g5,standard_cell_power_mw,26.3829
+fomalhaut_icp_1g5,power_mw,121.327
+fomalhaut_icp_1g5,setup_slack_ns,0.010956
+fomalhaut_icp_1g5,standard_cell_leakage_mw,0.0834813
+fomalhaut_icp_1g5,standard_cell_power_mw,25.903
 fomalhaut_icp_1g5,synth_cells,72816
 fomalhaut_icp_1g5,timed_endpoints,94544
-fomalhaut_icp_1g5,wire_length_um,954896
+fomalhaut_icp_1g5,wire_length_um,960298
 fomalhaut_icp_1g5-flag,bench_cycles,26058
 fomalhaut_icp_1g5-flag,bench_lane_cycles_per_query,36.07
 fomalhaut_icp_1g5-flag,bench_mapA_lane_cycles_per_query,36.77
