@@ -8,7 +8,7 @@ EQUIV_THREADS ?= $(THREADS)
 # After eight ticks of reset both synchronizers and the clears behind them have acted, and 16 sets no
 # further register
 EQUIV_RESET_CYCLES ?= 8
-EQUIV_TOP := fomalhaut_icp
+EQUIV_TOP := $(TOP)
 
 # The final stage's netlist is proved. The global route's netlist can be written here too, for a proof
 # before detailed routing (make equiv LAST_NETLIST=$(GROUTE_NETLIST)).
@@ -27,7 +27,7 @@ $(GROUTE_NETLIST): $(GROUTE_ODB) flow/netlist.tcl
 EQUIV_RTL_FILES = $(if $(ECO),$(sort $(wildcard $(ECO_SRC)/rtl/*.v)),$(RTL_FILES))
 # The hints are the stages of the synthesis whose netlist was laid out, which for an ECO is the frozen one
 EQUIV_HINTS := $(BASE_SYNTH_DIR)/stages
-equiv_reference = $(SYNTH_EXE) ref --top $(EQUIV_TOP) -G LANES=$(LANES) \
+equiv_reference = $(SYNTH_EXE) ref --top $(EQUIV_TOP) $(if $(DERIVATIVE),,-G LANES=$(LANES)) \
 	$(addprefix --lib ,$(LIB_FILES_SS) $(MACRO_LIBS)) --remove-port scan_out \
 	--findings $(EQUIV_INPUTS)/findings.txt -o $(EQUIV_INPUTS)/reference.v $(EQUIV_RTL_FILES)
 

@@ -1,4 +1,4 @@
-# Flat synthesis of fomalhaut_icp, run by gatesyn with the settings from tools.mk
+# Flat synthesis of the block (fomalhaut_icp or its five-lane derivative), run by gatesyn with the settings from tools.mk
 
 set out $::env(SYNTH_DIR)
 file mkdir $out
@@ -24,7 +24,13 @@ if {[info exists ::env(SYNTH_UNITS)]} {
     set_keep_hierarchy -all
 }
 
-read_rtl -top fomalhaut_icp -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+# The derivative's wrapper sets its own lane count
+set top $::env(DESIGN_NAME)
+if {$top eq "fomalhaut_icp"} {
+    read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+} else {
+    read_rtl -top $top {*}$::env(RTL_FILES)
+}
 
 # Kept modules name their cells with '/', which the constraints' flat names do not match, so the count
 # by unit runs on the two clocks alone
@@ -71,19 +77,32 @@ if {[info exists ::env(SYNTH_UNITS)]} {
         }
     }
     close $channel
+    # A module with parameters other than its defaults is kept under a longer name that holds its own
+    proc module_named {stem} {
+        global own
+        if {[dict exists $own $stem]} {
+            return $stem
+        }
+        set found [lsearch -all -inline -regexp [dict keys $own] "(^|\\W)${stem}(\\W|$)"]
+        if {[llength $found] != 1} {
+            error "no single kept module for $stem: $found"
+        }
+        return [lindex $found 0]
+    }
     set summary [open $out/units_summary.rpt w]
-    puts $summary [format "%-40s %8d" fomalhaut_icp [unit_cells fomalhaut_icp]]
-    foreach top {fomalhaut_icp search_core point_path result_path} {
-        foreach {count child} [dict get $below $top] {
-            puts $summary [format "  %-38s %8d" "$top/$child" [expr {$count * [unit_cells $child]}]]
+    puts $summary [format "%-40s %8d" $top [unit_cells $top]]
+    foreach unit {fomalhaut_icp search_core point_path result_path} {
+        set module [module_named $unit]
+        foreach {count child} [dict get $below $module] {
+            puts $summary [format "  %-38s %8d" "$unit/$child" [expr {$count * [unit_cells $child]}]]
         }
     }
     close $summary
     exit 0
 }
 
-write_netlist $out/fomalhaut_icp.v
-file copy -force $::env(SYNTH_SDC) $out/fomalhaut_icp.sdc
+write_netlist $out/$top.v
+file copy -force $::env(SYNTH_SDC) $out/$top.sdc
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
