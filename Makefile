@@ -1,21 +1,26 @@
 # fomalhaut-icp build
 
-LANES ?= 4
 THREADS ?= 8
+# Derivative: empty for the four-lane part and its grade, l5 for fomalhaut_icp_l5, which holds the part at
+# LANES = 5 under the instance u_icp and builds from the same scripts into build/l5 under its own configuration
+DERIVATIVE ?=
+TOP := fomalhaut_icp$(if $(DERIVATIVE),_$(DERIVATIVE))
+LANES ?= $(if $(DERIVATIVE),5,4)
+CORE_PATH := $(if $(DERIVATIVE),u_icp.)
 # Speed grade: empty for the 1.41 GHz part, 1g5 for fomalhaut_icp_1g5 (666 ps), which builds from the same
 # scripts into build/1g5 and signs off under its own configuration
 GRADE ?=
 # Functional ECO in metal on the released layout (eco/README.rst), or empty for the design as released
 ECO ?=
-BUILD := build$(if $(GRADE),/$(GRADE))
-CONFIG := signoff/fomalhaut_icp$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).toml
+BUILD := build$(if $(GRADE),/$(GRADE))$(if $(DERIVATIVE),/$(DERIVATIVE))
+CONFIG := signoff/$(TOP)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).toml
 # The frozen release's hand-off manifest, which the layout under the patch must repeat (release 1.4's)
 BASE_MANIFEST ?= runs/r$(if $(GRADE),20,19)_handoff_manifest.txt
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # --record writes the recorded figures into runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: all cases model-check quick quick-grade grade-1g5 abstract-compare abstract-compare-selftest early floorplan-check clock-polarity clock-polarity-selftest flow-gate ci signoff \
+.PHONY: all cases model-check quick quick-grade grade-1g5 quick-l5 derivative-l5 abstract-compare abstract-compare-selftest early floorplan-check clock-polarity clock-polarity-selftest flow-gate ci signoff \
 	handoff flag-mutants clean
 
 all: handoff
@@ -46,6 +51,14 @@ quick-grade: $(if $(ECO),eco-source)
 # The 1.5 GHz grade from a clean checkout to its sign-off and manifest, in build/1g5
 grade-1g5:
 	$(MAKE) GRADE=1g5 signoff
+
+# The five-lane derivative's locked limits, sources and bench, which CI checks without building its layout
+quick-l5:
+	signoff run signoff/fomalhaut_icp_l5.toml --only lock,design,bench --out build/l5/signoff/quick
+
+# The five-lane derivative from a clean checkout to its sign-off, in build/l5
+derivative-l5:
+	$(MAKE) DERIVATIVE=l5 signoff
 
 # The grade keeps the 1.41 GHz part's outline, pins, macros and grid, so both LEF abstracts must be equal
 ABSTRACT_DIR := build/flow/handoff
@@ -103,6 +116,7 @@ clock-polarity-selftest: $(SYNTH_NETLIST)
 ci:
 	$(MAKE) quick
 	$(MAKE) quick-grade
+	$(MAKE) quick-l5
 	$(MAKE) model-check
 	$(MAKE) final
 	$(MAKE) flow-gate

@@ -6,6 +6,12 @@ if {![info exists core_period]} {
     set core_period 709
 }
 
+# Instance path of the part: empty here, and u_icp. in the five-lane derivative, whose constraints set it
+# first and then read this file, which unsets it at its end
+if {![info exists core_path]} {
+    set core_path ""
+}
+
 # Clocks
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -75,17 +81,17 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Clock crossings
 # Handshake requests and acknowledges go only into first synchronizer stages. One core period bounds their skew
 # against the held data. The ring's synchronizers lie in u_config_ring, the core's elsewhere.
-set core_sync_first [get_pins {u_core_config.*_sync.stage1*/D u_status_sender.*_sync.stage1*/D}]
-set ring_sync_first [get_pins {u_config_ring.*_sync.stage1*/D}]
+set core_sync_first [get_pins [list ${core_path}u_core_config.*_sync.stage1*/D ${core_path}u_status_sender.*_sync.stage1*/D]]
+set ring_sync_first [get_pins ${core_path}u_config_ring.*_sync.stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_sync_first
 set_false_path -hold -from [get_clocks ring_clk] -to $core_sync_first
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $ring_sync_first
 set_false_path -hold -from [get_clocks clk] -to $ring_sync_first
 # The shadow is held from request to acknowledge, and the core copies it two core edges after the request arrives
-set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_config_ring.shadow_*}] -to [get_clocks clk]
-set_false_path -hold -from [get_cells {u_config_ring.shadow_*}] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells ${core_path}u_config_ring.shadow_*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells ${core_path}u_config_ring.shadow_*] -to [get_clocks clk]
 # The status word is held from request to acknowledge, and the ring copies it two ring edges after the request arrives
-set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_status_sender.status_word*}] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_cells {u_status_sender.status_word*}] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells ${core_path}u_status_sender.status_word*] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_cells ${core_path}u_status_sender.status_word*] -to [get_clocks ring_clk]
 
-unset core_period
+unset core_period core_path

@@ -65,6 +65,10 @@
       "tb/fomalhaut_icp_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "BENCH_LANES": "4",
+      "BENCH_TOP": "fomalhaut_icp"
+    },
     "data": [
       "tests/cases"
     ],

@@ -262,7 +262,7 @@ foreach pin $macro_clock_pins {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set feed [pick_feed $pin_x $pin_y 35.0]
-    set name [regsub -all {[\\\[\]]} [lindex [split [$macro getName] .] 0] {}]
+    set name [regsub -all {[\\\[\]]} [lsearch -inline -glob [split [$macro getName] .] gen_*] {}]
     set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$name]
     set tap_net [odb::dbNet_create $block sram_clock_$name]
     $tap_net setSigType CLOCK

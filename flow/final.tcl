@@ -32,14 +32,14 @@ close $drc_file
 
 # Final views, written before extraction
 write_db $::env(STAGE_OUT)
-write_def $stage_dir/fomalhaut_icp.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $stage_dir/fomalhaut_icp.v
+write_def $stage_dir/$::env(DESIGN_NAME).def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $stage_dir/$::env(DESIGN_NAME).v
 
 # Timing on extracted wires, the same at both corners since ASAP7 has one set of rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_dir/fomalhaut_icp.spef
+write_spef $stage_dir/$::env(DESIGN_NAME).spef
 foreach corner {ss ff} {
-    read_spef -corner $corner $stage_dir/fomalhaut_icp.spef
+    read_spef -corner $corner $stage_dir/$::env(DESIGN_NAME).spef
 }
 read_sdc $::env(FUNC_SDC)
 free_scan_inputs

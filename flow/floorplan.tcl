@@ -36,14 +36,19 @@ set height [expr {(-$b + sqrt($b * $b + 6.0 * $core_area)) / 3.0}]
 set rows [expr {int(round(($height / $row_height - 4) / 8.0)) * 8 + 4}]
 set core_height [expr {$rows * $row_height}]
 
-# The core keeps release 1.1's 5,468 sites, because the top level's floorplan holds that outline and its pins.
-# The 62 % sized it at release 1.1's cell area. The die's width follows from the core, and its height from the
+# The part keeps release 1.1's 5,468 sites, because the top level's floorplan holds that outline and its pins.
+# The 62 % sized it at release 1.1's cell area. The five-lane derivative takes the width at which its own rows
+# make a 3:2 die with the part's margins. The die's width follows from the core, and its height from the
 # width, which leaves the north margin a little off the south one.
-set core_sites 5468
-set core_width [expr {$core_sites * $site_width}]
-if {$rows != 724} {
-    error "the cells need $rows rows against release 1.1's 724"
+if {$::env(DESIGN_NAME) eq "fomalhaut_icp"} {
+    set core_sites 5468
+    if {$rows != 724} {
+        error "the cells need $rows rows against release 1.1's 724"
+    }
+} else {
+    set core_sites [expr {int(floor((1.5 * $core_height + $b) / $site_width))}]
 }
+set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$die_width / 1.5}]
 set north_margin [expr {$die_height - $core_y - $core_height}]

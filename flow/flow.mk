@@ -2,17 +2,21 @@
 
 BUILD ?= build
 FLOW_OUT := $(BUILD)/flow
+# The block (TOP and DERIVATIVE in the Makefile), and the instance path of the part inside it: empty for the
+# part and its grade, u_icp. under the five-lane derivative's wrapper
+TOP ?= fomalhaut_icp
 LANES ?= 4
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+CORE_PATH ?=
+RTL_FILES ?= $(filter-out $(if $(DERIVATIVE),,rtl/fomalhaut_icp_l5.v),$(sort $(wildcard rtl/*.v)))
 # The functional constraints of the grade (GRADE in the Makefile), and those that synthesis reads: both grades
 # are synthesized under the 1.41 GHz part's, so that they share one netlist and the grade's 666 ps is closed in
-# layout
-FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
-SHIFT_SDC := constraints/shift$(if $(GRADE),_$(GRADE)).sdc
-SYNTH_SDC := constraints/func.sdc
+# layout. The derivative's files set the instance path and then read the part's.
+FUNC_SDC := constraints/func$(if $(DERIVATIVE),_$(DERIVATIVE))$(if $(GRADE),_$(GRADE)).sdc
+SHIFT_SDC := constraints/shift$(if $(DERIVATIVE),_$(DERIVATIVE))$(if $(GRADE),_$(GRADE)).sdc
+SYNTH_SDC := constraints/func$(if $(DERIVATIVE),_$(DERIVATIVE)).sdc
 MODE_SDC_func := $(FUNC_SDC)
 # Every file that the functional constraints read, for the stages' content stamps
-FUNC_SDC_FILES := $(sort $(FUNC_SDC) $(SYNTH_SDC))
+FUNC_SDC_FILES := $(sort $(FUNC_SDC) $(SYNTH_SDC) constraints/func.sdc)
 MODE_SDC_shift := $(SHIFT_SDC)
 SHIFT_SDC_FILES := $(sort $(SHIFT_SDC) constraints/shift.sdc)
 
@@ -37,11 +41,13 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakera
 # come only from the swap and the RTL, and the remaining flops and latches have no scan twin
 DONT_USE_CELLS := DFFHQx4_* DFFASRHQNx1_* DFFLQN* DFFLQx4_* DHLx* DLLx* SDF* ICG*
 
-export PLATFORM_DIR LIB_FILES_SS LIB_FILES_FF LIB_FILES_TT MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS LANES
+DESIGN_NAME := $(TOP)
+export PLATFORM_DIR LIB_FILES_SS LIB_FILES_FF LIB_FILES_TT MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS LANES \
+	DESIGN_NAME CORE_PATH
 
 # Checkpoints
 BASE_SYNTH_DIR := $(FLOW_OUT)/synth
-BASE_SYNTH_NETLIST := $(BASE_SYNTH_DIR)/fomalhaut_icp.v
+BASE_SYNTH_NETLIST := $(BASE_SYNTH_DIR)/$(TOP).v
 UNITS_DIR := $(FLOW_OUT)/synth_units
 FLOOR_DIR := $(FLOW_OUT)/floorplan
 FLOOR_ODB := $(FLOOR_DIR)/1_floorplan.odb
@@ -49,10 +55,10 @@ PDN_ODB := $(FLOOR_DIR)/2_pdn.odb
 SCAN_ODB := $(FLOOR_DIR)/3_scan.odb
 PLACE_DIR := $(FLOW_OUT)/place
 PLACE_ODB := $(PLACE_DIR)/place.odb
-PLACE_DEF := $(PLACE_DIR)/fomalhaut_icp.def
+PLACE_DEF := $(PLACE_DIR)/$(TOP).def
 SPARES_DIR := $(FLOW_OUT)/spares
 SPARES_ODB := $(SPARES_DIR)/spares.odb
-SPARES_DEF := $(SPARES_DIR)/fomalhaut_icp.def
+SPARES_DEF := $(SPARES_DIR)/$(TOP).def
 CTS_DIR := $(FLOW_OUT)/cts
 CTS_ODB := $(CTS_DIR)/cts.odb
 GROUTE_DIR := $(FLOW_OUT)/groute
@@ -64,26 +70,26 @@ ECO_ODB := $(ECO_DIR)/eco.odb
 RECOVER_DIR := $(FLOW_OUT)/recover
 RECOVER_ODB := $(RECOVER_DIR)/recover.odb
 BASE_FINAL_DIR := $(FLOW_OUT)/final
-BASE_FINAL_ODB := $(BASE_FINAL_DIR)/fomalhaut_icp.odb
-BASE_FINAL_DEF := $(BASE_FINAL_DIR)/fomalhaut_icp.def
-BASE_FINAL_GDS := $(BASE_FINAL_DIR)/fomalhaut_icp.gds
+BASE_FINAL_ODB := $(BASE_FINAL_DIR)/$(TOP).odb
+BASE_FINAL_DEF := $(BASE_FINAL_DIR)/$(TOP).def
+BASE_FINAL_GDS := $(BASE_FINAL_DIR)/$(TOP).gds
 ECO_FINAL_DIR := $(FLOW_OUT)/eco_final
-ECO_FINAL_ODB := $(ECO_FINAL_DIR)/fomalhaut_icp.odb
-ECO_FINAL_DEF := $(ECO_FINAL_DIR)/fomalhaut_icp.def
-ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/fomalhaut_icp.v
-ECO_FINAL_SPEF := $(ECO_FINAL_DIR)/fomalhaut_icp.spef
-ECO_FINAL_GDS := $(ECO_FINAL_DIR)/fomalhaut_icp.gds
+ECO_FINAL_ODB := $(ECO_FINAL_DIR)/$(TOP).odb
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/$(TOP).def
+ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/$(TOP).v
+ECO_FINAL_SPEF := $(ECO_FINAL_DIR)/$(TOP).spef
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(TOP).gds
 
 # What the views, checks and sign-off read: the frozen design's netlist and layout, or with ECO set its
 # changed RTL's netlist and the patched layout
 SYNTH_DIR := $(if $(ECO),$(FLOW_OUT)/eco_synth,$(BASE_SYNTH_DIR))
-SYNTH_NETLIST := $(SYNTH_DIR)/fomalhaut_icp.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FINAL_DIR := $(if $(ECO),$(ECO_FINAL_DIR),$(BASE_FINAL_DIR))
-FINAL_ODB := $(FINAL_DIR)/fomalhaut_icp.odb
-FINAL_DEF := $(FINAL_DIR)/fomalhaut_icp.def
-FINAL_NETLIST := $(FINAL_DIR)/fomalhaut_icp.v
-FINAL_SPEF := $(FINAL_DIR)/fomalhaut_icp.spef
-FINAL_GDS := $(FINAL_DIR)/fomalhaut_icp.gds
+FINAL_ODB := $(FINAL_DIR)/$(TOP).odb
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 FLOOR_CHECK := python3 scripts/check_floorplan.py $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
@@ -209,8 +215,10 @@ $(GROUTE_DIR)/inputs.sha256: $(CTS_ODB) FORCE
 $(GROUTE_ODB): $(GROUTE_DIR)/inputs.sha256
 	STAGE_IN=$(CTS_ODB) STAGE_OUT=$@ FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) flow/groute.tcl > $(GROUTE_DIR)/groute.log 2>&1 || { tail -20 $(GROUTE_DIR)/groute.log; exit 1; }
-	python3 scripts/congestion_map.py $(GROUTE_DIR)/fomalhaut_icp.def $(GROUTE_DIR)/congestion.rpt \
+	python3 scripts/congestion_map.py $(GROUTE_DIR)/$(TOP).def $(GROUTE_DIR)/congestion.rpt \
 		$(GROUTE_DIR)/congestion.png > $(GROUTE_DIR)/overflow.rpt
+	python3 scripts/spine_tracks.py --guide $(GROUTE_DIR)/groute.guide --def $(GROUTE_DIR)/$(TOP).def --lef $(TECH_LEF) \
+		--layers flow/routing_layers.tcl > $(GROUTE_DIR)/spine_tracks.rpt
 
 # Detailed route, only from a global route without overflow, or with at most two gcell edges one track into
 # the capacity held back for the detailed router. Fresh builds of the 1.5 GHz grade ended every global route
@@ -266,19 +274,19 @@ $(BASE_FINAL_DEF): $(BASE_FINAL_DIR)/inputs.sha256
 	STAGE_IN=$(RECOVER_ODB) STAGE_OUT=$(BASE_FINAL_ODB) FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) flow/final.tcl > $(BASE_FINAL_DIR)/final.log 2>&1 || { tail -20 $(BASE_FINAL_DIR)/final.log; exit 1; }
 
-$(BASE_FINAL_ODB) $(BASE_FINAL_DIR)/fomalhaut_icp.v $(BASE_FINAL_DIR)/fomalhaut_icp.spef: $(BASE_FINAL_DEF)
+$(BASE_FINAL_ODB) $(BASE_FINAL_DIR)/$(TOP).v $(BASE_FINAL_DIR)/$(TOP).spef: $(BASE_FINAL_DEF)
 
 # The fakeram macros have no layout, so they stay empty cells in the GDS, with their pins in the DEF
 define final_views
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(1)/fomalhaut_icp.def --top fomalhaut_icp \
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(1)/$(TOP).def --top $(TOP) \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-		$(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $(1)/fomalhaut_icp.gds > $(1)/merge_gds.log 2>&1 \
+		$(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fakeram.*' --out $(1)/$(TOP).gds > $(1)/merge_gds.log 2>&1 \
 		|| { tail -5 $(1)/merge_gds.log; exit 1; }
-	DEF=$(1)/fomalhaut_icp.def IMAGE=$(1)/final.png $(PICTURE_RUN) flow/picture.tcl > $(1)/picture.log 2>&1
-	DESIGN=$(1)/fomalhaut_icp.odb SPEF=$(1)/fomalhaut_icp.spef REPORT=$(1)/clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
+	DEF=$(1)/$(TOP).def IMAGE=$(1)/final.png $(PICTURE_RUN) flow/picture.tcl > $(1)/picture.log 2>&1
+	DESIGN=$(1)/$(TOP).odb SPEF=$(1)/$(TOP).spef REPORT=$(1)/clock_insertion.rpt FUNC_SDC=$(FUNC_SDC) \
 		$(PNR_RUN) scripts/clock_insertion.tcl > $(1)/clock_insertion.log 2>&1 || { tail -5 $(1)/clock_insertion.rpt; exit 1; }
-	python3 scripts/report_cells.py $(1)/fomalhaut_icp.def $(LIB_FILES_SS) $(MACRO_LIBS) > $(1)/cell_mix.rpt
-	python3 scripts/clock_vt_plan.py --def $(1)/fomalhaut_icp.def $(foreach lib,$(LIB_FILES_TT),--lib $(lib)) \
+	python3 scripts/report_cells.py $(1)/$(TOP).def $(LIB_FILES_SS) $(MACRO_LIBS) > $(1)/cell_mix.rpt
+	python3 scripts/clock_vt_plan.py --def $(1)/$(TOP).def $(foreach lib,$(LIB_FILES_TT),--lib $(lib)) \
 		--picture $(1)/clock_tree.png $(foreach lef,$(MACRO_LEFS),--lef $(lef)) > $(1)/clock_network.rpt \
 		|| { tail -5 $(1)/clock_network.rpt; exit 1; }
 endef
@@ -345,10 +353,10 @@ HANDOFF_WORK := $(FLOW_OUT)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_COMBINATIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fomalhaut_icp_$(corner).lib)
-HANDOFF_SDCS := $(foreach combination,$(HANDOFF_COMBINATIONS),$(HANDOFF_DIR)/fomalhaut_icp_$(combination).sdc)
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/fomalhaut_icp,.gds .def .v _synth.v .spef)
-HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_DIR)/fomalhaut_icp.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SDCS := $(foreach combination,$(HANDOFF_COMBINATIONS),$(HANDOFF_DIR)/$(TOP)_$(combination).sdc)
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .def .v _synth.v .spef)
+HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST
 
 # The kit's Liberty files of a corner, and the mode and corner of a name such as func_ss
@@ -363,31 +371,31 @@ handoff: $(HANDOFF_FILES)
 		rm -v $(HANDOFF_MANIFEST); fi
 
 # The GDS, DEF and synthesized netlist are the files that the sign-off reads
-$(HANDOFF_DIR)/fomalhaut_icp.gds: $(FINAL_GDS)
-$(HANDOFF_DIR)/fomalhaut_icp.def: $(FINAL_DEF)
-$(HANDOFF_DIR)/fomalhaut_icp_synth.v: $(SYNTH_NETLIST)
-$(HANDOFF_DIR)/fomalhaut_icp.v: $(FINAL_NETLIST)
-$(HANDOFF_DIR)/fomalhaut_icp.spef: $(FINAL_SPEF)
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(TOP).def: $(FINAL_DEF)
+$(HANDOFF_DIR)/$(TOP)_synth.v: $(SYNTH_NETLIST)
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/$(TOP).spef: $(FINAL_SPEF)
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Liberty views, and the LEF abstract with the one at SS, from the functional constraints without the port
 # drivers: a grade's own settings, then the shared file
-$(HANDOFF_WORK)/view.sdc: $(FUNC_SDC) $(SYNTH_SDC) $(FINAL_GDS)
+$(HANDOFF_WORK)/view.sdc: $(FUNC_SDC_FILES) $(FINAL_GDS)
 	@mkdir -p $(@D)
-	{ grep -h '^set core_period' $(FUNC_SDC) || true; grep -v '^set_driving_cell' $(SYNTH_SDC); } > $@
+	{ grep -h '^set core_\(period\|path\) ' $(FUNC_SDC_FILES) || true; grep -v '^set_driving_cell' constraints/func.sdc; } > $@
 
-$(HANDOFF_DIR)/fomalhaut_icp_%.lib: $(HANDOFF_WORK)/view.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/view.sdc flow/handoff.tcl
 	@mkdir -p $(@D)
 	CORNER=$* CORNER_LIBS="$(call corner_libs,$*)" FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) VIEW_SDC=$< \
 		HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/handoff_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/handoff_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/fomalhaut_icp.lef: $(HANDOFF_DIR)/fomalhaut_icp_ss.lib
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_ss.lib
 
 # Constraints that need no file outside the hand-off
-$(HANDOFF_DIR)/fomalhaut_icp_%.sdc: $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES) $(FINAL_GDS) scripts/handoff_sdc.tcl
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FUNC_SDC_FILES) $(SHIFT_SDC_FILES) $(FINAL_GDS) scripts/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) CORNER_LIBS="$(call corner_libs,$(call corner_of,$*))" \
 		MODE_SDC=$(MODE_SDC_$(call mode_of,$*)) FINAL_ODB=$(FINAL_ODB) FINAL_SPEF=$(FINAL_SPEF) \
@@ -405,13 +413,13 @@ handoff-sdc-check: $(addprefix sdc-compare-,$(HANDOFF_COMBINATIONS))
 sdc-compare-%: $(HANDOFF_SDCS) scripts/port_timing.tcl scripts/compare_port_timing.py FORCE
 	@mkdir -p $(HANDOFF_CHECK)
 	$(call port_timing,$(MODE_SDC_$(call mode_of,$*)),$(call corner_of,$*),$(HANDOFF_CHECK)/$*_flow)
-	$(call port_timing,$(HANDOFF_DIR)/fomalhaut_icp_$*.sdc,$(call corner_of,$*),$(HANDOFF_CHECK)/$*_handoff)
+	$(call port_timing,$(HANDOFF_DIR)/$(TOP)_$*.sdc,$(call corner_of,$*),$(HANDOFF_CHECK)/$*_handoff)
 	@python3 scripts/compare_port_timing.py $(HANDOFF_CHECK)/$*_flow.rpt $(HANDOFF_CHECK)/$*_handoff.rpt \
 		> $(HANDOFF_CHECK)/$*.cmp; status=$$?; echo "$* constraints, flow's against hand-off"; \
 		cat $(HANDOFF_CHECK)/$*.cmp; exit $$status
 
 # The comparison must fail when the hand-off constraints give sum_tready its bare budget as input delay
-handoff-sdc-check-selftest: $(HANDOFF_DIR)/fomalhaut_icp_func_ss.sdc scripts/port_timing.tcl
+handoff-sdc-check-selftest: $(HANDOFF_DIR)/$(TOP)_func_ss.sdc scripts/port_timing.tcl
 	@mkdir -p $(HANDOFF_CHECK)
 	sed -E 's/^(set_input_delay -clock clk -max )[0-9.]+( \[get_ports sum_tready\])$$/\1355\2/' $< \
 		> $(HANDOFF_CHECK)/altered_func_ss.sdc
@@ -424,8 +432,8 @@ handoff-sdc-check-selftest: $(HANDOFF_DIR)/fomalhaut_icp_func_ss.sdc scripts/por
 
 # Manifest of the hand-off folder against the sign-off run's report
 write_manifest = python3 scripts/handoff_manifest.py --handoff $(1) --report $(SIGNOFF_OUT)/report.json \
-	--config $(CONFIG) --signed-off gds=fomalhaut_icp.gds --signed-off def=fomalhaut_icp.def \
-	--signed-off synth=fomalhaut_icp_synth.v --stamps $(FLOW_OUT) --out $(1)/MANIFEST $(MANIFEST_MADE) \
+	--config $(CONFIG) --signed-off gds=$(TOP).gds --signed-off def=$(TOP).def \
+	--signed-off synth=$(TOP)_synth.v --stamps $(FLOW_OUT) --out $(1)/MANIFEST $(MANIFEST_MADE) \
 	$(notdir $(HANDOFF_FILES))
 # Under an ECO the sign-off also reads the copy of the sources that the patch changed, and the frozen layout
 # that the frozen table compares with, which make base-check holds to the frozen release's manifest. The
@@ -442,10 +450,10 @@ handoff-manifest-selftest: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_WORK)/altered
 	mkdir -p $(HANDOFF_WORK)/altered
 	ln -s $(abspath $(HANDOFF_FILES)) $(HANDOFF_WORK)/altered/
-	rm $(HANDOFF_WORK)/altered/fomalhaut_icp_synth.v
-	{ echo '// altered'; cat $(HANDOFF_DIR)/fomalhaut_icp_synth.v; } > $(HANDOFF_WORK)/altered/fomalhaut_icp_synth.v
+	rm $(HANDOFF_WORK)/altered/$(TOP)_synth.v
+	{ echo '// altered'; cat $(HANDOFF_DIR)/$(TOP)_synth.v; } > $(HANDOFF_WORK)/altered/$(TOP)_synth.v
 	$(call write_manifest,$(HANDOFF_WORK)/altered) > $(HANDOFF_WORK)/altered.log 2>&1; test $$? -eq 1
-	grep -q '^FAIL fomalhaut_icp_synth.v differs from the signed-off' $(HANDOFF_WORK)/altered.log
+	grep -q '^FAIL $(TOP)_synth.v differs from the signed-off' $(HANDOFF_WORK)/altered.log
 
 # Context file: placed area and worst slack of each kind of port, on the final database
 CONTEXT_REPORT := $(FINAL_DIR)/context_file.rpt

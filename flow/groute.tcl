@@ -78,4 +78,4 @@ write_corner_summary $stage_dir/groute.rpt groute
 
 write_guides [file rootname $::env(STAGE_OUT)].guide
 write_db $::env(STAGE_OUT)
-write_def $stage_dir/fomalhaut_icp.def
+write_def $stage_dir/$::env(DESIGN_NAME).def

@@ -16,8 +16,8 @@ read_sdc $::env(VIEW_SDC)
 read_spef $::env(FINAL_SPEF)
 
 set out $::env(HANDOFF_DIR)
-write_timing_model -library_name fomalhaut_icp_$corner $out/fomalhaut_icp_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
 
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $out/fomalhaut_icp.lef
+    write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }

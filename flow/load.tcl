@@ -12,7 +12,7 @@ if {[string match *.odb $::env(STAGE_IN)]} {
         read_lef $lef
     }
     read_verilog $::env(STAGE_IN)
-    link_design fomalhaut_icp
+    link_design $::env(DESIGN_NAME)
 }
 
 # The scan swap remakes every flop, which would drop the exceptions that name them

@@ -100,6 +100,8 @@ build_grid {}
 # of it along 5 um of rail. Such a row end gets a narrow strap of its far net over its last sites, with stacks
 # down to the rails. The generator silently drops an added strap 0.5 um wide or more, or one closer than about
 # 1.05 um to a strap of the other net, so these are at most 0.48 um wide and 1.1 um from the next strap.
+# Where both nets need one at the same row end, as beside the five-lane derivative's split macros, the
+# second stands 1.1 um beyond the first.
 set added_width 0.48
 set added_spacing 1.1
 # A stack flush with the rail's end is refused as obstructed, so the strap keeps 60 nm from it
@@ -160,6 +162,7 @@ foreach inst [$block getInsts] {
             }
             lappend added $net {*}[strap_on_grid $left $right]
             lappend spans [expr {[$macro yMin] - $span_margin}] [expr {[$macro yMax] + $span_margin}]
+            set all_straps [lsort -real -index 0 [concat $all_straps [list [list $left $right]]]]
         }
         if {$east_gap > 4.0} {
             set right 1e9
@@ -174,6 +177,7 @@ foreach inst [$block getInsts] {
             }
             lappend added $net {*}[strap_on_grid $left $right]
             lappend spans [expr {[$macro yMin] - $span_margin}] [expr {[$macro yMax] + $span_margin}]
+            set all_straps [lsort -real -index 0 [concat $all_straps [list [list $left $right]]]]
         }
     }
 }

@@ -93,6 +93,7 @@ set units {
     ring u_config_ring.
 }
 dict for {unit prefix} $units {
+    set prefix $::env(CORE_PATH)$prefix
     set count 0
     set sum_x 0.0
     set sum_y 0.0

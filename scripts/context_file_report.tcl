@@ -30,7 +30,7 @@ set xmax -1e12
 set ymax -1e12
 set storage 0
 foreach inst [$block getInsts] {
-    if {![string match "u_search_core.contexts.*" [$inst getName]]} {
+    if {![string match "$::env(CORE_PATH)u_search_core.contexts.*" [$inst getName]]} {
         continue
     }
     incr storage
@@ -58,14 +58,14 @@ proc worst {from to} {
     }
     return [expr {[[lindex $paths 0] slack] * 1e12}]
 }
-set storage_cells [get_cells u_search_core.contexts.*]
-set lanes [get_cells {u_search_core.lane_unit*}]
-set retire [get_cells {u_search_core.retire.*}]
+set storage_cells [get_cells $::env(CORE_PATH)u_search_core.contexts.*]
+set lanes [get_cells $::env(CORE_PATH)u_search_core.lane_unit*]
+set retire [get_cells $::env(CORE_PATH)u_search_core.retire.*]
 set failed 0
 foreach {name from to} [list \
     read $storage_cells $lanes \
     write $lanes $storage_cells \
-    entry [get_cells {u_search_core.scheduler.*}] $storage_cells \
+    entry [get_cells $::env(CORE_PATH)u_search_core.scheduler.*] $storage_cells \
     retire $storage_cells $retire] {
     set slack [worst $from $to]
     if {$slack eq ""} {

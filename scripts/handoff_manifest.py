@@ -15,15 +15,15 @@ import tomllib
 NOT_BUILD_INPUTS = [":(exclude)doc", ":(exclude)runs", ":(exclude,glob)**/*.rst"]
 
 CONTENTS = [
-    ("fomalhaut_icp.gds", "layout; the SRAM macros fakeram_256x128 and fakeram7_256x32 are empty cells"),
-    ("fomalhaut_icp.def", "routed layout with fill, as the sign-off read it"),
-    ("fomalhaut_icp.lef", "abstract: outline, signal pins, M9 supply pins, obstructions"),
-    ("fomalhaut_icp_synth.v", "synthesized netlist, the one the sign-off read (no scan chains or clock tree)"),
-    ("fomalhaut_icp.v", "layout netlist, written with the DEF from the final database: scan chains, clock tree and "
+    ("*.gds", "layout; the SRAM macros fakeram_256x128 and fakeram7_256x32 are empty cells"),
+    ("*.def", "routed layout with fill, as the sign-off read it"),
+    ("*.lef", "abstract: outline, signal pins, M9 supply pins, obstructions"),
+    ("*_synth.v", "synthesized netlist, the one the sign-off read (no scan chains or clock tree)"),
+    ("*.v", "layout netlist, written with the DEF from the final database: scan chains, clock tree and "
      "buffers, no taps or fill (the sign-off writes its own from the DEF)"),
-    ("fomalhaut_icp.spef", "parasitics extracted from the final database"),
-    ("fomalhaut_icp_??.lib", "timing view of the block at one corner, with its clock latency"),
-    ("fomalhaut_icp_*_??.sdc", "constraints of one mode at one corner, port delays as numbers"),
+    ("*.spef", "parasitics extracted from the final database"),
+    ("*_??.lib", "timing view of the block at one corner, with its clock latency"),
+    ("*_*_??.sdc", "constraints of one mode at one corner, port delays as numbers"),
 ]
 
 

@@ -134,7 +134,7 @@ if {[regexp -line {^\s*source\s} $text]} {
 }
 
 set out [open $::env(OUT) w]
-puts $out "# fomalhaut_icp hand-off constraints, $mode mode at [string toupper $corner], written by\
+puts $out "# $::env(DESIGN_NAME) hand-off constraints, $mode mode at [string toupper $corner], written by\
     scripts/handoff_sdc.tcl from $source_sdc"
 puts $out "set_units -time ps -capacitance fF"
 puts $out ""

@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 module fomalhaut_icp_tb #(
-    parameter int LANES = 4
+    parameter int LANES = `BENCH_LANES
 );
 
     localparam int MAX_POINTS = 20480;
@@ -96,7 +96,7 @@ module fomalhaut_icp_tb #(
     logic [7:0]   ring_out;
     logic [15:0]  scan_out;
 
-    fomalhaut_icp dut (
+    `BENCH_TOP dut (
         .clk          (clk),
         .rst_n        (rst_n),
         .ring_clk     (ring_clk),
