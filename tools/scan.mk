@@ -16,7 +16,7 @@ define scan_run
 	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(1) > $(SCAN_DIR)/$(2).v
 	printf '%s\n' $(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_DIR)/$(2).v tb/scan_shift_tb.sv > $(SCAN_DIR)/$(2).f
 	status=0; timeout $(SCAN_TIMEOUT) $(SIM_EXE) sim -f $(SCAN_DIR)/$(2).f --top scan_shift_tb -nospecify \
-		--timescale 1ns/1ps $(scan_lengths) > $(SCAN_DIR)/$(2).log 2>&1 || status=$$?; echo $$status > $(SCAN_DIR)/$(2).status
+		--timescale 1ns/1ps -D BENCH_TOP=$(TOP) $(scan_lengths) > $(SCAN_DIR)/$(2).log 2>&1 || status=$$?; echo $$status > $(SCAN_DIR)/$(2).status
 endef
 
 .PHONY: scan-shift scan-shift-selftest

@@ -14,6 +14,8 @@ SIM_RTL = $(wildcard $(SIM_RTL_DIR)/*.v) $(wildcard tb/models/*.v)
 BENCH_FILES = $(SIM_SOURCE)/tb/stream_source.sv $(SIM_SOURCE)/tb/fomalhaut_icp_tb.sv
 BENCH_TESTS = workload stalls core_reset ring_reset saturate overflow reload empty_scans clamp conflicts ring_ops map_errors
 BENCH_PERIOD_NS ?= 0.709
+# The top that the benches instantiate, and the lane count of the top-level bench
+BENCH_DEFINES = -D BENCH_TOP=$(TOP) -D BENCH_LANES=$(LANES)
 
 .PHONY: reset-x reset-x-selftest bench-4state flag-unit
 
@@ -23,7 +25,7 @@ reset-x: $(if $(ECO),$(ECO_STAMP))
 	@test -f $(SIM_RTL_DIR)/fomalhaut_icp.v || { echo "reset-x: $(SIM_RTL_DIR)/fomalhaut_icp.v is missing"; exit 1; }
 	@printf '%s\n' $(SIM_RTL) tb/reset_x_tb.sv > $(SIM_DIR)/reset_x.f
 	@status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(SIM_DIR)/reset_x.f --top reset_x_tb --seed $(SIM_SEED) \
-		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(SIM_DIR)/reset_x.log 2>&1 || status=$$?; \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps $(BENCH_DEFINES) > $(SIM_DIR)/reset_x.log 2>&1 || status=$$?; \
 	tail -n 5 $(SIM_DIR)/reset_x.log; \
 	test $$status -eq 0 && test "$$(tail -n 1 $(SIM_DIR)/reset_x.log)" = "RESET-X PASS"
 
@@ -35,7 +37,7 @@ reset-x-selftest: $(if $(ECO),$(ECO_STAMP))
 	@! cmp -s $(SIM_RTL_DIR)/sum_output.v $(RESET_X_BAD)/sum_output.v || { echo "reset-x-selftest: the reset was not removed"; exit 1; }
 	@printf '%s\n' $(filter-out $(SIM_RTL_DIR)/sum_output.v,$(SIM_RTL)) $(RESET_X_BAD)/sum_output.v tb/reset_x_tb.sv > $(RESET_X_BAD)/reset_x.f
 	@status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(RESET_X_BAD)/reset_x.f --top reset_x_tb --seed $(SIM_SEED) \
-		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(RESET_X_BAD)/reset_x.log 2>&1 || status=$$?; \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps $(BENCH_DEFINES) > $(RESET_X_BAD)/reset_x.log 2>&1 || status=$$?; \
 	tail -n 2 $(RESET_X_BAD)/reset_x.log; \
 	test $$status -eq 1 && grep -q 'sum_tvalid x' $(RESET_X_BAD)/reset_x.log
 
@@ -46,7 +48,7 @@ bench-4state:
 	@printf '%s\n' $(SIM_RTL) $(BENCH_FILES) > $(SIM_DIR)/bench.f
 	@failed=0; for test in $(BENCH_TESTS); do \
 		status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(SIM_DIR)/bench.f --top fomalhaut_icp_tb --seed $(SIM_SEED) \
-			--threads $(SIM_THREADS) --timescale 1ns/1ps +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/bench.$$test.log 2>&1 || status=$$?; \
+			--threads $(SIM_THREADS) --timescale 1ns/1ps $(BENCH_DEFINES) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/bench.$$test.log 2>&1 || status=$$?; \
 		last=$$(grep -v '^\s*$$' $(SIM_DIR)/bench.$$test.log | tail -n 1); \
 		echo "$$test: $$(grep -m 1 '^BENCH' $(SIM_DIR)/bench.$$test.log || echo "$$last")"; \
 		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
@@ -60,7 +62,7 @@ flag-unit: $(if $(ECO),$(ECO_STAMP))
 		test -f $$file || { echo "flag-unit: $$file is missing"; exit 1; }; done
 	@printf '%s\n' $(SIM_RTL) $(FLAG_UNIT_TB) > $(SIM_DIR)/flag_unit.f
 	@status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(SIM_DIR)/flag_unit.f --top flag_unit_tb --seed $(SIM_SEED) \
-		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(SIM_DIR)/flag_unit.log 2>&1 || status=$$?; \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps $(BENCH_DEFINES) > $(SIM_DIR)/flag_unit.log 2>&1 || status=$$?; \
 	last=$$(grep -v '^\s*$$' $(SIM_DIR)/flag_unit.log | tail -n 1); \
 	echo "flag-unit: $$(grep -m 1 '^BENCH' $(SIM_DIR)/flag_unit.log || echo "$$last")"; \
 	test $$status -eq 0 && test "$$last" = "BENCH PASS"
@@ -80,7 +82,7 @@ $(REVIEW_DIR)/release13.v:
 define review_run
 	printf '%s\n' $(2) $(REVIEW_DIR)/release13.v $(REVIEW_TB) > $(REVIEW_DIR)/$(1).f; \
 	status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(REVIEW_DIR)/$(1).f --top gating_review_tb --seed $(SIM_SEED) \
-		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(REVIEW_DIR)/$(1).log 2>&1 || status=$$?; \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps $(BENCH_DEFINES) > $(REVIEW_DIR)/$(1).log 2>&1 || status=$$?; \
 	echo $$status > $(REVIEW_DIR)/$(1).status
 endef
 
@@ -121,7 +123,7 @@ SCAN_GATES_TB = tb/review/scan_gates_tb.sv
 define scan_gates_run
 	printf '%s\n' $(2) $(SCAN_GATES_TB) > $(SCAN_GATES_DIR)/$(1).f; \
 	status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(SCAN_GATES_DIR)/$(1).f --top scan_gates_tb --seed $(SIM_SEED) \
-		--threads $(SIM_THREADS) --timescale 1ns/1ps > $(SCAN_GATES_DIR)/$(1).log 2>&1 || status=$$?; \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps $(BENCH_DEFINES) > $(SCAN_GATES_DIR)/$(1).log 2>&1 || status=$$?; \
 	echo $$status > $(SCAN_GATES_DIR)/$(1).status
 endef
 
