@@ -44,7 +44,7 @@ module reset_x_tb;
     logic [7:0]   ring_out;
     logic [15:0]  scan_out;
 
-    fomalhaut_icp dut (
+    `BENCH_TOP dut (
         .clk          (clk),
         .rst_n        (rst_n),
         .ring_clk     (ring_clk),

@@ -26,7 +26,7 @@ module scan_shift_tb;
     wire sum_tlast;
     wire [7:0] ring_out;
 
-    fomalhaut_icp dut (
+    `BENCH_TOP dut (
         .clk(clk),
         .rst_n(1'b1),
         .ring_clk(ring_clk),
