@@ -218,7 +218,8 @@ $(GROUTE_ODB): $(GROUTE_DIR)/inputs.sha256
 	python3 scripts/congestion_map.py $(GROUTE_DIR)/$(TOP).def $(GROUTE_DIR)/congestion.rpt \
 		$(GROUTE_DIR)/congestion.png > $(GROUTE_DIR)/overflow.rpt
 	python3 scripts/spine_tracks.py --guide $(GROUTE_DIR)/groute.guide --def $(GROUTE_DIR)/$(TOP).def --lef $(TECH_LEF) \
-		--layers flow/routing_layers.tcl > $(GROUTE_DIR)/spine_tracks.rpt
+		--layers flow/routing_layers.tcl --picture $(GROUTE_DIR)/spine_tracks.png > $(GROUTE_DIR)/spine_tracks.rpt
+	DEF=$(GROUTE_DIR)/$(TOP).def IMAGE=$(GROUTE_DIR)/groute.png $(PICTURE_RUN) flow/picture.tcl > $(GROUTE_DIR)/picture.log 2>&1
 
 # Detailed route, only from a global route without overflow, or with at most two gcell edges one track into
 # the capacity held back for the detailed router. Fresh builds of the 1.5 GHz grade ended every global route

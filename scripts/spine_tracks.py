@@ -3,7 +3,9 @@
 
 import argparse
 import re
+import struct
 import sys
+import zlib
 
 import numpy
 
@@ -61,12 +63,46 @@ def read_layers(lef, layers_tcl):
     return layers
 
 
+def write_png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as image:
+        image.write(b"\x89PNG\r\n\x1a\n")
+        image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        image.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        image.write(chunk(b"IEND", b""))
+
+
+def picture(path, worst):
+    # One pixel a gcell, north up: dark under half the usable tracks, then yellow to red at full use and white over
+    columns, rows = worst.shape
+    pixels = bytearray(columns * rows * 3)
+    for column in range(columns):
+        for row in range(rows):
+            use = worst[column, row]
+            if use > 1.0:
+                colour = (255, 255, 255)
+            elif use < 0.5:
+                level = int(40 + 120 * use)
+                colour = (level // 2, level // 2, level)
+            else:
+                share = (use - 0.5) / 0.5
+                colour = (255, int(230 * (1 - share)), 0)
+            index = ((rows - 1 - row) * columns + column) * 3
+            pixels[index:index + 3] = bytes(colour)
+    write_png(path, columns, rows, pixels)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--guide", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True, help="technology LEF, for each layer's direction and pitch")
     parser.add_argument("--layers", required=True, help="the flow's routing-layer script, for the adjustments")
+    parser.add_argument("--picture", help="PNG of the spine, each gcell coloured by its most used layer")
     args = parser.parse_args()
 
     units, (x1, y1, x2, y2) = read_def(args.def_file)
@@ -126,12 +162,14 @@ def main():
 
     print(f"spine {x1 / units:.2f} to {x2 / units:.2f} um by {y1 / units:.2f} to {y2 / units:.2f} um, "
           f"{columns} x {rows} gcells of {gcell / units:.3f} um, {len(nets)} nets in the guides")
+    uses = []
     print("layer  dir  tracks/gcell  usable  mean use  95th pct  gcells over  worst cut  tracks across")
     for index, name in enumerate(names):
         layer = layers[name]
         tracks = gcell / units / layer["pitch"]
         usable = tracks * (1 - layer["adjustment"])
         use = demand[index] / usable
+        uses.append(use)
         # A cut across the layer's direction: a vertical line for horizontal layers, a horizontal one for vertical
         horizontal = layer["direction"] == "HORIZONTAL"
         cuts = demand[index].sum(axis=1 if horizontal else 0)
@@ -139,6 +177,9 @@ def main():
         print(f"{name:<6} {'H' if horizontal else 'V':<4} {tracks:12.1f}  {usable:6.1f}  {100 * use.mean():7.1f} %"
               f"  {100 * numpy.percentile(use, 95):7.1f} %  {100 * (use > 1).mean():9.2f} %"
               f"  {cuts.max():9d}  {across:13.0f}")
+
+    if args.picture:
+        picture(args.picture, numpy.max(numpy.stack(uses), axis=0))
 
 
 if __name__ == "__main__":
