@@ -2197,3 +2197,216 @@ corner alone, as the sign-off does, and removes hold buffers that a short
 setup path does not need. No useful skew was needed. The grade's whole
 sign-off passed with +11.8 ps of setup at SS and +6.5 ps of hold at FF
 (run 8).
+
+
+Five-lane derivative fomalhaut_icp_l5
+=====================================
+
+The derivative is the same block with five search lanes, for ECUs with
+denser lidars. Its sustained rate is at least 5/48 queries a cycle (147
+million a second at 1.41 GHz, against 118 million for the four-lane part).
+It is a block of its own, with its own outline and LEF abstract, while the
+part and its 1.5 GHz grade stay as released. The derivative keeps the part's
+clocks, modes, port budgets, pin edges, layers and memories, and its locked
+limits add a size of 133,000 cells and the rate goal at 48 lane cycles a
+query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Derivative
+   * - top module and sign-off level
+     - ``fomalhaut_icp_l5`` (``rtl/fomalhaut_icp_l5.v``), which holds
+       ``fomalhaut_icp`` with ``LANES = 5`` as ``u_icp`` and has the part's
+       ports, names and widths
+   * - design description and sign-off configuration
+     - ``designs/fomalhaut_icp_l5.json``, ``signoff/fomalhaut_icp_l5.toml``
+   * - constraints
+     - ``constraints/func_l5.sdc`` and ``constraints/shift_l5.sdc``, which
+       set the instance path ``u_icp.`` and read the part's files
+   * - build
+     - ``make derivative-l5`` (``make DERIVATIVE=l5 signoff``) into
+       ``build/l5``
+   * - testbench
+     - the part's bench, whose lane count and top come from the defines
+       ``BENCH_LANES`` and ``BENCH_TOP`` of each design description
+
+Because the derivative has a module name of its own, its top level can
+never link the four-lane netlist in its place. Flat synthesis names every
+cell of the part with the prefix ``u_icp.``, so the flow's scripts and the
+constraints that find cells by name take that path from ``CORE_PATH``.
+
+What grows
+----------
+
+Five lanes add a search lane with its six context entries, a requester at
+each of the 16 surfel arbiters (six in all, the five lanes and the reorder
+buffer) and at each split arbiter (five), the lanes' return multiplexers,
+and a read and a write port of the context file, which then has 30 entries
+and 12 ports (five lane pairs, entry and retire). The reorder buffer with
+64 slots, the top-level split registers and the normal-equation unit were
+sized for five lanes from the start, so the RTL adds only the wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit, kept-module synthesis
+     - Part (4 lanes)
+     - Derivative (5 lanes)
+     - Plan estimate
+   * - search lanes
+     - 17,869
+     - 22,485 (+4,616)
+     - +5,000
+   * - context file
+     - 9,693
+     - 12,339 (+2,646)
+     - +2,500
+   * - bank crossbar and arbiters
+     - 5,424
+     - 6,647 (+1,223)
+     - +1,300
+   * - scheduler and retire unit
+     - 661
+     - 809 (+148)
+     - 
+   * - rest of the block
+     - 43,772
+     - 43,780 (+8)
+     - 0
+   * - all units
+     - 77,419
+     - 86,060 (+8,641)
+     - +8,800
+   * - flat synthesis
+     - 72,834
+     - 80,362 (+7,528)
+     - 
+   * - standard cells after placement, taps aside
+     - 
+     - 88,847
+     - about 99,500 with the tree, repair, spares and taps
+
+The units come from ``make synth-units`` on the derivative's first
+synthesis (the same sources as release 1.5 with the wrapper added). The
+estimate holds, so the plan's figures stand. The derivative's locked size of
+133,000 is 1.5 times the planned 99,500 placed cells, far from the count.
+
+Figures at five lanes
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Figure
+     - At five lanes
+   * - live contexts
+     - ``LANES/48 x 288 = 30`` by Little's law, every context, as at four
+       lanes where 24 of 24 are live at the rate
+   * - split bank reads
+     - 12 bank reads in a query of 41 slots with two backtracks, so five
+       lanes ask ``5/41 x 12 = 1.46`` a cycle, 73 % of the two banks (1.25
+       a cycle, 62.5 %, at the mean of 48 slots)
+   * - surfel bank reads
+     - Three bursts of eight in that query, ``5/41 x 24 = 2.93`` reads a
+       cycle over 16 banks, 18 % of each, and the reorder buffer's one a
+       match, about 0.10 a cycle. A burst uses the eight banks of its group
+       one a cycle, so two lanes meet only where they ask for the same bank
+       in the same cycle.
+   * - reorder buffer
+     - 64 slots less 30 live queries leave 34 for results that wait behind
+       the oldest query. They arrive every 9.6 cycles, so the oldest can run
+       about 330 cycles past the mean stay of 288 before the intake stops.
+   * - normal-equation unit
+     - One correspondence every 9 cycles against 9.6 needed, 6 % in hand
+
+The normal-equation unit sets the workload's figure at both lane counts. The
+workload run takes 25,968 cycles for 2,890 kept points at five lanes and
+26,058 at four, about one point every nine cycles either way, which reads as
+44.93 lane cycles a query at five lanes (45.85 on the crossing, 44.03 on the
+plaza) and 36.07 at four. The figure therefore meets the limit of 48 with
+the unit's 6 % in hand, and it shows nothing of the lanes' own headroom,
+which the bank-conflict run exercises. On a scene whose queries take about
+36 lane slots, as the workload's do, the derivative is no faster than the
+part. It gains only where queries backtrack more.
+
+Outline
+-------
+
+The core-size method of the part gives the derivative its outline, from its
+own first synthesis. The cells take 13,772 µm\ :sup:`2` with the flip-flops at
+their scan size and the macros 23,174 µm\ :sup:`2`, so ``A / 0.62`` is 59,590
+µm\ :sup:`2`. The core's height comes to 198.52 µm (735.3 rows), and the
+nearest legal count is 732 rows (197.64 µm).
+
+Step 3 of the method (the width as ``A / 0.62`` over the height) would then
+give 5,583 sites and a north margin of 3.92 µm, outside the rule of 1.5 to 3
+µm. Rounding the rows by ``δ`` moves the north margin by about ``-2δ``, so
+the rule holds only within a third of a micron of the exact height, which the
+part's 724 rows happened to meet. For the derivative the width is taken
+instead from the 3:2 die with the part's margins on all four sides, which is
+``1.5 h + 3 x 2.16 - 2 x 2.052`` rounded down to whole sites. Rows rounded
+down, as here, keep the utilization at or above 62 %.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Outline
+     - Part (release 1.1 on)
+     - Derivative
+   * - die
+     - 299.376 x 199.584 µm
+     - 302.940 x 201.960 µm
+   * - core
+     - 295.272 x 195.480 µm, 5,468 sites, 724 rows
+     - 298.836 x 197.640 µm, 5,534 sites, 732 rows
+   * - starting utilization
+     - 62.0 % (at release 1.1's area)
+     - 62.6 %
+   * - north margin
+     - 1.944 µm
+     - 2.160 µm
+   * - spine, middle bands
+     - 125.22 µm, 27.48 µm
+     - 128.79 µm, 29.64 µm
+
+Floorplan
+---------
+
+The floorplan scripts are the part's, since every place in them is found by
+query and measured from the core. The macro groups keep their orientations,
+channels and 85.02 µm width, so the spine widens by 3.57 µm and each middle
+band by 2.16 µm. The split macros stay on the spine's centre line under the
+strap pairs nearest the middle, now 11.755 µm apart (11.606 in the part). The
+placer puts the fifth lane and its context slice in the spine among the
+others, with the crossbar between the groups and the split macros at its
+centre, as the part's regions give.
+
+The pins keep the part's edges and order. Each moves along its edge in
+proportion to the edge's length, onto the nearest track of its layer, so the
+west pins span 89.2 to 113.0 µm, inside the wider band with 2 µm to spare at
+each end. The LEF abstract is therefore new.
+
+The grid keeps its straps, pitches and thinned macro stacks. At each row end
+beside a split macro, both nets are now more than 4 µm from a stack on the
+far side, so the west ends of both split macros get a narrow strap of each
+net, 1.1 µm apart, where the part needed one. There are 47 spare islands (49
+in the part), since the grid of 27 µm falls differently on the wider core.
+The clock enters at the same south-edge pin place, scaled, and the trunk runs
+up the spine's centre line as in the part. The trunk and the farthest macro's
+branch grow by about 4 µm, and the tree keeps release 1.5's LVT buffers
+with four SLVT trunk levels. Its insertion must stay within 380 ps at SS.
+
+Known risk
+----------
+
+The twelve context-file ports and the crossbar to the 16 macros compete for
+the spine's tracks harder than at four lanes, because the spine has 3 % more
+width for 25 % more lane logic. This is judged at the first global route, with the
+track demand by layer in the spine (see the first full pass in the run
+records).
