@@ -68,13 +68,21 @@ foreach {line name} [regexp -all -inline -line $included $text] {
 if {![regexp {set core_period (\d+)} $text -> period]} {
     set period [expr {round([get_property [get_clocks clk] period])}]
 }
+# The derivative's constraints set the part's instance path in the same way, and the shared file's default
+# is empty
+if {![regexp -line {^\s*set core_path (\S+)\s*$} $text -> path] || $path eq {""}} {
+    set path ""
+}
 regsub {# Core clock period[^\n]*\n(#[^\n]*\n)*if \{!\[info exists core_period\]\} \{\n[^\n]*\n\}\n\n?} $text {} text
-regsub {\n\nunset core_period\n} $text "\n" text
-regsub -all -line {^\s*set core_period \d+\s*$\n?} $text {} text
-regsub -all -line {^\s*unset core_period\s*$\n?} $text {} text
-set text [string map [list {$core_period} $period] $text]
-if {[string first core_period $text] >= 0} {
-    fail "core_period is left in the constraints of $mode"
+regsub {# Instance path of the part[^\n]*\n(#[^\n]*\n)*if \{!\[info exists core_path\]\} \{\n[^\n]*\n\}\n\n?} $text {} text
+regsub {\n\nunset core_period core_path\n} $text "\n" text
+regsub -all -line {^\s*set core_(period|path) \S+\s*$\n?} $text {} text
+regsub -all -line {^\s*unset core_period( core_path)?\s*$\n?} $text {} text
+set text [string map [list {$core_period} $period {${core_path}} $path] $text]
+foreach variable {core_period core_path} {
+    if {[string first $variable $text] >= 0} {
+        fail "$variable is left in the constraints of $mode"
+    }
 }
 
 set clock_of {}
