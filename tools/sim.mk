@@ -157,3 +157,42 @@ scan-gates-selftest:
 			echo "$$name: caught, $$(grep -m 1 "^$$message" $(SCAN_GATES_DIR)/$$name.log)"; \
 		else echo "$$name: not caught"; failed=1; fi; \
 	done; test $$failed -eq 0
+
+# Each reset alone while every lane holds a query, in four states: the top-level bench with one more run, made
+# by tb/review/busy_reset.patch, which reads the design's contexts, bank requests and reorder buffer
+BUSY_RESET_DIR ?= $(SIM_DIR)/busy_reset
+BUSY_RESET_DEFINES = $(BENCH_DEFINES) -D CORE=dut$(if $(CORE_PATH),.$(CORE_PATH:.=))
+
+$(BUSY_RESET_DIR)/busy_reset_tb.sv: $(SIM_SOURCE)/tb/fomalhaut_icp_tb.sv tb/review/busy_reset.patch
+	@mkdir -p $(BUSY_RESET_DIR)
+	patch -s -o - $(SIM_SOURCE)/tb/fomalhaut_icp_tb.sv tb/review/busy_reset.patch > $@
+
+# $(call busy_reset_run,NAME,RTL FILES) leaves NAME.log and NAME.status in BUSY_RESET_DIR
+define busy_reset_run
+	printf '%s\n' $(2) $(SIM_SOURCE)/tb/stream_source.sv $(BUSY_RESET_DIR)/busy_reset_tb.sv > $(BUSY_RESET_DIR)/$(1).f; \
+	status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(BUSY_RESET_DIR)/$(1).f --top busy_reset_tb --seed $(SIM_SEED) \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps $(BUSY_RESET_DEFINES) +test=busy_reset +period_ns=$(BENCH_PERIOD_NS) \
+		> $(BUSY_RESET_DIR)/$(1).log 2>&1 || status=$$?; \
+	echo $$status > $(BUSY_RESET_DIR)/$(1).status
+endef
+
+.PHONY: busy-reset busy-reset-selftest
+
+busy-reset: $(BUSY_RESET_DIR)/busy_reset_tb.sv
+	@$(call busy_reset_run,busy_reset,$(SIM_RTL))
+	@grep -E '^(core reset|ring reset|first map beat|BENCH)' $(BUSY_RESET_DIR)/busy_reset.log || tail -n 5 $(BUSY_RESET_DIR)/busy_reset.log
+	@test "$$(cat $(BUSY_RESET_DIR)/busy_reset.status)" = 0 \
+		&& test "$$(grep -v '^\s*$$' $(BUSY_RESET_DIR)/busy_reset.log | tail -n 1)" = "BENCH PASS"
+
+# The run must fail on a copy of the reorder buffer that keeps its occupancy and head through a core reset
+# once they are known, so that only the power-on reset clears them from unknown
+KEPT_OCCUPANCY := s/if \(rst\) begin(\s*head <= 6'd0;)/if (rst \&\& ^occupied === 1'bx) begin\$$1/
+busy-reset-selftest: $(BUSY_RESET_DIR)/busy_reset_tb.sv
+	@mkdir -p $(BUSY_RESET_DIR)/kept_occupancy
+	@perl -0pe "$(KEPT_OCCUPANCY)" $(SIM_RTL_DIR)/reorder_buffer.v > $(BUSY_RESET_DIR)/kept_occupancy/reorder_buffer.v
+	@! cmp -s $(SIM_RTL_DIR)/reorder_buffer.v $(BUSY_RESET_DIR)/kept_occupancy/reorder_buffer.v \
+		|| { echo "busy-reset-selftest: the edit changed nothing"; exit 1; }
+	@$(call busy_reset_run,kept_occupancy,$(filter-out $(SIM_RTL_DIR)/reorder_buffer.v,$(SIM_RTL)) $(BUSY_RESET_DIR)/kept_occupancy/reorder_buffer.v)
+	@grep -m 1 '^core reset at cycle' $(BUSY_RESET_DIR)/kept_occupancy.log
+	@grep -m 1 'BENCH FAIL.*outlived the core reset' $(BUSY_RESET_DIR)/kept_occupancy.log
+	@test "$$(cat $(BUSY_RESET_DIR)/kept_occupancy.status)" != 0
