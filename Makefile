@@ -149,6 +149,7 @@ signoff: handoff
 	$(MAKE) floorplan-check
 	$(MAKE) clock-polarity
 	$(MAKE) reset-x
+	$(MAKE) busy-reset
 	$(MAKE) handoff-sdc-check
 	$(MAKE) worst-endpoints
 	python3 scripts/report_cells.py $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS)
@@ -160,6 +161,7 @@ signoff: handoff
 	$(MAKE) clock-polarity-selftest
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x-selftest
+	$(MAKE) busy-reset-selftest
 	$(MAKE) handoff-sdc-check-selftest
 	$(MAKE) handoff-manifest-selftest
 	$(MAKE) flag-unit
