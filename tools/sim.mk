@@ -196,3 +196,19 @@ busy-reset-selftest: $(BUSY_RESET_DIR)/busy_reset_tb.sv
 	@grep -m 1 '^core reset at cycle' $(BUSY_RESET_DIR)/kept_occupancy.log
 	@grep -m 1 'BENCH FAIL.*outlived the core reset' $(BUSY_RESET_DIR)/kept_occupancy.log
 	@test "$$(cat $(BUSY_RESET_DIR)/kept_occupancy.status)" != 0
+
+# Rates and waits inside the design during one run of the top-level bench (PROBE_TEST): lost grants, bank
+# reads, level steps, reorder-buffer occupancy and query stays, as PROBE lines
+PROBE_DIR ?= $(SIM_DIR)/probe
+PROBE_TEST ?= conflicts
+
+.PHONY: rate-probe
+
+rate-probe:
+	@mkdir -p $(PROBE_DIR)
+	@printf '%s\n' $(SIM_RTL) $(BENCH_FILES) tb/review/rate_probe_tb.sv > $(PROBE_DIR)/probe.f
+	@status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $(PROBE_DIR)/probe.f --top rate_probe_tb --seed $(SIM_SEED) \
+		--threads $(SIM_THREADS) --timescale 1ns/1ps $(BENCH_DEFINES) -D CORE=bench.dut$(if $(CORE_PATH),.$(CORE_PATH:.=)) \
+		+test=$(PROBE_TEST) +period_ns=$(BENCH_PERIOD_NS) > $(PROBE_DIR)/$(PROBE_TEST).log 2>&1 || status=$$?; \
+	grep -h '^PROBE\|^BENCH' $(PROBE_DIR)/$(PROBE_TEST).log; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(PROBE_DIR)/$(PROBE_TEST).log && grep -q '^PROBE queries entered' $(PROBE_DIR)/$(PROBE_TEST).log
