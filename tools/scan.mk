@@ -27,10 +27,11 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@grep '^chain\|SCAN' $(SCAN_DIR)/shift.log
 	@test "$$(cat $(SCAN_DIR)/shift.status)" = 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log
 
-# The same run must fail once the first scan data pin of the netlist is tied high, which cuts one chain
+# The same run must fail once the first scan data pin of the netlist off the spare cells' ties is tied high,
+# which cuts one chain
 scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@mkdir -p $(SCAN_DIR)
-	sed -E "0,/\.SI\([^)]*\)/s//.SI(1'b1)/" $(SCAN_NETLIST) > $(SCAN_DIR)/broken_input.v
+	perl -0pe "s/\.SI\((?!spare_)[^)]*\)/.SI(1'b1)/" $(SCAN_NETLIST) > $(SCAN_DIR)/broken_input.v
 	$(call scan_run,$(SCAN_DIR)/broken_input.v,broken)
 	@grep 'SCAN' $(SCAN_DIR)/broken.log
 	@test "$$(cat $(SCAN_DIR)/broken.status)" != 0 && grep -q 'SCAN FAIL: 1 chains' $(SCAN_DIR)/broken.log
