@@ -27,7 +27,12 @@ and leakage recovery stages on the layout run of that release. V1 to V9 come
 from a reading of the requirements and the plan's clocking and power sections,
 done apart from the design of release 1.5's clock tree, with static timing
 runs at one corner each on the routed layouts of release 1.4 (both grades) and
-of the first release 1.5 builds, E1 for the part and G1 for the grade.
+of the first release 1.5 builds, E1 for the part and G1 for the grade. D1 to
+D8 come from a reading of the requirements, the plan and its section on the
+five-lane derivative, done apart from the derivative's design, with the
+bench's runs at five lanes under a probe that reads the design's arbiters,
+contexts and reorder buffer (``make rate-probe``), a directed run of busy
+resets, and the reports of the derivative's first full pass (run 23).
 
 At commit 36c32d7 all twelve testbench runs pass in the four-state
 simulator, and the workload run measures 37.32 lane cycles a query. The
@@ -1044,6 +1049,102 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        built trees' figures.
      - the row's swap list, ``scripts/clock_vt_plan.py`` on E1's global
        route DEF
+   * - D1
+     - Bank conflicts at five lanes, with six requesters at each surfel
+       arbiter and five at each split arbiter. The workload runs 2,890
+       queries in 25,968 cycles, above 5/48. Lanes lose a grant on 7.2 % of
+       their request cycles (8.9 % in the conflicts run) and wait at most 4
+       cycles. Reorder-buffer reads wait at most 2 cycles, and the split
+       banks serve 0.80 reads a cycle against the plan's 1.25 to 1.46.
+     - none
+     - None needed. A reorder-buffer read that loses five times still fills
+       the result register before the normal-equation unit can take it.
+     - ``+test=workload`` and ``+test=conflicts`` at five lanes, under
+       ``make DERIVATIVE=l5 rate-probe``
+   * - D2
+     - The reorder buffer behind a slow oldest query. The crown query of 164
+       lane slots opens the first scan of the conflicts run. At five lanes
+       the 64 slots are full 292 cycles after it enters, and the
+       normal-equation unit then waits 303 cycles until it retires after 595
+       cycles, while the plan allowed about 330 cycles past a mean stay of
+       288 because it took the results to arrive every 9.6 cycles.
+     - low
+     - Fixed in the plan (Reorder buffer): the bound counts from the cycle
+       the query becomes oldest, and the slots fill at the rate at which the
+       lanes finish queries. The sums stay exact, and no RTL change is
+       needed.
+     - ``+test=conflicts`` under ``make DERIVATIVE=l5 rate-probe``
+   * - D3
+     - Each reset alone with five lanes busy. All five core resets of
+       ``+test=core_reset`` and ``+test=saturate`` fall with no context in
+       use and no bank request, so the bench never resets the core with the
+       lanes busy. Only the ring reset of ``+test=ring_reset`` meets busy
+       lanes.
+     - low
+     - Fixed by a run of its own, since the twelve runs stay as they are. It
+       cuts a core reset with 3, 2, 3, 3 and 4 contexts in use and all 64
+       reorder slots taken, checks that every context, bank request and
+       slot clears, that the first map beat is taken at edge 5, and that a
+       ring reset with the lanes busy keeps the shadow. The sums after both
+       are exact at both lane counts.
+     - ``make busy-reset`` and ``make DERIVATIVE=l5 busy-reset``, with their
+       self-tests
+   * - D4
+     - A map reload at five lanes. In ``+test=reload`` map B waits behind
+       the unsent packet of scan 0 and then loads with exact sums. Across
+       its 9,216 write cycles no lane or reorder-buffer request is pending
+       and no grant is given.
+     - none
+     - None needed. The drained boundary covers all 30 contexts through the
+       search core's empty flag, and the loader does not depend on the lane
+       count.
+     - ``+test=reload`` under ``make DERIVATIVE=l5 rate-probe``
+   * - D5
+     - The level loop from the farthest surfel macro. Banks 0 and 15 have
+       their pin edges 132.70 µm from the spine's centre line (130.92 µm in
+       the part), and bank 15's clock pin is the latest. Every level step
+       without a lost grant took exactly five cycles (33,247 steps of the
+       workload), and the ten worst setup endpoints at SS are map and
+       normal-equation paths at +15.8 to +24.9 ps.
+     - none
+     - None needed. Every request and memory read path keeps more than
+       24.9 ps in the flow, above the 13.8 ps by which the sign-off read a
+       surfel read path slower in release 1.5.
+     - ``worst_setup_ss.rpt`` of run 23, the sign-off's slack group of run
+       23, ``+test=workload`` under the rate probe
+   * - D6
+     - The context file's worst port on the 128.79 µm spine. At SS on the
+       flow's extracted wires the read port has +25.08 ps, write +25.01,
+       entry +27.02 and retire +26.33. Its 3,780 cells (1,374.7
+       µm\ :sup:`2`) lie within 134.8 x 148.0 µm, wider than the spine,
+       because the slices of lanes 1 and 2 reach the east band, as in the
+       part.
+     - none
+     - None needed. Every port keeps 11 ps beyond the extraction gap, and
+       the spine's M3 use peaks at 78.9 % of the usable tracks with no
+       overflow.
+     - ``context_file.rpt`` and ``spine_tracks.rpt`` of run 23
+   * - D7
+     - Insertion to the farthest macro. On extracted wires bank 15's clock
+       pin is the latest at 338.3 ps at SS (latest flop 336.9 ps, skew
+       40.5 ps), 21.7 ps under the flow's 360 ps. The tree stage's estimate
+       of the 12-level tree read 372.3 ps against its limit of 380 ps.
+     - none
+     - None needed. The estimate's 7.7 ps is the tightest margin, so a
+       change that deepens the tree is judged there first.
+     - ``clock_insertion.rpt`` of the tree and final stages of run 23
+   * - D8
+     - The static drop with the added cells. The strap pitch is 11.755 µm
+       (11.606 µm in the part), both nets get straps at the west row ends of
+       both split macros, and the longest one-sided rail runs stay at 8.86
+       µm (VDD) and 10.46 µm (VSS). The cells in the bands grow 17 % on
+       7.9 % more band area, so the longest run drops about 5.0 mV (0.71 %)
+       by a rail estimate.
+     - none
+     - None needed. The block is one flat level, so the whole 2 % is its
+       own. The sign-off measured 1.19 % on VDD and 1.26 % on VSS, at
+       surfel banks 2 and 11.
+     - the sign-off's ir group of run 23, ``pdn.rpt`` of run 23
 
 Other departures of the RTL and its layout from the plan need no fix:
 

@@ -960,6 +960,59 @@ For the grade the top level must:
 Nothing else changes for the top level.
 
 
+Five-lane derivative fomalhaut_icp_l5
+=====================================
+
+The derivative is a block of its own for ECUs that need 5/48 queries a cycle.
+Its top module is ``fomalhaut_icp_l5``, so a top level that links the
+four-lane netlist in its place fails to elaborate. Its ports, names, widths,
+clocks, resets, modes, port budgets and traffic rules are the part's, and so
+are the CPU's duties, except that a scan with more than 68.75 % of its
+points outside the box misses 5/48, against 75 % for 4/48, because the
+transform still takes three cycles a point.
+
+The outline is 302.940 x 201.960 µm, against the part's 299.376 x 199.584
+µm, so its LEF abstract is new and the top level's floorplan needs a larger
+slot. The pins keep the part's edges and order, each moved along its edge in
+proportion to the edge's length onto the nearest track. The views are named
+``fomalhaut_icp_l5*`` and are built by ``make DERIVATIVE=l5 handoff`` into
+``build/l5/handoff``. The first full pass (run 23) is not signed off, and its
+views are for floorplanning only. Its clock pins' latencies for a sharp
+rising edge are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Clock pin
+     - Corner
+     - min
+     - max
+   * - ``clk``
+     - SS
+     - 257.0 ps
+     - 311.2 ps
+   * - ``clk``
+     - TT
+     - 200.5 ps
+     - 241.9 ps
+   * - ``clk``
+     - FF
+     - 168.4 ps
+     - 204.8 ps
+   * - ``ring_clk``
+     - SS
+     - 170.4 ps
+     - 193.3 ps
+   * - ``ring_clk``
+     - TT
+     - 135.0 ps
+     - 151.4 ps
+   * - ``ring_clk``
+     - FF
+     - 115.9 ps
+     - 128.6 ps
+
 Not checked
 ===========
 

@@ -999,9 +999,19 @@ context (30 at five lanes). The buffer must also hold finished results that
 wait behind an older, slower query, and the TLAST markers. With 32 slots only
 two would be left at five lanes, and a 10 % drop rate (when dropped points
 still took slots) needed 33 by itself. With 64 slots, 34 results can wait
-behind the oldest query at five lanes. They arrive about every 9.6 cycles, so
-the oldest query can run about 330 cycles beyond the mean, about twice the
-mean stay, before the intake stops.
+behind the oldest query at five lanes.
+
+Those slots fill at the rate at which the lanes finish queries, which is
+faster than the sustained 9.6 cycles a query whenever the queries behind the
+oldest are short, so the bound counts from the cycle the query becomes
+oldest. In the bank-conflict run a crown query of 164 lane slots opens the
+first scan and is oldest from its entry. At five lanes the 64 slots are full
+292 cycles later, and the normal-equation unit then waits 303 cycles until
+that query retires, 595 cycles after it entered (342 and 233 cycles at four
+lanes). The sums stay exact and only the rate suffers. In the workload run
+the buffer fills behind an unfinished oldest query once at four lanes (75
+cycles, with the normal-equation unit idle for 61 of them) and never at five
+(``make rate-probe PROBE_TEST=workload``).
 
 Other rates
 -----------
@@ -2319,8 +2329,9 @@ Figures at five lanes
        in the same cycle.
    * - reorder buffer
      - 64 slots less 30 live queries leave 34 for results that wait behind
-       the oldest query. They arrive every 9.6 cycles, so the oldest can run
-       about 330 cycles past the mean stay of 288 before the intake stops.
+       the oldest query. Behind a query of 164 lane slots they were full 292
+       cycles after it entered (see Reorder buffer), after which the intake
+       stops until it retires.
    * - normal-equation unit
      - One correspondence every 9 cycles against 9.6 needed, 6 % in hand
 
@@ -2407,6 +2418,48 @@ Known risk
 
 The twelve context-file ports and the crossbar to the 16 macros compete for
 the spine's tracks harder than at four lanes, because the spine has 3 % more
-width for 25 % more lane logic. This is judged at the first global route, with the
-track demand by layer in the spine (see the first full pass in the run
-records).
+width for 25 % more lane logic. We judged it at the first global route, with
+the track demand by layer in the spine, which ``scripts/spine_tracks.py``
+counts from the route's guides: each net once a layer and gcell, against the
+tracks that the router may fill (its adjustments taken off). The route had
+no overflow, and only M6 moved by more than a point against release 1.5's
+part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Layer
+     - Part, release 1.5 (mean, 95th percentile)
+     - Derivative, first pass
+     - Gcells over the usable tracks, part and derivative
+   * - M2
+     - 22.6 %, 58.3 %
+     - 22.4 %, 48.6 %
+     - 0.02 %, 0.03 %
+   * - M3
+     - 40.3 %, 78.9 %
+     - 40.2 %, 78.9 %
+     - 0.30 %, 0.63 %
+   * - M4
+     - 43.9 %, 73.7 %
+     - 43.6 %, 73.7 %
+     - 0.31 %, 0.31 %
+   * - M5
+     - 30.5 %, 63.2 %
+     - 30.1 %, 63.2 %
+     - 0.05 %, 0.11 %
+   * - M6
+     - 32.7 %, 56.1 %
+     - 33.0 %, 67.4 %
+     - 0.06 %, 0.58 %
+   * - M7
+     - 30.3 %, 66.0 %
+     - 30.8 %, 66.0 %
+     - 0.01 %, 0.04 %
+
+The M6 rise lies over and between the split macros, where the crossbar's
+horizontal nets cross the spine's centre, and the map of the most used layer
+(``spine_tracks.png`` of the global route) shows it there. The detailed
+router closed the route with no violation, so the first pass gives no reason
+to change the floorplan.

@@ -8,7 +8,8 @@ Overflow is the global route's total; router markers come from the router's
 own check of the final layout. Area is standard-cell area without taps and
 fill. Slack and hold are the flow's final figures. From run 8 on they are
 timed with one corner loaded, as the sign-off times, and the records give
-the sign-off's own. Every run is at ``LANES = 4`` and the full size.
+the sign-off's own. Every run is at the full size, and at ``LANES = 4``
+except run 23, the five-lane derivative ``fomalhaut_icp_l5``.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +245,13 @@ the sign-off's own. Every run is at ``LANES = 4`` and the full size.
      - 0
      - 14,172.0
      - ``r21_release.rst``
+   * - 23
+     - a9a9816
+     - five-lane derivative, first full pass, whole sign-off, SIGNOFF FAIL on the mutant check alone
+     - +16.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 15,534.9
+     - ``r23_l5_first_pass.rst``

@@ -83,3 +83,21 @@ fomalhaut_icp_1g5-flag,setup_slack_ns,0.011188
 fomalhaut_icp_1g5-flag,synth_cells,73479
 fomalhaut_icp_1g5-flag,timed_endpoints,94354
 fomalhaut_icp_1g5-flag,wire_length_um,938148
+fomalhaut_icp_l5,bench_cycles,25968
+fomalhaut_icp_l5,bench_lane_cycles_per_query,44.93
+fomalhaut_icp_l5,bench_mapA_lane_cycles_per_query,45.85
+fomalhaut_icp_l5,bench_mapC_lane_cycles_per_query,44.03
+fomalhaut_icp_l5,bench_queries,2890
+fomalhaut_icp_l5,cell_area_um2,15534.9
+fomalhaut_icp_l5,core_area_um2,59061.9
+fomalhaut_icp_l5,die_area_um2,61181.8
+fomalhaut_icp_l5,excepted_endpoints,3564
+fomalhaut_icp_l5,exceptions,27
+fomalhaut_icp_l5,hold_slack_ns,0.005911
+fomalhaut_icp_l5,max_delays_ns,0.709
+fomalhaut_icp_l5,period_ns,0.709
+fomalhaut_icp_l5,power_mw,115.774
+fomalhaut_icp_l5,setup_slack_ns,0.011485
+fomalhaut_icp_l5,synth_cells,80344
+fomalhaut_icp_l5,timed_endpoints,102422
+fomalhaut_icp_l5,wire_length_um,1.01531e+06
