@@ -12,6 +12,19 @@ stand in ``signoff/pending`` as well, under the keys ``control-mutants`` and
 Open
 ====
 
+* the five-lane derivative ``fomalhaut_icp_l5`` is not signed off. Its first
+  full pass (run 23) failed on the mutant draw over all modules alone, 24 of
+  30 caught against the bar of 26. The survivors are the transform's
+  ``products_valid`` reset value, the core configuration's ``configured``
+  set held at 1, bit 114 of a surfel word inverted at bank 12's write pins,
+  bit 2 of the status word's tag held at 0, the boundary settle term held at
+  1, and the search core's empty flag. The twelve bench runs stay as
+  released, so better tests go into an extra bench of the derivative. Its
+  hand-off manifest was not written, and its outline is not yet in its
+  locked limits
+* at the derivative's clock tree stage the resizer's setup repair ended
+  worse than it began and took itself back (WNS -77.0 ps), and only the
+  global route's repair closed the misses (run 23)
 * the mutant check of releases 1.4 and 1.5 catches 29 of 30 and 19 of 20 in
   control logic, against release 1.3's 28 of 30 and 20 of 20. The sign-off's
   version 1.6d was tried on them again in run 21 and left them as before.
