@@ -111,10 +111,11 @@ Open
 * release 1.4 is not signed off: its leakage goal was out of reach, because
   the SRAM views leak 2.320 mW of release 1.3's 2.549 mW, while the goal
   allowed 1.529 mW; release 1.5 restates the goal on the standard cells
-* CI (``make ci`` from a clean checkout) passed in 33 minutes at commit
-  1bd2574, over the 30 minutes aimed at: the leakage recovery stage now
-  times both corners and guards each swap's loads, and takes 5 minutes of
-  it, against 1.5 before
+* CI's time is near the 30 minutes aimed at. ``make ci`` from a clean
+  checkout with an empty HOME passed in 33 minutes at commit 1bd2574 and in
+  26.9 minutes (1,614 s) at commit cc07cc2, which adds the derivative's bench
+  to it. The leakage recovery stage times both corners and guards each
+  swap's loads, and takes about 5 minutes of it, against 1.5 before
 * the grade's SRAM clock taps land up to 28 ps after the register mean at
   the clock tree stage, and the stage goes on (review row V8); no path
   fails by it
