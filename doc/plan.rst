@@ -2339,9 +2339,14 @@ The normal-equation unit sets the workload's figure at both lane counts. The
 workload run takes 25,968 cycles for 2,890 kept points at five lanes and
 26,058 at four, about one point every nine cycles either way, which reads as
 44.93 lane cycles a query at five lanes (45.85 on the crossing, 44.03 on the
-plaza) and 36.07 at four. The figure therefore meets the limit of 48 with
-the unit's 6 % in hand, and it shows nothing of the lanes' own headroom,
-which the bank-conflict run exercises. On a scene whose queries take about
+plaza) and 36.07 at four. The model puts the same queries at 29.2 lane slots
+a query on the crossing and 29.3 on the plaza. At five lanes the lanes hold
+a step for 31.1 cycles a query, the model's slots and the retries after lost
+grants, and wait the other 13.8 behind the full reorder buffer, which the
+normal-equation unit drains one result every nine cycles (``make
+DERIVATIVE=l5 rate-probe PROBE_TEST=workload``). The figure therefore meets
+the limit of 48 with the unit's 6 % in hand, and it shows nothing of the
+lanes' own headroom, which the bank-conflict run exercises. On a scene whose queries take about
 36 lane slots, as the workload's do, the derivative is no faster than the
 part. It gains only where queries backtrack more.
 

@@ -115,7 +115,9 @@ Sign-off figures
        the standard cells'
    * - rate
      - 44.93 lane cycles a query over both scenes (45.85 crossing, 44.03
-       plaza) against 48
+       plaza) against 48; the model's figure for the same queries is 29.2
+       and 29.3 lane slots, and the rest is retries and waiting behind the
+       normal-equation unit's one result every nine cycles
    * - coverage
      - 100 % of lines, 99.77 % of branches
    * - mutants
