@@ -22,6 +22,14 @@ Open
   released, so better tests go into an extra bench of the derivative. Its
   hand-off manifest was not written, and its outline is not yet in its
   locked limits
+* writing the derivative's extra bench found four places where the
+  interface leaves timing open, so a bench can only wait for the outcome:
+  after a core reset alone the copy-busy flag stays clear, so a capture can
+  still read the flags of before the reset, and no port tells when the
+  status is current; no latency is given from a drained boundary to
+  ``map_tready`` or to the copy; the case ``rst_n`` during a copy does not
+  say which branch holds when the acknowledge is shorter than a ring cycle;
+  and map bits 127:108 are stored but no port reads them back
 * at the derivative's clock tree stage the resizer's setup repair ended
   worse than it began and took itself back (WNS -77.0 ps), and only the
   global route's repair closed the misses (run 23)

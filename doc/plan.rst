@@ -2465,6 +2465,19 @@ part.
 
 The M6 rise lies over and between the split macros, where the crossbar's
 horizontal nets cross the spine's centre, and the map of the most used layer
-(``spine_tracks.png`` of the global route) shows it there. The detailed
-router closed the route with no violation, so the first pass gives no reason
-to change the floorplan.
+at each gcell shows it there (dark under half of the usable tracks, yellow
+to red up to all of them, white beyond, north up). ``scripts/spine_tracks.py``
+drew it from run 23's guides.
+
+.. image:: l5_spine_tracks.png
+   :alt: the spine's most used layer at each gcell of the derivative's first global route
+
+The routed layout of the first pass, drawn by ``flow/picture.tcl`` from run
+23's final DEF:
+
+.. image:: l5_layout.png
+   :width: 480
+   :alt: routed layout of the five-lane derivative
+
+The detailed router closed the route with no violation, so the first pass
+gives no reason to change the floorplan.
