@@ -976,9 +976,10 @@ The outline is 302.940 x 201.960 µm, against the part's 299.376 x 199.584
 slot. The pins keep the part's edges and order, each moved along its edge in
 proportion to the edge's length onto the nearest track. The views are named
 ``fomalhaut_icp_l5*`` and are built by ``make DERIVATIVE=l5 handoff`` into
-``build/l5/handoff``. The first full pass (run 23) is not signed off, and its
-views are for floorplanning only. Its clock pins' latencies for a sharp
-rising edge are these:
+``build/l5/handoff``. Run 24 signed off the first full pass with the
+derivative's extra bench, and ``runs/r24_handoff_manifest.txt`` gives each
+view's SHA-256. It is not a release, so the views serve the top level's
+floorplanning. The clock pins' latencies for a sharp rising edge are these:
 
 .. list-table::
    :header-rows: 1

@@ -12,16 +12,16 @@ stand in ``signoff/pending`` as well, under the keys ``control-mutants`` and
 Open
 ====
 
-* the five-lane derivative ``fomalhaut_icp_l5`` is not signed off. Its first
-  full pass (run 23) failed on the mutant draw over all modules alone, 24 of
-  30 caught against the bar of 26. The survivors are the transform's
-  ``products_valid`` reset value, the core configuration's ``configured``
-  set held at 1, bit 114 of a surfel word inverted at bank 12's write pins,
-  bit 2 of the status word's tag held at 0, the boundary settle term held at
-  1, and the search core's empty flag. The twelve bench runs stay as
-  released, so better tests go into an extra bench of the derivative. Its
-  hand-off manifest was not written, and its outline is not yet in its
-  locked limits
+* the five-lane derivative ``fomalhaut_icp_l5`` is signed off (run 24) only
+  with its extra bench. Its first full pass (run 23) failed on the mutant
+  draw over all modules, 24 of 30 caught against the bar of 26, and the
+  extra bench's two runs catch three more (the core configuration's
+  ``configured`` set held at 1, bit 2 of the tag in force held at 0, and the
+  boundary's settle term held at 1). At a release only the design's own
+  bench counts, and the twelve runs stay as released, so the derivative's
+  release must bring these runs into its bench. Five survivors remain,
+  argued in ``runs/r23_l5_first_pass.rst`` to change no output that the
+  specification fixes. The outline is not yet in its locked limits
 * writing the derivative's extra bench found four places where the
   interface leaves timing open, so a bench can only wait for the outcome:
   after a core reset alone the copy-busy flag stays clear, so a capture can

@@ -1,6 +1,6 @@
-=====================================================
-Run 23: first full pass of the five-lane derivative
-=====================================================
+============================================================
+Runs 23 and 24: first full pass of the five-lane derivative
+============================================================
 
 Run 23 takes ``fomalhaut_icp_l5`` from its first synthesis to GDS and
 through its whole sign-off. The layout was built stage by stage with ``make
@@ -161,7 +161,7 @@ What closure needs
   inverted at bank 12's write pins, bit 2 of the status word's tag held at
   0, the boundary settle term held at 1, and the search core's empty flag
   (release 1.3's known survivor). None of the twelve runs changes, so the
-  tests go into an extra bench of the derivative.
+  tests go into an extra bench of the derivative (run 24, below).
 * Timing: none needed at sign-off (+11.5 ps setup, +5.9 ps hold). The tree
   stage's repair and the surfel read path's extraction gap (above +24.9 ps
   in the flow, +11.5 ps at sign-off) are the margins to watch.
@@ -169,3 +169,61 @@ What closure needs
   DRC passed on the first pass.
 * Documents: the derivative's outline goes into its locked limits next, from
   this run (302.940 x 201.960 µm at 62.6 %).
+
+Run 24: the extra bench, from a fresh clone
+===========================================
+
+Commit cf4894b adds ``tb/extra/derivative_extra_tb.sv`` as the derivative's
+``[[extra_bench]]``, with two runs. ``config_status`` reads the status bytes
+after power-up, after each reset alone and under configuration tags 5 and 14,
+which between them set and clear every tag bit; it catches survivors 17 and
+21. ``map_race`` offers a map load 6, 5, 4 and 3 cycles after the previous
+load's TLAST beat, so that at 4 cycles it meets the scan boundary as its hold
+ends; it catches survivor 23, whose stale drained sample raises
+``map_tready`` while a scan is open. Both pass on the RTL, also from random
+starts, and each failed on a hand-made copy of the RTL with its mutant in.
+
+Run 24 is ``make derivative-l5`` with ``SIGNOFF_ARGS=--record`` in a fresh
+clone of cf4894b with an empty HOME and eight threads. It rebuilt the
+derivative from its sources (every stage's output equal byte for byte to run
+23's, final DEF sha256 ``d3ea357c0df5da1f``), ran the whole sign-off, wrote
+the hand-off manifest (``r24_handoff_manifest.txt``) and ran every project
+check and self-test after it, in 59 minutes 55 seconds::
+
+    PASS  mutants      2 of 2 items passed, 1401 s
+            all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+            control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    SIGNOFF PASS fomalhaut_icp_l5: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other figure is run 23's. The sign-off notes that the design's own
+bench alone catches 80 % of the draw over all modules, and that is what binds
+at a release, so the derivative's release must bring these runs into its own
+bench. Coverage by the design's own bench alone stays at 100 % of lines and
+99.8 % of branches.
+
+The five survivors left change no output that the specification fixes:
+
+* 12, ``products_valid`` set during reset: ``products_row`` loads 0 from the
+  second reset edge, so the phantom row that leaves after the release writes
+  only ``out_x`` and ``inside_x``, which every real point writes again before
+  its own valid. The transform's empty flag is wrong only in reset and for
+  two cycles after it, and the boundary control reads it only in HOLD,
+  thousands of cycles later. A reset of a single edge, which the
+  specification's minimum of three forbids, could let a phantom point out.
+* 20, bit 114 of bank 12's write data inverted: bits 127:108 of a surfel
+  word are stored and never read. The lanes use bits 59:0 and the reorder
+  buffer bits 107:60, 52:40, 32:20 and 12:0.
+* 28, the search core's empty flag held at 1: the argument of run 5
+  (``r05_surviving_mutants.rst``) holds on this RTL, and a monitor on a copy
+  of the RTL found no exception over all twelve runs and both extra runs
+  (about 469,000 cycles) after the first reset.
+* 101, the normal-equation unit's ``first_rows_busy`` set in reset: it only
+  opens the clock gates of ``first_sum``, ``first_carry`` and for one cycle
+  ``first_product``, and every read of ``first_product`` follows its own
+  correspondence's loads.
+* 95, ``cfg_ack`` without its reset: it falls one edge later, or rises for
+  one cycle when a copy meets the start of a reset. That only picks which of
+  the two specified outcomes of ``rst_n`` during a copy happens, and both end
+  with the same configuration; only the time at which the status flags
+  change differs, which the specification leaves open.
+

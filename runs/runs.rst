@@ -9,7 +9,7 @@ own check of the final layout. Area is standard-cell area without taps and
 fill. Slack and hold are the flow's final figures. From run 8 on they are
 timed with one corner loaded, as the sign-off times, and the records give
 the sign-off's own. Every run is at the full size, and at ``LANES = 4``
-except run 23, the five-lane derivative ``fomalhaut_icp_l5``.
+except runs 23 and 24, the five-lane derivative ``fomalhaut_icp_l5``.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +248,16 @@ except run 23, the five-lane derivative ``fomalhaut_icp_l5``.
    * - 23
      - a9a9816
      - five-lane derivative, first full pass, whole sign-off, SIGNOFF FAIL on the mutant check alone
+     - +16.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 15,534.9
+     - ``r23_l5_first_pass.rst``
+   * - 24
+     - a9a9816
+     - five-lane derivative, with its extra bench, whole sign-off from a fresh clone of cf4894b, SIGNOFF PASS
      - +16.4
      - 0
      - +6.0
