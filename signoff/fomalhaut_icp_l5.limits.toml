@@ -92,3 +92,13 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lane_cycles_per_query"
 max = 48.0
+
+# Outline at the specification's 62 % starting utilization and 3:2, from the
+# derivative's own first synthesis. Its cells, flops counted at their scan
+# size, and the 18 macros take about 36,950 um2, so the core is about
+# 59,590 um2, and the die adds the part's margins on each side. The range
+# spans 62 % to 63 %.
+[[goal]]
+figure = "die_area_um2"
+min = 60800.0
+max = 61800.0

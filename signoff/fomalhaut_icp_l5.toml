@@ -11,6 +11,31 @@ synth = "build/l5/flow/synth/fomalhaut_icp_l5.v"
 def = "build/l5/flow/final/fomalhaut_icp_l5.def"
 gds = "build/l5/flow/final/fomalhaut_icp_l5.gds"
 
+# Release goals, as the part's. The workload does the same work in the same cycles at five lanes, so the
+# part's standard-cell power goal keeps the energy per query no worse than the part's. The 18 SRAM views
+# leak 2.3202 mW as in the part.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.18
+
+[[goal]]
+figure = "standard_cell_leakage_mw"
+value = "leakage_power_mw - 2.3202"
+max = 0.137
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_l5.sdc"]
