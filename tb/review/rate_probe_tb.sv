@@ -1,5 +1,5 @@
-// Probe around the top-level bench: arbitration losses, reorder-buffer occupancy, query stays and level
-// steps, read inside the design while the bench runs one of its own runs
+// Probe around the top-level bench: arbitration losses, reorder-buffer occupancy, query stays, level
+// steps and the rate over each busy span, read inside the design while the bench runs one of its own runs
 
 `timescale 1ns/1ps
 
@@ -15,6 +15,7 @@ module rate_probe_tb;
 
     // Signals of the search core and the result path
     wire [18*LANES-1:0]  lane_request = `CORE.u_search_core.lane_request;
+    wire [8*LANES-1:0]   lane_split_address = `CORE.u_search_core.lane_split_address;
     wire [LANES-1:0]     lane_grant = `CORE.u_search_core.lane_grant;
     wire                 rob_req = `CORE.u_search_core.rob_req;
     wire                 rob_grant = `CORE.u_search_core.rob_grant;
@@ -38,11 +39,36 @@ module rate_probe_tb;
     wire                 ring_rst_n = bench.ring_rst_n;
     wire                 pt_tvalid = bench.pt_tvalid;
     wire                 pt_tready = bench.pt_tready;
+    wire                 entry_valid = `CORE.u_search_core.entry_valid;
+    wire                 entry_ready = `CORE.u_search_core.entry_ready;
+    wire                 alloc_ready = `CORE.u_result_path.reorder.alloc_ready;
+    wire                 result_match = `CORE.u_result_path.reorder.result_match;
+    wire                 engine_empty = `CORE.path_empty & `CORE.search_empty & `CORE.rob_empty;
 
     // Steps held in REQ, one a lane
     wire [LANES-1:0] issue_valid;
     for (genvar l = 0; l < LANES; l++) begin : lane_probe
         assign issue_valid[l] = `CORE.u_search_core.lane_unit[l].search.issue_valid;
+    end
+
+    // Lane slots: a step that moves on, a step that lost its grant, or no step while the lane's
+    // contexts are in flight, done or free
+    wire [LANES-1:0] lane_advance;
+    wire [LANES-1:0] lane_in_flight;
+    wire [LANES-1:0] lane_done_only;
+    wire [ENTRIES-1:0] context_used;
+    for (genvar l = 0; l < LANES; l++) begin : slot_probe
+        wire [11:0] lane_state = state[12*l +: 12];
+        wire [5:0]  active;
+        wire [5:0]  done;
+        for (genvar e = 0; e < 6; e++) begin : context_kind
+            assign active[e] = lane_state[2*e] ^ lane_state[2*e+1];
+            assign done[e] = &lane_state[2*e +: 2];
+            assign context_used[6*l+e] = |lane_state[2*e +: 2];
+        end
+        assign lane_advance[l] = `CORE.u_search_core.lane_unit[l].search.advance;
+        assign lane_in_flight[l] = |active;
+        assign lane_done_only[l] = !(|active) && (|done);
     end
 
     // Level steps: cycles from the context read to the write-back, for steps that lost no grant
@@ -117,6 +143,204 @@ module rate_probe_tb;
     bit     grant_during_load = 0;
     int     load_cycles = 0;
     int     load_lane_requests = 0;
+
+    // Spans: from a point taken by an empty engine to the unit's last take before it is empty again
+    typedef struct {
+        longint first;
+        longint last;
+        longint cycles;
+        longint retires;
+        longint moving;
+        longint lost_split;
+        longint lost_surfel;
+        longint lost_same_word;
+        longint split_reads;
+        longint surfel_reads;
+        longint in_flight;
+        longint done_only;
+        longint free;
+        longint every_lane_moving;
+        longint taken;
+        longint started;
+        longint entry_waiting;
+        longint contexts_full;
+        longint rob_full;
+        longint rob_full_ready_head;
+        longint stream_held;
+    } span_figures;
+
+    span_figures span;
+    span_figures span_at_take;
+    span_figures all_contexts;
+    span_figures held_stream;
+    span_figures held_stream_at_last;
+    bit          span_open = 0;
+    bit          fill_member [0:63];
+    int          fill_entered = 0;
+    int          fill_left = 0;
+    longint      fill_full_at = -1;
+    longint      fill_last_entry = 0;
+    longint      fill_done_at = -1;
+    int          span_number = 0;
+
+    function automatic string lane_text(span_figures figures);
+        real lane_cycles;
+        lane_cycles = (figures.cycles > 0) ? real'(figures.cycles * LANES) : 1.0;
+        return $sformatf({"lane slots moving %.1f %%, lost grant %.1f %% (split %.1f, %.1f of it to the same word, surfel %.1f), no step with contexts in flight %.1f %%, ",
+                          "done %.1f %%, free %.1f %%; every lane moving %.1f %% of cycles; split reads %.2f a cycle, surfel reads %.2f a cycle"},
+                         100.0 * figures.moving / lane_cycles, 100.0 * (figures.lost_split + figures.lost_surfel) / lane_cycles,
+                         100.0 * figures.lost_split / lane_cycles, 100.0 * figures.lost_same_word / lane_cycles,
+                         100.0 * figures.lost_surfel / lane_cycles,
+                         100.0 * figures.in_flight / lane_cycles, 100.0 * figures.done_only / lane_cycles,
+                         100.0 * figures.free / lane_cycles,
+                         100.0 * figures.every_lane_moving / (figures.cycles > 0 ? figures.cycles : 1),
+                         real'(figures.split_reads) / (figures.cycles > 0 ? figures.cycles : 1),
+                         real'(figures.surfel_reads) / (figures.cycles > 0 ? figures.cycles : 1));
+    endfunction
+
+    function automatic string hold_text(span_figures figures);
+        real cycles_held;
+        cycles_held = (figures.cycles > 0) ? real'(figures.cycles) : 1.0;
+        return $sformatf({"unit took %0d results, %0d matched (one in %.2f cycles); query at context entry %.1f %% of cycles, ",
+                          "refused there %.1f %%; reorder buffer full %.1f %% (%.1f %% with its oldest result ready); point stream held %.1f %%"},
+                         figures.taken, figures.started, figures.started > 0 ? cycles_held / figures.started : 0.0,
+                         100.0 * figures.entry_waiting / cycles_held, 100.0 * figures.contexts_full / cycles_held,
+                         100.0 * figures.rob_full / cycles_held, 100.0 * figures.rob_full_ready_head / cycles_held,
+                         100.0 * figures.stream_held / cycles_held);
+    endfunction
+
+    // A lane that lost a split read to a lane granted the same word of the same macro
+    function automatic bit same_word_granted(int lane);
+        for (int other = 0; other < LANES; other++) begin
+            if (other != lane && lane_grant[other] && lane_request[18*other+16 +: 2] == lane_request[18*lane+16 +: 2]
+                    && lane_split_address[8*other +: 8] == lane_split_address[8*lane +: 8]) return 1;
+        end
+        return 0;
+    endfunction
+
+    task automatic count_cycle(inout span_figures figures);
+        int moving_now;
+        figures.cycles++;
+        moving_now = 0;
+        for (int l = 0; l < LANES; l++) begin
+            if (issue_valid[l] && lane_advance[l]) moving_now++;
+            else if (issue_valid[l] && |lane_request[18*l+16 +: 2]) begin
+                figures.lost_split++;
+                if (same_word_granted(l)) figures.lost_same_word++;
+            end
+            else if (issue_valid[l]) figures.lost_surfel++;
+            else if (lane_in_flight[l]) figures.in_flight++;
+            else if (lane_done_only[l]) figures.done_only++;
+            else figures.free++;
+        end
+        for (int l = 0; l < LANES; l++) begin
+            if (lane_grant[l] && |lane_request[18*l+16 +: 2]) figures.split_reads++;
+            else if (lane_grant[l]) figures.surfel_reads++;
+        end
+        figures.moving += moving_now;
+        if (moving_now == LANES) figures.every_lane_moving++;
+        if (ret_valid) figures.retires++;
+        if (result_valid && result_take) figures.taken++;
+        if (result_valid && result_take && result_match) figures.started++;
+        if (entry_valid) figures.entry_waiting++;
+        if (entry_valid && !entry_ready) figures.contexts_full++;
+        if (!alloc_ready) figures.rob_full++;
+        if (!alloc_ready && filled[head]) figures.rob_full_ready_head++;
+        if (pt_tvalid && !pt_tready) figures.stream_held++;
+    endtask
+
+    // Only spans with more queries than contexts are printed, because a shorter one cannot fill the lanes
+    task automatic report_span();
+        real per_query;
+        real moving_per_cycle;
+        real slots;
+        if (span_at_take.retires <= ENTRIES) return;
+        per_query = real'(span_at_take.cycles) / span_at_take.retires;
+        slots = real'(span_at_take.moving) / span_at_take.retires;
+        $display("PROBE span %0d, cycles %0d to %0d: %0d queries in %0d cycles, %.2f cycles a query, %.2f lane cycles a query, %.1f lane slots a query",
+                 span_number, span_at_take.first, span_at_take.last, span_at_take.retires, span_at_take.cycles,
+                 per_query, per_query * LANES, slots);
+        $display("PROBE span %0d lanes: %s", span_number, lane_text(span_at_take));
+        $display("PROBE span %0d intake: %s", span_number, hold_text(span_at_take));
+        if (held_stream_at_last.cycles > 0) begin
+            $display("PROBE span %0d from the first to the last cycle with the point stream held, cycles %0d to %0d: %0d retired, %.2f cycles a query; %s",
+                     span_number, held_stream_at_last.first, held_stream_at_last.last, held_stream_at_last.retires,
+                     real'(held_stream_at_last.cycles) / (held_stream_at_last.retires > 0 ? held_stream_at_last.retires : 1), hold_text(held_stream_at_last));
+        end
+        if (fill_done_at >= 0) begin
+            $display("PROBE span %0d first fill: %0d queries entered by cycle %0d, every context in use from cycle %0d, the last of them retired at cycle %0d, %.2f cycles a query from the span's start",
+                     span_number, ENTRIES, fill_last_entry, fill_full_at, fill_done_at,
+                     real'(fill_done_at - span_at_take.first + 1) / ENTRIES);
+        end
+        if (all_contexts.cycles == 0) begin
+            $display("PROBE span %0d never had every context in use", span_number);
+            return;
+        end
+        moving_per_cycle = real'(all_contexts.moving) / all_contexts.cycles;
+        $display("PROBE span %0d with every context in use, %0d cycles: %.2f lane slots a cycle, so %.2f cycles a query and %.2f lane cycles a query at %.1f slots a query",
+                 span_number, all_contexts.cycles, moving_per_cycle, slots / moving_per_cycle, slots / moving_per_cycle * LANES, slots);
+        $display("PROBE span %0d with every context in use: %s", span_number, lane_text(all_contexts));
+        $display("PROBE span %0d with every context in use: %0d retired; %s", span_number, all_contexts.retires, hold_text(all_contexts));
+    endtask
+
+    task automatic track_span();
+        if (core_rst) begin
+            span_open = 0;
+        end else begin
+            if (!span_open && pt_tvalid && pt_tready) begin
+                span = '{default: 0};
+                span_at_take = '{default: 0};
+                all_contexts = '{default: 0};
+                held_stream = '{default: 0};
+                held_stream_at_last = '{default: 0};
+                span.first = cycles;
+                span_open = 1;
+                for (int slot = 0; slot < 64; slot++) fill_member[slot] = 0;
+                fill_entered = 0;
+                fill_left = 0;
+                fill_full_at = -1;
+                fill_done_at = -1;
+            end
+            if (span_open) begin
+                count_cycle(span);
+                if (&context_used) count_cycle(all_contexts);
+
+                // First fill: the first contexts' worth of queries, when every context filled before a retire
+                if (entry_write && span.retires == 0 && fill_entered < ENTRIES) begin
+                    fill_member[entry_slot] = 1;
+                    fill_entered++;
+                    fill_left++;
+                    fill_last_entry = cycles;
+                end
+                if (&context_used && fill_full_at < 0 && fill_entered == ENTRIES) fill_full_at = cycles;
+                if (ret_valid && fill_member[ret_slot]) begin
+                    fill_member[ret_slot] = 0;
+                    fill_left--;
+                    if (fill_left == 0 && fill_full_at >= 0) fill_done_at = cycles;
+                end
+
+                // From the first to the last cycle with the point stream held
+                if (held_stream.cycles == 0 && pt_tvalid && !pt_tready) held_stream.first = cycles;
+                if (held_stream.cycles > 0 || (pt_tvalid && !pt_tready)) count_cycle(held_stream);
+                if (pt_tvalid && !pt_tready) begin
+                    held_stream.last = cycles;
+                    held_stream_at_last = held_stream;
+                end
+
+                // Figures up to the unit's last take
+                if (result_valid && result_take) begin
+                    span.last = cycles;
+                    span_at_take = span;
+                end
+
+                if (engine_empty && !pt_tvalid) begin
+                    span_open = 0;
+                    report_span();
+                    span_number++;
+                end
+            end
+        end
+    endtask
 
     initial begin
         for (int l = 0; l < LANES; l++) begin
@@ -266,6 +490,8 @@ module rate_probe_tb;
             $display("%s", line);
         end
         ring_rst_n_before = ring_rst_n;
+
+        track_span();
     end
 
     function automatic logic [LANES-1:0] lane_requesting();
