@@ -31,6 +31,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/equiv.mk
 include scripts/mutant_proof.mk
+include flow/readback.mk
 
 # Reference model and test cases
 cases:
@@ -151,6 +152,7 @@ signoff: handoff
 	$(MAKE) reset-x
 	$(MAKE) busy-reset
 	$(MAKE) handoff-sdc-check
+	$(MAKE) readback
 	$(MAKE) worst-endpoints
 	python3 scripts/report_cells.py $(FINAL_DEF) $(LIB_FILES_SS) $(MACRO_LIBS)
 	$(MAKE) clock-insertion-selftest
@@ -163,6 +165,7 @@ signoff: handoff
 	$(MAKE) reset-x-selftest
 	$(MAKE) busy-reset-selftest
 	$(MAKE) handoff-sdc-check-selftest
+	$(MAKE) readback-selftest
 	$(MAKE) handoff-manifest-selftest
 	$(MAKE) flag-unit
 	$(MAKE) flag-mutants
