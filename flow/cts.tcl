@@ -33,6 +33,81 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gates at their registers
+# Left to itself, the tree builder moves a gate toward its registers, in the derivative up to 86 um from
+# the placer's spot beside its enable logic. The enable's driver, sized for a short wire, then drove 8.3 fF
+# at 371 ps of slew, and the gated branch under the moved gate launched 55 ps after its capture. Here every
+# gate whose enable has CLOCK_GATE_MOVE_SLACK ps or more at ideal clocks goes to its registers' centre before
+# the tree is built, and repair_design sizes the enable drivers for the new wires. A gate with less keeps its
+# spot. Holding the gates where the placer left them made the whole tree 20 to 35 ps later, because the
+# builder balances every branch to the latest gated one. An empty setting leaves the builder alone.
+if {[info exists ::env(CLOCK_GATE_MOVE_SLACK)] && $::env(CLOCK_GATE_MOVE_SLACK) ne ""} {
+    set gate_move_slack $::env(CLOCK_GATE_MOVE_SLACK)
+    estimate_parasitics -placement
+
+    proc gate_registers {net} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend found {*}[gate_registers [$output getNet]]
+                    }
+                }
+            }
+        }
+        return $found
+    }
+
+    set moved 0
+    set kept 0
+    set report [open $stage_dir/clock_gates.rpt w]
+    puts $report [format "%-72s %9s %5s %9s %s" gate "enable ps" regs "moved um" action]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set paths [find_timing_paths -path_delay max -to [get_pins [$inst getName]/ENA]]
+        set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+        set registers [gate_registers [[$inst findITerm GCLK] getNet]]
+        set count [llength $registers]
+        set distance 0.0
+        set action kept
+        if {$count > 0 && $slack >= $gate_move_slack} {
+            set sum_x 0
+            set sum_y 0
+            foreach register $registers {
+                set box [$register getBBox]
+                incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            set box [$inst getBBox]
+            set x [expr {$sum_x / $count - ([$box xMax] - [$box xMin]) / 2}]
+            set y [expr {$sum_y / $count - ([$box yMax] - [$box yMin]) / 2}]
+            set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+            $inst setLocation $x $y
+            set action moved
+            incr moved
+        } else {
+            incr kept
+        }
+        puts $report [format "%-72s %9.1f %5d %9.1f %s" [$inst getName] $slack $count $distance $action]
+    }
+    close $report
+    puts "clock gates moved to their registers: $moved, kept at the placer's spot: $kept"
+    detailed_placement
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+}
+
 # Trees
 # clk and ring_clk enter at the south edge under the spine. The builder runs the root of clk up the spine's
 # centre line to the middle band and branches there toward the lanes, the bands and the macro groups. With

@@ -193,9 +193,12 @@ $(SPARES_ODB): $(SPARES_DEF)
 # +12.0 ps at SS.
 CLOCK_TREE_FLAVOUR ?= L
 CLOCK_TRUNK_FLAVOUR ?= SL
-CLOCK_TRUNK_LEVELS ?= $(if $(GRADE),5,4)
+CLOCK_TRUNK_LEVELS ?= $(if $(GRADE),5,$(if $(DERIVATIVE),8,4))
+# The derivative also moves its clock gates to their registers before the tree is built (flow/cts.tcl). With
+# its deeper tree, eight SLVT levels bring the latest pin at the tree stage from 372 to 351 ps.
+CLOCK_GATE_MOVE_SLACK ?= $(if $(DERIVATIVE),250)
 CLOCK_FLAVOURS := CLOCK_TREE_FLAVOUR=$(CLOCK_TREE_FLAVOUR) CLOCK_TRUNK_FLAVOUR=$(CLOCK_TRUNK_FLAVOUR) \
-	CLOCK_TRUNK_LEVELS=$(CLOCK_TRUNK_LEVELS)
+	CLOCK_TRUNK_LEVELS=$(CLOCK_TRUNK_LEVELS) CLOCK_GATE_MOVE_SLACK=$(CLOCK_GATE_MOVE_SLACK)
 
 $(CTS_DIR)/inputs.sha256: $(SPARES_ODB) FORCE
 	$(call content_stamp,$(SPARES_ODB) $(FUNC_SDC_FILES) flow/load_corners.tcl flow/cts.tcl flow/timing_report.tcl \
