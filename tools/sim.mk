@@ -212,3 +212,95 @@ rate-probe:
 		+test=$(PROBE_TEST) +period_ns=$(BENCH_PERIOD_NS) > $(PROBE_DIR)/$(PROBE_TEST).log 2>&1 || status=$$?; \
 	grep -h '^PROBE\|^BENCH' $(PROBE_DIR)/$(PROBE_TEST).log; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(PROBE_DIR)/$(PROBE_TEST).log && grep -q '^PROBE queries entered' $(PROBE_DIR)/$(PROBE_TEST).log
+
+# Checks of the top-level bench on broken copies of one RTL file each: the checks that catch survivors 17, 21 and
+# 23 of the derivative's first mutant draw, and the interface's timing at a drained boundary and after rst_n
+# alone. Each copy must make its run end in BENCH FAIL with the check's message.
+BENCH_SELFTEST_DIR ?= $(SIM_DIR)/bench_selftest
+
+# configured rises in the first cycle out of reset, without a copy. In four states the unloaded tag then
+# reads X on ring_out at power-up, which the sign-off's two-state runs never see, so this copy starts from zeros.
+selftest_unit.configured_early = core_config
+selftest_options.configured_early = --x-initial 0
+selftest_run.configured_early = conflicts
+selftest_text.configured_early = status after both resets
+selftest_edit.configured_early = s/if \(copy_now\) begin(\s+configured <= )/if (!rst) begin\$$1/
+
+# Bit 2 of the tag in force held at 0 in the status word
+selftest_unit.tag_bit_2 = status_sender
+selftest_run.tag_bit_2 = conflicts
+selftest_text.tag_bit_2 = first configuration: tag in force
+selftest_edit.tag_bit_2 = s/(assign tag_in_force = config_tag & \{4\{configured\}\});/\$$1 & 4'b1011;/
+
+# The boundary trusts one drained sample, at any hold age
+selftest_unit.one_sample = boundary_control
+selftest_run.one_sample = conflicts
+selftest_text.one_sample = map_tready high while a scan is open
+selftest_edit.one_sample = s/assign settled = \(hold_age == 3.d7\) & drained & drained_before;/assign settled = drained_before;/
+
+# The core's quiet time after reset doubled, so its first status transfer comes late
+selftest_unit.long_quiet = status_sender
+selftest_run.long_quiet = conflicts
+selftest_text.long_quiet = the status of before the reset still captured
+selftest_edit.long_quiet = s/!settle_count\[6\]/settle_count != 7'd127/; s/assign reset_settled = settle_count\[6\];/assign reset_settled = settle_count == 7'd127;/
+
+# The ring waits for three fresh status transfers instead of two
+selftest_unit.third_transfer = config_ring
+selftest_run.third_transfer = conflicts
+selftest_text.third_transfer = no capture with copy busy 0
+selftest_edit.third_transfer = s/assign status_fresh = status_fresh_count\[1\];/assign status_fresh = &status_fresh_count;/
+
+# The drained flag passes one more register, so every boundary after a scan closes a cycle late
+LATE_DRAINED = s/reg drained_before;/reg drained_before;\n    reg drained_first;/; s/drained <= 1'b0;/drained <= 1'b0;\n            drained_first <= 1'b0;/; s/drained <= at_boundary/drained_first <= at_boundary/; s/drained_before <= drained;/drained <= drained_first;\n            drained_before <= drained;/
+selftest_unit.late_drained_map = boundary_control
+selftest_run.late_drained_map = conflicts
+selftest_text.late_drained_map = map_tready 6 cycles after the first beat of the packet
+selftest_edit.late_drained_map = $(LATE_DRAINED)
+selftest_unit.late_drained_copy = boundary_control
+selftest_run.late_drained_copy = ring_ops
+selftest_text.late_drained_copy = pt_tready after the copy of B 8 cycles
+selftest_edit.late_drained_copy = $(LATE_DRAINED)
+selftest_unit.late_drained_both = boundary_control
+selftest_run.late_drained_both = reload
+selftest_text.late_drained_both = map_tready after the copy of B 8 cycles
+selftest_edit.late_drained_both = $(LATE_DRAINED)
+
+# Hold trusted a cycle early, so a drained block answers a cycle sooner
+SHORT_HOLD = s/assign settled = \(hold_age == 3.d7\)/assign settled = (hold_age >= 3'd6)/
+selftest_unit.short_hold_map = boundary_control
+selftest_run.short_hold_map = map_errors
+selftest_text.short_hold_map = map_tready 11 cycles after map_tvalid on a drained block
+selftest_edit.short_hold_map = $(SHORT_HOLD)
+selftest_unit.short_hold_copy = boundary_control
+selftest_run.short_hold_copy = saturate
+selftest_text.short_hold_copy = pt_tready low from 5 to 15 cycles after the update
+selftest_edit.short_hold_copy = $(SHORT_HOLD)
+
+# Bit 127 of a surfel beat, which the case maps leave at 0, lands in bit 0 of x
+selftest_unit.filler_read = map_loader
+selftest_run.filler_read = conflicts
+selftest_text.filler_read = on a map with other values in bits 127:108
+selftest_edit.filler_read = s/ml_wdata <= beat_data;/ml_wdata <= {beat_data[127:1], beat_data[0] ^ beat_data[127]};/
+
+BENCH_BREAKS = configured_early tag_bit_2 one_sample long_quiet third_transfer late_drained_map late_drained_copy \
+	late_drained_both short_hold_map short_hold_copy filler_read
+
+# $(call bench_break,NAME) runs one broken copy and sets failed=1 unless its run fails with its message
+define bench_break
+	unit=$(selftest_unit.$(1)); run=$(selftest_run.$(1)); dir=$(BENCH_SELFTEST_DIR)/$(1); mkdir -p $$dir; \
+	perl -0pe "$(selftest_edit.$(1))" $(SIM_RTL_DIR)/$$unit.v > $$dir/$$unit.v; \
+	if cmp -s $(SIM_RTL_DIR)/$$unit.v $$dir/$$unit.v; then echo "$(1): the edit changed nothing"; failed=1; else \
+		printf '%s\n' $$(printf '%s\n' $(SIM_RTL) | grep -v "/$$unit.v$$") $$dir/$$unit.v $(BENCH_FILES) > $$dir/bench.f; \
+		status=0; timeout $(SIM_TIMEOUT) $(SIM_EXE) sim -f $$dir/bench.f --top fomalhaut_icp_tb --seed $(SIM_SEED) \
+			--threads $(SIM_THREADS) --timescale 1ns/1ps $(selftest_options.$(1)) $(BENCH_DEFINES) +test=$$run \
+			+period_ns=$(BENCH_PERIOD_NS) > $$dir/$$run.log 2>&1 || status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "^BENCH FAIL $$run: .*$(selftest_text.$(1))" $$dir/$$run.log; then \
+			echo "$(1): caught in $$run, $$(grep -m 1 '^BENCH FAIL' $$dir/$$run.log)"; \
+		else echo "$(1): not caught in $$run, $$(grep -m 1 '^BENCH' $$dir/$$run.log || echo 'no verdict')"; failed=1; fi; \
+	fi;
+endef
+
+.PHONY: bench-selftest
+
+bench-selftest:
+	@failed=0; $(foreach name,$(BENCH_BREAKS),$(call bench_break,$(name))) test $$failed -eq 0
