@@ -130,6 +130,7 @@ ci:
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x
 	$(MAKE) reset-x-selftest
+	$(MAKE) bench-selftest
 	$(MAKE) gating-review
 	$(MAKE) gating-review-selftest
 	$(MAKE) scan-gates
@@ -164,6 +165,7 @@ signoff: handoff
 	$(MAKE) slvt-check-selftest
 	$(MAKE) reset-x-selftest
 	$(MAKE) busy-reset-selftest
+	$(MAKE) bench-selftest
 	$(MAKE) handoff-sdc-check-selftest
 	$(MAKE) readback-selftest
 	$(MAKE) handoff-manifest-selftest

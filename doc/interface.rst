@@ -254,12 +254,18 @@ carry the 4,096 surfels in index order.
      - Normal nx, ny, nz, signed with 14 fraction bits.
    * - 
      - 127:108
-     - Stored and ignored.
+     - Stored and never read (below).
 
 ``map_tlast`` must be high on beat 4,223 and on no other beat. During beats 0
 to 127 ``map_tready`` is high at most every fourth cycle, because each beat
 writes its four split values one a cycle. Surfel beats may go one a cycle,
 so a load takes at least 4,608 cycles.
+
+Bits 127:108 of a surfel beat are written into the surfel memory with the
+rest of the beat, but no unit reads them and no port returns them. They may
+hold any value, and the sums are the same whatever they hold. The block has
+no path that reads a loaded map back, so a CPU that wants to check a load
+must keep its own copy of the map or its checksum.
 
 A load starts only at a drained scan boundary. When ``map_tvalid`` is high
 while no load is running, the block lets the current scan finish (it takes
@@ -611,6 +617,35 @@ Copy pending means that the core has seen a request and not yet made the
 copy. The status copy that a capture reads is at most about two transfers
 old.
 
+Status after a core reset
+-------------------------
+
+A core reset does not reach the ring. After ``rst_n`` alone, bytes 114 to
+116 still show the last status taken before the reset, and copy busy does not
+tell that they are out of date. The core starts its first status transfer
+after the reset once its 64 quiet cycles have passed, and at the functional
+clocks a capture at the tenth ``ring_clk`` edge after ``rst_n`` rises, or at
+any later one, reads its word: map valid, map error and core configured 0,
+scan number 0 and tag 0. The RTL gives it from the ninth edge at the worst
+phase of the two clocks, and the tenth allows for a synchronizer that
+resolves a cycle late.
+
+If the shadow is valid, the ring offers it again as soon as it holds a fresh
+word that shows no configuration, or it still holds the request of a copy
+that the reset cut (Where requests meet). Copy busy then reads 1 until the
+copy has been made and reported. From the 36th ``ring_clk`` edge after
+``rst_n`` rises a capture reads copy busy 0, core configured 1 and the
+shadow's tag. The RTL gets there by the 35th edge at the worst phase of the
+two clocks, after two status transfers, the copy and its acknowledge, and two
+more transfers. Before that, one capture, at the edge where the ring raises
+its request, reads copy busy 0 with core configured 0 and shadow valid 1,
+although the copy is on its way.
+
+After releasing ``rst_n`` alone, the CPU therefore waits 36 ``ring_clk``
+cycles and then captures until copy busy is 0. If core configured is 0 while
+shadow valid is 1, it captures again before it concludes that the core has
+no configuration.
+
 
 Drained scan boundary
 =====================
@@ -621,6 +656,45 @@ the last scan's sums are in the snapshot. They need not have been sent. The
 block waits for a drained boundary before a configuration copy and before a
 map load, and makes them in that order. Points resume once both are done and
 the map and configuration are valid.
+
+A request raises hold 2 ``clk`` cycles after ``map_tvalid`` rises, or at the
+fourth ``clk`` edge after the ``ring_clk`` edge that takes an update (the
+fifth if the core's synchronizer resolves late). The boundary control
+registers the units' empty flags and trusts them once two samples in a row
+agree and hold has stood for seven cycles. The last event of a scan that the
+ports show is the rise of ``sum_tvalid`` with the first beat of its packet,
+because the sums move to the snapshot in that cycle. The block then acts at
+the later of these two times:
+
+* 10 cycles after hold rises,
+* 5 cycles after ``sum_tvalid`` rises with the first beat of the packet of
+  the scan before the boundary.
+
+At that time the copy is made, or ``map_tready`` rises if no copy waits.
+After a copy, ``pt_tready`` rises 2 cycles later, or ``map_tready`` if a map
+waits. Every figure counts ``clk`` cycles between the edges at which the
+ports change, and each holds exactly in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Ports
+   * - Map behind a scan, requested early
+     - ``map_tready`` rises 5 cycles after the packet's first beat.
+   * - Copy behind a scan, requested early
+     - ``pt_tready`` rises 7 cycles after the packet's first beat.
+   * - Copy and map behind a scan
+     - ``map_tready`` rises 7 cycles after the packet's first beat.
+   * - Map on a drained block
+     - ``map_tready`` rises 12 cycles after ``map_tvalid``.
+   * - Update on a drained block that takes points
+     - ``pt_tready`` falls at the fifth ``clk`` edge after the update's
+       ``ring_clk`` edge and rises 11 cycles later, 2 cycles after the copy.
+
+A request that comes while the block is still drained from a load or copy
+that has just ended, before hold has fallen, is served sooner.
 
 
 Resets
@@ -656,10 +730,12 @@ clock, and both clocks must run while it is held.
      - The core runs from edge 4 after ``rst_n`` rises. ``map_tready`` is
        high from edge 4, so a map beat offered from the first cycle is taken
        as beat 0 of a new load at edge 5. The core's handshake outputs stay
-       low for 64 cycles. Points are refused until the map is valid and the
-       configuration is back, which the ring sends by itself when its shadow
-       is valid. The next packet is scan number 1. The point source must
-       restart its scan, because the next point begins a new scan.
+       low for 64 cycles, and a capture shows the reset from the tenth
+       ``ring_clk`` edge (Status after a core reset). Points are refused
+       until the map is valid and the configuration is back, which the ring
+       sends by itself when its shadow is valid. The next packet is scan
+       number 1. The point source must restart its scan, because the next
+       point begins a new scan.
 
 .. list-table::
    :header-rows: 1
@@ -744,10 +820,15 @@ Where requests meet
    * - A capture and a status transfer on one edge
      - The order is free. The capture reads a whole status, old or new.
    * - ``rst_n`` during a copy
-     - If the core had not acknowledged, the ring keeps its request and the
-       core makes the copy as soon as its 64 quiet cycles have passed. If the
-       core had acknowledged, the handshake completes, the core reports no
-       configuration and the ring offers the shadow again.
+     - If the ring has not sampled the core's acknowledge when the reset
+       clears it, the ring keeps its request and the core makes the copy
+       again as soon as its 64 quiet cycles have passed. If the ring has
+       sampled it, the handshake completes, the core reports no
+       configuration and the ring offers the shadow again. An acknowledge
+       shorter than a ``ring_clk`` cycle may or may not be sampled, so which
+       of the two follows is not specified. Both end with the shadow's
+       configuration in force, and the CPU reads the status as Status after
+       a core reset describes.
    * - ``rst_n`` during a status transfer
      - The core drives its request low for 64 cycles and starts a new
        transfer only while its synchronized acknowledge is low, so the "not

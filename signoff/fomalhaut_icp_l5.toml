@@ -53,14 +53,6 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
-# Runs beyond the part's twelve, which stay as released: the configuration's status after power-up and
-# after each reset with tags that set and clear every bit, and a map request offered against the settling
-# of a scan boundary (survivors 17, 21 and 23 of the derivative's first draw)
-[[extra_bench]]
-top = "derivative_extra_tb"
-files = ["tb/stream_source.sv", "tb/extra/derivative_extra_tb.sv"]
-plusargs = ["+test=config_status", "+test=map_race"]
-
 # Scan is stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }

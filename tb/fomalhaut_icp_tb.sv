@@ -22,8 +22,10 @@ module fomalhaut_icp_tb #(
     localparam int DRAIN_CYCLES = 1000;
     localparam int HELD_UPDATE_EDGES = 8;
 
-    // Ports are sampled 10 ps before the clock edge and driven 50 ps (sources) or 100 ps (scenario) after it.
-    // This keeps the bench clear of the simulators' ordering within one time step.
+    // Ports are sampled 10 ps before the rising clock edge, the sources drive 50 ps after it and the scenario
+    // steps at the falling edge. This keeps the bench clear of the simulators' ordering within one time step.
+    // Every time step costs a pass over the design, so the sampling clocks fall with the rising edge and the
+    // scenario shares the falling one.
     localparam real SAMPLE_SKEW = 0.01;
     localparam real DRIVE_DELAY = 0.05;
     localparam real STEP_DELAY = 0.1;
@@ -59,8 +61,8 @@ module fomalhaut_icp_tb #(
         forever begin
             #(clk_low_ns - SAMPLE_SKEW) sample_clk = 1'b1;
             #(SAMPLE_SKEW) clk = 1'b1;
-            #(clk_high_ns - SAMPLE_SKEW) sample_clk = 1'b0;
-            #(SAMPLE_SKEW) clk = 1'b0;
+            sample_clk = 1'b0;
+            #(clk_high_ns) clk = 1'b0;
         end
     end
 
@@ -69,8 +71,8 @@ module fomalhaut_icp_tb #(
         forever begin
             #(ring_period_ns / 2.0 - SAMPLE_SKEW) ring_sample_clk = 1'b1;
             #(SAMPLE_SKEW) ring_clk = 1'b1;
-            #(ring_period_ns / 2.0 - SAMPLE_SKEW) ring_sample_clk = 1'b0;
-            #(SAMPLE_SKEW) ring_clk = 1'b0;
+            ring_sample_clk = 1'b0;
+            #(ring_period_ns / 2.0) ring_clk = 1'b0;
         end
     end
 
@@ -325,6 +327,16 @@ module fomalhaut_icp_tb #(
         return mixed;
     endfunction
 
+    // Bits 127:108 of a surfel beat are stored and never read, so the sums must not change when a load fills
+    // them with other values than the case's.
+    bit map_filled = 1'b0;
+
+    function automatic logic [127:0] map_filler(input logic [31:0] index);
+        logic [31:0] value;
+        value = next_random(index ^ 32'h7f4a_7c15);
+        return (map_filled && index >= 32'd128) ? {value[19:0], 108'd0} : 128'd0;
+    endfunction
+
     // Point and map sources
     logic        point_restart = 1'b0;
     logic [31:0] point_start = 32'd0;
@@ -369,7 +381,7 @@ module fomalhaut_icp_tb #(
 
     assign pt_tdata = (point_index < MAX_POINTS) ? point_words[point_index][63:0] : 64'd0;
     assign pt_tlast = (point_index < MAX_POINTS) ? point_words[point_index][64] : 1'b0;
-    assign map_tdata = (map_index < MAX_BEATS) ? map_words[map_index][127:0] : 128'd0;
+    assign map_tdata = (map_index < MAX_BEATS) ? map_words[map_index][127:0] ^ map_filler(map_index) : 128'd0;
     assign map_tlast = (map_index < MAX_BEATS) ? map_words[map_index][128] : 1'b0;
 
     // Resets as the design sees them
@@ -393,6 +405,11 @@ module fomalhaut_icp_tb #(
     bit last_sum_ready = 1'b0;
     logic [63:0] last_sum_data = '0;
     logic last_sum_last = 1'b0;
+    bit unconfigured = 1'b1;
+    int loads_done = 0;
+    longint map_last_cycle = -1;
+    longint map_ready_cycle = -1;
+    longint point_cycle = -1;
 
     // Cycle count
     // It steps at the edge itself, so every sampling block reads the same value.
@@ -460,6 +477,19 @@ module fomalhaut_icp_tb #(
         last_sum_data = sum_tdata;
         last_sum_last = sum_tlast;
 
+        // A load waits for the drained boundary after the open scan's TLAST point
+        if (map_tready === 1'b1 && in_scan) begin
+            fail("map_tready high while a scan is open");
+        end
+        if (map_tready === 1'b1 && map_ready_cycle < 0) begin
+            map_ready_cycle = cycle;
+        end
+
+        // Points need a configuration
+        if (x_armed && unconfigured && pt_tready === 1'b1) begin
+            fail("pt_tready high while the core has no configuration");
+        end
+
         point_taken = (pt_tvalid === 1'b1) && (pt_tready === 1'b1);
         map_taken = (map_tvalid === 1'b1) && (map_tready === 1'b1);
         map_good_before = map_good;
@@ -472,6 +502,8 @@ module fomalhaut_icp_tb #(
             if (map_tlast) begin
                 map_good = (map_beat == MAP_LAST_BEAT);
                 map_beat = 0;
+                map_last_cycle = cycle;
+                loads_done = loads_done + 1;
             end else begin
                 map_good = 1'b0;
                 map_beat = map_beat + 1;
@@ -492,10 +524,40 @@ module fomalhaut_icp_tb #(
             end
             in_scan = !pt_tlast;
             points_taken = points_taken + 1;
+            point_cycle = cycle;
             last_progress = cycle;
         end
 
         reset_seen = {reset_seen[1:0], rst_n};
+    end
+
+    // Boundary timing
+    // Each figure is the cycle count of the edge after which the output rose or fell, so a difference of two
+    // is the number of clk cycles between the changes.
+    longint packet_cycle = -1;
+    longint map_offer_cycle = -1;
+    longint point_ready_rise = -1;
+    longint point_ready_fall = -1;
+    bit sum_valid_sampled = 1'b0;
+    bit map_valid_sampled = 1'b0;
+    bit point_ready_sampled = 1'b0;
+
+    always @(posedge sample_clk) begin
+        if (sum_tvalid === 1'b1 && !sum_valid_sampled) begin
+            packet_cycle = cycle;
+        end
+        if (map_tvalid === 1'b1 && !map_valid_sampled) begin
+            map_offer_cycle = cycle;
+        end
+        if (pt_tready === 1'b1 && !point_ready_sampled) begin
+            point_ready_rise = cycle;
+        end
+        if (pt_tready !== 1'b1 && point_ready_sampled) begin
+            point_ready_fall = cycle;
+        end
+        sum_valid_sampled = (sum_tvalid === 1'b1);
+        map_valid_sampled = (map_tvalid === 1'b1);
+        point_ready_sampled = (pt_tready === 1'b1);
     end
 
     // Ring output checks
@@ -513,7 +575,9 @@ module fomalhaut_icp_tb #(
     end
 
     // Sum sink
+    // A packet can carry another configuration tag than the case's, which changes its status word alone.
     int expected_packet [0:MAX_EXPECTED-1];
+    int expected_tag [0:MAX_EXPECTED-1];
     int expected_write = 0;
     int expected_read = 0;
     int sink_beat = 0;
@@ -527,15 +591,20 @@ module fomalhaut_icp_tb #(
     bit cut_done = 1'b0;
     logic [31:0] sink_random = 32'd0;
 
-    task automatic expect_packet(input int packet);
+    task automatic expect_tagged(input int packet, input int tag);
         if (packet >= packet_count) begin
             fail($sformatf("the run needs packet %0d, sums.hex holds %0d", packet, packet_count));
         end else if (expected_write - expected_read >= MAX_EXPECTED) begin
             fail("too many packets expected at once");
         end else begin
             expected_packet[expected_write % MAX_EXPECTED] = packet;
+            expected_tag[expected_write % MAX_EXPECTED] = tag;
             expected_write = expected_write + 1;
         end
+    endtask
+
+    task automatic expect_packet(input int packet);
+        expect_tagged(packet, -1);
     endtask
 
     always @(posedge sample_clk) begin
@@ -557,6 +626,9 @@ module fomalhaut_icp_tb #(
                 wanted = sum_words[packet * PACKET_BEATS + sink_beat][63:0];
                 if (sink_beat == STATUS_BEAT) begin
                     wanted[51:44] = 8'(scan_number + 1);
+                    if (expected_tag[expected_read % MAX_EXPECTED] >= 0) begin
+                        wanted[55:52] = 4'(expected_tag[expected_read % MAX_EXPECTED]);
+                    end
                 end
                 if (sink_beat == STATUS_BEAT && sum_tdata[CLAMP_FLAG_BIT] !== wanted[CLAMP_FLAG_BIT]) begin
                     $display("scan %0d status: got %h, expected %h", packet, sum_tdata, wanted);
@@ -564,7 +636,8 @@ module fomalhaut_icp_tb #(
                                    wanted[CLAMP_FLAG_BIT]));
                 end else if (sum_tdata !== wanted) begin
                     $display("scan %0d beat %0d: got %h, expected %h", packet, sink_beat, sum_tdata, wanted);
-                    fail($sformatf("sum mismatch in scan %0d beat %0d", packet, sink_beat));
+                    fail($sformatf("sum mismatch in scan %0d beat %0d%s", packet, sink_beat,
+                                   map_filled ? " on a map with other values in bits 127:108" : ""));
                 end else if (sum_tlast !== (sink_beat == STATUS_BEAT)) begin
                     fail($sformatf("sum_tlast %b on beat %0d of scan %0d", sum_tlast, sink_beat, packet));
                 end
@@ -606,7 +679,7 @@ module fomalhaut_icp_tb #(
     // Scenario steps
     task automatic step();
         @(posedge clk);
-        #(STEP_DELAY);
+        #(clk_high_ns);
     endtask
 
     task automatic steps(input int count);
@@ -650,6 +723,13 @@ module fomalhaut_icp_tb #(
         end
     endtask
 
+    task automatic wait_loads(input int count, input string what);
+        waiting_for = what;
+        while (loads_done < count) begin
+            step();
+        end
+    endtask
+
     task automatic wait_packets(input int count, input string what);
         waiting_for = what;
         while (scan_number < count) begin
@@ -677,9 +757,14 @@ module fomalhaut_icp_tb #(
         #(RING_DRIVE_DELAY);
     endtask
 
-    task automatic ring_shift_config(input bit second);
+    // A configuration of the case with its own control byte
+    function automatic logic [7:0] segment_byte(input bit second, input logic [7:0] control, input int k);
+        return (k == 0) ? control : config_byte(second, k);
+    endfunction
+
+    task automatic ring_shift_segment(input bit second, input logic [7:0] control);
         for (int k = SEGMENT_BYTES - 1; k >= 0; k--) begin
-            ring_in = config_byte(second, k);
+            ring_in = segment_byte(second, control, k);
             ring_shift = 1'b1;
             ring_edges(1);
         end
@@ -687,9 +772,18 @@ module fomalhaut_icp_tb #(
         ring_in = 8'd0;
     endtask
 
+    task automatic ring_shift_config(input bit second);
+        ring_shift_segment(second, config_byte(second, 0));
+    endtask
+
+    // The clk cycle count at the ring_clk edge that takes the update
+    longint update_cycle = -1;
+
     task automatic ring_pulse_update();
         ring_update = 1'b1;
-        ring_edges(1);
+        @(posedge ring_clk);
+        update_cycle = cycle;
+        #(RING_DRIVE_DELAY);
         ring_update = 1'b0;
     endtask
 
@@ -725,6 +819,7 @@ module fomalhaut_icp_tb #(
         ring_shift_config(second);
         ring_first_accesses = ring_first_accesses + 1;
         ring_pulse_update();
+        unconfigured = 1'b0;
         ring_read();
         check_status(114, REFUSED | SHADOW_VALID, SHADOW_VALID, "status after the first update");
         check_shadow(second, "shadow after the first update");
@@ -748,13 +843,17 @@ module fomalhaut_icp_tb #(
         ring_edges(1);
     endtask
 
-    task automatic check_shadow(input bit second, input string what);
+    task automatic check_segment(input bit second, input logic [7:0] control, input string what);
         for (int k = 0; k < 114; k++) begin
-            if (segment_read[k] !== (config_byte(second, k) & used_bits(k))) begin
+            if (segment_read[k] !== (segment_byte(second, control, k) & used_bits(k))) begin
                 fail($sformatf("%s: segment byte %0d is %h, expected %h", what, k, segment_read[k],
-                               config_byte(second, k) & used_bits(k)));
+                               segment_byte(second, control, k) & used_bits(k)));
             end
         end
+    endtask
+
+    task automatic check_shadow(input bit second, input string what);
+        check_segment(second, config_byte(second, 0), what);
     endtask
 
     task automatic check_status(input int index, input logic [7:0] mask, input logic [7:0] value,
@@ -777,6 +876,50 @@ module fomalhaut_icp_tb #(
         end
         if (!seen) begin
             check_status(index, mask, value, what);
+        end
+    endtask
+
+    // Boundary latencies
+    // Counted from the rise of sum_tvalid with the first beat of the packet of the scan before the boundary, or on
+    // a block that is already drained, from the rise of map_tvalid or from the ring_clk edge that takes an update.
+    localparam int PACKET_MAP_CYCLES = 5;
+    localparam int PACKET_COPY_CYCLES = 7;
+    localparam int OFFER_MAP_CYCLES = 12;
+    localparam int UPDATE_HOLD_CYCLES = 5;
+    localparam int COPY_HOLD_CYCLES = 11;
+
+    task automatic check_after_packet(input bit map_port, input int expected, input string what);
+        longint start;
+        bit seen_low;
+        waiting_for = {"the packet before ", what};
+        seen_low = (sum_tvalid !== 1'b1);
+        while (!seen_low || sum_tvalid !== 1'b1) begin
+            step();
+            seen_low = seen_low || (sum_tvalid !== 1'b1);
+        end
+        start = cycle;
+        waiting_for = what;
+        while ((map_port ? map_tready : pt_tready) !== 1'b1) begin
+            step();
+        end
+        $display("%s %0d cycles after the first beat of the packet", what, cycle - start);
+        if (cycle - start != expected) begin
+            fail($sformatf("%s %0d cycles after the first beat of the packet, not %0d", what, cycle - start,
+                           expected));
+        end
+    endtask
+
+    task automatic restart_map_on_drained(input string what);
+        map_ready_cycle = -1;
+        restart_map(0);
+        waiting_for = what;
+        while (map_ready_cycle < 0) begin
+            step();
+        end
+        $display("%s: map_tready %0d cycles after map_tvalid", what, map_ready_cycle - map_offer_cycle);
+        if (map_ready_cycle - map_offer_cycle != OFFER_MAP_CYCLES) begin
+            fail($sformatf("%s: map_tready %0d cycles after map_tvalid on a drained block, not %0d", what,
+                           map_ready_cycle - map_offer_cycle, OFFER_MAP_CYCLES));
         end
     endtask
 
@@ -1086,6 +1229,7 @@ module fomalhaut_icp_tb #(
         check_status(114, 8'hff, MAP_VALID | CONFIGURED | COPY_BUSY | SHADOW_VALID,
                      "status after the refusal was read");
         release_after_drain(scan_first[1] - 1);
+        check_after_packet(1'b0, PACKET_COPY_CYCLES, "pt_tready after the copy of B");
 
         // Status in mid scan 2
         half = scan_first[2] + (scan_first[3] - scan_first[2]) / 2;
@@ -1136,6 +1280,7 @@ module fomalhaut_icp_tb #(
 
         sum_hold = 1'b0;
         sum_ready_percent = 50;
+        check_after_packet(1'b1, PACKET_COPY_CYCLES, "map_tready after the copy of B");
         wait_map("the load of map B");
         wait_packets(3, "every packet");
         finish_run();
@@ -1151,18 +1296,18 @@ module fomalhaut_icp_tb #(
         wait_status(114, MAP_VALID | MAP_ERROR, MAP_ERROR, "map error after the short map");
 
         load_map("mapLong");
-        restart_map(0);
+        restart_map_on_drained("the long map");
         wait_map("the long map");
         wait_status(114, MAP_VALID | MAP_ERROR, MAP_ERROR, "map error after the long map");
 
         load_map("mapLate");
-        restart_map(0);
+        restart_map_on_drained("the map with a late TLAST");
         wait_map("the map with a late TLAST");
         wait_status(114, MAP_VALID | MAP_ERROR, MAP_ERROR, "map error after the late map");
 
         load_map("mapA");
         need_good_map();
-        restart_map(0);
+        restart_map_on_drained("map A");
         wait_map("map A");
         wait_status(114, MAP_VALID | MAP_ERROR, MAP_VALID, "map valid after map A");
         wait_packets(1, "the packet of the scan");
@@ -1276,6 +1421,14 @@ module fomalhaut_icp_tb #(
         ring_shift_config(1'b1);
         ring_pulse_update();
         wait_status(116, 8'hff, config_byte(1'b1, 0) & 8'h0f, "the tag of B in force");
+        $display("copy of B on a drained block: pt_tready low from %0d to %0d cycles after the update",
+                 point_ready_fall - update_cycle, point_ready_rise - update_cycle);
+        if (point_ready_fall - update_cycle != UPDATE_HOLD_CYCLES
+            || point_ready_rise - point_ready_fall != COPY_HOLD_CYCLES) begin
+            fail($sformatf("copy of B on a drained block: pt_tready low from %0d to %0d cycles after the update, not %0d to %0d",
+                           point_ready_fall - update_cycle, point_ready_rise - update_cycle, UPDATE_HOLD_CYCLES,
+                           UPDATE_HOLD_CYCLES + COPY_HOLD_CYCLES));
+        end
 
         // The ring tasks end on ring_clk's phase. A restart must come just after a clk edge, or the
         // source sees it at two edges and offers its first point twice.
@@ -1455,7 +1608,290 @@ module fomalhaut_icp_tb #(
                                scan, gap, latency, first_gap, first_latency));
             end
         end
+
+        run_map_race();
+        run_config_status();
+        run_reset_status();
         finish_run();
+    endtask
+
+    // Map request against the first point of a scan
+    // A few cycles after a load's TLAST beat the hold ends and pt_tready rises. A map request that reaches the
+    // block just as the hold ends meets a point that the registered pt_tready still takes, and the load must
+    // then wait for that scan's TLAST point. The request is offered at several distances from the TLAST beat,
+    // so that one of them lands in that cycle. Each scan is a pair scan of the case, whose TLAST point the
+    // source holds back for a while. These loads put other values than the case's into bits 127:108.
+    localparam int RACE_FIRST_SCAN = 3 + LONE_SCANS;
+    localparam int RACE_NEAREST = 3;
+    localparam int RACE_FARTHEST = 6;
+    localparam int HELD_TLAST_CYCLES = 40;
+
+    task automatic run_map_race();
+        int scan;
+        int first;
+        int loads;
+        int packets;
+        longint request_cycle;
+        longint first_cycle;
+        longint last_cycle;
+        longint packet_start;
+        scan = RACE_FIRST_SCAN;
+        if (scan + RACE_FARTHEST - RACE_NEAREST >= scan_count) begin
+            fail("the case has too few scans for the race");
+        end
+
+        // A load with the first point of the first racing scan waiting behind it
+        map_filled = 1'b1;
+        loads = loads_done;
+        packets = scan_number;
+        restart_map(0);
+        wait_map_beat(1);
+        restart_points(scan_first[scan], scan_first[scan] + 1);
+        wait_loads(loads + 1, "the first load of the race");
+
+        // The nearest distance comes last, because its load starts before the scan.
+        for (int distance = RACE_FARTHEST; distance >= RACE_NEAREST; distance--) begin
+            first = scan_first[scan];
+            if (scan_first[scan + 1] != first + 2) begin
+                fail($sformatf("scan %0d of the case is not a pair", scan));
+            end
+            expect_packet(scan);
+            waiting_for = "the cycle of the map request";
+            if (cycle > map_last_cycle + distance - 1) begin
+                fail($sformatf("the map request came later than %0d cycles after the TLAST beat", distance));
+            end
+            while (cycle < map_last_cycle + distance - 1) begin
+                step();
+            end
+            map_ready_cycle = -1;
+            request_cycle = cycle + 1;
+            restart_map(0);
+
+            wait_points(first + 1, "the first point of the racing scan");
+            first_cycle = point_cycle;
+            steps(HELD_TLAST_CYCLES);
+            point_end = first + 2;
+            wait_points(first + 2, "the TLAST point of the racing scan");
+            last_cycle = point_cycle;
+            wait_packets(packets + scan - RACE_FIRST_SCAN + 1, $sformatf("the packet of scan %0d", scan));
+            packet_start = packet_cycle;
+            scan = scan + 1;
+            if (distance > RACE_NEAREST) begin
+                restart_points(scan_first[scan], scan_first[scan] + 1);
+            end
+            wait_loads(loads + RACE_FARTHEST - distance + 2, "the load after the map request");
+            $display("map request %0d cycles after the TLAST beat: first point at %0d, TLAST point at %0d, map_tready at %0d",
+                     distance, first_cycle - request_cycle, last_cycle - request_cycle, map_ready_cycle - request_cycle);
+
+            // A load that waits for the scan starts a fixed time after the scan's packet.
+            if (first_cycle < map_ready_cycle) begin
+                $display("map_tready %0d cycles after the first beat of the packet", map_ready_cycle - packet_start);
+                if (map_ready_cycle - packet_start != PACKET_MAP_CYCLES) begin
+                    fail($sformatf("map_tready %0d cycles after the first beat of the packet before the boundary, not %0d",
+                                   map_ready_cycle - packet_start, PACKET_MAP_CYCLES));
+                end
+            end
+        end
+    endtask
+
+    // Configuration status from both resets
+    // Tags 5 and 14 between them set and clear every tag bit, and bits 7:4 of their control bytes are set as
+    // well, which the ring ignores. The scan is lone scan 3 of the case.
+    localparam logic [7:0] FIRST_CONTROL = 8'hc5;
+    localparam logic [7:0] LAST_CONTROL = 8'h3e;
+    localparam int TAG_SCAN = 3;
+    localparam int REFUSED_POINT_CYCLES = 1000;
+    localparam int RESET_CYCLES = 8;
+    localparam int RING_RESET_EDGES = 4;
+
+    task automatic both_resets();
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        ring_resets_applied = ring_resets_applied + 1;
+        steps(RESET_CYCLES);
+        unconfigured = 1'b1;
+        rst_n = 1'b1;
+        ring_edges(RING_RESET_EDGES);
+        ring_rst_n = 1'b1;
+        ring_edges(2);
+    endtask
+
+    // Loads a configuration as the CPU does and waits until the core holds it
+    task automatic ring_configure(input logic [7:0] control, input logic [7:0] flags, input string what);
+        wait_status(114, COPY_BUSY, 8'h00, {what, ": copy busy clear before the update"});
+        ring_shift_segment(1'b0, control);
+        ring_pulse_update();
+        unconfigured = 1'b0;
+        ring_read();
+        check_status(114, REFUSED | SHADOW_VALID, SHADOW_VALID, {what, ": update taken"});
+        check_segment(1'b0, control, {what, ": shadow after the update"});
+        wait_status(114, COPY_BUSY, 8'h00, {what, ": copy busy clear after the update"});
+        check_status(114, 8'hff, flags | CONFIGURED | SHADOW_VALID, {what, ": status after the copy"});
+        check_status(116, 8'hff, control & 8'h0f, {what, ": tag in force"});
+        check_segment(1'b0, control, {what, ": shadow after the copy"});
+        last_progress = cycle;
+    endtask
+
+    task automatic run_config_status();
+        int taken;
+        int loads;
+        if (scan_first[TAG_SCAN + 1] != scan_first[TAG_SCAN] + 1) begin
+            fail($sformatf("scan %0d of the case is not a single point", TAG_SCAN));
+        end
+        both_resets();
+
+        // Nothing held after both resets
+        ring_first_accesses = ring_first_accesses + 1;
+        wait_status(114, COPY_BUSY, 8'h00, "copy busy clear after both resets");
+        check_status(114, 8'hff, 8'h00, "status after both resets");
+        check_status(115, 8'hff, 8'h00, "scan number after both resets");
+        check_status(116, 8'hff, 8'h00, "tag in force after both resets");
+
+        // A valid map without a configuration takes no point
+        step();
+        taken = points_taken;
+        loads = loads_done;
+        restart_map(0);
+        restart_points(scan_first[TAG_SCAN], scan_first[TAG_SCAN + 1]);
+        wait_loads(loads + 1, "the map load without a configuration");
+        steps(REFUSED_POINT_CYCLES);
+        if (points_taken != taken) begin
+            fail("a point was taken while the core had no configuration");
+        end
+        wait_status(114, MAP_VALID, MAP_VALID, "map valid without a configuration");
+        check_status(114, 8'hff, MAP_VALID, "status with a map and no configuration");
+        check_status(116, 8'hff, 8'h00, "tag in force with no configuration");
+
+        // The waiting point runs once the configuration has been copied
+        expect_tagged(TAG_SCAN, FIRST_CONTROL[3:0]);
+        ring_configure(FIRST_CONTROL, MAP_VALID, "first configuration");
+        wait_packets(1, "the packet of the lone scan");
+        wait_status(115, 8'hff, 8'h01, "scan number of the lone scan's packet");
+
+        // After a ring reset the shadow is not valid, so a core reset leaves the core without a configuration.
+        ring_reset_pulse(RING_RESET_EDGES);
+        ring_read();
+        ring_first_accesses = ring_first_accesses + 1;
+        check_segment(1'b0, FIRST_CONTROL, "capture right after the ring reset");
+        check_status(114, REFUSED | SHADOW_VALID, 8'h00, "capture right after the ring reset");
+        rst_n = 1'b0;
+        steps(RESET_CYCLES);
+        unconfigured = 1'b1;
+        release_core_reset(FIRST_CONTROL[3:0], "core reset after the ring reset");
+        wait_status(114, 8'hff, 8'h00, "status after the core reset");
+        check_status(115, 8'hff, 8'h00, "scan number after the core reset");
+        check_status(116, 8'hff, 8'h00, "tag in force after the core reset");
+
+        // A shadow offered again by mistake would be in the core by the next capture.
+        ring_read();
+        check_status(114, 8'hff, 8'h00, "status a capture after the core reset");
+        check_status(116, 8'hff, 8'h00, "tag in force a capture after the core reset");
+
+        ring_configure(LAST_CONTROL, 8'h00, "configuration after both resets");
+    endtask
+
+    // Status after rst_n alone
+    // The ring shows the status of before the reset until the core's first status transfer after it. With
+    // the shadow valid it then offers the shadow again, or it still holds the request of a copy that the reset
+    // cut, and copy busy clears once the core holds the configuration and two fresh transfers have reported it.
+    // Ring_clk edges are counted from the release of rst_n.
+    localparam int STATUS_CURRENT_EDGES = 10;
+    localparam int CONFIGURED_AGAIN_EDGES = 36;
+    int release_edges = 0;
+
+    task automatic ring_edge_counted();
+        @(posedge ring_clk);
+        #(RING_DRIVE_DELAY);
+        release_edges = release_edges + 1;
+    endtask
+
+    // Captures on every edge until byte 116 no longer reads the tag of before the reset
+    task automatic release_core_reset(input logic [3:0] old_tag, input string what);
+        rst_n = 1'b1;
+        release_edges = 0;
+        ring_capture = 1'b1;
+        ring_edge_counted();
+        while (ring_out === {4'd0, old_tag} && release_edges < 4 * STATUS_CURRENT_EDGES) begin
+            ring_edge_counted();
+        end
+        ring_capture = 1'b0;
+        $display("%s: status of the reset captured from ring_clk edge %0d after rst_n rose", what, release_edges);
+        if (release_edges > STATUS_CURRENT_EDGES) begin
+            fail($sformatf("%s: the status of before the reset still captured at ring_clk edge %0d after rst_n rose",
+                           what, release_edges - 1));
+        end
+    endtask
+
+    // Reads bytes 116, 115 and 114 of a capture on every third edge, with one capture on the bound's edge
+    task automatic wait_configured_again(input logic [3:0] tag, input string what);
+        logic [7:0] tag_byte;
+        logic [7:0] flags;
+        int capture_edge;
+        bit again;
+        again = 1'b0;
+        capture_edge = 0;
+        while ((CONFIGURED_AGAIN_EDGES - release_edges - 1 + 3) % 3 != 0) begin
+            ring_edge_counted();
+        end
+        while (!again && release_edges < 2 * CONFIGURED_AGAIN_EDGES) begin
+            ring_capture = 1'b1;
+            ring_edge_counted();
+            ring_capture = 1'b0;
+            capture_edge = release_edges;
+            tag_byte = ring_out;
+            ring_shift = 1'b1;
+            ring_edges(2);
+            release_edges = release_edges + 2;
+            ring_shift = 1'b0;
+            flags = ring_out;
+            again = ((flags & (COPY_BUSY | CONFIGURED)) === CONFIGURED) && (tag_byte === {4'd0, tag});
+        end
+        $display("%s: copy busy 0 with tag %0d in force captured from ring_clk edge %0d after rst_n rose", what, tag,
+                 capture_edge);
+        if (!again || capture_edge > CONFIGURED_AGAIN_EDGES) begin
+            fail($sformatf("%s: no capture with copy busy 0 and tag %0d in force by ring_clk edge %0d after rst_n rose",
+                           what, tag, CONFIGURED_AGAIN_EDGES));
+        end
+        last_progress = cycle;
+    endtask
+
+    // rst_n against the acknowledge of a copy
+    // While the core waits for a map after a reset, a copy is made at the fifth clk edge after the ring_clk edge
+    // that takes the update. The reset acts at the fourth clk edge after rst_n falls. It clears the acknowledge
+    // two cycles after it rose, before the ring can sample it, or eleven cycles after, once the next ring_clk
+    // edge has sampled it but less than a ring_clk cycle later.
+    localparam int LOAD_COPY_EDGES = 5;
+    localparam int RESET_ACT_EDGES = 4;
+    localparam int UNSEEN_ACK_CYCLES = 2;
+    localparam int SEEN_ACK_CYCLES = 11;
+
+    task automatic cut_acknowledge(input logic [7:0] control, input int ack_cycles, input string what);
+        ring_shift_segment(1'b0, control);
+        ring_pulse_update();
+        waiting_for = what;
+        while (cycle < update_cycle + LOAD_COPY_EDGES + ack_cycles - RESET_ACT_EDGES) begin
+            step();
+        end
+        rst_n = 1'b0;
+        steps(RESET_CYCLES);
+        rst_n = 1'b1;
+        release_edges = 0;
+        wait_configured_again(control[3:0], what);
+        ring_read();
+        check_segment(1'b0, control, {what, ": shadow"});
+        check_status(114, 8'hff, CONFIGURED | SHADOW_VALID, {what, ": status"});
+    endtask
+
+    task automatic run_reset_status();
+        // Core reset alone with the shadow valid
+        rst_n = 1'b0;
+        steps(RESET_CYCLES);
+        release_core_reset(LAST_CONTROL[3:0], "core reset with the shadow valid");
+        wait_configured_again(LAST_CONTROL[3:0], "core reset with the shadow valid");
+
+        // Copy acknowledge cut before and after the ring sampled it
+        cut_acknowledge(8'h93, UNSEEN_ACK_CYCLES, "rst_n two cycles after the copy");
+        cut_acknowledge(8'h6c, SEEN_ACK_CYCLES, "rst_n eleven cycles after the copy");
     endtask
 
     // Run selection
@@ -1487,7 +1923,10 @@ module fomalhaut_icp_tb #(
             end
             "ring_reset":  run_ring_reset();
             "empty_scans": run_empty_scans();
-            "conflicts":   run_conflicts();
+            "conflicts": begin
+                watchdog_cycles = watchdog_cycles + 6 * 12000;
+                run_conflicts();
+            end
             "saturate":    run_saturate();
             "overflow", "clamp": begin
                 run_streams(0, 0, 100);
