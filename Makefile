@@ -5,7 +5,9 @@ THREADS ?= 8
 # LANES = 5 under the instance u_icp and builds from the same scripts into build/l5 under its own configuration
 DERIVATIVE ?=
 TOP := fomalhaut_icp$(if $(DERIVATIVE),_$(DERIVATIVE))
-LANES ?= $(if $(DERIVATIVE),5,4)
+# Set here and never taken from the environment, since flow/flow.mk exports LANES and a sub-make for the
+# derivative would otherwise inherit the part's 4
+LANES := $(if $(DERIVATIVE),5,4)
 CORE_PATH := $(if $(DERIVATIVE),u_icp.)
 # Speed grade: empty for the 1.41 GHz part, 1g5 for fomalhaut_icp_1g5 (666 ps), which builds from the same
 # scripts into build/1g5 and signs off under its own configuration
