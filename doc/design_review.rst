@@ -32,7 +32,11 @@ D8 come from a reading of the requirements, the plan and its section on the
 five-lane derivative, done apart from the derivative's design, with the
 bench's runs at five lanes under a probe that reads the design's arbiters,
 contexts and reorder buffer (``make rate-probe``), a directed run of busy
-resets, and the reports of the derivative's first full pass (run 23).
+resets, and the reports of the derivative's first full pass (run 23). K1 to K5
+come from a reading of the first pass's record, the plan's section on the
+derivative, its pictures and the open items, which ran no flow. They are
+closed by the runs and tests that the last column names, on the derivative's
+release run (run 26) where a layout figure is quoted.
 
 At commit 36c32d7 all twelve testbench runs pass in the four-state
 simulator, and the workload run measures 37.32 lane cycles a query. The
@@ -1145,6 +1149,79 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        own. The sign-off measured 1.19 % on VDD and 1.26 % on VSS, at
        surfel banks 2 and 11.
      - the sign-off's ir group of run 23, ``pdn.rpt`` of run 23
+   * - K1
+     - The derivative's own bench caught 24 of 30 mutants against the bar
+       of 26, and the extra bench that caught survivors 17, 21 and 23 does
+       not count at a release.
+     - medium
+     - Fixed. The extra bench's runs are phases at the end of
+       ``+test=conflicts``, which already used the same case, so the bench
+       keeps twelve runs and every check it made. Three of the moved checks
+       now hold in every run. The derivative's own bench catches 27 of 30
+       (18 of 20 in control logic), and the part's stays at 29 of 30 and 19
+       of 20. The derivative's twelve runs take 40.2 s (the part's 34.3 s),
+       against the sign-off's guide of 40 s.
+     - ``make bench-selftest`` (survivors 17, 21 and 23 each fail with
+       their message), the mutants group of both designs
+   * - K2
+     - The tree stage missed setup by 77 ps and took its own repair back.
+       The worst path launched under a gated branch 55 ps after its capture,
+       through a NOR2xp33 that drove 8.3 fF at 371 ps of slew into a clock
+       gate's enable. The tree builder had moved that gate 42 µm, and the
+       launching branch's gate 86 µm, away from the placer's spot beside
+       their enable logic.
+     - medium
+     - Fixed in ``flow/cts.tcl`` for the derivative. Gates with 250 ps of
+       enable slack at ideal clocks move to their registers before the tree
+       is built, and repair sizes their enable drivers for the new wires.
+       The 18 others keep their spot, and the first eight levels are SLVT.
+       The stage reads -56.0 ps before its repair and +9.4 ps after it, and
+       its latest pin 350.8 ps (flops 339.2 ps). Holding every gate in place
+       let the repair close too, but put the latest pin at 407.7 ps. The
+       part and grade are unchanged.
+     - ``cts.rpt`` and ``clock_insertion.rpt`` of run 26, the trials in
+       ``runs/r26_l5_release.rst``
+   * - K3
+     - The workload's 44.93 lane cycles a query shows the normal-equation
+       unit, which takes one result every nine cycles at both lane counts,
+       and not the fifth lane.
+     - low
+     - None needed in the RTL. In scan 2 of the conflicts run the lanes set
+       the rate at both lane counts. They move 4.44 slots a cycle at five
+       lanes and 3.70 at four (36.94 against 44.34 cycles a query), so the
+       fifth lane gives 20 % of the ideal 25 %. Lost split grants take the
+       rest, 10.5 % of lane slots against 6.9 %. The plan gives the table.
+     - ``+test=conflicts`` under ``make rate-probe`` and ``make
+       DERIVATIVE=l5 rate-probe``
+   * - K4
+     - The interface left timing open in four places, so a bench could only
+       wait for the outcome: the status after ``rst_n`` alone, the latency
+       from a drained boundary, the branch of ``rst_n`` during a copy, and
+       map bits 127:108.
+     - low
+     - Fixed in the interface. A capture from the 10th ``ring_clk`` edge
+       after ``rst_n`` rises reads the reset's status, and from the 36th the
+       configuration in force (measured 9 and 27). The drained boundary's
+       latencies are given case by case (5, 7, 12 and 11 cycles). Either
+       branch may follow ``rst_n`` during a short copy, with the same end
+       state. Bits 127:108 are never read back. Figures are equal at four
+       and five lanes, and no RTL changed.
+     - assertions in ``+test=conflicts``, ``ring_ops``, ``reload``,
+       ``map_errors`` and ``saturate``, each seen to fail in ``make
+       bench-selftest``
+   * - K5
+     - The hand-off views had never been read back into a top-level context
+       since release 1.0.
+     - medium
+     - Fixed. Read back at SS and FF, every port group of both designs
+       agreed with the block's own timing within 8.3 ps except
+       ``resets_in``, where the views read 136 to 214 ps more slack. Their
+       reset setup arcs counted the synchronizer's clock latency, which the
+       block's bound ignores. ``flow/handoff.tcl`` now moves those arcs by
+       it, and ``resets_in`` agrees within 4.4 ps. The integration notes add
+       that the views' delay arcs carry no derate.
+     - ``make readback`` and ``make DERIVATIVE=l5 readback``, ``make
+       readback-selftest`` (``map_tready`` 30 ps slower fails)
 
 Other departures of the RTL and its layout from the plan need no fix:
 

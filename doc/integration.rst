@@ -971,15 +971,26 @@ are the CPU's duties, except that a scan with more than 68.75 % of its
 points outside the box misses 5/48, against 75 % for 4/48, because the
 transform still takes three cycles a point.
 
-The outline is 302.940 x 201.960 µm, against the part's 299.376 x 199.584
-µm, so its LEF abstract is new and the top level's floorplan needs a larger
-slot. The pins keep the part's edges and order, each moved along its edge in
-proportion to the edge's length onto the nearest track. The views are named
-``fomalhaut_icp_l5*`` and are built by ``make DERIVATIVE=l5 handoff`` into
-``build/l5/handoff``. Run 24 signed off the first full pass with the
-derivative's extra bench, and ``runs/r24_handoff_manifest.txt`` gives each
-view's SHA-256. It is not a release, so the views serve the top level's
-floorplanning. The clock pins' latencies for a sharp rising edge are these:
+The outline is 302.940 x 201.960 µm (61,181.8 µm\ :sup:`2`), against the
+part's 299.376 x 199.584 µm, so its LEF abstract is new and the top level's
+floorplan needs a larger slot. The pins keep the part's edges and order,
+each moved along its edge in proportion to the edge's length onto the
+nearest track. Like the part's, the abstract obstructs M1 to M9 over the
+whole outline and exposes only its M9 straps as supply pins. The views are
+named ``fomalhaut_icp_l5*`` and are built by ``make DERIVATIVE=l5 handoff``
+into ``build/l5/handoff``. Release 1.6 is the derivative's first release
+(run 26), and ``runs/r26_handoff_manifest.txt`` gives each view's SHA-256.
+
+What differs from the part for the top level:
+
+* the outline, the LEF abstract and the pins' places, as above
+* the clock latencies below, which come from a deeper tree with eight SLVT
+  levels and the clock gates moved to their registers
+* the standard cells' power and leakage (``runs/r26_l5_release.rst``)
+* a scan with more than 68.75 % of its points outside the box misses 5/48
+
+The clock pins' latencies in the views of run 26, for a sharp rising edge,
+are these:
 
 .. list-table::
    :header-rows: 1
@@ -987,32 +998,61 @@ floorplanning. The clock pins' latencies for a sharp rising edge are these:
 
    * - Clock pin
      - Corner
-     - min
-     - max
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
    * - ``clk``
      - SS
-     - 257.0 ps
-     - 311.2 ps
+     - 233.3 ps
+     - 288.3 ps
    * - ``clk``
      - TT
-     - 200.5 ps
-     - 241.9 ps
+     - 183.3 ps
+     - 225.2 ps
    * - ``clk``
      - FF
-     - 168.4 ps
-     - 204.8 ps
+     - 156.7 ps
+     - 192.5 ps
    * - ``ring_clk``
      - SS
-     - 170.4 ps
-     - 193.3 ps
+     - 164.9 ps
+     - 183.6 ps
    * - ``ring_clk``
      - TT
-     - 135.0 ps
-     - 151.4 ps
+     - 131.8 ps
+     - 146.0 ps
    * - ``ring_clk``
      - FF
-     - 115.9 ps
-     - 128.6 ps
+     - 114.3 ps
+     - 126.9 ps
+
+Reading the views back
+======================
+
+``make readback`` (and ``make DERIVATIVE=l5 readback``) reads the LEF
+abstract and the Liberty view of SS and of FF, one corner a session, into a
+small top level that wires every block pin to a top port of its own name.
+The top takes the block's functional constraints, with the port budgets
+moved from the block's registers to the outside registers by the views'
+clock-tree paths. Each port group's worst setup and hold slack is compared
+with the block's own timing of the same group on its routed database, and
+must agree within 10 ps. ``make readback-selftest`` shows that a view with
+``map_tready``'s clock-to-output 30 ps slower fails.
+
+A top level that uses the views should note three things, which the first
+read-back found:
+
+* The views' min and max clock-tree paths are not the arrival at the
+  registers' mean, from which the port budgets count. The mean arrivals are
+  in the hand-off constraints' comments. For the derivative's ``clk`` the
+  late value lies about 8 ps above it, which makes the top pessimistic.
+* The views' delay arcs carry no derate, while their setup and hold checks
+  do. The top level must apply its own derates to the block instance, as to
+  any other cell.
+* Up to release 1.5, the setup arcs of ``rst_n`` and ``ring_rst_n`` counted
+  the synchronizer's clock latency, so a top that kept the block's reset
+  bound, which ignores clock latency, read 136 to 214 ps of slack that the
+  block does not have. From release 1.6 on those arcs are moved by that
+  latency. The part's release 1.5 views keep the old arcs.
 
 Not checked
 ===========
@@ -1026,9 +1066,10 @@ Not checked
 * SRAM timing rests on the typical view only. The SRAM powers in the drop
   analysis are the Liberty views' figures with the specification's added,
   not powers measured on the macros.
-* The Liberty views and the LEF abstract were not read back into a top-level
-  flow, and the Liberty views were not compared with flat timing of the
-  block. The timing-model writer leaves out the path exceptions that name
+* The Liberty views were not compared with flat timing of the block. They
+  were read back into a small top level (section Reading the views back),
+  at SS and FF and in the functional mode only, with no wire outside the
+  block, and the LEF abstract was read for its pins alone. The timing-model writer leaves out the path exceptions that name
   ``-to`` points. These are the bounds on the block's own clock crossings,
   which run between registers inside the block and have no arc in the
   views, and the hold waivers on the same paths.
@@ -1038,12 +1079,12 @@ Not checked
   reports, the project's checks and the hand-off files, except the power and
   the drop, which come from the sign-off runs.
 * The grade's Liberty views and LEF abstract were not read back into a
-  top-level flow either, and its views were not compared with flat timing
-  of run 8.
+  top-level flow, and its views were not compared with flat timing of run 8.
 * The two grades were compared at the pins in the LEF abstract and in the
   DEF only. Their GDS files were not compared at the pins.
-* Release 1.3's Liberty views, like release 1.1's, were not read back into a
-  top-level flow.
+* The released views of releases 1.0 to 1.5 were not read back. The part's
+  views were read back as its sources at release 1.6 build them, with the
+  layout of run 21.
 * The CPU duties above are not checked by anything in the block. The map
   frame and the drop bound rest on the reference model and the bench's
   scenes.

@@ -3,8 +3,9 @@ fomalhaut-icp open items
 =========================
 
 fomalhaut-icp is signed off at release 1.5 in both grades, the 1.41 GHz
-part and the 1.5 GHz grade ``fomalhaut_icp_1g5``. What that sign-off leaves
-open, or does not cover, is listed here with its reason. Two of the items
+part and the 1.5 GHz grade ``fomalhaut_icp_1g5``, and at release 1.6 as the
+five-lane derivative ``fomalhaut_icp_l5``. What those sign-offs leave open,
+or do not cover, is listed here with its reason. Two of the items
 stand in ``signoff/pending`` as well, under the keys ``control-mutants`` and
 ``flow_route_overflow``. The releases and their runs are described in
 ``releases.rst``.
@@ -12,27 +13,28 @@ stand in ``signoff/pending`` as well, under the keys ``control-mutants`` and
 Open
 ====
 
-* the five-lane derivative ``fomalhaut_icp_l5`` is signed off (run 24) only
-  with its extra bench. Its first full pass (run 23) failed on the mutant
-  draw over all modules, 24 of 30 caught against the bar of 26, and the
-  extra bench's two runs catch three more (the core configuration's
-  ``configured`` set held at 1, bit 2 of the tag in force held at 0, and the
-  boundary's settle term held at 1). At a release only the design's own
-  bench counts, and the twelve runs stay as released, so the derivative's
-  release must bring these runs into its bench. Five survivors remain,
-  argued in ``runs/r23_l5_first_pass.rst`` to change no output that the
-  specification fixes. The outline is not yet in its locked limits
-* writing the derivative's extra bench found four places where the
-  interface leaves timing open, so a bench can only wait for the outcome:
-  after a core reset alone the copy-busy flag stays clear, so a capture can
-  still read the flags of before the reset, and no port tells when the
-  status is current; no latency is given from a drained boundary to
-  ``map_tready`` or to the copy; the case ``rst_n`` during a copy does not
-  say which branch holds when the acknowledge is shorter than a ring cycle;
-  and map bits 127:108 are stored but no port reads them back
-* at the derivative's clock tree stage the resizer's setup repair ended
-  worse than it began and took itself back (WNS -77.0 ps), and only the
-  global route's repair closed the misses (run 23)
+* the derivative's twelve bench runs take 40.2 s together alone and 44 s in
+  run 26's bench group, against the sign-off's guide of 40 s (the part's
+  take 34.3 s), because the saturation
+  run's 17,058 points alone take 17.3 s at five lanes. The bench group
+  passes with a note, and the mutant and gate-level groups repeat the runs
+* the derivative's standard-cell leakage is 0.132 mW against its goal of
+  0.137 mW (run 26). The eight SLVT trunk levels that bring its clock tree
+  within the flow's insertion limit add about 44 µW against the first pass,
+  so a later change that adds clock buffers has little room
+* the derivative's clock skew is 42.3 ps at SS on extracted wires (the
+  project's check, run 26), against 26.8 ps in the part. The east surfel
+  macros' taps land 20 to 30 ps after the registers' mean, because no tree
+  net within reach arrives early enough, and the 12-level tree spreads the
+  flops by 33.5 ps. Setup and hold meet their goals with it, so it is not
+  closed
+* the interface's bounds after ``rst_n`` alone (10th and 36th ``ring_clk``
+  edge) hold for the synchronizers as simulated, and the two cuts of
+  ``rst_n`` during a copy that the bench makes reach both branches only
+  because the copy lands at the fifth clock edge after the update, which
+  the bench does not assert. The drained boundary's latencies are checked
+  to the cycle, so a retimed boundary needs the interface and the bench
+  changed together
 * the mutant check of releases 1.4 and 1.5 catches 29 of 30 and 19 of 20 in
   control logic, against release 1.3's 28 of 30 and 20 of 20. The sign-off's
   version 1.6d was tried on them again in run 21, and on the part's mutant
@@ -138,8 +140,12 @@ Open
   violation (``signoff/pending``, ``flow_route_overflow``; review row L9);
   run 22's global route had no overflow, and the row stays for the flow
   gate's rule of at most two such edges
-* the Liberty views and LEF of either grade were not read back into a
-  top-level flow
+* the hand-off views are read back into a small top level at SS and FF in
+  the functional mode (``make readback``), with no wire outside the block;
+  the 1.5 GHz grade, TT, the shift mode and the abstract's use in a
+  floorplan were not read back. The released views of releases 1.0 to 1.5
+  keep reset setup arcs that count the synchronizer's clock latency
+  (review row K5)
 * the rate of ``LANES``/48 needs the CPU to build the map tree in the frame
   that puts the street's up direction on the diagonal of the axes (review
   row T1) and at least a quarter of a scan's points inside the box at four
@@ -201,3 +207,8 @@ Closed
   release 1.1's, hand-off views with manifests, and review rows V1 to V7 and
   V9, W5 (hold at FF in the recovery stage), L8 (its cause found and fixed)
   and L10 (parasitics before constraints)
+* release 1.6 (run 26): the five-lane derivative signed off from a fresh
+  clone with its own bench alone, with its outline in the locked limits,
+  setup and hold of at least +5 ps, a drop of at most 1.5 %, the part's
+  standard-cell power and leakage goals, hand-off views with a manifest
+  and the views read back into a top level, and review rows K1 to K5

@@ -2350,6 +2350,44 @@ lanes' own headroom, which the bank-conflict run exercises. On a scene whose que
 36 lane slots, as the workload's do, the derivative is no faster than the
 part. It gains only where queries backtrack more.
 
+Where queries backtrack enough for the lanes to set the rate, the fifth lane
+pays off. Scan 2 of the bank-conflict run sends 40 copies of the crown query
+of 164 lane slots, which keep every context in use for about 1,000 cycles.
+In those cycles the query at entry is refused 99 % of the time and the
+reorder buffer never fills, so the lanes alone set the rate (``make
+rate-probe`` and ``make DERIVATIVE=l5 rate-probe``, span 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Scan 2 of the bank-conflict run
+     - Four lanes
+     - Five lanes
+   * - lane slots moved a cycle, every context in use
+     - 3.70
+     - 4.44
+   * - cycles a query, every context in use
+     - 44.34
+     - 36.94
+   * - cycles a query, whole scan
+     - 51.38
+     - 45.23
+   * - lost split grants, share of lane slots
+     - 6.9 %
+     - 10.5 %
+   * - normal-equation unit takes one result in
+     - 51.4 cycles
+     - 45.2 cycles
+
+The fifth lane gives 20 % where 25 % is the ideal. The rest goes to lost
+grants at the two split macros, which serve 0.89 reads a cycle at five lanes
+against 0.74 at four. Over the whole scan the gain is 14 %, because the
+queries left after the first fill give each lane too few contexts to cover
+the five-cycle level loop. Five lanes outrun the unit's one result every
+nine cycles only when queries average more than about 40 lane slots, and
+the workload's take 29.
+
 Outline
 -------
 
@@ -2415,8 +2453,51 @@ net, 1.1 µm apart, where the part needed one. There are 47 spare islands (49
 in the part), since the grid of 27 µm falls differently on the wider core.
 The clock enters at the same south-edge pin place, scaled, and the trunk runs
 up the spine's centre line as in the part. The trunk and the farthest macro's
-branch grow by about 4 µm, and the tree keeps release 1.5's LVT buffers
-with four SLVT trunk levels. Its insertion must stay within 380 ps at SS.
+branch grow by about 4 µm. The tree keeps release 1.5's LVT buffers, but
+its first eight levels are SLVT, against four in the part, because the
+derivative's tree is 12 levels deep against the part's 11. Its insertion
+must stay within 380 ps at SS, and within the flow's 360 ps.
+
+The tree builder moves each clock gate toward its registers. In the first
+pass it moved gates up to 86 µm from the placer's spot beside their enable
+logic, so one enable driver (a NOR2xp33) drove 8.3 fF at 371 ps of slew.
+The tree stage then missed setup by 77 ps and its repair took itself back.
+Before the tree is built, the derivative therefore moves every gate whose
+enable has 250 ps of slack at ideal clocks to its registers' centre, and
+repairs the enable drivers for the new wires. The 18 gates with less keep
+their spot. Holding every gate at the placer's spot also let the repair
+close, but the builder balances all branches to the latest gated one, so
+the whole tree came 20 to 35 ps later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tree stage at SS (placed wires)
+     - First pass
+     - Gates held
+     - Gates moved, 8 SLVT levels
+   * - setup before the stage's repair
+     - -77.0 ps
+     - -48.4 ps
+     - -56.0 ps
+   * - setup after it
+     - -77.0 ps (taken back)
+     - +2.5 ps
+     - +9.4 ps
+   * - latest flop, latest SRAM
+     - 370.2, 372.3 ps
+     - 402.3, 407.7 ps
+     - 339.2, 350.8 ps
+   * - flop skew (midpoints)
+     - 37.3 ps
+     - 45.3 ps
+     - 26.2 ps
+
+The "gates held" column has four SLVT levels. With the gates left to the
+builder, seven SLVT levels closed the stage by its repair alone (+0.1 ps,
+latest pin 359.8 ps), and eight let the repair be taken back again
+(-49.9 ps), so the repair alone is no fix.
 
 Known risk
 ----------
@@ -2472,12 +2553,15 @@ drew it from run 23's guides.
 .. image:: l5_spine_tracks.png
    :alt: the spine's most used layer at each gcell of the derivative's first global route
 
-The routed layout of the first pass, drawn by ``flow/picture.tcl`` from run
-23's final DEF:
+The detailed router closed the first pass's route with no violation, so it
+gave no reason to change the floorplan. The routed layout of release 1.6,
+drawn by ``flow/picture.tcl`` from run 26's final DEF, and its clock network
+by flavour (SLVT red, LVT green, clock gates yellow):
 
 .. image:: l5_layout.png
    :width: 480
    :alt: routed layout of the five-lane derivative
 
-The detailed router closed the route with no violation, so the first pass
-gives no reason to change the floorplan.
+.. image:: l5_clock_tree.png
+   :width: 480
+   :alt: clock network of the five-lane derivative by threshold voltage

@@ -5,7 +5,48 @@ fomalhaut-icp releases
 fomalhaut-icp is the point-to-plane ICP engine of the lidar localization
 ECU, one flat ASAP7 hard macro delivered as the 1.41 GHz part
 ``fomalhaut_icp`` and the 1.5 GHz grade ``fomalhaut_icp_1g5``, which share
-the RTL, netlist, pins and outline.
+the RTL, netlist, pins and outline. Release 1.6 adds the five-lane derivative
+``fomalhaut_icp_l5``, a block of its own with the part's RTL at ``LANES =
+5`` under a wrapper, on a larger die.
+
+Release 1.6
+===========
+
+Release 1.6 is the derivative's first release. Its RTL is the part's, its
+outline is 302.940 x 201.960 µm (61,181.8 µm\ :sup:`2`, 62.6 % starting
+utilization), inside the locked goal of 60,800 to 61,800 µm\ :sup:`2`, and
+it carries the part's release goals: setup and hold of at least +5 ps, a
+drop of at most 1.5 %, and standard-cell power and leakage under 28.18 and
+0.137 mW. Against the first pass (runs 23 and 24) it changes four things,
+each with a review row:
+
+* the extra bench's runs are phases of the design's own bench (row K1)
+* the clock gates move to their registers before the tree is built, and
+  eight tree levels are SLVT (row K2)
+* the interface states the four timings that it left open, and the bench
+  asserts them (row K4)
+* the reset setup arcs of the Liberty views no longer count the
+  synchronizer's clock latency, and ``make readback`` reads the views back
+  into a top level (row K5)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * -
+     - Five-lane derivative, ``fomalhaut_icp_l5``
+   * - Release run with ``--record`` in a fresh clone
+     - SIGNOFF PASS, 28 groups (run 26, commit d9e4153)
+   * - Record
+     - ``runs/r26_l5_release.rst``
+   * - Manifest of the hand-off folder
+     - ``runs/r26_handoff_manifest.txt``
+   * - Signed-off hand-off
+     - release 1.6
+
+The part and its grade stay at release 1.5. At release 1.6's sources they
+build the same layout (CI's final DEF of the part equals run 21's), but
+their views differ from release 1.5's in the reset arcs.
 
 Release 1.5
 ===========
@@ -258,6 +299,8 @@ changes only documents and run records.
 
    * - Release
      - Commit
+   * - 1.6
+     - d9e4153 for the five-lane derivative (``make derivative-l5``)
    * - 1.5
      - 0230d47 for the part, 89adf7a for the grade
    * - 1.4

@@ -9,7 +9,7 @@ own check of the final layout. Area is standard-cell area without taps and
 fill. Slack and hold are the flow's final figures. From run 8 on they are
 timed with one corner loaded, as the sign-off times, and the records give
 the sign-off's own. Every run is at the full size, and at ``LANES = 4``
-except runs 23 and 24, the five-lane derivative ``fomalhaut_icp_l5``.
+except runs 23 to 26, the five-lane derivative ``fomalhaut_icp_l5``.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +265,23 @@ except runs 23 and 24, the five-lane derivative ``fomalhaut_icp_l5``.
      - 0
      - 15,534.9
      - ``r23_l5_first_pass.rst``
+   * - 25
+     - a9a9816
+     - five-lane derivative with its own bench, clock gates moved before the tree, whole sign-off from a fresh clone of 47436b6, SIGNOFF PASS; the project checks stopped at the bench self-test, built at four lanes
+     - +12.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 15,549.9
+     - ``r26_l5_release.rst``
+   * - 26
+     - a9a9816
+     - release 1.6, the same from a fresh clone of d9e4153, SIGNOFF PASS and every project check passed
+     - +12.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 15,549.9
+     - ``r26_l5_release.rst``

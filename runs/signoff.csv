@@ -88,16 +88,18 @@ fomalhaut_icp_l5,bench_lane_cycles_per_query,44.93
 fomalhaut_icp_l5,bench_mapA_lane_cycles_per_query,45.85
 fomalhaut_icp_l5,bench_mapC_lane_cycles_per_query,44.03
 fomalhaut_icp_l5,bench_queries,2890
-fomalhaut_icp_l5,cell_area_um2,15534.9
+fomalhaut_icp_l5,cell_area_um2,15549.9
 fomalhaut_icp_l5,core_area_um2,59061.9
 fomalhaut_icp_l5,die_area_um2,61181.8
 fomalhaut_icp_l5,excepted_endpoints,3564
 fomalhaut_icp_l5,exceptions,27
-fomalhaut_icp_l5,hold_slack_ns,0.005911
+fomalhaut_icp_l5,hold_slack_ns,0.006118
 fomalhaut_icp_l5,max_delays_ns,0.709
 fomalhaut_icp_l5,period_ns,0.709
-fomalhaut_icp_l5,power_mw,115.774
-fomalhaut_icp_l5,setup_slack_ns,0.011485
+fomalhaut_icp_l5,power_mw,115.847
+fomalhaut_icp_l5,setup_slack_ns,0.014868
+fomalhaut_icp_l5,standard_cell_leakage_mw,0.132308
+fomalhaut_icp_l5,standard_cell_power_mw,24.8321
 fomalhaut_icp_l5,synth_cells,80344
 fomalhaut_icp_l5,timed_endpoints,102422
-fomalhaut_icp_l5,wire_length_um,1.01531e+06
+fomalhaut_icp_l5,wire_length_um,1.02035e+06
