@@ -986,7 +986,10 @@ What differs from the part for the top level:
 * the outline, the LEF abstract and the pins' places, as above
 * the clock latencies below, which come from a deeper tree with eight SLVT
   levels and the clock gates moved to their registers
-* the standard cells' power and leakage (``runs/r26_l5_release.rst``)
+* the power at the workload: 115.85 mW, of which the 18 SRAMs take 91.01 mW
+  with the specification's figures and the standard cells 24.83 mW, with
+  0.132 mW of standard-cell leakage (run 26, against the part's 24.57 and
+  0.075 mW in run 21); the worst static drop is 1.26 % on VSS
 * a scan with more than 68.75 % of its points outside the box misses 5/48
 
 The clock pins' latencies in the views of run 26, for a sharp rising edge,
