@@ -16,8 +16,10 @@ GRADE ?=
 ECO ?=
 BUILD := build$(if $(GRADE),/$(GRADE))$(if $(DERIVATIVE),/$(DERIVATIVE))
 CONFIG := signoff/$(TOP)$(if $(GRADE),_$(GRADE))$(if $(ECO),_$(ECO)).toml
-# The frozen release's hand-off manifest, which the layout under the patch must repeat (release 1.4's)
-BASE_MANIFEST ?= runs/r$(if $(GRADE),20,19)_handoff_manifest.txt
+# The frozen database of an ECO: the hand-off manifest of the level's signed-off release, which the rebuilt
+# layout under the patch must repeat (release 1.5: run 21 for the part, run 22 for the grade; release 1.6:
+# run 26 for the derivative)
+BASE_MANIFEST := runs/r$(if $(DERIVATIVE),26,$(if $(GRADE),22,21))_handoff_manifest.txt
 SIGNOFF_OUT := $(BUILD)/signoff/full
 # --record writes the recorded figures into runs/signoff.csv
 SIGNOFF_ARGS ?=

@@ -342,6 +342,30 @@ floorplan-check-spare-selftest: $(FINAL_DEF)
 	$(FLOOR_CHECK) $(FINAL_DIR)/untied_spare.def > $(FINAL_DIR)/untied_spare.check; test $$? -eq 1
 	grep -q 'FAIL 1 scan flops are on no chain' $(FINAL_DIR)/untied_spare.check
 
+.PHONY: base-check base-check-selftest
+
+# An ECO's frozen layout must be the level's signed-off release, file for file: its synthesized netlist and its
+# routed DEF against the committed manifest of that release (BASE_MANIFEST), by the top's file names
+base_compare = for pair in $(TOP)_synth.v:$(BASE_SYNTH_NETLIST) $(TOP).def:$(BASE_FINAL_DEF); do \
+		name=$$(echo $$pair | cut -d: -f1); built=$$(echo $$pair | cut -d: -f2); \
+		want=$$(awk -v name=$$name '$$1 == "file" && $$2 == name {print $$4}' $(1)); \
+		have=$$(sha256sum $$built | cut -d' ' -f1); \
+		if [ -z "$$want" ]; then echo "FAIL $(1) lists no $$name"; status=1; \
+		elif [ "$$want" != "$$have" ]; then echo "FAIL $$built differs from $$name of $(1)"; status=1; \
+		else echo "PASS $$built equals $$name of $(1) ($$(echo $$have | cut -c1-16))"; fi; \
+	done
+
+base-check: $(BASE_FINAL_DEF)
+	@status=0; $(call base_compare,$(BASE_MANIFEST)); exit $$status
+
+# The comparison must fail against a copy of the manifest with the DEF's checksum changed in one digit
+base-check-selftest: $(BASE_FINAL_DEF)
+	@mkdir -p $(BASE_FINAL_DIR)
+	awk -v name=$(TOP).def '$$1 == "file" && $$2 == name { $$4 = ($$4 ~ /^0/ ? "1" : "0") substr($$4, 2) } { print }' \
+		$(BASE_MANIFEST) > $(BASE_FINAL_DIR)/altered_manifest.txt
+	@status=0; ( $(call base_compare,$(BASE_FINAL_DIR)/altered_manifest.txt) ) > $(BASE_FINAL_DIR)/altered_manifest.check; \
+		cat $(BASE_FINAL_DIR)/altered_manifest.check; grep -q '^FAIL .*$(TOP).def' $(BASE_FINAL_DIR)/altered_manifest.check
+
 ifneq ($(ECO),)
 include flow/patch.mk
 endif
