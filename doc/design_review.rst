@@ -286,7 +286,7 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
        two cycles as specified.
      - low
      - Each split beat is written one value a cycle, and ``map_tready`` is
-       high at most every fourth cycle during beats 0 to 127. A load takes
+       low for the three cycles after each of beats 0 to 127. A load takes
        at least 4,608 cycles instead of 4,352. While the loader writes it
        holds off the grants of every arbiter.
      - ``map_errors``, ``reload``, ``core_reset``

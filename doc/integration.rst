@@ -524,9 +524,11 @@ it with the next packet. The scan number in each status word restarts at 1
 after ``rst_n`` and lets the CPU check that no packet was lost.
 
 Neither the sum consumer nor the point source may wait on the other. While a
-packet is unsent, the block accepts at most the points that fit its 64
-reorder-buffer slots, and a map load or a configuration copy can wait for
-that packet to be read.
+packet is unsent, the normal-equation unit adds the next scan, and the block
+stops taking points once the scan after it fills the 64 reorder-buffer slots
+and the stages before them (70 kept points), or at a TLAST point once four
+scans' drop counts wait. A map load or a configuration copy can wait for an
+earlier packet to be read.
 
 The point source restarts its scan after ``rst_n``, because the block treats
 the next point as the first of a new scan.

@@ -177,7 +177,7 @@ point that carries ``pt_tlast`` still ends its scan.
 
 ``pt_tready`` comes from a register, so it can only follow a condition a
 cycle or two late, and a two-entry buffer behind the port takes the beats
-that arrive meanwhile. It is low in any of these cases:
+that arrive meanwhile. It is low in these cases only:
 
 * the core's synchronized reset is asserted,
 * the map is not valid, or the core has no configuration,
@@ -222,8 +222,10 @@ offered to a drained block is taken two beats in a row and then exactly one
 beat every three cycles, and the scan's status word counts every dropped
 point.
 
-While a sum packet waits for ``sum_tready``, the next scan's results wait in
-the block and the intake stops once the 64 reorder-buffer slots are used. A
+While a sum packet waits for ``sum_tready``, the normal-equation unit adds
+the next scan, and the intake stops once the scan after it fills the 64
+reorder-buffer slots and the stages before them (70 kept points), or at a
+TLAST point once four scans' drop counts wait. A
 source must therefore not make the rest of a scan wait for the sums of an
 earlier scan.
 
@@ -257,9 +259,9 @@ carry the 4,096 surfels in index order.
      - Stored and never read (below).
 
 ``map_tlast`` must be high on beat 4,223 and on no other beat. During beats 0
-to 127 ``map_tready`` is high at most every fourth cycle, because each beat
-writes its four split values one a cycle. Surfel beats may go one a cycle,
-so a load takes at least 4,608 cycles.
+to 127 ``map_tready`` is low for the three cycles after each beat is taken,
+because each beat writes its four split values one a cycle. Surfel beats may
+go one a cycle, so a load takes at least 4,608 cycles.
 
 Bits 127:108 of a surfel beat are written into the surfel memory with the
 rest of the beat, but no unit reads them and no port returns them. They may
@@ -497,7 +499,8 @@ an update.
      - The last load completed correctly.
    * - 1
      - map error
-     - The last load was short or long.
+     - The last load was short or long. It changes only when a load ends, or
+       passes beat 4,223 without TLAST.
    * - 2
      - core configured
      - The core holds a configuration.
@@ -614,8 +617,10 @@ next, and the ring copies it when it sees the request.
      - byte 116 bits 3:0
 
 Copy pending means that the core has seen a request and not yet made the
-copy. The status copy that a capture reads is at most about two transfers
-old.
+copy. At the functional clocks and the worst phase of the two clocks, the
+status copy that a capture reads was taken in the core at most 9
+``ring_clk`` cycles before the capture, so a change in the core shows in
+every capture from the tenth ``ring_clk`` edge after it.
 
 Status after a core reset
 -------------------------
@@ -694,7 +699,9 @@ ports change, and each holds exactly in the RTL.
        ``ring_clk`` edge and rises 11 cycles later, 2 cycles after the copy.
 
 A request that comes while the block is still drained from a load or copy
-that has just ended, before hold has fallen, is served sooner.
+that has just ended, before hold has fallen, is served no later than on a
+drained block, by the figures above; how much sooner depends on its phase
+and is not specified.
 
 
 Resets
@@ -766,10 +773,13 @@ Modes
 =====
 
 In ``func``, ``scan_en`` is low, ``clk`` runs at 709 ps and ``ring_clk`` at
-10 ns. In ``shift``, ``scan_en`` is high, both clocks run at 10 ns, every
-clock gate is open and every flip-flop shifts along its chain. The functional
-outputs then toggle with the chain contents and the functional inputs are
-ignored, so the top level must not interpret them. Functional operation
+10 ns. Outside reset either clock may stop and restart without a short
+pulse. The other domain runs on, and a copy or a status transfer that needs
+the stopped domain waits until its clock runs again. In ``shift``,
+``scan_en`` is high, both clocks run at 10 ns, every clock gate is open and
+every flip-flop shifts along its chain. The functional outputs then toggle
+with the chain contents and the functional inputs are ignored, so the top
+level must not interpret them. Functional operation
 after a shift needs both resets, because the chains leave every register
 holding scan data.
 
