@@ -483,16 +483,28 @@ handoff-manifest-selftest: $(HANDOFF_FILES)
 	$(call write_manifest,$(HANDOFF_WORK)/altered) > $(HANDOFF_WORK)/altered.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL $(TOP)_synth.v differs from the signed-off' $(HANDOFF_WORK)/altered.log
 
-# Context file: placed area and worst slack of each kind of port, on the final database
+# Context file: placed area of its storage and the worst slack of each kind of port, on the final database.
+# The flat layout keeps no name on the ports' logic, so the whole file's area, port logic included, comes
+# from the synthesis that keeps every module.
 CONTEXT_REPORT := $(FINAL_DIR)/context_file.rpt
-context-file: $(FINAL_GDS)
+CONTEXT_UNITS_REPORT := $(UNITS_DIR)/context_file_area.rpt
+
+$(CONTEXT_UNITS_REPORT): $(UNITS_DIR)/units_summary.rpt tools/unit_area.tcl
+	tclsh tools/unit_area.tcl $(UNITS_DIR)/units.rpt context_file > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+context-file: $(FINAL_GDS) $(CONTEXT_UNITS_REPORT)
 	DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FUNC_SDC=$(FUNC_SDC) REPORT=$(CONTEXT_REPORT) \
 		$(PNR_RUN) scripts/context_file_report.tcl > $(FINAL_DIR)/context_file.log 2>&1 \
 		|| { cat $(CONTEXT_REPORT); exit 1; }
-	cat $(CONTEXT_REPORT)
+	cat $(CONTEXT_REPORT) $(CONTEXT_UNITS_REPORT)
 
 # The context file report must fail when every port is asked for 500 ps of slack
-context-file-selftest: $(FINAL_GDS)
+context-file-selftest: $(FINAL_GDS) $(CONTEXT_UNITS_REPORT)
 	DESIGN=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FUNC_SDC=$(FUNC_SDC) REPORT=$(FINAL_DIR)/context_file_high.rpt SLACK_FLOOR=500 \
 		$(PNR_RUN) scripts/context_file_report.tcl > $(FINAL_DIR)/context_file_high.log 2>&1; test $$? -eq 1
 	grep -q '^FAIL read port' $(FINAL_DIR)/context_file_high.rpt
+	grep -v "Chip area for module '.context_file'" $(UNITS_DIR)/units.rpt > $(UNITS_DIR)/no_context_area.rpt
+	tclsh tools/unit_area.tcl $(UNITS_DIR)/no_context_area.rpt context_file > $(UNITS_DIR)/no_context_area.check; \
+		test $$? -eq 1
+	grep -q '^FAIL context_file has no area line' $(UNITS_DIR)/no_context_area.check

@@ -21,8 +21,10 @@ set report [open $::env(REPORT) w]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Storage and its clock gates carry the file's names after synthesis. The ports' multiplexers are merged
-# into the logic around them and keep no name, so the area is the storage's and the box it is placed in.
+# Storage and its clock gates carry the file's names after synthesis. The logic of the read, write, entry and
+# retire ports is merged into the logic around them and keeps no name, so the placed area here is the
+# storage's alone, and the box is the one the storage is placed in. The whole file's area comes from the
+# synthesis that keeps every module (make context-file).
 set storage_area 0.0
 set xmin 1e12
 set ymin 1e12
@@ -47,7 +49,7 @@ if {$storage == 0} {
     close $report
     exit 1
 }
-puts $report [format "storage cells %d, area %.1f um2, placed within %.1f x %.1f um" $storage $storage_area \
+puts $report [format "storage only (flip-flops and clock gates, port logic not attributed): %d cells, placed area %.1f um2, placed within %.1f x %.1f um" $storage $storage_area \
     [expr {($xmax - $xmin) / double($dbu)}] [expr {($ymax - $ymin) / double($dbu)}]]
 
 # Worst slack of each port
