@@ -141,6 +141,8 @@ ci:
 	$(MAKE) scan-gates-selftest
 	$(MAKE) mutant-proof
 	$(MAKE) mutant-proof-selftest
+	$(MAKE) base-check
+	$(MAKE) base-check-selftest
 	$(MAKE) equiv
 
 # Everything from a clean checkout to GDS and the hand-off views, then the whole sign-off, the hand-off's
