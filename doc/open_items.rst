@@ -13,6 +13,16 @@ stand in ``signoff/pending`` as well, under the keys ``control-mutants`` and
 Open
 ====
 
+* the context file's whole placed area is not measured. The flat layout
+  keeps the file's names on its storage alone, so ``make context-file``
+  reports the storage's placed area (3,024 cells and 1,099.8 µm\ :sup:`2`
+  in the part and the grade, 3,780 cells and 1,374.7 µm\ :sup:`2` in the
+  derivative), and the whole file's area, with the logic of its read,
+  write, entry and retire ports, from the synthesis that keeps every
+  module, before scan (1,430.1 µm\ :sup:`2` with 549.0 of port logic at
+  four lanes, 1,787.8 µm\ :sup:`2` with 686.4 at five; ``doc/plan.rst``).
+  The port logic, the file's known routing risk, is therefore not located
+  in the layout
 * the derivative's twelve bench runs take 40.2 s together alone and 44 s in
   run 26's bench group, against the sign-off's guide of 40 s (the part's
   take 34.3 s), because the saturation

@@ -1133,22 +1133,55 @@ there against the specification's 48, and placement leaves 28.8 ps of slack
 at four lanes against 13.5 ps at five. The bench has not been run at five
 lanes.
 
-The context file's placed area and its worst port slack are to be reported
-from placement onward. The placement of commit 36c32d7 does not report them
-yet.
+The context file's area and its worst port slack are reported on the final
+layout of each released level by ``make context-file``. The flat layout keeps
+the file's names on its storage alone (flip-flops and clock gates), so the
+placed area is the storage's; the logic of the read, write, entry and retire
+ports is merged into the logic around it, and its area comes from the
+synthesis that keeps every module, before scan. The whole file's placed area
+is therefore not measured (open items). Slack is at SS on extracted wires,
+from the release runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 54
+   :widths: 34 22 22 22
 
    * - Context file figure
-     - Value
-   * - placed area
-     - not yet measured
+     - Part (run 21)
+     - Grade (run 22)
+     - Derivative (run 26)
+   * - storage alone, placed: cells and area
+     - 3,024, 1,099.8 µm\ :sup:`2`
+     - 3,024, 1,099.8 µm\ :sup:`2`
+     - 3,780, 1,374.7 µm\ :sup:`2`
+   * - box the storage is placed in
+     - 161.7 x 147.2 µm
+     - 161.2 x 146.3 µm
+     - 134.8 x 148.0 µm
+   * - whole file, kept-module synthesis (run 27 and run 29): cells and area
+     - 9,693, 1,430.1 µm\ :sup:`2`
+     - the part's (same netlist)
+     - 12,339, 1,787.8 µm\ :sup:`2`
+   * - of it flip-flops, clock gates, port logic (µm\ :sup:`2`)
+     - 874.8, 6.3, 549.0
+     - the part's
+     - 1,093.5, 7.9, 686.4
+   * - whole file, placed
+     - not measured
+     - not measured
+     - not measured
    * - worst read-port slack at SS
-     - not yet measured
-   * - worst write, entry or retire port slack at SS
-     - not yet measured
+     - +25.15 ps
+     - +25.22 ps
+     - +25.20 ps
+   * - worst write, entry, retire port slack at SS
+     - +24.99, +35.01, +26.03 ps
+     - +25.05, +36.91, +25.12 ps
+     - +25.07, +25.36, +25.55 ps
+
+The kept-module synthesis maps non-scan flip-flops (0.29 µm\ :sup:`2`), where
+the layout holds scan flip-flops (0.36 µm\ :sup:`2`), so its storage is
+smaller than the placed storage; the two figures are not added.
 
 
 Floorplan
