@@ -9,7 +9,7 @@ own check of the final layout. Area is standard-cell area without taps and
 fill. Slack and hold are the flow's final figures. From run 8 on they are
 timed with one corner loaded, as the sign-off times, and the records give
 the sign-off's own. Every run is at the full size, and at ``LANES = 4``
-except runs 23 to 26, the five-lane derivative ``fomalhaut_icp_l5``.
+except runs 23 to 26 and 29, the five-lane derivative ``fomalhaut_icp_l5``.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +285,33 @@ except runs 23 to 26, the five-lane derivative ``fomalhaut_icp_l5``.
      - 0
      - 15,549.9
      - ``r26_l5_release.rst``
+   * - 27
+     - 8435fd0
+     - 1.41 GHz part, release layout rebuilt from a fresh clone of 8772404, final DEF equal to its release manifest (``make base-check``)
+     - +24.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 14,161.7
+     - ``r27_eco_base.rst``
+   * - 28
+     - 8435fd0
+     - 1.5 GHz grade, release layout rebuilt from a fresh clone of 8772404, final DEF equal to its release manifest (``make base-check``)
+     - +12.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 14,172.0
+     - ``r27_eco_base.rst``
+   * - 29
+     - a9a9816
+     - five-lane derivative, release layout rebuilt from a fresh clone of 8772404, final DEF equal to its release manifest (``make base-check``)
+     - +12.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 15,549.9
+     - ``r27_eco_base.rst``
