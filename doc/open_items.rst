@@ -138,7 +138,10 @@ Open
   26.9 minutes (1,614 s) at commit cc07cc2, which adds the derivative's bench
   to it, and in 26.7 minutes (1,600 s) at commit 68515db, and in 33.5 minutes (2,010 s)
   at commit 8d2f67e, which adds the bench self-test, with the part's final
-  DEF equal to run 21's. The leakage recovery stage times both corners and guards each
+  DEF equal to run 21's. At commit ba4eea8, which adds the check that the
+  part's rebuilt layout repeats release 1.5's manifest, it passed in 19.4
+  minutes (1,163 s) on a newer machine of the same kind, so the time
+  follows the machine more than the steps. The leakage recovery stage times both corners and guards each
   swap's loads, and takes about 5 minutes of it, against 1.5 before
 * the grade's SRAM clock taps land up to 28 ps after the register mean at
   the clock tree stage, and the stage goes on (review row V8); no path
