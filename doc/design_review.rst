@@ -1119,8 +1119,9 @@ and the workload run measures 36.07 lane cycles a query over its two scenes.
    * - D6
      - The context file's worst port on the 128.79 µm spine. At SS on the
        flow's extracted wires the read port has +25.08 ps, write +25.01,
-       entry +27.02 and retire +26.33. Its 3,780 cells (1,374.7
-       µm\ :sup:`2`) lie within 134.8 x 148.0 µm, wider than the spine,
+       entry +27.02 and retire +26.33. Its 3,780 storage cells (flip-flops
+       and clock gates, 1,374.7 µm\ :sup:`2`) lie within 134.8 x 148.0 µm,
+       wider than the spine,
        because the slices of lanes 1 and 2 reach the east band, as in the
        part.
      - none
