@@ -526,7 +526,8 @@ after ``rst_n`` and lets the CPU check that no packet was lost.
 Neither the sum consumer nor the point source may wait on the other. While a
 packet is unsent, the normal-equation unit adds the next scan, and the block
 stops taking points once the scan after it fills the 64 reorder-buffer slots
-and the stages before them (70 kept points), or at a TLAST point once four
+and the stages before them (70 kept points when all of the scan's points are
+kept and come one a cycle, otherwise 64 to 70), or at a TLAST point once four
 scans' drop counts wait. A map load or a configuration copy can wait for an
 earlier packet to be read.
 

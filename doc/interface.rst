@@ -184,7 +184,8 @@ that arrive meanwhile. It is low in these cases only:
 * a hold is active (a map or a configuration copy is waiting for the drained
   boundary) and the scan's TLAST point has been taken, or no point of a new
   scan has,
-* the buffer is full.
+* the buffer is full, or holds one beat while ``pt_tready`` is high, because
+  a beat may arrive in that cycle.
 
 The buffer fills when points come faster than the transform takes them, one
 every three cycles, so a steady stream is taken at that rate, with at most
@@ -224,7 +225,8 @@ point.
 
 While a sum packet waits for ``sum_tready``, the normal-equation unit adds
 the next scan, and the intake stops once the scan after it fills the 64
-reorder-buffer slots and the stages before them (70 kept points), or at a
+reorder-buffer slots and the stages before them (70 kept points when all of
+the scan's points are kept and come one a cycle, otherwise 64 to 70), or at a
 TLAST point once four scans' drop counts wait. A
 source must therefore not make the rest of a scan wait for the sums of an
 earlier scan.
