@@ -48,7 +48,8 @@ Open
 * the mutant check of releases 1.4 and 1.5 catches 29 of 30 and 19 of 20 in
   control logic, against release 1.3's 28 of 30 and 20 of 20. The sign-off's
   version 1.6d was tried on them again in run 21, and on the part's mutant
-  group alone at commits a7c96ad and fd5bbf0 (``runs/r27_eco_base.rst``),
+  group alone at commits a7c96ad, fd5bbf0 and 1c41c30
+  (``runs/r27_eco_base.rst``),
   and left them as before.
   The survivors cannot fail a bench run: the search core's empty flag
   (``search_core.v`` line 204), which changes no output but which the

@@ -92,3 +92,6 @@ at commit fd5bbf0, with an output folder of its own, passed its group in
 265 s with 29 of 30 mutants and 19 of 20 control mutants caught, as in run
 21. Survivors 25 (``search_core.v`` line 204) and 101 (``search_lane.v``
 line 844) stand, so the ``control-mutants`` row stays.
+
+The same group ran again at commit 1c41c30 (318 s) with the same catches
+and survivors.
